@@ -1,0 +1,294 @@
+Walpole-ARQ interface
+=====================
+
+This is what a user of ``walpole_arq`` sees at its ports and registers. The
+block format, the control block fields and the protocol rules are in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``host_tx_tdata[255:0]``, ``host_tx_tkeep[31:0]``, ``host_tx_tlast``,
+       ``host_tx_tvalid``
+     - in
+     - ``clk``
+     - host transmit stream (AXI4-Stream)
+   * - ``host_tx_tready``
+     - out
+     - ``clk``
+     -
+   * - ``host_rx_tdata[255:0]``, ``host_rx_tkeep[31:0]``, ``host_rx_tlast``,
+       ``host_rx_tuser``, ``host_rx_tvalid``
+     - out
+     - ``clk``
+     - host receive stream (AXI4-Stream); ``tuser`` marks an aborted frame
+   * - ``host_rx_tready``
+     - in
+     - ``clk``
+     -
+   * - ``line_tx_data[255:0]``, ``line_tx_last``, ``line_tx_valid``
+     - out
+     - ``clk``
+     - blocks towards the FEC framer
+   * - ``line_tx_ready``
+     - in
+     - ``clk``
+     -
+   * - ``line_rx_data[255:0]``, ``line_rx_last``, ``line_rx_valid``
+     - in
+     - ``clk``
+     - blocks from the FEC framer
+   * - ``line_rx_ready``
+     - out
+     - ``clk``
+     - high except in reset
+   * - ``fade_active``
+     - in
+     - ``clk``
+     - the optical link is in a fade
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
+     - in
+     - ``pclk``
+     - APB (AMBA 4) requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - APB completer signals
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - in
+     - test
+     - scan shift enable, test mode (reset synchronizers bypassed), chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - test
+     - chain outputs
+
+All stream transfers follow valid/ready: a beat moves on a rising ``clk``
+edge where both are high. Once valid is high it stays high, with its data
+unchanged, until the beat moves.
+
+Host transmit stream
+~~~~~~~~~~~~~~~~~~~~
+
+A frame is a run of beats ending with ``tlast``. ``tkeep`` must be all ones
+except on the ``tlast`` beat, where it is contiguous from byte 0. A beat whose
+``tkeep`` is not of that form ends the frame at that beat: its bytes up to the
+first clear ``tkeep`` bit are taken and the frame is closed as if ``tlast``
+were set. The beats that follow up to the real ``tlast`` then form a frame of
+their own. ``host_tx_tready`` is low while the window is full, while the
+retransmit buffer holds off the writer, and in reset.
+
+Host receive stream
+~~~~~~~~~~~~~~~~~~~
+
+Frames leave in sequence order, each exactly as it was given to the far end's
+``host_tx``. ``tkeep`` is all ones except on the ``tlast`` beat. When the far
+end restarts while a frame is partly delivered, the frame is ended with one
+beat that has ``tlast`` and ``tuser`` set and ``tkeep`` all zero, and the host
+must drop the whole frame. ``tuser`` is zero on every other beat. After a local
+core reset a frame that was partly delivered stays unfinished, and the host
+must drop it.
+
+Line streams
+~~~~~~~~~~~~
+
+Each block is four beats with ``last`` on the fourth. The engine never sends a
+partial block. On ``line_rx`` a block whose ``last`` is not on its fourth beat is
+dropped, and counting restarts after that ``last``. ``line_rx_ready`` is high
+except in reset. While ``fade_active`` is high nothing is sent on ``line_tx``,
+apart from the rest of a block already started.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in
+their own domain. Both clocks must run while a reset is asserted. Each reset
+must stay asserted for at least 4 ``pclk`` cycles (40 ns). That covers the
+two-stage synchronizer of the other domain, through which each side sees the
+other's reset, and so lets both sides of a half-done settings or snapshot
+handshake return to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the ARQ state and drops the contents of both buffers. The
+       settings in force return to their defaults, and the APB side sends every
+       register value again once the core leaves reset. The segmenter drops
+       ``host_tx`` beats up to and including the next ``tlast``. The restart
+       rules of the specification bring the far end along. APB accesses to
+       core registers (counters and SNAPSHOT) complete with ``apb_pslverr``.
+   * - ``presetn`` alone
+     - Restores the register defaults and sends them to the core, so that the
+       setting in force equals the register once the transfer completes. The
+       data path keeps running.
+   * - both
+     - As a power-up.
+
+From the first edge of a reset no transfer completes on any port:
+``host_tx_tready``, ``host_rx_tvalid``, ``line_tx_valid``, ``line_rx_ready``
+and ``apb_pready`` are forced low by the asynchronously asserted reset.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses; ``apb_paddr[1:0]`` is ignored. Every
+access has at least one wait state. An access to an unmapped address, a write
+to a read-only register and a write of a value out of range complete with
+``apb_pslverr`` and change nothing. ``apb_pstrb`` selects the bytes written.
+Bits not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x57415251
+     - block identifier
+   * - 0x004
+     - PARAMS
+     - RO
+     - ``WINDOW_BLOCKS``
+     - [15:0] window depth built in
+   * - 0x010
+     - WINDOW
+     - RW
+     - ``WINDOW_BLOCKS``
+     - [15:0] blocks that the transmit window may hold, 1 to
+       ``WINDOW_BLOCKS``
+   * - 0x014
+     - TIMEOUT
+     - RW
+     - 256
+     - [15:0] reissue timeout in units of 16 cycles, 1 or more
+   * - 0x018
+     - HOLDOFF
+     - RW
+     - 80
+     - [15:0] NACK hold-off after a reissue, in units of 16 cycles, 2 or more
+   * - 0x01C
+     - ACK_INTERVAL
+     - RW
+     - 64
+     - [15:0] slots between acknowledge control blocks, 1 or more
+   * - 0x020
+     - STATUS
+     - RO
+     - 0
+     - [0] core in reset, [1] settings transfer in progress
+   * - 0x024
+     - SNAPSHOT
+     - WO
+     -
+     - a write copies every counter into the counter registers
+   * - 0x040 + 4n
+     - COUNTER n
+     - RO
+     - 0
+     - counter ``n`` as of the last snapshot
+
+A write to WINDOW, TIMEOUT, HOLDOFF or ACK_INTERVAL updates the register and
+then waits (``apb_pready`` low) until the new settings have been taken over by
+the core, so the setting is in force when the access completes. During a core
+reset such a write completes at once and the value is sent when the core leaves
+reset. A write that arrives while a resend after a reset is in flight waits for
+it and then starts its own transfer. A write to SNAPSHOT waits until the
+counters have been captured. Reads of counters return the captured values; they
+read zero until the first snapshot after a core reset.
+
+Counters are 32 bits and wrap. Each counts events in ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - counter
+   * - 0
+     - frames accepted on ``host_tx``
+   * - 1
+     - frames or frame tails dropped on ``host_tx`` after a core reset
+   * - 2
+     - data blocks sent for the first time
+   * - 3
+     - data blocks reissued
+   * - 4
+     - control blocks sent
+   * - 5
+     - timer expiries
+   * - 6
+     - data blocks accepted on ``line_rx``
+   * - 7
+     - blocks with a CRC error or a misplaced ``last``
+   * - 8
+     - good data blocks rejected (duplicate, outside the window, or before the
+       first control block after a reset)
+   * - 9
+     - good control blocks received
+   * - 10
+     - frames delivered on ``host_rx``
+   * - 11
+     - frames aborted on ``host_rx``
+   * - 12
+     - far-end restarts
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a NACK and an acknowledge for the same block in one control block
+     - cannot happen: each block has one bit
+   * - a NACK for a block that is already acknowledged
+     - ignored
+   * - an acknowledge landing between the scan and the decision
+     - the decision stage rechecks and drops the pick; the slot then goes to
+       the next candidate in the order of the specification
+   * - a reissue and a new block due in one slot
+     - the reissue goes first
+   * - a control block due together with a pending block
+     - the control block goes first
+   * - a segmenter write and a buffer read on one bank
+     - the read wins and the write waits
+   * - a line write and a deliver read on one receive bank
+     - the line write wins and the read waits
+   * - an APB write while a settings transfer is in flight
+     - the write waits, then starts its own transfer
+   * - an APB access to a counter during a core reset
+     - ``apb_pslverr``
+   * - a timer expiry for a block already pending
+     - no change
