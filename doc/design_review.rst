@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan was read against the Walpole-ARQ requirements by working concrete
+cases through it: ordinary operation, limits with errors and mode changes, and
+the budgets. Each row below is a case that broke the plan, the fix that went
+into the specification, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument. A row stays open until its test passes on
+the current RTL; the state of each is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - serious
+     - An 8-byte header with the CRC in beat 3 leaves 116 payload bytes, and
+       the block offsets then cycle through eight values at 32-bit grain. A
+       4-way 64-bit rotator puts the second block of any frame over 116 bytes
+       4 bytes off.
+     - 4-byte header and 120 payload bytes (bytes 4 to 123). Frame byte ``f``
+       lands at ``(f mod 32 + 4 + 8b) mod 32``, a fixed 32-bit offset and a
+       4-way 64-bit rotation.
+     - ``frames``: 1 to 600 bytes and 119, 120, 121, 240, 241, 1500 and 9600
+       bytes in both directions against the far-end model; the reference model
+       tests check the formula for every offset.
+   * - R2
+     - serious
+     - With ``host_rx_tready`` low the receiver fills every slot from the
+       delivery pointer, but its bitmap is relative to ``ack``, so bits for
+       ``ack + 511`` land on undelivered slots and report blocks that were
+       never stored. The far end never resends them and its window stalls.
+     - Control blocks carry a credit limit (delivery pointer plus
+       ``WINDOW_BLOCKS``), bits at or above ``count`` are zero, and an ``ack``
+       outside ``base`` to ``send`` is ignored.
+     - ``backpressure``: ``host_rx_tready`` low for two round trips under full
+       far-end load, then released.
+   * - R3
+     - serious
+     - With a round trip of about 265 slots and an acknowledge every 64, a
+       lost block is reported four or five times before its reissue lands,
+       and each report sets it pending again. A burst of 100 losses freezes
+       new data for about 360 slots.
+     - Reissue hold-off with two alternating bitmaps, an APB setting of about
+       one round trip. The timer stays the last resort.
+     - ``loss``: one loss, then a burst of 100; each lost block is sent
+       exactly twice unless its reissue is lost.
+   * - R4
+     - serious
+     - The latency budget left out the ``line_rx`` input register and the
+       wait for the scan's 4-cycle phase, giving 15 cycles against the limit
+       of 14.
+     - Every port registered, control fields in beats 0 to 2 aligned before
+       beat 3, an idle scan starts after a pending update. Budget 12 in the
+       worst phase.
+     - ``latency``: a NACK in each of the four scan phases on an idle line,
+       with an assertion that fails above 14 cycles.
+   * - R5
+     - minor
+     - "Count of sequence numbers seen beyond ``ack``" reads either as blocks
+       seen or as a span. With ``ack`` 100 and only 101 and 105 received, one
+       reading NACKs only 100.
+     - ``count`` is highest received minus ``ack`` plus 1, or 0.
+     - ``loss``: directed case with exactly that gap pattern.
+   * - R6
+     - serious
+     - Yosys ``clockgate`` moves a synchronously reset flop with an enable onto
+       a gated clock and drops the reset's priority, so a stale pending bit
+       survives a core reset and resends an old block.
+     - Clock gates only through ``arq_clock_gate`` in the RTL, with the reset
+       ORed into each enable. Synthesis runs no automatic clock gating.
+     - ``reset_core`` on the final netlist (gate-level run); four-state run on
+       the netlist after reset.
+   * - R7
+     - serious
+     - A core reset at one end restarts its sequence numbers at 0 while the
+       far end expects, say, 40,000, and the link never recovers.
+     - Restart flag and ``tx_base`` in every control block; see R14 to R17
+       for the rules that made this work.
+     - ``reset_core`` and ``restart`` with a far end that follows the same
+       rules; the protocol model includes a one-sided reset.
+   * - R8
+     - serious
+     - A core reset in mid-frame turns the rest of a host frame into a new
+       frame, leaves a frame unfinished on ``host_rx``, gives the framer a
+       short block, and lets ``host_tx_tready`` accept a beat at the first edge
+       of reset.
+     - Valid and ready outputs gated by the asynchronously asserted reset
+       synchronizer; the segmenter drops beats up to the next ``tlast``; the
+       checker drops a block whose ``last`` is not on its fourth beat; the
+       host's duty to drop an unfinished frame is in the interface
+       specification.
+     - ``reset_core``: ``rst_n`` asserted alone at every beat position of each
+       stream.
+   * - R9
+     - moderate
+     - After an APB reset alone a read of WINDOW returns the default while the
+       core still runs on the old value; after a core reset alone the core's
+       copies were cleared silently or never reset.
+     - Core copies reset to defaults with ``rst_n``; the APB side resends
+       every setting when the core leaves reset, and an APB reset pushes the
+       defaults.
+     - ``reset_apb``: non-default settings, each reset alone, read back, and
+       the limit in force checked.
+   * - R10
+     - moderate
+     - With the window empty the timer reads a stale descriptor at ``base``
+       and resends an old block forever.
+     - The timer acts only while the window holds a sent block.
+     - ``idle``: ten timeouts with everything acknowledged and no
+       ``line_tx_valid``; four-state run after reset.
+   * - R11
+     - moderate
+     - ``clockgate`` ties the ICG's test enable low, so in shift the gated
+       flops clock only when their enable happens to be high.
+     - Explicit ICGs with the test enable on ``scan_en``.
+     - Scan shift simulation through all 16 chains of the stitched netlist;
+       the floorplan and scan check finds no clock gate with a tied test
+       enable.
+   * - R12
+     - moderate
+     - At 448 blocks there are 7 banks and at 576 there are 9 banks and 3
+       descriptor macros a direction, which do not fit two rows of four.
+     - The RTL is parameterized and checked at every depth; the floorplan is
+       drawn for the depth that is chosen.
+     - ``make depth-test`` at 384, 448, 512 and 576; the floorplan check at
+       the chosen depth.
+   * - R13
+     - moderate
+     - The unit table totals 55,000 cells before the back end adds hold
+       buffers on about 1,350 SRAM input nets, shift hold buffers, write-data
+       drivers and the clock tree, so placement may reach 64,000 to 68,000.
+     - Channels keep room for hold buffers; the first synthesis and placement
+       set the depth.
+     - Cell counts at the first synthesis and placement in the run table.
+
+Second review
+-------------
+
+These cases were found later by reading the plan and the requirements. Each
+held for the plan, and each fix is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R14
+     - serious
+     - Engine A has sent up to 4999 and B expects 5000. A alone is reset for
+       less than a round trip. A control block that B sent before it saw the
+       reset reaches A first, so A clears its restart flag before B has seen
+       it. B then drops A's new blocks 0, 1, 2 as outside its window, and A
+       ignores B's ack of 5000, so block 0 is resent forever.
+     - Every control block carries the sender's restart epoch and echoes the
+       far end's. The restart flag stays set, and no data is sent, until a
+       block echoes the new epoch; meanwhile only the restart fields of
+       received control blocks are used.
+     - ``restart`` (stale control block after a one-sided reset); protocol
+       model.
+   * - R15
+     - serious
+     - B has 5001 to 5010 acknowledged selectively by A when A alone is reset.
+       A now expects 5000 and B resends only 5000, so A waits for 5001 for
+       ever: acknowledged blocks are never resent by NACK, timer or fade.
+     - On a new far-end restart the transmitter clears every acknowledged
+       and hold-off bit and marks every sent block that it holds pending.
+     - ``restart`` (selective acknowledges before the far end's reset).
+   * - R16
+     - serious
+     - A far-end reset in the middle of a frame that is partly delivered
+       joins its start to the next frame on ``host_rx``, and the host cannot
+       tell.
+     - New port ``host_rx_tuser``: the frame is ended with one aborted beat
+       (``tlast`` and ``tuser`` set, ``tkeep`` zero) before the next frame.
+     - ``restart`` (far-end reset during a frame on ``host_rx``).
+   * - R17
+     - serious
+     - After its own reset a receiver adopts the far end's ``tx_base``, which
+       can be in the middle of a frame, and delivers the tail as a whole frame
+       with wrongly rotated bytes.
+     - After taking a new expected sequence number the receiver frees blocks
+       without delivering them until one with the start-of-frame flag.
+     - ``restart`` (receiver reset while its host stalls in mid-frame).
+   * - R18
+     - serious
+     - An output stream whose ready input goes straight into a flop is seen a
+       cycle late, when the output flops have already loaded their next
+       value, so no logic can keep valid/ready; a bench that holds ready high
+       passes anyway.
+     - ``line_tx_ready`` and ``host_rx_tready`` drive the load enable of their
+       output registers directly, with a skid register behind; the paths have
+       445 ps and 535 ps.
+     - ``backpressure`` with random ready on both output streams; the port
+       budgets in sign-off timing.
+
+Open weakness
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - reason for no fix
+     - test or run
+   * - R19
+     - moderate
+     - The restart epoch starts again when both resets of an engine are
+       asserted together. A control block in flight from before such a reset
+       can then carry an echo equal to the new epoch and clear the restart
+       flag early, which brings back the hang of R14.
+     - Nothing in the block survives a reset of both domains, so the epoch
+       cannot differ from every earlier one without an outside source. A full
+       reset of one end while the other runs should be followed by a core
+       reset of the other end, which the integration notes ask for.
+     - not covered by a test

@@ -1,0 +1,51 @@
+Integration notes
+=================
+
+``walpole_arq`` is one hardened block with its own clock tree, power grid and
+scan chains. The bridge chip places four copies, one per optical link. This
+note lists what the chip level must provide and what it can rely on.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - ``clk``
+     - 943 ps in functional mode, 10 ns in scan shift
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - ``rst_n``, ``presetn``
+     - asserted asynchronously, held for at least 40 ns (4 ``pclk`` cycles)
+       with both clocks running
+
+A core reset loses the frames held in the retransmit buffer. When one end is
+given both resets together while the far end keeps running, the far end should
+be given a core reset as well (see the open weakness R19 in the design
+review).
+
+Port timing
+-----------
+
+Port budgets count from the mean arrival of ``clk`` at the block's registers.
+The host streams have 380 ps inside the block, because the switch core abuts
+on the west edge. The line streams and ``fade_active`` have 470 ps, because
+the FEC framer sits across the die. APB has 4.5 ns on ``pclk``. The block
+drives and loads its ports as a ``BUFx4_ASAP7_75t_L`` and 10 fF.
+
+Host receive frames
+-------------------
+
+``host_rx_tuser`` set on a ``tlast`` beat marks an aborted frame, which the host
+must drop whole. After a core reset of this block a frame that was partly
+delivered on ``host_rx`` stays unfinished, and the host must drop it as well.
+
+Physical
+--------
+
+Signals use M1 to M7. Every third M7 track over the whole block is left empty
+for the chip's buses, and M8 and M9 carry only power. The supply pins are on
+M9. The pin order of the two long edges is written at RTL freeze from the
+placed design.
