@@ -197,8 +197,11 @@ asserted together. After a core reset:
   equals its epoch. That block clears the flag and is applied in full.
 * While the flag is set, only the restart, ``epoch``, ``echo`` and ``tx_base``
   fields of received control blocks are used.
-* The receiver drops data blocks until it has received one good control block.
-  It then takes that block's ``tx_base`` as its expected sequence number.
+* The receiver drops data blocks until it receives the good control block that
+  clears the restart flag. It then takes that block's ``tx_base`` as its
+  expected sequence number. A control block built before the far end saw the
+  reset can carry a ``tx_base`` for blocks that the receiver has already
+  delivered, so only a block that echoes the new epoch is trusted.
 
 Each engine records the ``epoch`` of every good control block that it receives
 and sends it back as ``echo``. A good control block whose restart flag is set
@@ -212,6 +215,10 @@ the far end has lost the blocks that it had acknowledged selectively.
 After taking a new expected sequence number the receiver frees blocks without
 delivering them until one with the start-of-frame flag arrives, so it never
 starts in the middle of a frame.
+
+A frame that the receiver delivered just before its own core reset, and whose
+acknowledge never reached the sender, is delivered again after the reset. No
+rule can avoid this, because the receiver keeps no record across the reset.
 
 A stale control block from before the reset cannot clear the restart flag,
 because its ``echo`` holds an earlier epoch. The epoch starts again when both
