@@ -1,0 +1,884 @@
+// Transmit window state: bitmaps, control block decode, oldest-pending scan and timer
+//
+// The tracker keeps one bit per buffer slot in five bitmaps (in flight, acked,
+// pending and two alternating hold-off maps) and the window pointers base, send
+// and the credit limit. A received control block is decoded while its beats
+// arrive: the ack-relative bitmap is rotated into slot order in the beat-2 cycle,
+// and the update lands at the edge that ends the beat-3 cycle, when the CRC
+// verdict is known. A four-stage pipeline (find within groups, pick a group,
+// decode, recheck) offers the oldest pending block or the next new block every
+// cycle, and the slot arbiter takes an offer at most once every four cycles, so
+// each scan sees the bit that the previous take cleared.
+module arq_window_tracker #(
+  parameter int WINDOW_BLOCKS = 512,
+  localparam int SLOT_W = $clog2(WINDOW_BLOCKS)
+) (
+  input  logic              clk,
+  input  logic              core_reset,
+  input  logic              power_on_reset,
+  input  logic              scan_en,
+
+  // settings (WINDOW is enforced by the segmenter, and HOLDOFF is used in halves)
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]       cfg_window,
+  input  logic [15:0]       cfg_timeout,
+  input  logic [15:0]       cfg_holdoff,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // segmenter
+  input  logic [15:0]       tx_write_seq,
+  output logic [15:0]       tx_base_seq,
+
+  // receive beats from the checker
+  input  logic              rx_beat_valid,
+  input  logic [1:0]        rx_beat_index,
+  input  logic [255:0]      rx_beat_data,
+  input  logic              rx_block_good,
+
+  // timer descriptor read
+  output logic              txtr_valid,
+  output logic [SLOT_W-1:0] txtr_slot,
+  input  logic              txtr_ready,
+  input  logic              txtr_data_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]       txtr_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // slot arbiter
+  output logic              pick_valid,
+  output logic              pick_reissue,
+  output logic [SLOT_W-1:0] pick_slot,
+  input  logic              pick_take,
+  output logic [15:0]       tx_time,
+  input  logic              fade,
+  input  logic              fade_end,
+
+  // restart fields and receive resynchronization
+  output logic              restart_pending,
+  output logic [7:0]        local_epoch,
+  output logic [7:0]        far_epoch_echo,
+  output logic              rx_resync,
+  output logic [15:0]       rx_resync_seq,
+
+  // events
+  output logic              ev_timer_expiry,
+  output logic              ev_far_restart
+);
+
+  localparam int GROUPS = WINDOW_BLOCKS / 32;
+  localparam int GROUP_W = SLOT_W - 5;
+  localparam int LEAVES = 1 << $clog2(2 * GROUPS);
+  localparam int LEAF_LEVELS = $clog2(LEAVES);
+  localparam int MID_BITS = 256;
+  localparam logic [SLOT_W:0] WINDOW = WINDOW_BLOCKS[SLOT_W:0];
+  localparam logic [16:0] WINDOW_WIDE = WINDOW_BLOCKS[16:0];
+
+  // slot of base plus an offset of at most WINDOW_BLOCKS
+  function automatic logic [SLOT_W-1:0] slot_add(input logic [SLOT_W-1:0] slot, input logic [SLOT_W:0] offset);
+    logic [SLOT_W+1:0] sum;
+    sum = {2'b00, slot} + {1'b0, offset};
+    if (sum >= {1'b0, WINDOW}) begin
+      sum = sum - {1'b0, WINDOW};
+    end
+    return sum[SLOT_W-1:0];
+  endfunction
+
+  // lowest set bit of a 32-bit group as {found, index}, built as a tree
+  function automatic logic [5:0] find_first32(input logic [31:0] bits);
+    logic [31:0] node_found;
+    logic [4:0] node_index [32];
+    for (int i = 0; i < 32; i++) begin
+      node_found[i] = bits[i];
+      node_index[i] = '0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < (16 >> level); n++) begin
+        if (node_found[2 * n]) begin
+          node_index[n] = node_index[2 * n];
+        end else begin
+          node_index[n] = node_index[2 * n + 1] | (5'd1 << level);
+        end
+        node_found[n] = node_found[2 * n] | node_found[2 * n + 1];
+      end
+    end
+    return {node_found[0], node_index[0]};
+  endfunction
+
+  // Thermometer of a slot (bit i set for i >= slot) in factored form: group
+  // above, group equal, and the thermometer within the group. One AO21 per bit
+  // expands it, which keeps the wide masks out of the flops.
+  typedef struct packed {
+    logic [GROUPS-1:0] above;
+    logic [GROUPS-1:0] equal;
+    logic [31:0]       low;
+  } therm_t;
+
+  function automatic therm_t therm_of(input logic [SLOT_W-1:0] slot);
+    therm_t t;
+    for (int g = 0; g < GROUPS; g++) begin
+      t.above[g] = g > int'(slot[SLOT_W-1:5]);
+      t.equal[g] = g == int'(slot[SLOT_W-1:5]);
+    end
+    for (int j = 0; j < 32; j++) begin
+      t.low[j] = j >= int'(slot[4:0]);
+    end
+    return t;
+  endfunction
+
+  function automatic logic [WINDOW_BLOCKS-1:0] therm_expand(input therm_t t);
+    logic [WINDOW_BLOCKS-1:0] mask;
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      mask[i] = t.above[i / 32] | (t.equal[i / 32] & t.low[i % 32]);
+    end
+    return mask;
+  endfunction
+
+  // circular slot range from a thermometer pair
+  function automatic logic [WINDOW_BLOCKS-1:0] slot_range(input logic [WINDOW_BLOCKS-1:0] from_mask, input logic [WINDOW_BLOCKS-1:0] to_mask, input logic wrap, input logic full);
+    logic [WINDOW_BLOCKS-1:0] mask;
+    if (wrap) begin
+      mask = from_mask | ~to_mask;
+    end else begin
+      mask = from_mask & ~to_mask;
+    end
+    return mask | {WINDOW_BLOCKS{full}};
+  endfunction
+
+  // bitmaps, each on its own clock gate
+  logic [WINDOW_BLOCKS-1:0] inflight;
+  logic [WINDOW_BLOCKS-1:0] acked;
+  logic [WINDOW_BLOCKS-1:0] pending;
+  logic [WINDOW_BLOCKS-1:0] holdoff_0;
+  logic [WINDOW_BLOCKS-1:0] holdoff_1;
+  logic [WINDOW_BLOCKS-1:0] inflight_next;
+  logic [WINDOW_BLOCKS-1:0] acked_next;
+  logic [WINDOW_BLOCKS-1:0] pending_next;
+  logic [WINDOW_BLOCKS-1:0] holdoff_0_next;
+  logic [WINDOW_BLOCKS-1:0] holdoff_1_next;
+
+  // window pointers
+  logic [15:0]       base;
+  logic [SLOT_W-1:0] base_slot;
+  logic [15:0]       send;
+  logic [SLOT_W-1:0] send_slot;
+  logic [15:0]       credit_limit;
+  logic [15:0]       send_offset;
+  logic [SLOT_W-1:0] send_slot_late;
+  therm_t            base_therm;
+  logic [WINDOW_BLOCKS-1:0] base_mask;
+  logic [31:0]       base_low_onehot;
+  logic [WINDOW_BLOCKS-1:0] base_onehot;
+
+  assign tx_base_seq = base;
+  assign base_mask = therm_expand(base_therm);
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      if (j == 0) begin
+        base_low_onehot[j] = base_therm.low[j];
+      end else begin
+        base_low_onehot[j] = base_therm.low[j] & ~base_therm.low[j - 1];
+      end
+    end
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      base_onehot[i] = base_therm.equal[i / 32] & base_low_onehot[i % 32];
+    end
+  end
+
+  // Control block decode
+
+  logic beat_0;
+  logic beat_1;
+  logic beat_2;
+  logic beat_3;
+  logic control_block;
+
+  assign beat_0 = rx_beat_valid & (rx_beat_index == 2'd0);
+  assign beat_1 = rx_beat_valid & (rx_beat_index == 2'd1) & control_block;
+  assign beat_2 = rx_beat_valid & (rx_beat_index == 2'd2) & control_block;
+  assign beat_3 = rx_beat_valid & (rx_beat_index == 2'd3) & control_block;
+
+  // beat 0 fields
+  logic        field_enable;
+  logic [15:0] field_ack;
+  logic [15:0] field_limit;
+  logic [15:0] field_tx_base;
+  logic [7:0]  field_epoch;
+  logic [7:0]  field_echo;
+  logic        field_restart;
+  logic [15:0] ack_offset;
+  logic [16:0] ack_end_offset;
+  logic [15:0] beat_ack;
+  logic [15:0] beat_count;
+
+  assign field_enable = beat_0 & rx_beat_data[arq_pkg::HDR_TYPE];
+  assign beat_ack = rx_beat_data[arq_pkg::CTL_ACK_LSB +: 16];
+  assign beat_count = rx_beat_data[arq_pkg::CTL_COUNT_LSB +: 16];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      control_block <= 1'b0;
+    end else if (beat_0) begin
+      control_block <= rx_beat_data[arq_pkg::HDR_TYPE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      field_ack <= '0;
+      field_limit <= '0;
+      field_tx_base <= '0;
+      field_epoch <= '0;
+      field_echo <= '0;
+      field_restart <= 1'b0;
+      ack_offset <= '0;
+      ack_end_offset <= '0;
+    end else if (field_enable) begin
+      field_ack <= beat_ack;
+      field_limit <= rx_beat_data[arq_pkg::CTL_LIMIT_LSB +: 16];
+      field_tx_base <= rx_beat_data[arq_pkg::CTL_TX_BASE_LSB +: 16];
+      field_epoch <= rx_beat_data[arq_pkg::CTL_EPOCH_LSB +: 8];
+      field_echo <= rx_beat_data[arq_pkg::CTL_ECHO_LSB +: 8];
+      field_restart <= rx_beat_data[arq_pkg::HDR_RESTART];
+      ack_offset <= beat_ack - base;
+      ack_end_offset <= {1'b0, beat_ack - base} + {1'b0, beat_count};
+    end
+  end
+
+  // bitmap bits 0 to 127 (beat 0) and 128 to 383 (beat 1)
+  logic         bitmap_low_clk;
+  logic         bitmap_mid_clk;
+  logic [127:0] bitmap_low;
+  logic [MID_BITS-1:0] bitmap_mid;
+
+  arq_clock_gate u_bitmap_low_gate (
+    .clk(clk),
+    .enable(field_enable | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(bitmap_low_clk)
+  );
+
+  arq_clock_gate u_bitmap_mid_gate (
+    .clk(clk),
+    .enable(beat_1 | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(bitmap_mid_clk)
+  );
+
+  always_ff @(posedge bitmap_low_clk) begin
+    if (core_reset) begin
+      bitmap_low <= '0;
+    end else begin
+      bitmap_low <= rx_beat_data[arq_pkg::CTL_BITMAP_LSB +: 128];
+    end
+  end
+
+  always_ff @(posedge bitmap_mid_clk) begin
+    if (core_reset) begin
+      bitmap_mid <= '0;
+    end else begin
+      bitmap_mid <= rx_beat_data[MID_BITS-1:0];
+    end
+  end
+
+  // beat 1: slots of ack and of the end of the reported range
+  logic              ack_ok;
+  logic              free_full;
+  logic              report_full;
+  logic [SLOT_W-1:0] ack_slot;
+  logic [SLOT_W-1:0] end_slot;
+  logic              end_in_window;
+
+  assign end_in_window = ack_end_offset <= {1'b0, send_offset};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ack_ok <= 1'b0;
+      free_full <= 1'b0;
+      report_full <= 1'b0;
+      ack_slot <= '0;
+      end_slot <= '0;
+    end else if (beat_1) begin
+      ack_ok <= ack_offset <= send_offset;
+      free_full <= ack_offset == 16'(WINDOW_BLOCKS);
+      report_full <= (ack_offset == 16'd0) & (send_offset == 16'(WINDOW_BLOCKS)) & (ack_end_offset >= WINDOW_WIDE);
+      ack_slot <= slot_add(base_slot, ack_offset[SLOT_W:0]);
+      if (end_in_window) begin
+        end_slot <= slot_add(base_slot, ack_end_offset[SLOT_W:0]);
+      end else begin
+        end_slot <= send_slot_late;
+      end
+    end
+  end
+
+  // beat 2: rotate the bitmap into slot order
+  logic [WINDOW_BLOCKS-1:0] bitmap_relative;
+  logic [WINDOW_BLOCKS-1:0] bitmap_rotated;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      if (i < 128) begin
+        bitmap_relative[i] = bitmap_low[i];
+      end else if (i < 384) begin
+        bitmap_relative[i] = bitmap_mid[(i - 128) % MID_BITS];
+      end else begin
+        bitmap_relative[i] = rx_beat_data[(i - 384) % 256];
+      end
+    end
+  end
+
+  // one stage per bit of ack_slot, each a rotation by a constant modulo the depth
+  logic [WINDOW_BLOCKS-1:0] rotate_stage [SLOT_W+1];
+
+  assign rotate_stage[0] = bitmap_relative;
+  assign bitmap_rotated = rotate_stage[SLOT_W];
+
+  for (genvar b = 0; b < SLOT_W; b++) begin : g_rotate
+    localparam int AMOUNT = (1 << b) % WINDOW_BLOCKS;
+    logic [WINDOW_BLOCKS-1:0] shifted;
+    assign shifted = {rotate_stage[b][WINDOW_BLOCKS-1-AMOUNT:0], rotate_stage[b][WINDOW_BLOCKS-1:WINDOW_BLOCKS-AMOUNT]};
+    assign rotate_stage[b + 1] = ack_slot[b] ? shifted : rotate_stage[b];
+  end
+
+  logic                     aligned_clk;
+  logic [WINDOW_BLOCKS-1:0] aligned;
+
+  arq_clock_gate u_aligned_gate (
+    .clk(clk),
+    .enable(beat_2 | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
+    if (core_reset) begin
+      aligned <= '0;
+    end else begin
+      aligned <= bitmap_rotated;
+    end
+  end
+
+  // beat 2: range factors and the decisions that wait only for the CRC
+  therm_t ack_therm;
+  therm_t end_therm;
+  logic   free_wrap;
+  logic   report_wrap;
+  logic   pre_apply;
+  logic   pre_far_restart;
+  logic   pre_restart_clear;
+  logic   echo_match;
+
+  assign echo_match = field_echo == local_epoch;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ack_therm <= '0;
+      end_therm <= '0;
+      free_wrap <= 1'b0;
+      report_wrap <= 1'b0;
+      pre_apply <= 1'b0;
+      pre_far_restart <= 1'b0;
+      pre_restart_clear <= 1'b0;
+    end else if (beat_2) begin
+      ack_therm <= therm_of(ack_slot);
+      end_therm <= therm_of(end_slot);
+      free_wrap <= ack_slot < base_slot;
+      report_wrap <= end_slot < ack_slot;
+      pre_apply <= ~field_restart & (~restart_pending | echo_match) & ack_ok;
+      pre_far_restart <= field_restart & (field_epoch != far_epoch_echo);
+      pre_restart_clear <= restart_pending & echo_match;
+    end
+  end
+
+  // beat 3: apply when the CRC passes
+  logic control_good;
+  logic apply;
+  logic far_restart;
+  logic [WINDOW_BLOCKS-1:0] free_range;
+  logic [WINDOW_BLOCKS-1:0] report_range;
+  logic [WINDOW_BLOCKS-1:0] ack_mask;
+  logic [WINDOW_BLOCKS-1:0] end_mask;
+  logic [WINDOW_BLOCKS-1:0] free_apply;
+  logic [WINDOW_BLOCKS-1:0] sack_apply;
+  logic [WINDOW_BLOCKS-1:0] nack_apply;
+  logic [WINDOW_BLOCKS-1:0] acknowledged_apply;
+
+  assign control_good = beat_3 & rx_block_good;
+  assign apply = control_good & pre_apply;
+  assign far_restart = control_good & pre_far_restart;
+
+  assign ack_mask = therm_expand(ack_therm);
+  assign end_mask = therm_expand(end_therm);
+  assign free_range = slot_range(base_mask, ack_mask, free_wrap, free_full);
+  assign report_range = slot_range(ack_mask, end_mask, report_wrap, report_full);
+  assign free_apply = free_range & {WINDOW_BLOCKS{apply}};
+  assign sack_apply = report_range & aligned & {WINDOW_BLOCKS{apply}};
+  assign nack_apply = report_range & ~aligned & {WINDOW_BLOCKS{apply}};
+  assign acknowledged_apply = (free_range | (report_range & aligned)) & {WINDOW_BLOCKS{apply}};
+
+  // restart state
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // The epoch survives a core reset alone and steps when the core leaves it,
+  // skipping 0 when it wraps.
+  always_ff @(posedge clk) begin
+    if (power_on_reset) begin
+      local_epoch <= '0;
+    end else if (in_reset & ~core_reset) begin
+      local_epoch <= local_epoch + 8'h01 + {7'b0000000, &local_epoch};
+    end
+  end
+
+  // After our own reset the receiver takes the far end's base only from the
+  // block that echoes our epoch. An earlier block can predate acknowledges
+  // sent before the reset, and its base can point at blocks that the far end
+  // has freed since.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      restart_pending <= 1'b1;
+      far_epoch_echo <= '0;
+      rx_resync <= 1'b0;
+      rx_resync_seq <= '0;
+      ev_far_restart <= 1'b0;
+      credit_limit <= '0;
+    end else begin
+      rx_resync <= control_good & (pre_restart_clear | (pre_far_restart & ~restart_pending));
+      ev_far_restart <= far_restart;
+      if (control_good) begin
+        far_epoch_echo <= field_epoch;
+        rx_resync_seq <= field_tx_base;
+      end
+      if (control_good & pre_restart_clear) begin
+        restart_pending <= 1'b0;
+      end
+      if (apply) begin
+        credit_limit <= field_limit;
+      end
+    end
+  end
+
+  // Oldest-pending scan and offer
+
+  // stage 1: first pending bit of each group, from base and from slot 0
+  logic [GROUPS-1:0] group_any_from_base;
+  logic [GROUPS-1:0] group_any;
+  logic [4:0]        group_first_from_base [GROUPS];
+  logic [4:0]        group_first [GROUPS];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      group_any_from_base <= '0;
+      group_any <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_first_from_base[g] <= '0;
+        group_first[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        {group_any_from_base[g], group_first_from_base[g]} <= find_first32(pending[32 * g +: 32] & base_mask[32 * g +: 32]);
+        {group_any[g], group_first[g]} <= find_first32(pending[32 * g +: 32]);
+      end
+    end
+  end
+
+  // stage 2: first group, from base first, then wrapped to slot 0
+  logic              scan_found;
+  logic [SLOT_W-1:0] scan_slot;
+  logic              leaf_found_result;
+  logic [SLOT_W-1:0] leaf_slot_result;
+
+  always_comb begin
+    logic [LEAVES-1:0] leaf_found;
+    logic [SLOT_W-1:0] leaf_slot [LEAVES];
+    for (int k = 0; k < LEAVES; k++) begin
+      leaf_found[k] = 1'b0;
+      leaf_slot[k] = '0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      leaf_found[g] = group_any_from_base[g];
+      leaf_slot[g] = {GROUP_W'(g), group_first_from_base[g]};
+      leaf_found[GROUPS + g] = group_any[g];
+      leaf_slot[GROUPS + g] = {GROUP_W'(g), group_first[g]};
+    end
+    for (int level = 0; level < LEAF_LEVELS; level++) begin
+      for (int n = 0; n < (LEAVES >> (level + 1)); n++) begin
+        if (!leaf_found[2 * n]) begin
+          leaf_slot[n] = leaf_slot[2 * n + 1];
+        end else begin
+          leaf_slot[n] = leaf_slot[2 * n];
+        end
+        leaf_found[n] = leaf_found[2 * n] | leaf_found[2 * n + 1];
+      end
+    end
+    leaf_found_result = leaf_found[0];
+    leaf_slot_result = leaf_slot[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      scan_found <= 1'b0;
+      scan_slot <= '0;
+    end else begin
+      scan_found <= leaf_found_result;
+      scan_slot <= leaf_slot_result;
+    end
+  end
+
+  // stage 3: decode the candidate and check for new data
+  logic              candidate;
+  logic [SLOT_W-1:0] candidate_slot;
+  logic [GROUPS-1:0] candidate_group;
+  logic [31:0]       candidate_low;
+  logic              new_ok;
+  logic [15:0]       credit_left;
+
+  assign credit_left = credit_limit - send;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      candidate <= 1'b0;
+      candidate_slot <= '0;
+      candidate_group <= '0;
+      candidate_low <= '0;
+      new_ok <= 1'b0;
+    end else begin
+      candidate <= scan_found & ~restart_pending;
+      candidate_slot <= scan_slot;
+      for (int g = 0; g < GROUPS; g++) begin
+        candidate_group[g] <= scan_slot[SLOT_W-1:5] == GROUP_W'(g);
+      end
+      for (int j = 0; j < 32; j++) begin
+        candidate_low[j] <= scan_slot[4:0] == 5'(j);
+      end
+      new_ok <= (send != tx_write_seq) & (credit_left != 16'd0) & ~credit_left[15] & ~restart_pending;
+    end
+  end
+
+  // stage 4: recheck against the bitmaps as they are now, then offer
+  logic [GROUPS-1:0] recheck_group;
+  logic              still_pending;
+  logic              take_candidate;
+  logic              take_new;
+  logic [WINDOW_BLOCKS-1:0] candidate_onehot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      recheck_group[g] = |(candidate_low & pending[32 * g +: 32] & ~acked[32 * g +: 32]);
+    end
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      candidate_onehot[i] = candidate_group[i / 32] & candidate_low[i % 32];
+    end
+  end
+
+  assign still_pending = |(recheck_group & candidate_group);
+  assign pick_reissue = candidate & still_pending;
+  assign pick_valid = pick_reissue | new_ok;
+  assign pick_slot = pick_reissue ? candidate_slot : send_slot;
+
+  // A take clears the candidate's pending bit and sets its hold-off without
+  // waiting for the recheck. When the recheck fails the slot has been freed or
+  // acked in the meantime, so neither write changes what is sent.
+  assign take_candidate = pick_take & candidate;
+  assign take_new = pick_take & new_ok & ~pick_reissue;
+
+  // send pointer, and the first send recorded one cycle later
+  logic              sent_new;
+  logic [SLOT_W-1:0] sent_slot;
+  logic [WINDOW_BLOCKS-1:0] sent_onehot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      send <= '0;
+      send_slot <= '0;
+      sent_new <= 1'b0;
+      sent_slot <= '0;
+    end else begin
+      sent_new <= take_new;
+      sent_slot <= send_slot;
+      if (take_new) begin
+        send <= send + 16'd1;
+        send_slot <= slot_add(send_slot, (SLOT_W + 1)'(1));
+      end
+    end
+  end
+
+  logic [GROUPS-1:0] sent_group;
+  logic [31:0]       sent_low;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      sent_group[g] = sent_new & (sent_slot[SLOT_W-1:5] == GROUP_W'(g));
+    end
+    for (int j = 0; j < 32; j++) begin
+      sent_low[j] = sent_slot[4:0] == 5'(j);
+    end
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      sent_onehot[i] = sent_group[i / 32] & sent_low[i % 32];
+    end
+  end
+
+  // base pointer and its delayed views
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      base <= '0;
+      base_slot <= '0;
+      base_therm <= therm_of('0);
+      send_offset <= '0;
+      send_slot_late <= '0;
+    end else begin
+      if (apply) begin
+        base <= field_ack;
+        base_slot <= ack_slot;
+      end
+      base_therm <= therm_of(base_slot);
+      send_offset <= send - base;
+      send_slot_late <= send_slot;
+    end
+  end
+
+  // Time, hold-off alternation and timer
+
+  logic [3:0]  tick_count;
+  logic        tick;
+  logic [15:0] holdoff_count;
+  logic        holdoff_flip;
+  logic        holdoff_current;
+
+  assign tick = tick_count == 4'hF;
+  assign holdoff_flip = tick & (holdoff_count + 16'd1 >= {1'b0, cfg_holdoff[15:1]});
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tick_count <= '0;
+      tx_time <= '0;
+      holdoff_count <= '0;
+      holdoff_current <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 4'd1;
+      if (tick) begin
+        tx_time <= tx_time + 16'd1;
+      end
+      if (holdoff_flip) begin
+        holdoff_count <= '0;
+        holdoff_current <= ~holdoff_current;
+      end else if (tick) begin
+        holdoff_count <= holdoff_count + 16'd1;
+      end
+    end
+  end
+
+  // Slots taken in the last four 4-cycle windows. A descriptor read that
+  // overlaps a send of the same slot may return the time from before that
+  // send, so the timer drops such a result.
+  logic              took;
+  logic [SLOT_W-1:0] took_slot;
+  logic [3:0]        recent_valid;
+  logic [SLOT_W-1:0] recent_slot [4];
+  logic              recent_send;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      took <= 1'b0;
+      took_slot <= '0;
+      recent_valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        recent_slot[k] <= '0;
+      end
+    end else begin
+      took <= pick_take & pick_valid;
+      took_slot <= pick_slot;
+      if (tick_count[1:0] == 2'd3) begin
+        recent_valid[0] <= 1'b0;
+        if (took) begin
+          recent_valid[1] <= 1'b1;
+          recent_slot[1] <= took_slot;
+        end else begin
+          recent_valid[1] <= recent_valid[0];
+          recent_slot[1] <= recent_slot[0];
+        end
+        for (int k = 2; k < 4; k++) begin
+          recent_valid[k] <= recent_valid[k - 1];
+          recent_slot[k] <= recent_slot[k - 1];
+        end
+      end else if (took) begin
+        recent_valid[0] <= 1'b1;
+        recent_slot[0] <= took_slot;
+      end
+    end
+  end
+
+  always_comb begin
+    recent_send = took & (took_slot == txtr_slot);
+    for (int k = 0; k < 4; k++) begin
+      recent_send = recent_send | (recent_valid[k] & (recent_slot[k] == txtr_slot));
+    end
+  end
+
+  // timer: read the descriptor at base, then check age and bitmaps
+  typedef enum logic [2:0] {
+    TIMER_IDLE,
+    TIMER_REQUEST,
+    TIMER_WAIT,
+    TIMER_CHECK,
+    TIMER_DECIDE
+  } timer_state_t;
+
+  timer_state_t      timer_state;
+  logic              timer_expired;
+  logic [15:0]       timer_last_send;
+  logic [GROUPS-1:0] timer_busy_group;
+  logic              timer_mark;
+  logic              window_holds_sent;
+
+  assign window_holds_sent = send != base;
+  assign txtr_valid = timer_state == TIMER_REQUEST;
+
+  assign timer_mark = (timer_state == TIMER_DECIDE) & timer_expired & ~(|(timer_busy_group & base_therm.equal)) & (txtr_slot == base_slot) & window_holds_sent & ~recent_send & ~fade & ~restart_pending;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      timer_state <= TIMER_IDLE;
+      txtr_slot <= '0;
+      timer_last_send <= '0;
+      timer_expired <= 1'b0;
+      timer_busy_group <= '0;
+      ev_timer_expiry <= 1'b0;
+    end else begin
+      ev_timer_expiry <= timer_mark;
+      case (timer_state)
+        TIMER_IDLE: begin
+          if (tick & window_holds_sent & ~fade & ~restart_pending) begin
+            timer_state <= TIMER_REQUEST;
+            txtr_slot <= base_slot;
+          end
+        end
+        TIMER_REQUEST: begin
+          if (txtr_ready) begin
+            timer_state <= TIMER_WAIT;
+          end
+        end
+        TIMER_WAIT: begin
+          if (txtr_data_valid) begin
+            timer_state <= TIMER_CHECK;
+            timer_last_send <= txtr_data[31:16];
+          end
+        end
+        TIMER_CHECK: begin
+          timer_state <= TIMER_DECIDE;
+          timer_expired <= (tx_time - timer_last_send) > cfg_timeout;
+          for (int g = 0; g < GROUPS; g++) begin
+            timer_busy_group[g] <= |(base_low_onehot & (pending[32 * g +: 32] | acked[32 * g +: 32]));
+          end
+        end
+        default: begin
+          timer_state <= TIMER_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Bitmap updates
+
+  logic mark_all;
+  logic holdoff_clear_all;
+
+  assign mark_all = far_restart | fade_end;
+  assign holdoff_clear_all = far_restart | fade_end;
+
+  // The reported range ends at send, so a NACK never reaches a block that
+  // was not sent, and in-flight need not be checked for it.
+  always_comb begin
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      logic nack_mark;
+      logic mark;
+      logic take_here;
+      logic holdoff_keep;
+      nack_mark = nack_apply[i] & ~holdoff_0[i] & ~holdoff_1[i] & ~acked[i];
+      mark = nack_mark | (mark_all & inflight[i] & (~acked[i] | far_restart)) | (timer_mark & base_onehot[i] & ~acked[i]);
+      take_here = take_candidate & candidate_onehot[i];
+      pending_next[i] = (pending[i] | mark) & ~acknowledged_apply[i] & ~take_here;
+      acked_next[i] = (acked[i] | sack_apply[i]) & ~free_apply[i] & ~far_restart;
+      inflight_next[i] = (inflight[i] | sent_onehot[i]) & ~free_apply[i];
+      holdoff_keep = ~free_apply[i] & ~sent_onehot[i] & ~holdoff_clear_all;
+      holdoff_0_next[i] = (holdoff_0[i] | (take_here & ~holdoff_current)) & holdoff_keep & ~(holdoff_flip & holdoff_current);
+      holdoff_1_next[i] = (holdoff_1[i] | (take_here & holdoff_current)) & holdoff_keep & ~(holdoff_flip & ~holdoff_current);
+    end
+  end
+
+  // clock gates for the bitmaps
+  logic pending_clk;
+  logic acked_clk;
+  logic inflight_clk;
+  logic holdoff_clk;
+
+  arq_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(beat_3 | take_candidate | timer_mark | fade_end | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  arq_clock_gate u_acked_gate (
+    .clk(clk),
+    .enable(beat_3 | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(acked_clk)
+  );
+
+  arq_clock_gate u_inflight_gate (
+    .clk(clk),
+    .enable(beat_3 | sent_new | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(inflight_clk)
+  );
+
+  arq_clock_gate u_holdoff_gate (
+    .clk(clk),
+    .enable(beat_3 | take_candidate | sent_new | fade_end | holdoff_flip | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(holdoff_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (core_reset) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
+    end
+  end
+
+  always_ff @(posedge acked_clk) begin
+    if (core_reset) begin
+      acked <= '0;
+    end else begin
+      acked <= acked_next;
+    end
+  end
+
+  always_ff @(posedge inflight_clk) begin
+    if (core_reset) begin
+      inflight <= '0;
+    end else begin
+      inflight <= inflight_next;
+    end
+  end
+
+  always_ff @(posedge holdoff_clk) begin
+    if (core_reset) begin
+      holdoff_0 <= '0;
+      holdoff_1 <= '0;
+    end else begin
+      holdoff_0 <= holdoff_0_next;
+      holdoff_1 <= holdoff_1_next;
+    end
+  end
+
+endmodule
