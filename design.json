@@ -29,11 +29,14 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "walpole_arq_tb",
-    "files": ["tb/walpole_arq_tb.sv"],
-    "inc": [],
+    "files": ["tb/arq_tb_pkg.sv", "tb/arq_far_end.sv", "tb/arq_line_delay.sv", "tb/arq_host_source.sv",
+              "tb/arq_frame_checker.sv", "tb/arq_apb_master.sv", "tb/walpole_arq_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=frames +seed=2", "+test=loss +seed=3", "+test=latency +seed=4",
+                 "+test=backpressure +seed=5", "+test=fade +seed=6", "+test=reset_core +seed=7", "+test=reset_apb +seed=8",
+                 "+test=restart +seed=9", "+test=window +seed=10", "+test=apb +seed=11", "+test=idle +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/arq_model.py",

@@ -167,17 +167,19 @@ module walpole_arq #(
   // decision interface between the window tracker and the slot arbiter
   logic               pick_valid;
   logic               pick_reissue;
-  logic [15:0]        pick_seq;
   logic [SLOT_W-1:0]  pick_slot;
   logic               pick_take;
+  logic [15:0]        tx_time;
   logic               fade;
   logic               fade_end;
 
   // receive path internals
+  localparam int RX_BANK_W = $clog2(WINDOW_BLOCKS / 64);
   logic               rx_synced;
-  logic [SLOT_W-1:0]  rx_deliver_slot;
+  logic [SLOT_W:0]    rx_slot_base;
+  logic               rxw_open;
   logic               rxw_valid;
-  logic [SLOT_W-1:0]  rxw_slot;
+  logic [SLOT_W:0]    rxw_slot;
   logic [1:0]         rxw_beat;
   logic [255:0]       rxw_data;
   logic               rxdw_valid;
@@ -188,12 +190,14 @@ module walpole_arq #(
   logic [SLOT_W-1:0]  rx_done_slot;
   logic               rx_seen_data;
   logic               rxr_valid;
-  logic [SLOT_W-1:0]  rxr_slot;
-  logic [1:0]         rxr_beat;
+  logic [RX_BANK_W-1:0] rxr_bank;
+  logic [7:0]         rxr_row;
+  logic               rxr_ready;
   logic               rxr_data_valid;
   logic [255:0]       rxr_data;
   logic               rxdr_valid;
   logic [SLOT_W-1:0]  rxdr_slot;
+  logic               rxdr_ready;
   logic               rxdr_data_valid;
   logic [31:0]        rxdr_data;
   logic               rx_free;
@@ -205,6 +209,7 @@ module walpole_arq #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_tx_segmenter (
     .clk(clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
     .host_tx_tkeep(host_tx_tkeep),
     .host_tx_tlast(host_tx_tlast),
@@ -275,9 +280,9 @@ module walpole_arq #(
     .txtr_data(txtr_data),
     .pick_valid(pick_valid),
     .pick_reissue(pick_reissue),
-    .pick_seq(pick_seq),
     .pick_slot(pick_slot),
     .pick_take(pick_take),
+    .tx_time(tx_time),
     .fade(fade),
     .fade_end(fade_end),
     .restart_pending(restart_pending),
@@ -292,6 +297,7 @@ module walpole_arq #(
   arq_slot_arbiter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_slot_arbiter (
     .clk(clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .cfg_ack_interval(cfg_ack_interval),
     .fade_active(fade_active),
     .fade(fade),
@@ -299,9 +305,9 @@ module walpole_arq #(
     .restart_pending(restart_pending),
     .pick_valid(pick_valid),
     .pick_reissue(pick_reissue),
-    .pick_seq(pick_seq),
     .pick_slot(pick_slot),
     .pick_take(pick_take),
+    .tx_time(tx_time),
     .nack_due(nack_due),
     .ctl_wanted(ctl_wanted),
     .ctl_ready(ctl_ready),
@@ -358,10 +364,12 @@ module walpole_arq #(
     .rx_beat_index(rx_beat_index),
     .rx_beat_data(rx_beat_data),
     .rx_block_good(rx_block_good),
+    .rx_resync(rx_resync),
     .rx_synced(rx_synced),
     .rx_deliver_seq(rx_deliver_seq),
-    .rx_deliver_slot(rx_deliver_slot),
+    .rx_slot_base(rx_slot_base),
     .rx_received(rx_received),
+    .rxw_open(rxw_open),
     .rxw_valid(rxw_valid),
     .rxw_slot(rxw_slot),
     .rxw_beat(rxw_beat),
@@ -383,6 +391,7 @@ module walpole_arq #(
     .clk(clk),
     .core_reset(core_reset),
     .scan_en(scan_en),
+    .rxw_open(rxw_open),
     .rxw_valid(rxw_valid),
     .rxw_slot(rxw_slot),
     .rxw_beat(rxw_beat),
@@ -391,12 +400,14 @@ module walpole_arq #(
     .rxdw_slot(rxdw_slot),
     .rxdw_data(rxdw_data),
     .rxr_valid(rxr_valid),
-    .rxr_slot(rxr_slot),
-    .rxr_beat(rxr_beat),
+    .rxr_bank(rxr_bank),
+    .rxr_row(rxr_row),
+    .rxr_ready(rxr_ready),
     .rxr_data_valid(rxr_data_valid),
     .rxr_data(rxr_data),
     .rxdr_valid(rxdr_valid),
     .rxdr_slot(rxdr_slot),
+    .rxdr_ready(rxdr_ready),
     .rxdr_data_valid(rxdr_data_valid),
     .rxdr_data(rxdr_data)
   );
@@ -404,7 +415,6 @@ module walpole_arq #(
   arq_rx_tracker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_tracker (
     .clk(clk),
     .core_reset(core_reset),
-    .scan_en(scan_en),
     .rx_resync(rx_resync),
     .rx_resync_seq(rx_resync_seq),
     .rx_done_valid(rx_done_valid),
@@ -419,7 +429,7 @@ module walpole_arq #(
     .rx_ack_slot(rx_ack_slot),
     .rx_count(rx_count),
     .rx_deliver_seq(rx_deliver_seq),
-    .rx_deliver_slot(rx_deliver_slot),
+    .rx_slot_base(rx_slot_base),
     .rx_received(rx_received),
     .rx_version(rx_version),
     .nack_due(nack_due),
@@ -429,18 +439,20 @@ module walpole_arq #(
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_deliver (
     .clk(clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .rx_resync(rx_resync),
+    .rx_resync_seq(rx_resync_seq),
     .rx_ack_seq(rx_ack_seq),
-    .rx_deliver_seq(rx_deliver_seq),
-    .rx_deliver_slot(rx_deliver_slot),
     .rx_free(rx_free),
     .rxr_valid(rxr_valid),
-    .rxr_slot(rxr_slot),
-    .rxr_beat(rxr_beat),
+    .rxr_bank(rxr_bank),
+    .rxr_row(rxr_row),
+    .rxr_ready(rxr_ready),
     .rxr_data_valid(rxr_data_valid),
     .rxr_data(rxr_data),
     .rxdr_valid(rxdr_valid),
     .rxdr_slot(rxdr_slot),
+    .rxdr_ready(rxdr_ready),
     .rxdr_data_valid(rxdr_data_valid),
     .rxdr_data(rxdr_data),
     .host_rx_tdata(host_rx_tdata),

@@ -1,0 +1,294 @@
+// Receive checker: line input register, block framing, CRC-32 and the data block window check.
+// Every registered beat is shown to the window tracker with its index, and rx_block_good rises in the
+// beat 3 cycle of a well-framed block whose CRC matches. A data block is checked against the receive
+// window and the received bitmap in the two cycles after its header, so its beats are written into the
+// reassembly buffer from a two-stage delay line, and its received bit is requested only on a good CRC.
+module arq_rx_checker
+  import arq_pkg::*;
+#(
+  parameter int WINDOW_BLOCKS = 512,
+  localparam int SLOT_W = $clog2(WINDOW_BLOCKS),
+  localparam int BASE_W = SLOT_W + 1
+) (
+  input  logic                     clk,
+  input  logic                     core_reset,
+
+  input  logic [255:0]             line_rx_data,
+  input  logic                     line_rx_last,
+  input  logic                     line_rx_valid,
+  output logic                     line_rx_ready,
+
+  output logic                     rx_beat_valid,
+  output logic [1:0]               rx_beat_index,
+  output logic [255:0]             rx_beat_data,
+  output logic                     rx_block_good,
+
+  input  logic                     rx_resync,
+  input  logic                     rx_synced,
+  input  logic [15:0]              rx_deliver_seq,
+  input  logic [BASE_W-1:0]        rx_slot_base,
+  input  logic [WINDOW_BLOCKS-1:0] rx_received,
+
+  output logic                     rxw_open,
+  output logic [BASE_W-1:0]        rxw_slot,
+  output logic                     rxw_valid,
+  output logic [1:0]               rxw_beat,
+  output logic [255:0]             rxw_data,
+  output logic                     rxdw_valid,
+  output logic [SLOT_W-1:0]        rxdw_slot,
+  output logic [31:0]              rxdw_data,
+
+  output logic                     rx_done_valid,
+  output logic [15:0]              rx_done_seq,
+  output logic [SLOT_W-1:0]        rx_done_slot,
+  output logic                     rx_seen_data,
+
+  output logic                     ev_block_accepted,
+  output logic                     ev_crc_error,
+  output logic                     ev_block_rejected,
+  output logic                     ev_control_accepted
+);
+
+  // input register
+  logic         ready_q;
+  logic         in_valid;
+  logic         in_last;
+  logic [255:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_q <= 1'b0;
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_data <= '0;
+    end else begin
+      ready_q <= 1'b1;
+      in_valid <= line_rx_valid & ready_q;
+      in_last <= line_rx_last;
+      in_data <= line_rx_data;
+    end
+  end
+
+  assign line_rx_ready = ready_q & ~core_reset;
+
+  // beat position
+  logic [1:0] beat_index;
+  logic       overlong;
+  logic       beat_present;
+  logic       block_end;
+  logic       early_last;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      beat_index <= '0;
+      overlong <= 1'b0;
+    end else if (in_valid) begin
+      if (in_last) begin
+        beat_index <= '0;
+        overlong <= 1'b0;
+      end else if (beat_index == 2'd3) begin
+        overlong <= 1'b1;
+      end else begin
+        beat_index <= beat_index + 2'd1;
+      end
+    end
+  end
+
+  assign beat_present = in_valid & ~overlong;
+  assign block_end = beat_present & (beat_index == 2'd3);
+  assign early_last = beat_present & in_last & (beat_index != 2'd3);
+
+  assign rx_beat_valid = beat_present;
+  assign rx_beat_index = beat_index;
+  assign rx_beat_data = in_data;
+
+  // CRC-32 as XOR trees
+  localparam int CRC_INPUTS = 288;
+
+  function automatic logic [31:0][CRC_INPUTS-1:0] crc_matrix();
+    logic [31:0][CRC_INPUTS-1:0] matrix;
+    logic [31:0] column;
+    for (int k = 0; k < CRC_INPUTS; k++) begin
+      if (k < 256) begin
+        column = crc32_beat(32'h0, 256'(1) << k);
+      end else begin
+        column = crc32_beat(32'(1) << (k - 256), 256'h0);
+      end
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][k] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  // register left after a block that carries its own CRC, whatever the block holds
+  function automatic logic [31:0] crc_residue();
+    logic [31:0] state;
+    state = crc32_beat(CRC_INIT, 256'h0);
+    state = crc32_beat(state, 256'h0);
+    state = crc32_beat(state, 256'h0);
+    return crc32_beat(state, {~crc32_last_beat(state, 256'h0), 224'h0});
+  endfunction
+
+  localparam logic [31:0][CRC_INPUTS-1:0] BEAT_MATRIX = crc_matrix();
+  localparam logic [31:0] CRC_RESIDUE = crc_residue();
+
+  logic [31:0] crc_state;
+  logic [31:0] crc_next;
+  logic        crc_match;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      crc_next[j] = ^({crc_state, in_data} & BEAT_MATRIX[j]);
+    end
+  end
+
+  // the register is seeded after every last, so no seed mux sits in the verdict path
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      crc_state <= CRC_INIT;
+    end else if (in_valid && in_last) begin
+      crc_state <= CRC_INIT;
+    end else if (beat_present) begin
+      crc_state <= crc_next;
+    end
+  end
+
+  // beat 3 is run through whole, its stored CRC included, and must leave the residue
+  assign crc_match = crc_next == CRC_RESIDUE;
+  assign rx_block_good = block_end & in_last & crc_match;
+
+  // header, slot of the sequence number
+  logic              header_here;
+  logic              head_pending;
+  logic              head_data;
+  logic              head_bytes_ok;
+  logic [15:0]       head_seq;
+  logic [BASE_W-1:0] head_slot_raw;
+  logic              resync_seen;
+
+  assign header_here = beat_present & (beat_index == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_pending <= 1'b0;
+      head_data <= 1'b0;
+      head_bytes_ok <= 1'b0;
+      head_seq <= '0;
+      head_slot_raw <= '0;
+      resync_seen <= 1'b0;
+    end else begin
+      head_pending <= header_here;
+      resync_seen <= rx_resync;
+      if (header_here) begin
+        head_data <= ~in_data[HDR_TYPE];
+        head_bytes_ok <= (in_data[HDR_BYTES_MSB:HDR_BYTES_LSB] != '0)
+                         && (in_data[HDR_BYTES_MSB:HDR_BYTES_LSB] <= 7'(PAYLOAD_BYTES));
+        head_seq <= in_data[HDR_SEQ_MSB:HDR_SEQ_LSB];
+        head_slot_raw <= in_data[HDR_SEQ_LSB +: BASE_W] + rx_slot_base;
+      end
+    end
+  end
+
+  // window check and received lookup
+  logic [15:0]              window_offset;
+  logic                     in_window;
+  logic [2*WINDOW_BLOCKS-1:0] received_twice;
+  logic                     already_received;
+  logic                     accept_now;
+  logic                     accepted;
+  logic [SLOT_W-1:0]        head_slot;
+
+  assign window_offset = head_seq - rx_deliver_seq;
+  assign in_window = window_offset < 16'(WINDOW_BLOCKS);
+  assign received_twice = {rx_received, rx_received};
+  assign already_received = received_twice[head_slot_raw];
+
+  // a header decoded in the resync cycle used the old slot base, so its block is dropped
+  assign accept_now = head_pending & head_data & head_bytes_ok & rx_synced & ~resync_seen
+                      & in_window & ~already_received;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      accepted <= 1'b0;
+      head_slot <= '0;
+    end else begin
+      if (rx_resync) begin
+        accepted <= 1'b0;
+      end else if (head_pending) begin
+        accepted <= accept_now;
+      end
+      if (head_pending) begin
+        head_slot <= (head_slot_raw >= BASE_W'(WINDOW_BLOCKS))
+                     ? SLOT_W'(head_slot_raw - BASE_W'(WINDOW_BLOCKS))
+                     : SLOT_W'(head_slot_raw);
+      end
+    end
+  end
+
+  assign rxw_open = head_pending;
+  assign rxw_slot = head_slot_raw;
+
+  // write delay line
+  logic         delay1_valid;
+  logic [1:0]   delay1_beat;
+  logic [255:0] delay1_data;
+  logic         delay2_valid;
+  logic [1:0]   delay2_beat;
+  logic [255:0] delay2_data;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      delay1_valid <= 1'b0;
+      delay1_beat <= '0;
+      delay1_data <= '0;
+      delay2_valid <= 1'b0;
+      delay2_beat <= '0;
+      delay2_data <= '0;
+    end else begin
+      delay1_valid <= beat_present;
+      delay1_beat <= beat_index;
+      delay1_data <= in_data;
+      delay2_valid <= delay1_valid;
+      delay2_beat <= delay1_beat;
+      delay2_data <= delay1_data;
+    end
+  end
+
+  assign rxw_valid = delay2_valid & accepted;
+  assign rxw_beat = delay2_beat;
+  assign rxw_data = delay2_data;
+  assign rxdw_valid = delay2_valid & accepted & (delay2_beat == 2'd0);
+  assign rxdw_slot = head_slot;
+  assign rxdw_data = delay2_data[31:0];
+
+  // block verdict
+  logic good_data;
+  logic taken;
+
+  assign good_data = rx_block_good & head_data;
+  assign taken = good_data & accepted & ~rx_resync;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      rx_done_valid <= 1'b0;
+      rx_done_seq <= '0;
+      rx_done_slot <= '0;
+      rx_seen_data <= 1'b0;
+      ev_block_accepted <= 1'b0;
+      ev_crc_error <= 1'b0;
+      ev_block_rejected <= 1'b0;
+      ev_control_accepted <= 1'b0;
+    end else begin
+      rx_done_valid <= taken;
+      rx_done_seq <= head_seq;
+      rx_done_slot <= head_slot;
+      rx_seen_data <= good_data;
+      ev_block_accepted <= taken;
+      ev_crc_error <= (block_end & ~(in_last & crc_match)) | early_last;
+      ev_block_rejected <= good_data & ~taken;
+      ev_control_accepted <= rx_block_good & ~head_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,802 @@
+// Test programs of walpole_arq_tb, included into the bench module
+
+  int workload_blocks = 66000;
+
+  function automatic int blocks_of(int length);
+    return (length + PAYLOAD_BYTES - 1) / PAYLOAD_BYTES;
+  endfunction
+
+  task automatic queue_traffic(int blocks_a, int blocks_b, int max_length);
+    int total;
+    int length;
+    total = 0;
+    while (total < blocks_a) begin
+      length = random_length(max_length);
+      send_a(length);
+      total += blocks_of(length);
+    end
+    total = 0;
+    while (total < blocks_b) begin
+      length = random_length(max_length);
+      send_b(length);
+      total += blocks_of(length);
+    end
+  endtask
+
+  task automatic wait_restart(int limit, string what);
+    int waited;
+    waited = 0;
+    while (dut_restarting && waited < limit) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (dut_restarting) begin
+      fail($sformatf("%s: restart not completed after %0d cycles", what, limit));
+    end
+  endtask
+
+  // sustained full-rate traffic in both directions
+  task automatic test_workload();
+    longint duration;
+    real tx_figure;
+    real rx_figure;
+    void'($value$plusargs("blocks=%d", workload_blocks));
+    u_src_a.gap_permille = 0;
+    u_src_b.gap_permille = 0;
+    host_rx_ready_permille = 1000;
+    for (int total = 0; total < workload_blocks; ) begin
+      int length;
+      length = (random_range(3) == 0) ? 9600 : ((random_range(1) == 0) ? 1500 : random_range(9600, 1));
+      send_a(length);
+      total += blocks_of(length);
+    end
+    for (int total = 0; total < workload_blocks; ) begin
+      int length;
+      length = (random_range(3) == 0) ? 9600 : ((random_range(1) == 0) ? 1500 : random_range(9600, 1));
+      send_b(length);
+      total += blocks_of(length);
+    end
+    duration = longint'(workload_blocks) * 4 * 8 / 10 - 2000;
+    measure_from = cycle + 2000;
+    measure_to = measure_from + duration;
+    drain(workload_blocks * 8 + 20000, "workload");
+    if (measure_tx_blocks == 0 || measure_rx_blocks == 0) begin
+      fail("workload: no blocks in the measurement window");
+    end else begin
+      tx_figure = real'(duration) / real'(measure_tx_blocks);
+      rx_figure = real'(duration) / real'(measure_rx_blocks);
+      note($sformatf("workload: %0d cycles, line_tx %0d blocks (%0d data), line_rx %0d blocks (%0d data)",
+                     duration, measure_tx_blocks, measure_tx_data, measure_rx_blocks, measure_rx_data));
+      if (measure_tx_data > 0 && measure_rx_data > 0) begin
+        note($sformatf("workload: data only, %.3f cycles per block on line_tx and %.3f on line_rx",
+                       real'(duration) / real'(measure_tx_data), real'(duration) / real'(measure_rx_data)));
+      end
+      $display("FIGURE tx_cycles_per_block %.3f", tx_figure);
+      $display("FIGURE rx_cycles_per_block %.3f", rx_figure);
+    end
+    note($sformatf("workload: sequence numbers wrapped %0d times on line_tx and %0d times on line_rx", tx_wraps, rx_wraps));
+    if (workload_blocks > 65536 && (tx_wraps == 0 || rx_wraps == 0)) begin
+      fail("workload: sequence numbers did not wrap in both directions");
+    end
+  endtask
+
+  // frame lengths through both realigners
+  task automatic test_frames();
+    int special [7] = '{119, 120, 121, 240, 241, 1500, 9600};
+    u_src_a.gap_permille = 150;
+    u_src_b.gap_permille = 150;
+    host_rx_ready_permille = 800;
+    for (int length = 1; length <= 600; length++) begin
+      send_a(length);
+      send_b(601 - length);
+    end
+    foreach (special[i]) begin
+      send_a(special[i]);
+      send_b(special[i]);
+    end
+    // a sparse tkeep closes the frame at that beat
+    send_a(200, 2);
+    send_a(64, 0);
+    send_a(1500, 20);
+    drain(120000, "frames");
+  endtask
+
+  // loss, gap pattern, burst, damage, duplicates and out-of-window blocks
+  task automatic test_loss();
+    logic [15:0] first;
+    logic [15:0] burst;
+    logic [15:0] seq;
+    int wrong;
+    int expected;
+    block_t blk;
+
+    // gap pattern: ack 100 with only 101 and 105 received
+    for (int i = 0; i < 100; i++) begin
+      send_b(1 + i);
+    end
+    drain(20000, "loss: first 100 blocks");
+    if (u_far.tx_write != 16'd100) begin
+      fail($sformatf("loss: far end at sequence %0d, expected 100", u_far.tx_write));
+    end
+    u_line_in.drop_seq = '{16'd100, 16'd102, 16'd103, 16'd104};
+    gap_ack = 16'd100;
+    gap_count = 6;
+    gap_bits = 64'b100010;
+    gap_result = -1;
+    gap_probe = 1;
+    send_b(720);
+    drain(20000, "loss: gap pattern");
+    if (gap_result < 0) begin
+      fail("loss: no control block reported ack 100 with count 6");
+      gap_probe = 0;
+    end
+
+    // one loss, then a burst of 100
+    settle(400, 20000);
+    first = next_new_seq;
+    burst = first + 16'd200;
+    u_line_out.drop_seq.push_back(first + 16'd20);
+    for (int i = 0; i < 100; i++) begin
+      u_line_out.drop_seq.push_back(burst + 16'(i));
+    end
+    for (int i = 0; i < 65536; i++) begin
+      tx_sends[i] = 0;
+    end
+    for (int i = 0; i < 46; i++) begin
+      send_a(1500);
+    end
+    drain(40000, "loss: burst");
+    wrong = 0;
+    for (int i = 0; i < 46 * 13; i++) begin
+      seq = first + 16'(i);
+      expected = (i == 20 || (i >= 200 && i < 300)) ? 2 : 1;
+      if (tx_sends[seq] != expected) begin
+        wrong++;
+        if (wrong <= 5) begin
+          fail($sformatf("loss: block %0d sent %0d times, expected %0d", seq, tx_sends[seq], expected));
+        end
+      end
+    end
+    note($sformatf("loss: burst of 100 recovered, %0d blocks with a wrong send count", wrong));
+
+    // random loss, damage and misplaced last in both directions
+    u_line_out.loss_permille = 15;
+    u_line_in.loss_permille = 15;
+    u_line_out.control_loss_permille = 60;
+    u_line_in.control_loss_permille = 60;
+    u_line_out.damage_permille = 10;
+    u_line_in.damage_permille = 10;
+    u_line_out.misplace_permille = 4;
+    u_line_in.misplace_permille = 4;
+    u_src_a.gap_permille = 100;
+    u_src_b.gap_permille = 100;
+    queue_traffic(1500, 1500, 3000);
+    drain(80000, "loss: random");
+    u_line_out.loss_permille = 0;
+    u_line_in.loss_permille = 0;
+    u_line_out.control_loss_permille = 0;
+    u_line_in.control_loss_permille = 0;
+    u_line_out.damage_permille = 0;
+    u_line_in.damage_permille = 0;
+    u_line_out.misplace_permille = 0;
+    u_line_in.misplace_permille = 0;
+
+    // duplicates, out-of-window blocks and a damaged header towards the design
+    settle(400, 20000);
+    for (int i = 0; i < 40; i++) begin
+      send_b(1500);
+    end
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(150);
+      while (u_line_in.beat_index != 0) begin
+        wait_cycles(1);
+      end
+      case (i % 3)
+        0: begin
+          blk = u_far.tx_store[int'(u_far.tx_base - 16'd3) % 1024];
+          u_line_in.inject(blk);
+        end
+        1: begin
+          blk = u_far.tx_store[int'(u_far.tx_base) % 1024];
+          blk[31:16] = u_far.tx_send + 16'(window_blocks + 5 * i);
+          u_line_in.inject(block_seal(blk));
+        end
+        default: begin
+          blk = u_far.tx_store[int'(u_far.tx_send - 16'd1) % 1024];
+          blk[31:16] = blk[31:16] - 16'd2;
+          u_line_in.inject(blk);
+        end
+      endcase
+    end
+    drain(40000, "loss: duplicates");
+  endtask
+
+  // NACK to reissue latency on an idle line
+  task automatic test_latency();
+    logic [15:0] first;
+    block_t nack;
+    int worst;
+    apb_write(REG_TIMEOUT, 32'hFFFF);
+    send_a(300);
+    drain(20000, "latency: warm-up");
+    settle(500, 20000);
+    u_far.quiet = 1;
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      first = next_new_seq;
+      send_a(200);
+      while (tx_sends[first + 16'd1] == 0 || seq_known[first + 16'd1] == 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(60 + trial);
+      nack = control_block(1'b0, first, first + 16'(window_blocks), 2, u_far.tx_base, u_far.epoch, dut_epoch);
+      nack[129] = 1'b1;
+      nack = block_seal(nack);
+      probe_block = nack;
+      probe_armed = 1;
+      latency_seq = first;
+      latency_result = -1;
+      latency_armed = 1;
+      u_line_in.inject(nack);
+      for (int i = 0; i < 300 && latency_result < 0; i++) begin
+        wait_cycles(1);
+      end
+      assert (latency_result >= 0 && latency_result <= 14)
+        else $error("NACK to reissue latency %0d cycles in trial %0d", latency_result, trial);
+      note($sformatf("latency: trial %0d, NACK landed %0d cycles after the last send, reissue after %0d cycles",
+                     trial, 60 + trial, latency_result));
+      if (latency_result > worst) begin
+        worst = latency_result;
+      end
+      latency_armed = 0;
+      nack = block_seal(control_block(1'b0, first + 16'd2, first + 16'd2 + 16'(window_blocks), 0, u_far.tx_base, u_far.epoch, dut_epoch));
+      u_line_in.inject(nack);
+      wait_cycles(50 + 3 * trial);
+    end
+    note($sformatf("latency: worst %0d cycles", worst));
+    u_far.quiet = 0;
+    drain(20000, "latency");
+  endtask
+
+  // receive backpressure, line backpressure and a full window
+  task automatic test_backpressure();
+    int sent_before;
+    int low_cycles;
+    u_src_b.gap_permille = 0;
+    for (int i = 0; i < 160; i++) begin
+      send_b(1500);
+    end
+    wait_cycles(600);
+    host_rx_hold = 1;
+    wait_cycles(3000);
+    sent_before = u_far.sent_first;
+    wait_cycles(200);
+    if (u_far.sent_first != sent_before) begin
+      fail("backpressure: far end still sending new blocks with host_rx_tready held low");
+    end
+    host_rx_hold = 0;
+    wait_cycles(1000);
+    if (u_far.sent_first == sent_before) begin
+      fail("backpressure: far end window did not reopen after host_rx_tready returned");
+    end
+    drain(60000, "backpressure: host_rx held");
+
+    // random backpressure everywhere
+    u_line_out.ready_permille = 500;
+    u_line_in.ready_permille = 700;
+    host_rx_ready_permille = 500;
+    u_src_a.gap_permille = 300;
+    u_src_b.gap_permille = 300;
+    queue_traffic(800, 800, 9600);
+    drain(80000, "backpressure: random");
+    u_line_out.ready_permille = 1000;
+    u_line_in.ready_permille = 1000;
+    host_rx_ready_permille = 1000;
+    u_src_a.gap_permille = 0;
+    u_src_b.gap_permille = 0;
+
+    // line_tx blocked until the window is full
+    settle(400, 20000);
+    u_line_out.ready_permille = 0;
+    for (int i = 0; i < window_blocks / 10 + 20; i++) begin
+      send_a(1200);
+    end
+    low_cycles = 0;
+    for (int i = 0; i < 4000; i++) begin
+      wait_cycles(1);
+      low_cycles = host_tx_tready ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 400) begin
+      fail("backpressure: host_tx_tready still high with line_tx blocked and the window full");
+    end
+    u_line_out.ready_permille = 1000;
+    drain(60000, "backpressure: window full");
+  endtask
+
+  // fades in mid-traffic
+  task automatic test_fade();
+    u_src_a.gap_permille = 50;
+    u_src_b.gap_permille = 50;
+    queue_traffic(3000, 3000, 9600);
+    for (int i = 0; i < 14; i++) begin
+      int length;
+      wait_cycles(random_range(1500, 200));
+      // start in mid-block on line_tx, or end in mid-block on the far end's line
+      @(negedge clk);
+      if (i % 2 == 0) begin
+        for (int w = 0; w < 400 && !(tx_beats == 1 || tx_beats == 2); w++) begin
+          @(negedge clk);
+        end
+      end
+      length = (i % 3 == 0) ? random_range(6, 1) : ((i % 3 == 1) ? random_range(120, 10) : random_range(1200, 300));
+      fade = 1'b1;
+      repeat (length) @(negedge clk);
+      if (i % 2 == 1) begin
+        for (int w = 0; w < 400 && !(u_line_in.beat_index == 1 || u_line_in.beat_index == 2); w++) begin
+          @(negedge clk);
+        end
+      end
+      fade = 1'b0;
+    end
+    drain(80000, "fade");
+    note($sformatf("fade: latest block start %0d cycles into a fade", fade_start_worst));
+  endtask
+
+  // core reset right after a given number of beats of a frame or block have moved on one stream
+  task automatic reset_at_beat(int stream, int position);
+    int beat;
+    bit done;
+    bit aligned;
+    bit moving;
+    bit last;
+    int waited;
+    beat = 0;
+    done = 0;
+    aligned = 0;
+    waited = 0;
+    while (!done && waited < 20000) begin
+      // read at the falling edge what moves at the next rising edge
+      @(negedge clk);
+      waited++;
+      case (stream)
+        0: begin
+          moving = host_tx_tvalid && host_tx_tready;
+          last = host_tx_tlast;
+        end
+        1: begin
+          moving = host_rx_tvalid && host_rx_tready;
+          last = host_rx_tlast;
+        end
+        2: begin
+          moving = line_tx_valid && line_tx_ready;
+          last = line_tx_last;
+        end
+        default: begin
+          moving = line_rx_valid && line_rx_ready;
+          last = line_rx_last;
+        end
+      endcase
+      if (moving) begin
+        @(posedge clk);
+        beat = last ? 0 : beat + 1;
+        done = aligned && beat == position && (position > 0 || last);
+        aligned = aligned || last;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("reset_core: stream %0d never reached beat %0d", stream, position));
+      far_state_note();
+    end
+    #(0.25);
+    rst_n = 1'b0;
+    core_reset_begin();
+    #(40.0 + 5.0 * real'(position));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+    u_src_a.gap_permille = 100;
+    u_src_b.gap_permille = 100;
+    host_rx_ready_permille = 700;
+
+    // every beat position of each stream
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int position = 0; position < (stream < 2 ? 5 : 4); position++) begin
+        if (u_src_a.pending() < 10 || u_src_b.pending() < 10) begin
+          queue_traffic(200, 200, 1500);
+        end
+        reset_at_beat(stream, position);
+        wait_restart(4000, $sformatf("reset_core: stream %0d beat %0d", stream, position));
+        wait_cycles(random_range(400, 100));
+      end
+    end
+    drain(40000, "reset_core: beat positions");
+
+    // in mid-traffic with the enables idle
+    send_a(1500);
+    send_b(1500);
+    while (u_src_a.pending() != 0 || u_src_b.pending() != 0) begin
+      wait_cycles(1);
+    end
+    settle(40, 4000);
+    core_reset(40.0);
+    wait_restart(4000, "reset_core: idle enables");
+    send_a(600);
+    send_a(600);
+    drain(20000, "reset_core: idle enables");
+
+    // random times and lengths, with an access in the first cycle after release
+    queue_traffic(2500, 2500, 9600);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random_range(2500, 300));
+      core_reset(40.0 + real'(random_range(200)), 0.1 + 0.1 * real'(random_range(7)));
+      @(posedge pclk);
+      u_apb.read(REG_STATUS, data, error);
+      note($sformatf("reset_core: STATUS %h right after release", data));
+      wait_restart(4000, "reset_core: random");
+    end
+    drain(40000, "reset_core: random");
+
+    // both resets at their minimum length from a random state
+    queue_traffic(600, 600, 3000);
+    wait_cycles(random_range(2000, 500));
+    both_reset(40.0);
+    wait_restart(4000, "reset_core: both");
+    settings_check(window_blocks, 256, 80, 64, "reset_core: both");
+    drain(60000, "reset_core: both");
+  endtask
+
+  // settings across resets
+  task automatic write_settings(int window);
+    apb_write(REG_WINDOW, window);
+    apb_write(REG_TIMEOUT, 300);
+    apb_write(REG_HOLDOFF, 90);
+    apb_write(REG_ACK_INTERVAL, 20);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    u_src_a.gap_permille = 0;
+
+    write_settings(37);
+    settings_check(37, 300, 90, 20, "reset_apb: written");
+    check_window(37, "reset_apb: written");
+
+    // APB reset alone
+    apb_reset(40.0);
+    settings_check(window_blocks, 256, 80, 64, "reset_apb: after presetn");
+    check_window(window_blocks, "reset_apb: after presetn");
+
+    // core reset alone
+    write_settings(41);
+    core_reset(40.0);
+    wait_restart(4000, "reset_apb: core reset");
+    settings_check(41, 300, 90, 20, "reset_apb: after rst_n");
+    check_window(41, "reset_apb: after rst_n");
+
+    // APB reset alone in mid-traffic
+    queue_traffic(600, 600, 3000);
+    wait_cycles(1500);
+    apb_reset(40.0);
+    apb_read(REG_WINDOW, data);
+    drain(40000, "reset_apb: mid-traffic");
+
+    // length of a settings transfer
+    u_apb.write(REG_WINDOW, 30, error);
+    waits = u_apb.last_wait;
+    note($sformatf("reset_apb: settings write takes %0d wait states", waits));
+
+    // each reset in each cycle of a settings transfer
+    for (int k = 0; k <= waits + 2; k++) begin
+      for (int which = 0; which < 3; which++) begin
+        int value;
+        string name;
+        value = 20 + k;
+        name = (which == 0) ? "APB" : ((which == 1) ? "core" : "both");
+        fork
+          u_apb.write(REG_WINDOW, value, error);
+          begin
+            repeat (k + 1) @(posedge pclk);
+            case (which)
+              0: apb_reset(40.0, 0.5);
+              1: core_reset(40.0);
+              default: both_reset(40.0);
+            endcase
+          end
+        join
+        wait_restart(4000, "reset_apb: reset in a transfer");
+        apb_read(REG_WINDOW, data);
+        if (which == 1 && data != value) begin
+          fail($sformatf("reset_apb: WINDOW reads %0d after a core reset in cycle %0d of its write", data, k));
+        end
+        if (which != 1 && data != value && data != window_blocks) begin
+          fail($sformatf("reset_apb: WINDOW reads %0d after %s resets in cycle %0d of its write", data, name, k));
+        end
+        check_window(int'(data), $sformatf("reset_apb: %s reset in cycle %0d", name, k));
+      end
+    end
+
+    // each reset in each cycle of a counter transfer
+    u_apb.write(REG_SNAPSHOT, 1, error);
+    waits = u_apb.last_wait;
+    note($sformatf("reset_apb: snapshot write takes %0d wait states", waits));
+    for (int k = 0; k <= waits + 2; k++) begin
+      for (int which = 0; which < 3; which++) begin
+        fork
+          u_apb.write(REG_SNAPSHOT, 1, error);
+          begin
+            repeat (k + 1) @(posedge pclk);
+            case (which)
+              0: apb_reset(40.0, 0.5);
+              1: core_reset(40.0);
+              default: both_reset(40.0);
+            endcase
+          end
+        join
+        wait_restart(4000, "reset_apb: reset in a snapshot");
+        apb_write(REG_SNAPSHOT, 1);
+        apb_read(REG_COUNTER, data);
+      end
+    end
+    send_a(500);
+    send_b(500);
+    drain(40000, "reset_apb");
+  endtask
+
+  // far-end restarts
+  task automatic test_restart();
+    logic [15:0] first;
+    int aborted;
+    int stale;
+    int beats;
+    int sent;
+    u_src_a.gap_permille = 0;
+    u_src_b.gap_permille = 0;
+
+    // (a) stale control blocks in flight across a core reset
+    queue_traffic(800, 800, 1500);
+    wait_cycles(1500);
+    stale = rx_good_controls;
+    core_reset(40.0);
+    wait_restart(4000, "restart: stale control");
+    note($sformatf("restart: %0d control blocks reached the design during its restart", rx_good_controls - stale));
+    drain(40000, "restart: stale control");
+
+    // (b) selectively acknowledged blocks resent after the far end's reset
+    settle(500, 20000);
+    first = next_new_seq;
+    u_line_out.drop_seq.push_back(first);
+    u_line_out.drop_seq.push_back(first);
+    send_a(1200);
+    wait_cycles(500);
+    far_reset_pulse(12);
+    drain(40000, "restart: selective acknowledges");
+
+    // (c) far-end reset during a partly delivered frame
+    settle(500, 20000);
+    aborted = u_chk_b.frames_aborted;
+    beats = u_chk_b.beats;
+    sent = u_far.sent_first;
+    send_b(9600);
+    while (u_chk_b.beats < beats + 10 || u_far.sent_first < sent + 30) begin
+      wait_cycles(1);
+    end
+    wait_cycles(60);
+    far_reset_pulse(12);
+    wait_cycles(1500);
+    if (u_chk_b.frames_aborted != aborted + 1) begin
+      fail($sformatf("restart: %0d aborted frames on host_rx after the far-end reset, expected 1", u_chk_b.frames_aborted - aborted));
+    end
+    drain(40000, "restart: aborted frame");
+
+    // (d) design reset with the far end's base in mid-frame
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      settle(500, 20000);
+      send_b(9600);
+      send_b(9600);
+      wait_cycles(450 + 70 * attempt);
+      core_reset(40.0);
+      wait_restart(4000, "restart: mid-frame base");
+      wait_cycles(400);
+      drain(40000, "restart: mid-frame base");
+      note($sformatf("restart: far-end base in mid-frame at the restart: %0b", u_far.restart_base_mid_frame));
+      if (u_far.restart_base_mid_frame) begin
+        break;
+      end
+    end
+    if (!u_far.restart_base_mid_frame) begin
+      fail("restart: the far end's base was never in mid-frame, case not reached");
+    end
+
+    // random far-end and design resets in traffic
+    queue_traffic(2000, 2000, 9600);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random_range(2000, 300));
+      if (i % 2 == 0) begin
+        far_reset_pulse(random_range(60, 5));
+      end else begin
+        core_reset(40.0 + real'(random_range(100)));
+      end
+    end
+    drain(40000, "restart: random");
+  endtask
+
+  // window settings and the sequence wrap
+  task automatic test_window();
+    check_window(window_blocks, "window: default");
+    apb_write(REG_WINDOW, 1);
+    queue_traffic(12, 30, 600);
+    drain(30000, "window: WINDOW 1");
+    apb_write(REG_WINDOW, 7);
+    u_line_out.loss_permille = 20;
+    queue_traffic(100, 60, 1500);
+    drain(30000, "window: WINDOW 7");
+    u_line_out.loss_permille = 0;
+    apb_write(REG_WINDOW, window_blocks);
+    u_far.tx_window = 64;
+    queue_traffic(300, 800, 3000);
+    drain(60000, "window: far window 64");
+    u_far.tx_window = window_blocks;
+  endtask
+
+  // registers and counters
+  int counter_value [13];
+
+  task automatic test_apb();
+    logic [31:0] data;
+    block_t blk;
+    int bad_blocks;
+    int good_controls;
+    int good_data;
+    int delivered;
+    int dropped_host;
+    int frames_in;
+
+    settings_check(window_blocks, 256, 80, 64, "apb: defaults");
+    apb_check(REG_STATUS, 0, "apb: STATUS");
+    apb_check(REG_ID | 12'h003, 32'h5741_5251, "apb: paddr[1:0] ignored");
+
+    // byte strobes
+    apb_write(REG_WINDOW, 32'h0000_0064);
+    apb_write(REG_WINDOW, 32'h0000_0101, 0, 4'b0001);
+    apb_check(REG_WINDOW, 32'h0000_0001, "apb: strobe byte 0");
+    apb_write(REG_WINDOW, 32'h0000_0100, 0, 4'b0010);
+    apb_check(REG_WINDOW, 32'h0000_0101, "apb: strobe byte 1");
+    apb_write(REG_TIMEOUT, 32'h0000_1234);
+    apb_write(REG_HOLDOFF, 32'h0000_0002);
+    apb_write(REG_ACK_INTERVAL, 32'h0000_0001);
+    settings_check(257, 32'h1234, 2, 1, "apb: written");
+
+    // values out of range, unmapped and read-only addresses
+    apb_write(REG_WINDOW, 0, 1);
+    apb_write(REG_WINDOW, window_blocks + 1, 1);
+    apb_write(REG_TIMEOUT, 0, 1);
+    apb_write(REG_HOLDOFF, 1, 1);
+    apb_write(REG_ACK_INTERVAL, 0, 1);
+    settings_check(257, 32'h1234, 2, 1, "apb: after rejected writes");
+    apb_write(REG_ID, 1, 1);
+    apb_write(REG_PARAMS, 1, 1);
+    apb_write(REG_STATUS, 1, 1);
+    apb_write(REG_COUNTER, 1, 1);
+    apb_write(12'h008, 1, 1);
+    apb_write(12'h028, 1, 1);
+    apb_read(12'h00C, data, 1);
+    apb_read(12'h03C, data, 1);
+    apb_read(REG_COUNTER + 12'd52, data, 1);
+    apb_read(12'hFFC, data, 1);
+    apb_check(REG_ID, 32'h5741_5251, "apb: ID after write");
+    apb_write(REG_WINDOW, window_blocks);
+    apb_write(REG_TIMEOUT, 256);
+    apb_write(REG_HOLDOFF, 80);
+    apb_write(REG_ACK_INTERVAL, 64);
+
+    // counters after known traffic, with damaged and duplicate blocks towards the design
+    frames_in = 0;
+    for (int i = 0; i < 120; i++) begin
+      send_a(1 + 37 * i);
+      send_b(1 + 41 * i);
+    end
+    drain(60000, "apb: traffic");
+    settle(500, 20000);
+    blk = u_far.tx_store[int'(u_far.tx_base - 16'd2) % 1024];
+    u_line_in.inject(blk);
+    blk[300] = !blk[300];
+    u_line_in.inject(blk);
+    u_line_in.inject(blk, 3);
+    settle(500, 20000);
+    apb_write(REG_SNAPSHOT, 1);
+    for (int n = 0; n < 13; n++) begin
+      apb_read(REG_COUNTER + 12'(4 * n), data);
+      counter_value[n] = int'(data);
+    end
+    note($sformatf("apb: counters %p", counter_value));
+    if (counter_value[0] + counter_value[1] != u_src_a.frames_sent) begin
+      fail($sformatf("apb: counters 0 and 1 sum to %0d, host_tx took %0d frames", counter_value[0] + counter_value[1], u_src_a.frames_sent));
+    end
+    if (counter_value[2] != tx_first_sends) begin
+      fail($sformatf("apb: counter 2 is %0d, %0d data blocks sent first", counter_value[2], tx_first_sends));
+    end
+    if (counter_value[3] != tx_reissues) begin
+      fail($sformatf("apb: counter 3 is %0d, %0d reissues", counter_value[3], tx_reissues));
+    end
+    if (counter_value[4] != tx_controls) begin
+      fail($sformatf("apb: counter 4 is %0d, %0d control blocks", counter_value[4], tx_controls));
+    end
+    if (counter_value[5] != 0) begin
+      fail($sformatf("apb: counter 5 is %0d timer expiries without loss", counter_value[5]));
+    end
+    if (counter_value[6] != rx_good_data - 1) begin
+      fail($sformatf("apb: counter 6 is %0d, %0d good data blocks of which 1 duplicate", counter_value[6], rx_good_data));
+    end
+    if (counter_value[7] != rx_bad_blocks) begin
+      fail($sformatf("apb: counter 7 is %0d, %0d bad blocks", counter_value[7], rx_bad_blocks));
+    end
+    if (counter_value[8] != 1) begin
+      fail($sformatf("apb: counter 8 is %0d, expected 1 duplicate", counter_value[8]));
+    end
+    if (counter_value[9] != rx_good_controls) begin
+      fail($sformatf("apb: counter 9 is %0d, %0d good control blocks", counter_value[9], rx_good_controls));
+    end
+    if (counter_value[10] != u_chk_b.frames_good) begin
+      fail($sformatf("apb: counter 10 is %0d, %0d frames delivered", counter_value[10], u_chk_b.frames_good));
+    end
+    if (counter_value[11] != 0) begin
+      fail($sformatf("apb: counter 11 is %0d without an abort", counter_value[11]));
+    end
+
+    // core registers during and after a core reset
+    fork
+      core_reset(2000.0);
+      begin
+        #(300.0);
+        apb_read(REG_COUNTER, data, 1);
+        apb_read(REG_SNAPSHOT, data, 1);
+        apb_read(REG_STATUS, data);
+        if (data[0] != 1'b1) begin
+          fail($sformatf("apb: STATUS %h during a core reset", data));
+        end
+        apb_write(REG_ACK_INTERVAL, 32);
+        apb_check(REG_ACK_INTERVAL, 32, "apb: write during a core reset");
+      end
+    join
+    wait_restart(4000, "apb: core reset");
+    apb_check(REG_COUNTER, 0, "apb: counter before the first snapshot");
+    apb_check(REG_STATUS, 0, "apb: STATUS after the core reset");
+    apb_write(REG_SNAPSHOT, 1);
+    send_a(100);
+    send_b(100);
+    drain(20000, "apb");
+  endtask
+
+  // idle with everything acknowledged
+  task automatic test_idle();
+    apb_write(REG_TIMEOUT, 16);
+    queue_traffic(300, 300, 3000);
+    drain(40000, "idle: traffic");
+    settle(1500, 30000);
+    for (int i = 0; i < 16 * 16 * 12; i++) begin
+      @(posedge clk);
+      if (line_tx_valid) begin
+        fail("idle: line_tx_valid with everything acknowledged");
+        break;
+      end
+    end
+    send_a(3000);
+    send_b(3000);
+    drain(20000, "idle: after");
+  endtask
+
+  // short run for the depth check
+  task automatic test_depth();
+    int special [7] = '{119, 120, 121, 240, 241, 1500, 9600};
+    foreach (special[i]) begin
+      send_a(special[i]);
+      send_b(special[i]);
+    end
+    drain(40000, "depth: frames");
+    check_window(window_blocks, "depth");
+  endtask
