@@ -2,7 +2,7 @@
 // The bitmap is indexed by slot. The acknowledge runs a four-stage scan, one 64-bit group per pass, that
 // moves ack to the first unreceived sequence number and never past the delivery pointer plus the window.
 // The published ack, ack slot and count are registered together so that the control builder always
-// reads a consistent set, and rx_version steps in the cycle that this set or the bitmap changes.
+// reads a consistent set, and rx_version steps in the cycle that this set changes.
 module arq_rx_tracker #(
   parameter int WINDOW_BLOCKS = 512,
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS),
