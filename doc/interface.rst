@@ -140,8 +140,9 @@ handshake return to idle.
    * - ``rst_n`` alone
      - Clears the ARQ state and drops the contents of both buffers. The
        settings in force return to their defaults, and the APB side sends every
-       register value again once the core leaves reset. The segmenter drops
-       ``host_tx`` beats up to and including the next ``tlast``. The restart
+       register value again once the core leaves reset. When the reset cut a
+       frame on ``host_tx`` the segmenter drops the rest of that frame, up to
+       and including its last beat. A reset between frames drops nothing. The restart
        rules of the specification bring the far end along. APB accesses to
        core registers (counters and SNAPSHOT) complete with ``apb_pslverr``.
    * - ``presetn`` alone
@@ -149,7 +150,9 @@ handshake return to idle.
        setting in force equals the register once the transfer completes. The
        data path keeps running.
    * - both
-     - As a power-up.
+     - As a power-up. The segmenter cannot know whether the host is in the
+       middle of a frame, so it drops ``host_tx`` beats up to and including
+       the first end of frame.
 
 From the first edge of a reset no transfer completes on any port:
 ``host_tx_tready``, ``host_rx_tvalid``, ``line_tx_valid``, ``line_rx_ready``

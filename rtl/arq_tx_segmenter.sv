@@ -9,6 +9,7 @@ module arq_tx_segmenter #(
 ) (
   input  logic                             clk,
   input  logic                             core_reset,
+  input  logic                             power_on_reset,
   input  logic                             scan_en,
 
   input  logic [255:0]                     host_tx_tdata,
@@ -359,10 +360,35 @@ module arq_tx_segmenter #(
     end
   end
 
+  // host frame state across a core reset
+  // These flops see only the power-on reset, so that a core reset remembers
+  // whether it cut a host frame, and only then are beats dropped up to the next
+  // end. After power-up nothing is known, so the first frame end is awaited.
+  logic        push_q;
+  logic        push_last_q;
+  logic [31:0] push_keep_q;
+  logic        host_mid_frame;
+
+  always_ff @(posedge clk) begin
+    if (power_on_reset) begin
+      push_q <= 1'b0;
+      push_last_q <= 1'b0;
+      push_keep_q <= '0;
+      host_mid_frame <= 1'b1;
+    end else begin
+      push_q <= push;
+      push_last_q <= host_tx_tlast;
+      push_keep_q <= host_tx_tkeep;
+      if (push_q) begin
+        host_mid_frame <= ~push_last_q & (&push_keep_q);
+      end
+    end
+  end
+
   // drop after reset
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      dropping <= 1'b1;
+      dropping <= host_mid_frame;
       ev_frame_dropped <= 1'b0;
       ev_frame_accepted <= 1'b0;
     end else begin

@@ -100,6 +100,11 @@ module walpole_arq #(
   assign apb_reset_clk = ~apb_reset_n_clk;
   assign core_reset_pclk = ~core_reset_n_pclk;
 
+  // both resets together act as power-up
+  logic power_on_reset;
+
+  assign power_on_reset = apb_reset_clk & core_reset;
+
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
@@ -209,6 +214,7 @@ module walpole_arq #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_tx_segmenter (
     .clk(clk),
     .core_reset(core_reset),
+    .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
     .host_tx_tkeep(host_tx_tkeep),
@@ -262,7 +268,7 @@ module walpole_arq #(
   arq_window_tracker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_window_tracker (
     .clk(clk),
     .core_reset(core_reset),
-    .power_on_reset(apb_reset_clk & core_reset),
+    .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .cfg_window(cfg_window),
     .cfg_timeout(cfg_timeout),

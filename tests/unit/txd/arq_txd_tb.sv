@@ -9,6 +9,11 @@ module arq_txd_tb #(
 
   logic clk = 1'b0;
   logic core_reset = 1'b1;
+  logic power_on_reset = 1'b1;
+
+  always @(negedge core_reset) begin
+    power_on_reset = 1'b0;
+  end
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
@@ -52,6 +57,7 @@ module arq_txd_tb #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_segmenter (
     .clk(clk),
     .core_reset(core_reset),
+    .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
     .host_tx_tkeep(host_tx_tkeep),
