@@ -12,6 +12,7 @@ module arq_rx_checker
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     port_reset,
 
   input  logic [255:0]             line_rx_data,
   input  logic                     line_rx_last,
@@ -69,7 +70,7 @@ module arq_rx_checker
     end
   end
 
-  assign line_rx_ready = ready_q & ~core_reset;
+  assign line_rx_ready = ready_q & ~port_reset;
 
   // beat position
   logic [1:0] beat_index;

@@ -11,6 +11,7 @@ module arq_rx_deliver #(
 ) (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              port_reset,
   input  logic              scan_en,
 
   input  logic              rx_resync,
@@ -586,7 +587,7 @@ module arq_rx_deliver #(
     end
   end
 
-  assign host_rx_tvalid = out_valid & ~core_reset;
+  assign host_rx_tvalid = out_valid & ~port_reset;
 
   // frame events at the host handshake
   always_ff @(posedge clk) begin

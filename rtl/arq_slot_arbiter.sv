@@ -13,6 +13,7 @@ module arq_slot_arbiter #(
 ) (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              port_reset,
   input  logic              scan_en,
   input  logic [15:0]       cfg_ack_interval,
 
@@ -360,6 +361,6 @@ module arq_slot_arbiter #(
     end
   end
 
-  assign line_tx_valid = output_valid & ~core_reset;
+  assign line_tx_valid = output_valid & ~port_reset;
 
 endmodule

@@ -9,6 +9,7 @@ module arq_tx_segmenter #(
 ) (
   input  logic                             clk,
   input  logic                             core_reset,
+  input  logic                             port_reset,
   input  logic                             power_on_reset,
   input  logic                             scan_en,
 
@@ -120,7 +121,7 @@ module arq_tx_segmenter #(
   logic         head_clk;
   logic         spare_clk;
 
-  assign host_tx_tready = ready_q & ~core_reset;
+  assign host_tx_tready = ready_q & ~port_reset;
   assign push = host_tx_tvalid & host_tx_tready;
   assign head_free = ~head_valid | pop;
   assign head_load = head_free & (spare_valid | ready_q);

@@ -62,6 +62,7 @@ module walpole_arq #(
   logic apb_reset_n;
   logic apb_reset_n_clk;
   logic core_reset_n_pclk;
+  logic port_reset;
   logic core_reset;
   logic apb_reset;
   logic apb_reset_clk;
@@ -95,10 +96,19 @@ module walpole_arq #(
     .reset_n_out(core_reset_n_pclk)
   );
 
-  assign core_reset = ~core_reset_n;
+  assign port_reset = ~core_reset_n;
   assign apb_reset = ~apb_reset_n;
   assign apb_reset_clk = ~apb_reset_n_clk;
   assign core_reset_pclk = ~core_reset_n_pclk;
+
+  // core reset distribution
+  // The synchronizer output gates the port handshakes at once. The unit flops
+  // take a registered copy, which keeps the wide reset tree off the paths into
+  // their logic and releases one cycle after the ports, while every ready and
+  // valid register is still clear.
+  always_ff @(posedge clk) begin
+    core_reset <= port_reset;
+  end
 
   // both resets together act as power-up
   logic power_on_reset;
@@ -214,6 +224,7 @@ module walpole_arq #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_tx_segmenter (
     .clk(clk),
     .core_reset(core_reset),
+    .port_reset(port_reset),
     .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
@@ -303,6 +314,7 @@ module walpole_arq #(
   arq_slot_arbiter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_slot_arbiter (
     .clk(clk),
     .core_reset(core_reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .cfg_ack_interval(cfg_ack_interval),
     .fade_active(fade_active),
@@ -362,6 +374,7 @@ module walpole_arq #(
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_checker (
     .clk(clk),
     .core_reset(core_reset),
+    .port_reset(port_reset),
     .line_rx_data(line_rx_data),
     .line_rx_last(line_rx_last),
     .line_rx_valid(line_rx_valid),
@@ -445,6 +458,7 @@ module walpole_arq #(
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_deliver (
     .clk(clk),
     .core_reset(core_reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .rx_resync(rx_resync),
     .rx_resync_seq(rx_resync_seq),

@@ -73,7 +73,7 @@ module rx_path_tb #(
   logic [5:0]               events;
 
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_checker (
-    .clk(clk), .core_reset(core_reset),
+    .clk(clk), .core_reset(core_reset), .port_reset(core_reset),
     .line_rx_data(line_rx_data), .line_rx_last(line_rx_last), .line_rx_valid(line_rx_valid),
     .line_rx_ready(line_rx_ready),
     .rx_beat_valid(rx_beat_valid), .rx_beat_index(rx_beat_index), .rx_beat_data(rx_beat_data),
@@ -109,7 +109,7 @@ module rx_path_tb #(
   );
 
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_deliver (
-    .clk(clk), .core_reset(core_reset), .scan_en(1'b0),
+    .clk(clk), .core_reset(core_reset), .port_reset(core_reset), .scan_en(1'b0),
     .rx_resync(rx_resync), .rx_resync_seq(rx_resync_seq), .rx_ack_seq(rx_ack_seq), .rx_free(rx_free),
     .rxr_valid(rxr_valid), .rxr_bank(rxr_bank), .rxr_row(rxr_row), .rxr_ready(rxr_ready),
     .rxr_data_valid(rxr_data_valid), .rxr_data(rxr_data),

@@ -57,6 +57,7 @@ module arq_txd_tb #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_segmenter (
     .clk(clk),
     .core_reset(core_reset),
+    .port_reset(core_reset),
     .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
