@@ -206,6 +206,40 @@ held for the plan, and each fix is now in the specification.
      - ``backpressure`` with random ready on both output streams; the port
        budgets in sign-off timing.
 
+Found by the models and the bench
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R20
+     - serious
+     - After its own core reset a receiver took ``tx_base`` from the first good
+       control block. A block built before the far end saw the reset can carry
+       a ``tx_base`` that later acknowledges move past, or one below a frame
+       already delivered, so the receiver either waits for a block that the
+       far end no longer holds or delivers a frame twice. The protocol model
+       found the second case and the bench the first.
+     - The receiver takes ``tx_base`` only from the control block that echoes
+       its new epoch, the block that clears its restart flag.
+     - protocol model (no error in 10.4 million states); ``reset_core`` with
+       random reset times
+   * - R21
+     - moderate
+     - After every core reset the segmenter dropped ``host_tx`` beats up to the
+       next ``tlast``, so a reset that fell between frames lost a whole frame,
+       and so did every power-up.
+     - The segmenter keeps, on flops that only the power-on reset clears,
+       whether the host was in a frame, and drops the rest of a frame only when
+       the reset cut one. After power-up the first frame end is still awaited.
+     - ``reset_core``
+
 Open weakness
 -------------
 
