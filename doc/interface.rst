@@ -95,12 +95,19 @@ Host transmit stream
 ~~~~~~~~~~~~~~~~~~~~
 
 A frame is a run of beats ending with ``tlast``. ``tkeep`` must be all ones
-except on the ``tlast`` beat, where it is contiguous from byte 0. A beat whose
-``tkeep`` is not of that form ends the frame at that beat: its bytes up to the
-first clear ``tkeep`` bit are taken and the frame is closed as if ``tlast``
-were set. The beats that follow up to the real ``tlast`` then form a frame of
-their own. ``host_tx_tready`` is low while the window is full, while the
+except on the ``tlast`` beat, where it is contiguous from byte 0. Any beat that
+is not full ends the frame at that beat: its bytes up to the first clear
+``tkeep`` bit are taken and the frame is closed as if ``tlast`` were set. The
+beats that follow up to the real ``tlast`` then form a frame of their own. A
+``tlast`` beat with ``tkeep`` all zero closes the frame without adding bytes,
+and a frame with no bytes at all is discarded without a block and without
+being counted. ``host_tx_tready`` is low while the window is full, while the
 retransmit buffer holds off the writer, and in reset.
+
+Every 480 bytes of a frame a block ends exactly where a host beat ends. The
+engine sends such a block only once the next host beat has arrived, because
+that beat tells whether the frame ends there. A host that pauses after such a
+beat therefore delays the block until it continues.
 
 Host receive stream
 ~~~~~~~~~~~~~~~~~~~
@@ -111,7 +118,10 @@ end restarts while a frame is partly delivered, the frame is ended with one
 beat that has ``tlast`` and ``tuser`` set and ``tkeep`` all zero, and the host
 must drop the whole frame. ``tuser`` is zero on every other beat. After a local
 core reset a frame that was partly delivered stays unfinished, and the host
-must drop it.
+must drop it. A frame that was delivered just before a local core reset, and
+whose acknowledge had not reached the far end, is delivered again after the
+reset, and the host must accept or drop the repeat. ``host_rx_tdata`` bytes
+outside ``tkeep`` are not zeroed and carry no meaning.
 
 Line streams
 ~~~~~~~~~~~~
@@ -120,7 +130,9 @@ Each block is four beats with ``last`` on the fourth. The engine never sends a
 partial block. On ``line_rx`` a block whose ``last`` is not on its fourth beat is
 dropped, and counting restarts after that ``last``. ``line_rx_ready`` is high
 except in reset. While ``fade_active`` is high nothing is sent on ``line_tx``,
-apart from the rest of a block already started.
+apart from the blocks that were already committed when it rose. They go out
+whole, so a block can start on ``line_tx`` up to 6 cycles after
+``fade_active`` rises.
 
 Resets
 ------
@@ -142,17 +154,19 @@ handshake return to idle.
        settings in force return to their defaults, and the APB side sends every
        register value again once the core leaves reset. When the reset cut a
        frame on ``host_tx`` the segmenter drops the rest of that frame, up to
-       and including its last beat. A reset between frames drops nothing. The restart
-       rules of the specification bring the far end along. APB accesses to
-       core registers (counters and SNAPSHOT) complete with ``apb_pslverr``.
+       and including its last beat, and counts it in counter 1. A reset
+       between frames drops nothing. The restart rules of the specification
+       bring the far end along. APB accesses to core registers (counters and
+       SNAPSHOT) complete with ``apb_pslverr``.
    * - ``presetn`` alone
      - Restores the register defaults and sends them to the core, so that the
        setting in force equals the register once the transfer completes. The
-       data path keeps running.
+       data path keeps running. The counter registers read zero until the
+       next snapshot.
    * - both
      - As a power-up. The segmenter cannot know whether the host is in the
        middle of a frame, so it drops ``host_tx`` beats up to and including
-       the first end of frame.
+       the first end of frame. The restart epoch starts again.
 
 From the first edge of a reset no transfer completes on any port:
 ``host_tx_tready``, ``host_rx_tvalid``, ``line_tx_valid``, ``line_rx_ready``
@@ -161,11 +175,14 @@ and ``apb_pready`` are forced low by the asynchronously asserted reset.
 Registers
 ---------
 
-Registers are 32 bits at word addresses; ``apb_paddr[1:0]`` is ignored. Every
-access has at least one wait state. An access to an unmapped address, a write
-to a read-only register and a write of a value out of range complete with
-``apb_pslverr`` and change nothing. ``apb_pstrb`` selects the bytes written.
-Bits not listed read as zero.
+Registers are 32 bits at word addresses, and ``apb_paddr[1:0]`` is ignored.
+An access to an unmapped address, a write to a read-only register and a write
+of a value out of range complete with ``apb_pslverr`` and change nothing. Bits
+not listed read as zero. ``apb_pstrb[1:0]`` select the bytes written into the
+16-bit settings, and the range check applies to the merged value.
+``apb_pwdata[31:16]`` and ``apb_pstrb[3:2]`` are ignored. A settings write with
+``apb_pstrb`` all zero changes no bit but still makes a full transfer to the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +227,13 @@ Bits not listed read as zero.
      - STATUS
      - RO
      - 0
-     - [0] core in reset, [1] settings transfer in progress
+     - [0] core in reset, [1] settings transfer in progress or pending
    * - 0x024
      - SNAPSHOT
      - WO
      -
-     - a write copies every counter into the counter registers
+     - any write copies every counter into the counter registers, whatever
+       its data and strobes, and a read returns 0
    * - 0x040 + 4n
      - COUNTER n
      - RO
@@ -228,10 +246,41 @@ the core, so the setting is in force when the access completes. During a core
 reset such a write completes at once and the value is sent when the core leaves
 reset. A write that arrives while a resend after a reset is in flight waits for
 it and then starts its own transfer. A write to SNAPSHOT waits until the
-counters have been captured. Reads of counters return the captured values; they
-read zero until the first snapshot after a core reset.
+counters have been captured. Reads of counters return the captured values. They
+read zero until the first snapshot after either reset.
 
-Counters are 32 bits and wrap. Each counts events in ``clk``:
+STATUS bit 0 is the core reset as seen from ``pclk``. Bit 1 is set while a
+settings transfer is in flight and while the resend of every register after a
+reset is still due, so STATUS reads 0x3 during a core reset. A read of
+SNAPSHOT returns 0 without an error, except during a core reset, when every
+access to SNAPSHOT or a counter completes with ``apb_pslverr``.
+
+``apb_penable`` is not used. A transfer starts on the first ``pclk`` edge that
+sees ``apb_psel`` high and is answered no earlier than the second access cycle.
+The requester must therefore keep to the APB protocol, with ``apb_psel`` and the
+address, direction and data stable until ``apb_pready``. The access times below
+count ``pclk`` cycles from the setup phase up to and including the cycle with
+``apb_pready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``pclk`` cycles
+   * - any read
+     - 3 (one wait state)
+   * - settings write, no transfer in flight
+     - 6
+   * - settings write during a core reset
+     - 3
+   * - SNAPSHOT write
+     - 7
+   * - resend of every register after a reset
+     - done within 9 after the release
+
+Counters are 32 bits and wrap. Each counts events in ``clk`` a few cycles after
+the event. Data and control blocks are counted when they are committed to
+``line_tx``.
 
 .. list-table::
    :header-rows: 1
@@ -239,30 +288,34 @@ Counters are 32 bits and wrap. Each counts events in ``clk``:
    * - n
      - counter
    * - 0
-     - frames accepted on ``host_tx``
+     - frames accepted on ``host_tx``, counted when the last beat is taken in
    * - 1
-     - frames or frame tails dropped on ``host_tx`` after a core reset
+     - frames or frame tails dropped on ``host_tx`` after a reset, counted
+       when the last dropped beat is taken in
    * - 2
      - data blocks sent for the first time
    * - 3
-     - data blocks reissued
+     - data blocks reissued, for any cause
    * - 4
      - control blocks sent
    * - 5
-     - timer expiries
+     - timer expiries that marked a block pending (a block already pending or
+       acknowledged is not counted)
    * - 6
      - data blocks accepted on ``line_rx``
    * - 7
-     - blocks with a CRC error or a misplaced ``last``
+     - blocks with a CRC error or a misplaced ``last``, once per block
    * - 8
-     - good data blocks rejected (duplicate, outside the window, or before the
-       first control block after a reset)
+     - good data blocks rejected (byte count 0 or above 120, duplicate,
+       outside the window, or before the first control block after a reset)
    * - 9
      - good control blocks received
    * - 10
-     - frames delivered on ``host_rx``
+     - frames delivered on ``host_rx``, counted at the handshake of the
+       ``tlast`` beat
    * - 11
-     - frames aborted on ``host_rx``
+     - frames aborted on ``host_rx``, counted at the handshake of the aborted
+       beat
    * - 12
      - far-end restarts
 
@@ -284,7 +337,11 @@ Where requests meet
    * - a reissue and a new block due in one slot
      - the reissue goes first
    * - a control block due together with a pending block
-     - the control block goes first
+     - the control block goes first, unless it became due in the decision
+       cycle itself, when the data block already chosen goes first and the
+       control block next
+   * - a NACK landing in the cycle that the arbiter takes the same block
+     - the take wins and the NACK is dropped
    * - a segmenter write and a buffer read on one bank
      - the read wins and the write waits
    * - a line write and a deliver read on one receive bank

@@ -10,8 +10,8 @@ in ASAP7 at 1.06 GHz (943 ps). The targets come from the Walpole-ARQ
 requirements; the ports and registers seen by a user are given in the
 interface specification, and this document describes how the block meets them.
 
-Main sizes
-----------
+Main sizes and margins
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +33,77 @@ Main sizes
    * - clocks
      - ``clk`` 943 ps, ``pclk`` 10 ns and asynchronous to ``clk``
 
+Sequence number ``a`` is below ``b`` when ``(b - a) mod 2^16`` lies from 1 to
+2^15 - 1.
+
 One block slot of four cycles carries 128 bytes, so the line rate is
 128 * 8 / (4 * 0.943 ns) = 271 Gb/s raw and 120 * 8 / 3.772 ns = 254 Gb/s of
-payload. The window must cover one round trip of the link. At about 265 slots
-of round trip (the figure the plan is drawn for) a window of 512 leaves room for
-one round trip of reissues behind a full round trip of new data.
+payload. The design is drawn for a link round trip of about 265 slots, which is
+265 * 4 = 1060 cycles. A lost block is reported about one round trip after it
+was sent, and its reissue is acknowledged about one round trip later. The
+window of 512 blocks covers a round trip of new data and a round trip of
+reissues behind it, so the sender keeps sending new data while it recovers a
+loss.
+
+The settings in 16-cycle units are sized against that round trip. The default
+hold-off of 80 units is 1280 cycles, about one round trip of 1060 cycles with
+20% of margin. Because two hold-off maps alternate, a block's hold-off lasts
+from 640 to 1280 cycles by default, and only a setting of 133 or more (2 * 1060 / 16) makes the
+shortest hold-off cover the round trip. With the default a control block that
+left the far end before the reissue arrived can still cause a second reissue of
+a block that was reissued early in a half period. The default timeout of 256
+units is 4096 cycles, nearly four round trips, which keeps the timer clear of
+every block whose NACK and reissue are still on their way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - line rate, raw
+     - 128 bytes per 4 * 943 ps
+     - 271 Gb/s
+   * - payload rate
+     - 120 bytes per 4 * 943 ps
+     - 254 Gb/s
+   * - round trip
+     - about 265 slots of 4 cycles
+     - 1060 cycles
+   * - window
+     - a round trip of new data and a round trip of reissues
+     - 512 blocks
+   * - hold-off default
+     - 80 * 16
+     - 1280 cycles (640 at the least)
+   * - timeout default
+     - 256 * 16
+     - 4096 cycles
+   * - NACK to reissue
+     - built pipeline (see Pipelines), limit 14
+     - 11 cycles
+   * - ``line_tx_ready`` to load enable
+     - 943 - 28 - 470 ps
+     - 445 ps
+   * - ``host_rx_tready`` to load enable
+     - 943 - 28 - 380 ps
+     - 535 ps
+   * - minimum reset length
+     - 4 ``pclk`` cycles
+     - 40 ns
+
+The two ready inputs of the output streams drive the load enables of their
+output registers directly (see Port registering). Their paths have the clock
+period less the setup uncertainty of 28 ps and the port's input delay, which is
+470 ps on the line side and 380 ps on the host side.
+
+Each reset must stay asserted for 4 ``pclk`` cycles. A reset in one domain
+reaches the other domain through a two-stage synchronizer, which takes up to
+two ``pclk`` cycles on the APB side. The side that sees it then abandons a
+half-done settings or snapshot handshake and returns to idle, and the four
+cycles cover both steps. The APB side itself needs only one ``pclk`` edge inside the
+reset, and bench runs that swept the reset length passed down to 6 ns, so
+40 ns has ample margin.
 
 Block format
 ------------
@@ -109,6 +175,42 @@ missing. Every bit at or above ``count`` is zero. All other bits up to byte 123
 are zero. Every field sits in beats 0 to 2, so a receiver decodes and aligns
 it while beat 3 and the CRC verdict arrive.
 
+Descriptor words
+~~~~~~~~~~~~~~~~
+
+Each buffer slot has a 32-bit descriptor. In the retransmit buffer the
+segmenter writes it when the block is built, and the slot arbiter rewrites it
+at every send of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+   * - 0
+     - start of frame
+     - segmenter
+   * - 1
+     - end of frame
+     - segmenter
+   * - 8:2
+     - valid payload bytes
+     - segmenter
+   * - 9
+     - reissued (the block has been sent more than once)
+     - slot arbiter
+   * - 15:10
+     - zero
+     -
+   * - 31:16
+     - time of the last send, in units of 16 cycles
+     - slot arbiter
+
+The time is a free-running 16-bit count of 16-cycle units kept by the window
+tracker. In the reassembly buffer the descriptor of a slot is the header word
+of the received block (beat 0 bits 31:0).
+
 Protocol
 --------
 
@@ -118,8 +220,12 @@ Transmit window
 The transmitter holds three sequence numbers. ``base`` is the oldest block not
 yet acknowledged, ``send`` is the oldest block never sent, and ``write`` is the
 next block that the segmenter will build. Blocks from ``base`` up to ``write``
-are in the retransmit buffer. The segmenter stops while ``write - base``
-equals the ``WINDOW`` setting. A new block is sent only when ``send`` is below
+are in the retransmit buffer. A block counts as written when the buffer accepts
+its descriptor, and the buffer accepts a descriptor only after every beat
+accepted before it is in its bank, so a block below ``write`` can be read from
+the next cycle. Up to two blocks can be in the segmenter's pipeline beyond
+``write``. The segmenter's window check counts them, so ``write - base`` never
+exceeds the ``WINDOW`` setting. A new block is sent only when ``send`` is below
 the far end's credit ``limit``.
 
 A block's slot in either buffer is ``(base_slot + (seq - base_seq)) mod
@@ -130,6 +236,23 @@ and the in-order readers simply step their slot. Slot ``s`` lies in bank
 bank count. Its descriptor is row ``s mod 256`` of descriptor macro
 ``s div 256``.
 
+Frames into blocks
+~~~~~~~~~~~~~~~~~~
+
+The segmenter takes the bytes of a host beat up to its first clear ``tkeep``
+bit, and any beat that is not full ends the frame as if ``tlast`` were set. A
+frame with no bytes at all makes no block and raises no event. Every 480 bytes
+a block of a frame ends exactly on a host beat boundary. Such a block waits for
+the next host beat, because only that beat tells whether the frame has ended.
+When it is an empty closing beat (``tlast`` with no bytes), the frame ends on
+the waiting block.
+
+After a core reset alone the segmenter drops ``host_tx`` beats up to and
+including the next end of frame, but only when the reset cut a frame. It keeps
+track of whether the host is inside a frame in flops that are reset only when
+both resets are asserted together. After both resets it cannot know, and it
+drops beats up to and including the first end of frame.
+
 Control block processing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -138,19 +261,24 @@ A control block is acted on only when its CRC passes. Its ``ack``,
 clear and the local restart flag is clear (or is being cleared by this very
 block, see below). Then:
 
-* An ``ack`` outside the range from ``base`` to ``send`` is ignored, with the
-  rest of the block's acknowledge fields. Otherwise ``base`` moves to ``ack``
-  and the slots below it are freed.
+* An ``ack`` outside the range from ``base`` to ``send`` is ignored, together
+  with the rest of the block's acknowledge fields, the ``limit`` included.
+  Otherwise ``base`` moves to ``ack`` and the slots below it are freed.
 * For each bit ``i`` below ``count``: a set bit marks ``ack + i`` acknowledged
   (a selective acknowledge); a clear bit is a selective NACK and marks
   ``ack + i`` pending, unless it was never sent, is acknowledged, or is within
   its reissue hold-off.
 * ``limit`` replaces the credit limit.
 
+When the slot arbiter takes a block in the same cycle that a NACK for its slot
+lands, the take wins and the NACK is dropped. For a reissue the take starts
+the block's hold-off, which would mask that NACK a cycle later in any case.
+
 Slot decisions
 ~~~~~~~~~~~~~~
 
-Once per four-cycle slot the slot arbiter picks, in this order:
+The slot arbiter makes at most one decision every four cycles, one for each
+read sequence of four beats. It picks, in this order:
 
 1. a control block, when one is due;
 2. the oldest pending block (the first pending slot from ``base``);
@@ -163,25 +291,61 @@ the acknowledge interval (an APB setting, in slots) has passed since the last
 control block and the receive state has changed or a data block has arrived
 since then, at fade end, and every acknowledge interval while the local
 restart flag is set. After a core reset the first control block is due at
-once. With nothing received and everything acknowledged, the engine sends
-nothing, so an idle link stays idle.
+once, and so is the first one after the local restart flag clears. A freed
+slot counts as a change of the receive state, so the far end learns each new
+credit limit. With nothing received and everything acknowledged, the engine
+sends nothing, so an idle link stays idle.
 
-A picked block is checked again at the decision stage (still pending and not
+The control builder keeps a finished control block ready from its first build
+after reset on. When control is
+due, the arbiter raises ``ctl_hold`` one cycle before it commits, and from then
+on the control block goes first. When control becomes due in the decision cycle
+itself, the data block already chosen takes that slot and the control block
+takes the next one. This keeps the line at one block every 4.0 cycles under
+full load.
+
+The window tracker scans for the oldest pending block in every cycle, so a
+decision never waits for a scan phase. Decisions are at least four cycles
+apart, so each scan sees the bit that the previous take cleared. A picked
+block is checked again in the last scan stage (still pending and not
 acknowledged), because acknowledges can land while the scan runs. When the
-line is idle a slot starts in the cycle that a decision is ready. A pending
-block that is reissued starts a hold-off (an APB setting, by default about
-one round trip) during which NACKs for it are ignored, because every control
-block sent before the reissue arrives still reports it missing. Two hold-off
-bitmaps alternate, each cleared after half the hold-off, so the hold-off of
-one block lasts between one half and one whole setting.
+line is idle a slot starts in the cycle that a decision is ready.
 
-The timer reads the descriptor of the block at ``base`` and marks it pending
-when ``send`` is beyond ``base`` and that block's last send is older than the
-timeout. It never acts on an empty window.
+Hold-off and timer
+~~~~~~~~~~~~~~~~~~
 
-While ``fade_active`` is high the arbiter sends nothing, control blocks
-included. At fade end every sent and unacknowledged block is marked pending,
-its hold-off is cleared, and a control block goes first.
+A pending block that is reissued starts a hold-off (an APB setting, in units
+of 16 cycles) during which NACKs for it are ignored, because every control
+block sent before the reissue arrives still reports it missing. The hold-off
+bit of a slot is set when the arbiter takes the block. It is cleared when the
+slot is freed, when the slot is sent for the first time (so only reissues are
+held off), at fade end and at a far-end restart. Two hold-off maps alternate.
+Every ``HOLDOFF/2`` units the map that is not current is cleared and becomes
+the current one, which receives the new takes. The hold-off of one block
+therefore lasts between one half and one whole setting. A reissue that is
+itself lost is reported again after its hold-off, and the timer is the last
+resort.
+
+Every 16 cycles the timer reads the descriptor of the block at ``base``, as
+long as ``send`` is beyond ``base``, so it never acts on an empty window. It
+marks that block pending when its age, the current time less its time of last
+send in 16-cycle units, exceeds the ``TIMEOUT`` setting. It does not run during
+a fade or while the local restart flag is set. A descriptor read that overlaps
+a send of the same slot can return the time from before that send, so the
+result is dropped when the slot was taken in the last 12 to 16 cycles. A block
+that is already pending or acknowledged is left alone, and only a block that
+the timer marks pending counts as a timer expiry.
+
+Fade
+~~~~
+
+The arbiter registers ``fade_active``, and while the registered fade is high it
+commits nothing, control blocks included. A block committed before the
+registered fade rose still goes out whole, so a block can start on ``line_tx``
+up to 6 cycles after ``fade_active`` rises. A decision is final once it is
+made, and a fade that starts later does not cancel it. At fade end every sent
+and unacknowledged block is marked pending, the blocks sent at the start of the
+fade included, every hold-off bit is cleared, and a control block goes first.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,11 +361,17 @@ asserted together. After a core reset:
   equals its epoch. That block clears the flag and is applied in full.
 * While the flag is set, only the restart, ``epoch``, ``echo`` and ``tx_base``
   fields of received control blocks are used.
-* The receiver drops data blocks until it receives the good control block that
-  clears the restart flag. It then takes that block's ``tx_base`` as its
-  expected sequence number. A control block built before the far end saw the
-  reset can carry a ``tx_base`` for blocks that the receiver has already
-  delivered, so only a block that echoes the new epoch is trusted.
+* The receiver drops data blocks until the block that clears the flag. The
+  window tracker then fires ``rx_resync``, and the receiver takes that block's
+  ``tx_base`` as its expected sequence number. An earlier block from the far
+  end can carry a ``tx_base`` for blocks that the acknowledges we sent before
+  our reset have freed since, and taking it would deliver a frame twice. Only
+  the block that echoes the new epoch is trusted for this reason.
+* When the flag clears, a control block is due at once. The blocks that clear
+  the restart flags of the two ends carry the flag themselves, so neither end
+  applies their acknowledge fields or credit limit. The first control block
+  without the flag gives the far end our acknowledge and credit without
+  waiting an acknowledge interval.
 
 Each engine records the ``epoch`` of every good control block that it receives
 and sends it back as ``echo``. A good control block whose restart flag is set
@@ -212,9 +382,12 @@ with an aborted last beat. The transmitter clears every acknowledged and
 hold-off bit and marks every sent block that it still holds pending, because
 the far end has lost the blocks that it had acknowledged selectively.
 
-After taking a new expected sequence number the receiver frees blocks without
-delivering them until one with the start-of-frame flag arrives, so it never
-starts in the middle of a frame.
+On a resync the receiver keeps its delivery slot and moves only the sequence
+numbers. A data header decoded in the resync cycle was mapped with the old
+sequence numbers, so its block is rejected. After taking a new expected
+sequence number the receiver frees blocks without delivering them until one
+with the start-of-frame flag arrives, so it never starts in the middle of a
+frame.
 
 A frame that the receiver delivered just before its own core reset, and whose
 acknowledge never reached the sender, is delivered again after the reset. No
@@ -237,6 +410,199 @@ bit is set only when the CRC passes. The deliver unit reads the next expected
 slot once its received bit is set, strips the header, realigns the payload and
 sends it on the host receive stream. It frees the slot after its last beat is
 read, which moves the delivery pointer and the credit limit.
+
+A data block with a good CRC is still rejected when its byte count is 0 or
+above 120, when it lies outside the window, when its slot is already received,
+and before the good control block that clears the local restart flag. Beats
+after the fourth of an overlong block are not passed on to the window tracker,
+and a block with a CRC error or a misplaced ``last`` is counted once.
+
+``count`` is the highest received sequence number plus 1, minus ``ack``. It is
+0 after a resync. It is also 0 when the whole window is received, because
+``ack`` then stands at the delivery pointer plus ``WINDOW_BLOCKS``.
+``rx_version`` steps one cycle after each change of the published receive
+state, and ``ctl_wanted`` rises one cycle after such a change and at every
+freed slot. ``rx_version`` has 4 bits and wraps, so a control block whose
+snapshot is 16 changes old would clear ``nack_due`` and ``ctl_wanted`` as if it
+were current. A held block is rarely more than about 26 cycles old, so this is
+unlikely, but it is a known weakness.
+
+Pipelines
+---------
+
+Every unit is pipelined for 943 ps. The latencies below are the ones that
+other units and the testbench depend on, counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - last host beat of a block to the step of ``tx_write_seq``
+     - about 7
+   * - retransmit buffer read, request to data (``txr_*``)
+     - 3
+   * - timer descriptor read, acceptance to data (``txtr_*``)
+     - 2
+   * - last NACK beat at ``line_rx`` to first reissued beat at ``line_tx``
+     - 11
+   * - control block build, ``N = WINDOW_BLOCKS/64``
+     - N + 5 (13 at 512)
+   * - core reset release to the first control block ready
+     - N + 7 (15 at 512)
+   * - beat in the ``line_rx`` input register to its reassembly buffer write
+     - 2
+   * - reassembly buffer read, acceptance to data
+     - 2
+   * - last beat of a good block to the published ``ack``
+     - 6 to 9
+   * - change of the receive state to ``rx_version`` and ``ctl_wanted``
+     - 1
+   * - event pulse to its counter
+     - 2
+
+Transmit data path
+~~~~~~~~~~~~~~~~~~
+
+The segmenter takes host beats into a two-entry skid whose ready comes from a
+flop. A gearbox masks the head beat by ``tkeep`` and forms each block beat from
+it and the bytes left over from the previous host beat, with a four-way
+rotation at 64-bit grain. The next stage forms the header and eight partial CRC
+sums over 32 bits each. The stage after it folds them into the CRC state and
+gives the final CRC with beat 3. The write register sends the beats to the
+buffer in the order 1, 2, 0, 3, so that the header and the CRC are known by the
+time beats 0 and 3 are written. The descriptor is written once beat 3 is
+accepted, and ``tx_write_seq`` steps in the cycle that the descriptor is
+accepted.
+
+A read request in cycle ``c`` goes through a constant slot-to-bank-and-row
+table into registers. The SRAM is accessed in ``c+1``, a one-hot mux selects
+the bank into a register in ``c+2``, and the data is valid in ``c+3``.
+Segmenter beats wait in one clock-gated write register per bank pair and are
+written in the cycle after acceptance, unless the reader uses that bank. The
+descriptor macros are accessed in the cycle of acceptance. The arbiter's
+rewrite goes first, then the segmenter's write, then the timer's read.
+
+Transmit control
+~~~~~~~~~~~~~~~~
+
+The window tracker decodes a control block while its beats arrive. The cycle of
+a beat is the cycle in which it sits in the checker's input register and is
+shown on ``rx_beat_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - work in that cycle
+   * - 0
+     - fields, ``ack - base``, ``ack + count``, bitmap bits 0 to 127
+   * - 1
+     - range check, ack slot, end slot (capped at ``send``), bitmap bits 128
+       to 383
+   * - 2
+     - bitmap rotated by the ack slot into slot order, range factors,
+       everything decided except the CRC
+   * - 3
+     - every map, ``base``, the credit limit and the restart state update at
+       the edge that ends the cycle, gated by ``rx_block_good``
+
+The oldest-pending scan has four stages and runs in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1
+     - first pending bit in each 32-slot group, searched from ``base`` and
+       from slot 0
+   * - S2
+     - choose the group
+   * - S3
+     - decode the candidate slot and check for new data
+   * - S4
+     - recheck that the candidate is still pending and not acknowledged, and
+       offer it to the arbiter
+
+The arbiter commits when its read sequencer is free and its beat buffer has
+room for a whole block. It then issues four beat reads, and a token for each
+beat follows the three-cycle read latency, so that control and data beats
+reach the beat buffer in commit order. The beat buffer holds eight beats and
+feeds a skid register and the output register, whose load enable is
+``line_tx_ready``. With ``C`` the cycle in which the last beat of a NACK is at
+``line_rx``, the reissue goes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - C + 1
+     - beat 3 in the input register, CRC verdict, pending bit set at the end
+       of the cycle
+   * - C + 2 to C + 5
+     - scan stages S1 to S4, commit at the end of C + 5
+   * - C + 6
+     - first beat read request
+   * - C + 9
+     - read data returns
+   * - C + 10
+     - beat buffer into the output register
+   * - C + 11
+     - first beat on ``line_tx``
+
+This holds whatever the phase of the NACK, against the limit of 14 cycles
+without contention. A read sequence already running adds up to 3 cycles, and
+like a block already on the line it counts as contention.
+
+The control builder snapshots the receive state and the restart fields, then
+builds the block one 64-bit chunk a cycle, first two header chunks and then
+the bitmap chunks. Each chunk passes one CRC-32 step whose constants already
+include the zero tail of the block. A build takes N + 5 cycles and the next one
+starts at once. A finished block is copied into the held register only in a
+cycle when ``ctl_hold`` is low, so a held block is usually at most about 26
+cycles old.
+
+Receive write path
+~~~~~~~~~~~~~~~~~~
+
+In the checker, cycle 0 is the cycle in which beat 0 is in the line input
+register. In cycle 0 the raw slot is formed from the sequence number and
+``rx_slot_base``, which is the delivery slot minus the delivery sequence
+number modulo 2^(SLOT_W+1). In cycle 1 the checker opens the slot in the
+buffer, checks the window against the current delivery pointer, looks up the
+received bit and registers the accept decision. The beats pass through a
+two-stage delay line, so beat ``k`` is written two cycles after it was in the
+input register, and the descriptor is written together with beat 0.
+``rx_block_good`` is formed in the beat 3 cycle. The request to set the
+received bit is registered one cycle later, early enough for the lookup of the
+next block.
+
+The reassembly buffer divides the opened slot by the bank count with two small
+tables (the slot split at 64) and writes through one gated register per
+channel. A read on a bank or descriptor macro that is written in the same
+cycle waits. Read data returns two cycles after acceptance.
+
+The receive tracker moves ``ack`` with a four-stage scan. It picks the 64-bit
+group at the ack slot, finds its first zero, clamps the result so that ``ack``
+never passes the delivery pointer plus ``WINDOW_BLOCKS``, and moves ``ack``. One
+pass every 4 cycles advances ``ack`` by up to 64. The published ``ack``, ack
+slot and ``count`` are registered together, so the control builder always reads
+a consistent set.
+
+Deliver unit
+~~~~~~~~~~~~
+
+The deliver unit fetches descriptors ahead of the delivery pointer up to
+``ack`` and holds at most two blocks. It reads only the beats that carry
+payload, through a two-entry return FIFO that is bypassed when empty. Each beat
+is rotated by ``(4 + 8b) mod 32`` bytes, ``b`` being the block's index in its
+frame, and merged with the bytes held from the previous beat. The output
+register loads on ``host_rx_tready`` through a clock gate, with a skid register
+behind it. The first beat of the next frame is formed while the final beat of
+the previous frame is flushed. After a resync the unit closes a frame already
+begun with an aborted beat and frees blocks unread until a start of frame.
 
 Units
 -----
@@ -267,8 +633,8 @@ gated with it, so no transfer completes from the first edge of a reset.
        NACK processing, credit limit, fade end, timer, oldest-pending scan,
        restart flag and epochs
    * - ``arq_slot_arbiter``
-     - one decision a slot, read sequencing, fade input register, line
-       transmit stream
+     - one decision a slot, read sequencing, fade input register, beat
+       buffer, line transmit stream
    * - ``arq_ctrl_builder``
      - snapshot of the receive state into a control block with its CRC, ready
        before the slot that sends it
@@ -367,6 +733,39 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
    * - ``nack_due``, ``ctl_wanted``
      - receive tracker, slot arbiter
      - a new gap was found; the state changed or a data block arrived
+   * - ``pick_valid``, ``pick_reissue``, ``pick_slot``
+     - window tracker, slot arbiter
+     - the offer from the last scan stage, the oldest pending block
+       (``pick_reissue`` set) or else the next new block
+   * - ``pick_take``
+     - slot arbiter, window tracker
+     - the arbiter commits the offer
+   * - ``tx_time[15:0]``
+     - window tracker, slot arbiter
+     - time in units of 16 cycles, written into the descriptor at each send
+   * - ``fade``, ``fade_end``
+     - slot arbiter, window tracker
+     - the registered ``fade_active``, and a pulse in the cycle after it falls
+   * - ``rx_slot_base``
+     - receive tracker, checker
+     - delivery slot minus delivery sequence number, modulo 2^(SLOT_W+1)
+   * - ``rxw_open``, ``rxw_*``, ``rxdw_*``
+     - checker, reassembly buffer
+     - ``rxw_open`` converts the slot of a new block to bank and row, then
+       beats are written one a cycle and the descriptor with beat 0
+   * - ``rx_done_valid``, ``rx_done_seq``, ``rx_done_slot``
+     - checker, receive tracker
+     - pulse: a good data block was accepted, set its received bit
+   * - ``rx_seen_data``
+     - checker, receive tracker
+     - pulse: a good data block arrived, accepted or not
+   * - ``rx_free``
+     - deliver unit, receive tracker
+     - pulse: the slot at the delivery pointer is freed
+   * - ``rxr_*``, ``rxdr_*``
+     - deliver unit, reassembly buffer
+     - beat and descriptor reads, valid and ready, data two cycles after
+       acceptance
    * - ``cfg_window``, ``cfg_timeout``, ``cfg_holdoff``, ``cfg_ack_interval``
      - APB registers, core
      - settings in force, 16 bits each
@@ -386,12 +785,237 @@ one cycle late, when the output flops have already loaded their next value, so
 no logic behind such a flop can keep valid/ready. Each of these ready inputs
 therefore drives the load enable of its output register directly, and a skid
 register behind the output register lets the logic upstream work from a
-registered ready. This path has 943 - 28 - 470 = 445 ps on ``line_tx`` and
-943 - 28 - 380 = 535 ps on ``host_rx``.
+registered ready. The time left on these paths is derived in Main sizes and
+margins.
 
-NACK-to-reissue latency
-~~~~~~~~~~~~~~~~~~~~~~~
+APB registers
+-------------
 
-From the last beat of a selective NACK at ``line_rx`` to the first beat of the
-reissued block at ``line_tx`` takes at most 14 cycles when nothing else competes
-for the line. A block already on the line counts as contention.
+The APB slave runs in ``pclk`` from registered bus inputs. ``apb_penable`` is
+not used. A transfer starts on its first registered cycle with ``apb_psel``
+high, in the setup or the access phase, and is answered no earlier than the
+second access cycle, so every access has at least one wait state. An access
+whose setup phase fell into the last cycle of an APB reset is therefore still
+answered. The two cycles after a completion still show the finished transfer
+and are skipped.
+
+A settings write updates the register and raises a request that crosses to
+``clk`` through a two-stage synchronizer. The core loads every ``cfg_*`` word
+from the registers and raises the acknowledge, which crosses back the same way
+before the access completes. A SNAPSHOT write works alike, and the core copies
+every counter into the held words instead. Request and acknowledge are
+four-phase. The ``clk`` side needs only a few of its own cycles, well within one
+``pclk`` cycle, so the timing below holds whatever the phase of the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pclk`` cycle
+     - settings write
+     - SNAPSHOT write
+   * - 1
+     - setup phase
+     - setup phase
+   * - 2
+     - access checked, register written, request raised
+     - access checked
+   * - 3
+     - request crosses, ``cfg_*`` loaded, acknowledge raised
+     - request raised
+   * - 4
+     - acknowledge crosses
+     - request crosses, counters captured, acknowledge raised
+   * - 5
+     - completion registered
+     - acknowledge crosses
+   * - 6
+     - ``apb_pready`` high
+     - completion registered
+   * - 7
+     -
+     - ``apb_pready`` high
+
+A read takes three ``pclk`` cycles and a settings write during a core reset
+also takes three, because it only updates the register. The register values are
+sent again after every reset. This resend shows in STATUS bit 1, which is why
+STATUS reads 0x3 during a core reset, and it completes within 9 ``pclk`` cycles
+of the release. A settings write that arrives while a transfer is in flight
+waits for it and then starts its own.
+
+Event counters
+--------------
+
+Each unit raises one pulse per event. The counters register the pulses once,
+because they come from all over the block, and count in the next cycle, so an
+event shows in its counter two cycles after its pulse. The counters are 32 bits,
+wrap, and are cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - pulse
+     - unit
+     - raised when
+   * - 0
+     - ``ev_frame_accepted``
+     - segmenter
+     - the last beat of a frame with at least one byte is taken in
+   * - 1
+     - ``ev_frame_dropped``
+     - segmenter
+     - the last beat of a run dropped after a reset is taken in
+   * - 2
+     - ``ev_block_new_sent``
+     - slot arbiter
+     - a data block is committed for its first send
+   * - 3
+     - ``ev_block_reissued``
+     - slot arbiter
+     - a data block is committed again, whatever made it pending
+   * - 4
+     - ``ev_control_sent``
+     - slot arbiter
+     - a control block is committed
+   * - 5
+     - ``ev_timer_expiry``
+     - window tracker
+     - the timer marks pending a block that was neither pending nor
+       acknowledged
+   * - 6
+     - ``ev_block_accepted``
+     - checker
+     - a good data block is accepted into the reassembly buffer
+   * - 7
+     - ``ev_crc_error``
+     - checker
+     - a block fails its CRC or has a misplaced ``last``, once per block
+   * - 8
+     - ``ev_block_rejected``
+     - checker
+     - a good data block is rejected (see Receive path)
+   * - 9
+     - ``ev_control_accepted``
+     - checker
+     - a good control block is received
+   * - 10
+     - ``ev_frame_delivered``
+     - deliver unit
+     - a ``tlast`` beat without ``tuser`` moves on ``host_rx``
+   * - 11
+     - ``ev_frame_aborted``
+     - deliver unit
+     - an aborted beat moves on ``host_rx``
+   * - 12
+     - ``ev_far_restart``
+     - window tracker
+     - a new far-end restart is seen
+
+Floorplan and clocking
+----------------------
+
+Floorplan
+~~~~~~~~~
+
+The outline is a rectangle 1.5 times as high as it is wide, sized for 52%
+utilization with the macros counted. The host pins are on the west edge and the
+line pins on the east edge, which are the long edges, and the APB, fade, clock,
+reset and scan pins are on the south edge. The transmit half of the block is
+the north half and the receive half the south half, so each half has its host
+pins and line pins on the same level.
+
+In each half the eight data banks stand unrotated in two rows of four. Every
+fakeram pin is on one edge on M4, so the banks form facing pairs around two
+vertical channels, the left bank mirrored (MY) and the right one in R0. The
+descriptor macros sit at the east ends of the rows, next to the units that
+read and write them. The segmenter and the deliver unit sit in a strip along
+the west edge, each beside its own host pins. The window tracker, slot
+arbiter, control builder, checker and receive tracker sit in a strip along the
+east edge around the boundary between the halves, which keeps the NACK loop
+and the control block path short. The APB slave and the counters sit at the
+south edge. Write data is registered once per channel next to the banks, and
+read data passes a 4-to-1 mux in each channel and a 2-to-1 mux and register in
+the strip. Each channel leaves room for hold buffers on the SRAM inputs. At
+448 or 576 blocks the arrays are drawn again for the other bank counts.
+
+Signals use M1 to M7. Every third M7 track over the whole block is kept empty
+for the chip's own buses, and M8 and M9 carry only power. The grid has M1 and
+M2 rails, M5 and M6 straps and an M8 and M9 mesh, whose via stacks stay off
+the reserved M7 tracks. Each macro gets M5 straps over its M4 supply pins, and
+the block's supply pins are on M9.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` runs the whole data path, the counters and the core side of the
+crossings. ``pclk`` runs only the APB slave and its registers. Each reset is
+asserted asynchronously and released through an ``arq_reset_sync`` in each
+domain, so each domain also sees the other domain's reset and can abandon a
+half-done handshake. In test mode the synchronizers are bypassed. Every other
+flop has a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - input
+     - clock
+     - use
+   * - ``u_core_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - ``core_reset``
+   * - ``u_apb_reset_sync``
+     - ``presetn``
+     - ``pclk``
+     - APB reset
+   * - ``u_apb_reset_to_core``
+     - ``presetn``
+     - ``clk``
+     - APB reset seen by the core, and with ``core_reset`` the power-on reset
+   * - ``u_core_reset_to_apb``
+     - ``rst_n``
+     - ``pclk``
+     - core reset seen by the APB side
+
+The power-on reset, both resets asserted together, clears the restart epoch
+and the segmenter's record of whether the host is inside a frame.
+
+Crossings
+~~~~~~~~~
+
+Apart from the resets, only the two handshakes cross between the clocks. The
+request and acknowledge bits pass two-stage ``arq_sync`` instances, and the
+words that they qualify are held stable while they are taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - direction
+     - qualifies
+   * - ``u_set_request_sync``
+     - ``pclk`` to ``clk``
+     - the settings registers into ``cfg_*``
+   * - ``u_set_ack_sync``
+     - ``clk`` to ``pclk``
+     - completion of a settings write
+   * - ``u_snap_request_sync``
+     - ``pclk`` to ``clk``
+     - the counter capture into the held words
+   * - ``u_snap_ack_sync``
+     - ``clk`` to ``pclk``
+     - the held words into ``apb_prdata``, through ``snapshot_valid``
+
+Test
+~~~~
+
+The block has full scan with 16 chains, 15 on ``clk`` and 1 on ``pclk``,
+balanced within 10%, and no chain mixes the two domains. The scan ports stand
+in the RTL with ``scan_out`` tied low, and the chains are stitched in the
+layout. Clock gates are placed in the RTL through ``arq_clock_gate`` on the
+wide data registers, with the synchronous reset ORed into each enable and the
+test enable on ``scan_en``. No automatic clock gating runs, because it would
+let flops with a synchronous reset miss their reset. In scan shift both clocks
+run at 10 ns, and ``scan_en`` and ``test_mode`` are held by case analysis in
+each mode.
