@@ -216,7 +216,7 @@ core.
    * - 0x018
      - HOLDOFF
      - RW
-     - 80
+     - 144
      - [15:0] NACK hold-off after a reissue, in units of 16 cycles, 2 or more
    * - 0x01C
      - ACK_INTERVAL

@@ -45,13 +45,12 @@ window of 512 blocks covers a round trip of new data and a round trip of
 reissues behind it, so the sender keeps sending new data while it recovers a
 loss.
 
-The settings in 16-cycle units are sized against that round trip. The default
-hold-off of 80 units is 1280 cycles, about one round trip of 1060 cycles with
-20% of margin. Because two hold-off maps alternate, a block's hold-off lasts
-from 640 to 1280 cycles by default, and only a setting of 133 or more (2 * 1060 / 16) makes the
-shortest hold-off cover the round trip. With the default a control block that
-left the far end before the reissue arrived can still cause a second reissue of
-a block that was reissued early in a half period. The default timeout of 256
+The settings in 16-cycle units are sized against that round trip. Two
+hold-off maps alternate, so a block's hold-off lasts from half the setting to
+the whole of it. The default of 144 units (2304 cycles) therefore holds a
+reissued block off for at least 1152 cycles, one round trip with 9% of margin,
+so that no control block that left the far end before the reissue arrived can
+cause a second reissue. The default timeout of 256
 units is 4096 cycles, nearly four round trips, which keeps the timer clear of
 every block whose NACK and reissue are still on their way.
 
@@ -74,8 +73,8 @@ every block whose NACK and reissue are still on their way.
      - a round trip of new data and a round trip of reissues
      - 512 blocks
    * - hold-off default
-     - 80 * 16
-     - 1280 cycles (640 at the least)
+     - 144 * 16
+     - 2304 cycles (1152 at the least)
    * - timeout default
      - 256 * 16
      - 4096 cycles

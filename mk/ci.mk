@@ -1,14 +1,14 @@
-# Sign-off runs and the CI target
+# Sign-off runs and the CI test command
 SIGNOFF_CONFIG := signoff/walpole_arq.toml
 
-.PHONY: signoff-quick signoff-mutants ci test
+.PHONY: test signoff-ci signoff-quick
+
+# lock, design, bench, coverage and mutants on the RTL
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-signoff-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-
-test: test-model signoff-quick
-
-ci: test-model signoff-quick
+# the CI test command
+test: test-model signoff-ci depth-test ci-flow check-flow-tests

@@ -33,7 +33,7 @@ module arq_apb_regs #(
   localparam logic [31:0] BLOCK_ID = 32'h5741_5251;
   localparam logic [15:0] WINDOW_DEFAULT = 16'(WINDOW_BLOCKS);
   localparam logic [15:0] TIMEOUT_DEFAULT = 16'd256;
-  localparam logic [15:0] HOLDOFF_DEFAULT = 16'd80;
+  localparam logic [15:0] HOLDOFF_DEFAULT = 16'd144;
   localparam logic [15:0] ACK_INTERVAL_DEFAULT = 16'd64;
   localparam int COUNTER_INDEX_W = (EVENTS > 1) ? $clog2(EVENTS) : 1;
 

@@ -35,6 +35,20 @@
     end
   endtask
 
+  // no reissue without loss
+  // A loss-free line gives no NACK, and every acknowledge returns well within the timeout.
+  task automatic check_no_reissue(string what);
+    logic [31:0] data;
+    if (tx_reissues != 0 || u_far.rx_rejected != 0 || u_far.sent_reissue != 0) begin
+      fail($sformatf("%s: without loss, %0d reissues on line_tx, %0d duplicates at the far end and %0d far-end reissues",
+                     what, tx_reissues, u_far.rx_rejected, u_far.sent_reissue));
+    end
+    apb_write(REG_SNAPSHOT, 1);
+    apb_check(REG_COUNTER + 12'd12, 0, $sformatf("%s: counter 3 (reissues)", what));
+    apb_check(REG_COUNTER + 12'd20, 0, $sformatf("%s: counter 5 (timer expiries)", what));
+    apb_check(REG_COUNTER + 12'd32, 0, $sformatf("%s: counter 8 (rejected data blocks)", what));
+  endtask
+
   // sustained full-rate traffic in both directions
   task automatic test_workload();
     longint duration;
@@ -78,6 +92,7 @@
     if (workload_blocks > 65536 && (tx_wraps == 0 || rx_wraps == 0)) begin
       fail("workload: sequence numbers did not wrap in both directions");
     end
+    check_no_reissue("workload");
   endtask
 
   // frame lengths through both realigners
@@ -99,6 +114,7 @@
     send_a(64, 0);
     send_a(1500, 20);
     drain(120000, "frames");
+    check_no_reissue("frames");
   endtask
 
   // loss, gap pattern, burst, damage, duplicates and out-of-window blocks
@@ -256,6 +272,185 @@
     note($sformatf("latency: worst %0d cycles", worst));
     u_far.quiet = 0;
     drain(20000, "latency");
+    test_nack_order();
+    test_timer_tail();
+  endtask
+
+  // Many NACKs in one control block over a full window that wraps the slot range. Every
+  // NACKed block is reissued once, oldest first, and each waits at most 14 cycles plus one
+  // 4-cycle slot for every block that went on the line after the NACK ahead of it. Selectively
+  // acknowledged blocks never go out again, and a second NACK of the whole window finds every
+  // block acknowledged or held off.
+  task automatic test_nack_order();
+    logic [15:0] base;
+    block_t nack;
+    int fill;
+    int blocks;
+    int expected;
+    int wrong;
+    int late;
+    int waited;
+    longint ahead;
+    longint limit;
+    apb_write(REG_TIMEOUT, 32'hFFFF);
+    apb_write(REG_HOLDOFF, 32'hFFFF);
+
+    // slots follow the sequence from 0 after reset, so this puts base 40 slots before the end
+    settle(400, 20000);
+    fill = (window_blocks - 40 - int'(next_new_seq) % window_blocks + window_blocks) % window_blocks;
+    while (fill > 0) begin
+      blocks = fill > 64 ? 64 : fill;
+      send_a(blocks * PAYLOAD_BYTES);
+      fill -= blocks;
+    end
+    drain(20000, "nack order: fill");
+    settle(400, 20000);
+
+    // a full window that the far end does not acknowledge
+    u_far.quiet = 1;
+    wait_cycles(200);
+    base = next_new_seq;
+    for (int i = 0; i < window_blocks / 64; i++) begin
+      send_a(64 * PAYLOAD_BYTES);
+    end
+    waited = 0;
+    while (next_new_seq != base + 16'(window_blocks) && waited < 8000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    settle(100, 4000);
+    if (next_new_seq != base + 16'(window_blocks)) begin
+      fail($sformatf("nack order: %0d of %0d blocks sent", seq_diff(next_new_seq, base), window_blocks));
+    end
+
+    // every eighth block acknowledged, the rest NACKed
+    nack = control_block(1'b0, base, base + 16'(window_blocks), window_blocks, u_far.tx_base, u_far.epoch, dut_epoch);
+    expected = 0;
+    for (int i = 0; i < window_blocks; i++) begin
+      nack[128 + i] = (i % 8 == 7);
+      expected += (i % 8 == 7) ? 0 : 1;
+    end
+    nack = block_seal(nack);
+    logged_seq.delete();
+    logged_start.delete();
+    logged_first.delete();
+    logged_blocks.delete();
+    send_logging = 1;
+    probe_block = nack;
+    probe_armed = 1;
+    latency_nack_time = -1;
+    u_line_in.inject(nack);
+    waited = 0;
+    while (logged_seq.size() < expected && waited < 8 * window_blocks + 400) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(100);
+    wrong = 0;
+    late = 0;
+    for (int k = 0; k < logged_seq.size(); k++) begin
+      int i;
+      // offset of the k-th NACKed block
+      i = k + k / 7;
+      ahead = logged_blocks[k] - 1 - nack_tx_blocks;
+      limit = latency_nack_time + 14 + 4 * ahead;
+      if (logged_first[k] || logged_seq[k] != base + 16'(i)) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("nack order: reissue %0d is block %0d, expected %0d", k, logged_seq[k], base + 16'(i)));
+        end
+      end else if (logged_start[k] > limit) begin
+        late++;
+        if (late <= 4) begin
+          fail($sformatf("nack order: reissue %0d (block %0d) started %0d cycles after the NACK, bound %0d",
+                         k, logged_seq[k], logged_start[k] - latency_nack_time, 14 + 4 * ahead));
+        end
+      end
+    end
+    if (logged_seq.size() != expected) begin
+      fail($sformatf("nack order: %0d reissues for %0d NACKed blocks", logged_seq.size(), expected));
+    end else if (wrong == 0 && late == 0) begin
+      note($sformatf("nack order: %0d reissues in order, the last %0d cycles after the NACK",
+                     expected, logged_start[expected - 1] - latency_nack_time));
+    end
+
+    // the whole window NACKed again
+    logged_seq.delete();
+    logged_start.delete();
+    logged_first.delete();
+    logged_blocks.delete();
+    nack = control_block(1'b0, base, base + 16'(window_blocks), window_blocks, u_far.tx_base, u_far.epoch, dut_epoch);
+    u_line_in.inject(block_seal(nack));
+    wait_cycles(600);
+    send_logging = 0;
+    if (logged_seq.size() != 0) begin
+      fail($sformatf("nack order: block %0d sent again, acknowledged or held off", logged_seq[0]));
+    end
+
+    u_far.quiet = 0;
+    drain(20000, "nack order");
+    settle(400, 20000);
+    apb_write(REG_TIMEOUT, 256);
+    apb_write(REG_HOLDOFF, 80);
+  endtask
+
+  // Tail losses that only the timer recovers: the last block of a 32-block burst is lost and
+  // nothing follows it. Bursts of 32 put the lost block in every 32-slot group in turn. The
+  // reissue starts no earlier than TIMEOUT units of 16 cycles after the block's send. The
+  // margin above that allows one unit of time resolution, one missed poll and 16 cycles from
+  // the expiry to the line.
+  localparam int TIMER_TIMEOUT = 24;
+  localparam int TIMER_MARGIN = 48;
+
+  task automatic test_timer_tail();
+    logic [31:0] data;
+    int expiries_before;
+    int reissues_before;
+    int trials;
+    int low;
+    int high;
+    int waited;
+    trials = window_blocks / 32;
+    low = 16 * TIMER_TIMEOUT;
+    high = low + TIMER_MARGIN;
+    u_far.ack_interval_slots = 8;
+    apb_write(REG_TIMEOUT, TIMER_TIMEOUT);
+    settle(400, 20000);
+    apb_write(REG_SNAPSHOT, 1);
+    apb_read(REG_COUNTER + 12'd12, data);
+    reissues_before = int'(data);
+    apb_read(REG_COUNTER + 12'd20, data);
+    expiries_before = int'(data);
+    for (int trial = 0; trial < trials; trial++) begin
+      settle(200, 20000);
+      wait_cycles(random_range(15));
+      timer_seq = next_new_seq + 16'd31;
+      timer_gap = -1;
+      timer_armed = 1;
+      u_line_out.drop_seq.push_back(timer_seq);
+      send_a(32 * PAYLOAD_BYTES);
+      waited = 0;
+      while (timer_gap < 0 && waited < low + 2000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      timer_armed = 0;
+      if (timer_gap < 0) begin
+        fail($sformatf("timer: block %0d not reissued within %0d cycles of its send", timer_seq, low + 2000));
+      end else if (timer_gap < low || timer_gap > high) begin
+        fail($sformatf("timer: block %0d reissued %0d cycles after its send, expected %0d to %0d",
+                       timer_seq, timer_gap, low, high));
+      end else begin
+        note($sformatf("timer: block %0d reissued %0d cycles after its send", timer_seq, timer_gap));
+      end
+    end
+    drain(20000, "timer");
+    settle(400, 20000);
+    apb_write(REG_SNAPSHOT, 1);
+    apb_check(REG_COUNTER + 12'd20, expiries_before + trials, "timer: counter 5 (timer expiries)");
+    apb_check(REG_COUNTER + 12'd12, reissues_before + trials, "timer: counter 3 (reissues)");
+    apb_write(REG_TIMEOUT, 256);
+    u_far.ack_interval_slots = 64;
   endtask
 
   // receive backpressure, line backpressure and a full window
@@ -444,7 +639,7 @@
     wait_cycles(random_range(2000, 500));
     both_reset(40.0);
     wait_restart(4000, "reset_core: both");
-    settings_check(window_blocks, 256, 80, 64, "reset_core: both");
+    settings_check(window_blocks, 256, 144, 64, "reset_core: both");
     drain(60000, "reset_core: both");
   endtask
 
@@ -468,8 +663,19 @@
 
     // APB reset alone
     apb_reset(40.0);
-    settings_check(window_blocks, 256, 80, 64, "reset_apb: after presetn");
+    settings_check(window_blocks, 256, 144, 64, "reset_apb: after presetn");
     check_window(window_blocks, "reset_apb: after presetn");
+
+    // reads waiting across the release of presetn
+    for (int k = 0; k < 3; k++) begin
+      fork
+        apb_reset(40.0, 0.5 + 3.0 * real'(k));
+        begin
+          #(12.0 + 7.0 * real'(k));
+          apb_check(REG_ID, 32'h5741_5251, "reset_apb: read across the release of presetn");
+        end
+      join
+    end
 
     // core reset alone
     write_settings(41);
@@ -656,7 +862,7 @@
     int dropped_host;
     int frames_in;
 
-    settings_check(window_blocks, 256, 80, 64, "apb: defaults");
+    settings_check(window_blocks, 256, 144, 64, "apb: defaults");
     apb_check(REG_STATUS, 0, "apb: STATUS");
     apb_check(REG_ID | 12'h003, 32'h5741_5251, "apb: paddr[1:0] ignored");
 

@@ -301,6 +301,34 @@ module walpole_arq_tb;
     end
   end
 
+  // Both resets leave through a two-stage synchronizer, so no transfer can complete at the
+  // first three edges after a release, which close the two whole cycles that follow it.
+  int core_release_edges = 0;
+  int apb_release_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 3) begin
+      core_release_edges++;
+      if (host_tx_tready || line_rx_ready) begin
+        fail($sformatf("host_tx_tready %0b line_rx_ready %0b at edge %0d after the release of rst_n",
+                       host_tx_tready, line_rx_ready, core_release_edges));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_release_edges = 0;
+    end else if (apb_release_edges < 3) begin
+      apb_release_edges++;
+      if (apb_pready) begin
+        fail($sformatf("apb_pready at edge %0d after the release of presetn", apb_release_edges));
+      end
+    end
+  end
+
   // valid held until the transfer
   logic         line_tx_stalled = 0;
   logic [256:0] line_tx_stalled_beat;
@@ -338,6 +366,7 @@ module walpole_arq_tb;
   int          tx_wraps = 0;
   int          rx_wraps = 0;
   int          tx_sends [65536];
+  longint      tx_send_start [65536];
   bit          seq_known [65536];
   int          seq_to_id [65536];
   logic [15:0] next_new_seq = '0;
@@ -370,6 +399,19 @@ module walpole_arq_tb;
   longint      latency_nack_time = -1;
   int          latency_result = -1;
 
+  // timer probe: cycles from the last send of one block to its reissue
+  bit          timer_armed = 0;
+  logic [15:0] timer_seq;
+  longint      timer_gap = -1;
+
+  // data sends in order, while logging
+  bit          send_logging = 0;
+  logic [15:0] logged_seq [$];
+  longint      logged_start [$];
+  bit          logged_first [$];
+  longint      logged_blocks [$];
+  longint      nack_tx_blocks = 0;
+
   // gap pattern probe
   bit          gap_probe = 0;
   logic [15:0] gap_ack;
@@ -396,6 +438,7 @@ module walpole_arq_tb;
   task automatic tx_block_done(block_t blk, longint start, int start_fade);
     logic [15:0] seq;
     int count;
+    bit first;
     tx_blocks++;
     last_line_tx_time = cycle;
     if (measure_from >= 0 && start >= measure_from && start < measure_to) begin
@@ -494,10 +537,23 @@ module walpole_arq_tb;
         end
         seq_to_id[seq] = hdr_sof(blk) ? decode_id(blk) : seq_to_id[16'(seq - 16'd1)];
         tx_first_sends++;
+        first = 1;
       end else begin
         tx_reissues++;
+        first = 0;
+      end
+      if (send_logging) begin
+        logged_seq.push_back(seq);
+        logged_start.push_back(start);
+        logged_first.push_back(first);
+        logged_blocks.push_back(tx_blocks);
+      end
+      if (timer_armed && seq == timer_seq && !first) begin
+        timer_armed = 0;
+        timer_gap = start - tx_send_start[seq];
       end
       tx_sends[seq]++;
+      tx_send_start[seq] = start;
       if (latency_armed && seq == latency_seq) begin
         latency_armed = 0;
         latency_result = int'(start - latency_nack_time);
@@ -573,6 +629,7 @@ module walpole_arq_tb;
         if (probe_armed && rx_beats == 4 && rx_block == probe_block) begin
           probe_armed = 0;
           latency_nack_time = cycle;
+          nack_tx_blocks = tx_blocks;
         end
         rx_beats = 0;
       end
@@ -687,12 +744,14 @@ module walpole_arq_tb;
   endtask
 
   // resets
-  task automatic core_reset_begin();
+  // Frames begun on host_tx before a core reset may be lost with the retransmit buffer. A core
+  // reset alone drops only the rest of a frame that it cuts, so the next frame must arrive. With
+  // both resets the segmenter drops up to the first end of frame, which is the next frame when
+  // the reset fell between frames.
+  task automatic core_reset_begin(bit with_apb = 0);
     int next;
-    if (u_src_a.in_frame) begin
-      u_chk_a.allow_loss_upto(u_src_a.begun_id);
-    end else begin
-      u_chk_a.allow_loss_upto(u_src_a.begun_id);
+    u_chk_a.allow_loss_upto(u_src_a.begun_id);
+    if (with_apb && !u_src_a.in_frame) begin
       next = u_src_a.next_id();
       u_chk_a.allow_loss_of(next < 0 ? next_a : next);
     end
@@ -730,7 +789,7 @@ module walpole_arq_tb;
     #(0.3);
     rst_n = 1'b0;
     presetn = 1'b0;
-    core_reset_begin();
+    core_reset_begin(1);
     epoch_may_repeat = 1;
     #(length_ns);
     rst_n = 1'b1;

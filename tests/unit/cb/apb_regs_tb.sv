@@ -181,7 +181,7 @@ module apb_regs_tb;
   task automatic model_defaults();
     model_window = 16'(WINDOW_BLOCKS);
     model_timeout = 16'd256;
-    model_holdoff = 16'd80;
+    model_holdoff = 16'd144;
     model_ack_interval = 16'd64;
   endtask
 
