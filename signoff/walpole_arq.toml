@@ -24,3 +24,55 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# ports beyond the specification's budgets: clocks, resets and test
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into 16 chains in the layout"
+
+# raw resets reach only the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.set_request", "u_apb_regs.snap_request", "u_apb_regs.set_ack_clk", "u_apb_regs.snap_ack_clk"]
+reason = "request and acknowledge of the settings and snapshot handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.window_reg", "u_apb_regs.timeout_reg", "u_apb_regs.holdoff_reg", "u_apb_regs.ack_interval_reg", "u_apb_regs.counter_held"]
+reason = "held words, taken only after the synchronized request or acknowledge of their handshake"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts on the first registered cycle with apb_psel and is answered no earlier than the second access cycle, so apb_penable carries nothing the completer needs"

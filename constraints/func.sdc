@@ -1,0 +1,88 @@
+# Walpole-ARQ functional mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan logic stays idle and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models have a typical view only, so their delays get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+# host streams, the switch core abuts
+set host_inputs [get_ports {host_tx_tdata* host_tx_tkeep* host_tx_tlast host_tx_tvalid host_rx_tready}]
+set host_outputs [get_ports {host_tx_tready host_rx_tdata* host_rx_tkeep* host_rx_tlast host_rx_tuser host_rx_tvalid}]
+set_input_delay {*}$core_edge -max 380 $host_inputs
+set_input_delay {*}$core_edge -min 0 $host_inputs
+set_output_delay {*}$core_edge -max 380 $host_outputs
+set_output_delay {*}$core_edge -min 0 $host_outputs
+
+# line streams and fade status, the FEC framer is across the die
+set line_inputs [get_ports {line_rx_data* line_rx_last line_rx_valid line_tx_ready fade_active}]
+set line_outputs [get_ports {line_tx_data* line_tx_last line_tx_valid line_rx_ready}]
+set_input_delay {*}$core_edge -max 470 $line_inputs
+set_input_delay {*}$core_edge -min 0 $line_inputs
+set_output_delay {*}$core_edge -max 470 $line_outputs
+set_output_delay {*}$core_edge -min 0 $line_outputs
+
+# APB
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_edge -max 4500 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 4500 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# Scan ports carry functional register data here too, so they keep the host
+# budget. Chain 15 runs on pclk, the others on clk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_edge -max 380 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 380 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$apb_edge -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_edge -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
+
+# resets
+# Both resets are asserted asynchronously and released through the
+# synchronizers, so their paths keep a one-cycle bound instead of a clocked check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold is meaningless for an asynchronous assertion.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clock crossings
+# Settings move from pclk to clk, and counter snapshots from clk to pclk, as
+# held words under a request and acknowledge handshake through two-stage
+# synchronizers. Each path into a first stage or a word capture is bounded by
+# one clk period, which keeps every word ahead of its synchronized request.
+set to_core [get_pins {u_apb_regs/u_set_request_sync.stage1*/D u_apb_regs/u_snap_request_sync.stage1*/D u_apb_regs/cfg_*/D}]
+set to_apb [get_pins {u_apb_regs/u_set_ack_sync.stage1*/D u_apb_regs/u_snap_ack_sync.stage1*/D u_apb_regs/prdata_q*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to $to_core
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $to_apb
+# The clocks are asynchronous, so these paths have no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to $to_core
+set_false_path -hold -from [get_clocks clk] -to $to_apb

@@ -1,0 +1,58 @@
+# Walpole-ARQ flow settings, by stage
+
+# design
+export DESIGN_NAME   = walpole_arq
+export PLATFORM      = asap7
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export SDC_FILE      = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+export CLOCK_PERIOD_PS = 943
+
+# Vt: the first named gives flops, clock gates and clock buffers
+export ASAP7_USE_VT  = LVT RVT SLVT
+
+# macros
+export MACRO_NAMES   = fakeram7_256x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# synthesis
+# DFFHQx4 and DFFLQx4 have no scan twin, and latches none at all. The
+# platform's own list (*x1p*, *xp*, SDF*, ICG*) is kept.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                        DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx*
+export RTL_CELLS      = ICGx1_ASAP7_75t_L
+export SYNTH_KEEP_UNITS = arq_tx_segmenter arq_tx_buffer arq_window_tracker \
+                        arq_slot_arbiter arq_ctrl_builder arq_rx_checker arq_rx_buffer \
+                        arq_rx_tracker arq_rx_deliver arq_counters arq_apb_regs
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_IN_FF  = 3.898
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN_UM   = 2.16
+export MACRO_HALO_UM    = 2.0
+export CHANNEL_WIDTH_UM = 20.0
+export M7_RESERVED_EVERY = 3
+export PLACE_SITE       = asap7sc7p5t
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export POWER_LAYERS     = M1 M2 M5 M6 M8 M9
+
+# scan
+export SCAN_CHAINS      = 16
+export SCAN_CHAINS_PCLK = 1
+
+# placement
+export PLACE_DENSITY    = 0.62
+export PLACE_REPAIR_TIMING = 1
+export PLACE_REPAIR_TNS_PCT = 0
+export PLACE_REPAIR_PASSES = 10

@@ -1,0 +1,110 @@
+# Physical flow: synthesis, floorplan with grid and scan swap, placement with scan stitch
+
+include flow/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_VARIANT ?= base
+export FLOW_BUILD   ?= build/$(FLOW_VARIANT)
+export FLOW_THREADS ?= 6
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+
+# libraries of each corner, primary Vt first
+vt_tags = $(patsubst %VT,%,$(ASAP7_USE_VT))
+lib_dir = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+  $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIB_FILES = $(strip $(call corner_libs,SS))
+export FAST_LIB_FILES = $(strip $(call corner_libs,FF))
+export TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
+export MACRO_LIBS     = $(ADDITIONAL_LIBS)
+export SYNTH_LIBS     = $(SLOW_LIB_FILES)
+export SYNTH_DFF_LIB  = $(lib_dir)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_SS_nldm_220123.lib
+export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS        = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export SET_RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# stage folders and databases
+export SYNTH_DIR      = $(FLOW_BUILD)/synth
+export FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
+export GLOBAL_DIR     = $(FLOW_BUILD)/global_place
+export PLACE_DIR      = $(FLOW_BUILD)/place
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOORPLAN_ODB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+GLOBAL_ODB     = $(GLOBAL_DIR)/$(DESIGN_NAME).odb
+PLACED_ODB     = $(PLACE_DIR)/$(DESIGN_NAME).odb
+
+run_stage = python3 flow/run_stage.py
+openroad_run = openroad -exit -no_init -threads $(FLOW_THREADS)
+# Stages hash the settings they read, not the whole settings file.
+synth_vars = DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS RTL_CELLS CLOCK_PERIOD_PS SYNTH_KEEP_UNITS \
+  ABC_DRIVER_CELL ABC_LOAD_IN_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
+  SYNTH_LIBS SYNTH_DFF_LIB MACRO_LIBS
+floorplan_vars = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM CHANNEL_WIDTH_UM \
+  M7_RESERVED_EVERY PLACE_SITE TAP_CELL_NAME MACRO_NAMES SC_LEFS ADDITIONAL_LEFS SLOW_LIB_FILES
+global_vars = PLACE_DENSITY SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+place_vars = PLACE_REPAIR_TIMING PLACE_REPAIR_TNS_PCT PLACE_REPAIR_PASSES DONT_USE_CELLS
+sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+.PHONY: synth floorplan global_place place ci-flow check-flow check-flow-tests
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@$(run_stage) --stage $(SYNTH_DIR) --inputs flow/synth.tcl $(RTL_FILES) \
+	  --vars $(synth_vars) --outputs $(SYNTH_NETLIST) -- \
+	  yosys -c flow/synth.tcl
+	@python3 flow/synth_report.py $(SYNTH_DIR)/stat.txt
+
+# Each stage makes its predecessor first; FLOW_UPSTREAM= runs one stage alone.
+FLOW_UPSTREAM ?= 1
+
+floorplan: $(if $(FLOW_UPSTREAM),synth)
+	@$(run_stage) --stage $(FLOORPLAN_DIR) \
+	  --inputs $(SYNTH_NETLIST) flow/common.tcl flow/floorplan.tcl flow/pdn.tcl \
+	  flow/scan_swap.tcl $(sdc_files) --vars $(floorplan_vars) --outputs $(FLOORPLAN_ODB) -- \
+	  $(openroad_run) flow/floorplan.tcl
+	@cat $(FLOORPLAN_DIR)/summary.txt
+
+global_place: $(if $(FLOW_UPSTREAM),floorplan)
+	@$(run_stage) --stage $(GLOBAL_DIR) \
+	  --inputs $(FLOORPLAN_ODB) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+	  $(sdc_files) --vars $(global_vars) --outputs $(GLOBAL_ODB) -- \
+	  $(openroad_run) flow/global_place.tcl
+	@head -n $(SCAN_CHAINS) $(GLOBAL_DIR)/scan_chains.txt
+
+place: $(if $(FLOW_UPSTREAM),global_place)
+	@$(run_stage) --stage $(PLACE_DIR) \
+	  --inputs $(GLOBAL_ODB) flow/common.tcl flow/place.tcl $(sdc_files) \
+	  --vars $(place_vars) --outputs $(PLACED_ODB) -- \
+	  $(openroad_run) flow/place.tcl
+	@cat $(PLACE_DIR)/summary.txt
+
+# CI: the flow through global placement, both modes' constraints in full,
+# the early sign-off and our own floorplan and scan checks
+ci-flow: global_place
+	@for sdc in $(sdc_files); do \
+	  CHECK_ODB=$(GLOBAL_ODB) CHECK_SDC=$$sdc $(openroad_run) flow/check_sdc.tcl > $(GLOBAL_DIR)/check_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -n 20 $(GLOBAL_DIR)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  tail -n 1 $(GLOBAL_DIR)/check_$$(basename $$sdc .sdc).log; \
+	done
+	signoff run signoff/walpole_arq.toml --early $(GLOBAL_ODB)
+	$(MAKE) check-flow CHECK_STAGE_DIR=$(GLOBAL_DIR)
+
+check_lefs = $(SC_LEFS) $(ADDITIONAL_LEFS)
+CHECK_STAGE_DIR ?= $(PLACE_DIR)
+
+check-flow:
+	python3 flow/check_floorplan.py --floorplan-def $(FLOORPLAN_DIR)/$(DESIGN_NAME).def \
+	  --def $(CHECK_STAGE_DIR)/$(DESIGN_NAME).def --config flow/config.mk --lef $(check_lefs) \
+	  --limits signoff/walpole_arq.limits.toml --report $(CHECK_STAGE_DIR)/checks.txt
+
+# each bad input must fail its check
+check-flow-tests:
+	CHECK_STAGE_DIR=$(CHECK_STAGE_DIR) python3 tests/flow/run_cases.py --lef $(check_lefs) --limits signoff/walpole_arq.limits.toml

@@ -1,0 +1,71 @@
+Runs
+====
+
+Hold, overflow and DRC are empty until the clock tree and routing stages run.
+Cells count placed standard cells without taps, and utilization counts cells,
+taps and macros over the core. Runs that were stopped have no final report, so
+their cells are the netlist plus the buffers that the log reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - what changed
+   * - synth-01-first-real
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 119,546
+     -
+     - first synthesis of the full RTL, arrays kept as registers
+   * - place-01-timing-driven
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     - 134,000
+     -
+     - timing-driven placement, receive units stand-ins
+   * - place-02-first-real
+     - setup repair (stopped)
+     - -856.6
+     - -2,577,010
+     -
+     -
+     -
+     - 121,082
+     -
+     - routability-driven placement, open-ended setup repair
+   * - place-03-array-west
+     - detailed placement (stopped)
+     - -687.5
+     - -1,648,452
+     -
+     -
+     -
+     - 121,040
+     -
+     - array moved west, setup repair bounded
+   * - place-04-columns
+     - placement
+     - -563.1
+     - -1,630,778
+     -
+     -
+     -
+     - 121,332
+     - 53.17%
+     - scan chains in columns, wider legalizer reach
