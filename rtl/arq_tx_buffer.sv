@@ -1,11 +1,12 @@
 // Retransmit buffer: data banks, descriptor macros and their arbitration.
 // A read maps its slot to bank and row through a constant table, uses the bank
 // in the next cycle and returns through a one-hot mux and register, three
-// cycles after the request. Segmenter beats wait in one write register per bank
-// pair while the reader holds their bank, and a descriptor write is accepted
-// only when every beat accepted before it has reached its bank.
+// cycles after the request. Segmenter beats wait in a short credited queue
+// while the reader holds their bank, and a block's descriptor is written only
+// after its last beat has left that queue.
 module arq_tx_buffer #(
-  parameter int WINDOW_BLOCKS = 512
+  parameter int WINDOW_BLOCKS = 512,
+  parameter int WRITE_CREDITS = 3
 ) (
   input  logic                             clk,
   input  logic                             core_reset,
@@ -15,12 +16,12 @@ module arq_tx_buffer #(
   input  logic [3:0]                       txw_bank,
   input  logic [7:0]                       txw_row,
   input  logic [255:0]                     txw_data,
-  output logic                             txw_ready,
+  output logic                             txw_credit,
 
   input  logic                             txdw_valid,
   input  logic [$clog2(WINDOW_BLOCKS)-1:0] txdw_slot,
   input  logic [31:0]                      txdw_data,
-  output logic                             txdw_ready,
+  output logic                             txdw_done,
 
   input  logic                             txr_valid,
   input  logic [$clog2(WINDOW_BLOCKS)-1:0] txr_slot,
@@ -41,7 +42,6 @@ module arq_tx_buffer #(
 
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS);
   localparam int BANKS = WINDOW_BLOCKS / 64;
-  localparam int PAIRS = (BANKS + 1) / 2;
   localparam int MACROS = (WINDOW_BLOCKS + 255) / 256;
   localparam int MACRO_W = SLOT_W - 8;
   localparam int MAP_W = 6 + BANKS;
@@ -88,83 +88,89 @@ module arq_tx_buffer #(
     end
   end
 
-  // write registers per bank pair
-  logic [PAIRS-1:0]              pair_select;
-  logic [PAIRS-1:0]              pending;
-  logic [PAIRS-1:0]              pending_mark;
-  logic [PAIRS-1:0]              pending_upper;
-  logic [PAIRS-1:0][7:0]         pending_row;
-  logic [PAIRS-1:0][255:0]       pending_data;
-  logic [PAIRS-1:0]              blocked;
-  logic [PAIRS-1:0]              pair_free;
-  logic [PAIRS-1:0]              accept;
-  logic                          fence_clear;
-  logic                          descriptor_accept;
+  // write queue
+  // Segmenter beats land in a queue with no ready, because the segmenter spends
+  // a credit on every beat and the queue returns one when its head goes into a
+  // bank. The head waits only while the reader holds its bank.
+  logic [WRITE_CREDITS-1:0]              queue_valid;
+  logic [WRITE_CREDITS-1:0][BANKS-1:0]   queue_bank;
+  logic [WRITE_CREDITS-1:0][7:0]         queue_row;
+  logic [WRITE_CREDITS-1:0][255:0]       queue_data;
+  logic [WRITE_CREDITS-1:0]              queue_tag;
+  logic [WRITE_CREDITS-1:0]              queue_shift;
+  logic [WRITE_CREDITS-1:0]              queue_take;
+  logic [BANKS-1:0]                      landing_bank;
+  logic                                  head_pop;
+
+  for (genvar m = 0; m < BANKS; m++) begin : g_landing_bank
+    assign landing_bank[m] = txw_bank == 4'(m);
+  end
+
+  assign head_pop = queue_valid[0] & ~|(queue_bank[0] & read_now);
+  assign txw_credit = head_pop;
 
   always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_select[p] = txw_bank[3:1] == 3'(p);
-      if (pending_upper[p] & (2 * p + 1 < BANKS)) begin
-        blocked[p] = read_now[(2 * p + 1) % BANKS];
+    for (int q = 0; q < WRITE_CREDITS; q++) begin
+      if (q + 1 < WRITE_CREDITS) begin
+        queue_shift[q] = head_pop & queue_valid[(q + 1) % WRITE_CREDITS];
       end else begin
-        blocked[p] = read_now[2 * p];
+        queue_shift[q] = 1'b0;
+      end
+      if (head_pop) begin
+        queue_take[q] = txw_valid & queue_valid[q] & ((q + 1 == WRITE_CREDITS) || ~queue_valid[(q + 1) % WRITE_CREDITS]);
+      end else begin
+        queue_take[q] = txw_valid & ~queue_valid[q] & ((q == 0) || queue_valid[(q + WRITE_CREDITS - 1) % WRITE_CREDITS]);
       end
     end
   end
 
-  assign pair_free = ~pending | ~blocked;
-  assign accept = pair_select & pair_free & {PAIRS{txw_valid}};
-  assign txw_ready = |(pair_select & pair_free);
-  assign fence_clear = ~|(pending & pending_mark);
-  assign descriptor_accept = txdw_valid & txdw_ready;
-
-  // A beat is marked when it is accepted while no descriptor waits, or when it
-  // is still held as a descriptor is accepted. Marked beats belong to the
-  // block whose descriptor comes next, and only they hold that descriptor off.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      pending <= '0;
-      pending_mark <= '0;
+      queue_valid <= '0;
     end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        pending[p] <= accept[p] | (pending[p] & blocked[p]);
-        if (accept[p]) begin
-          pending_mark[p] <= ~txdw_valid | descriptor_accept;
-        end else if (descriptor_accept) begin
-          pending_mark[p] <= 1'b1;
-        end
+      for (int q = 0; q < WRITE_CREDITS; q++) begin
+        queue_valid[q] <= queue_take[q] | queue_shift[q] | (queue_valid[q] & ~head_pop);
       end
     end
   end
 
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    logic         pair_clk;
-    logic         upper;
-    logic [7:0]   row;
-    logic [255:0] data;
+  for (genvar q = 0; q < WRITE_CREDITS; q++) begin : g_queue
+    logic             queue_clk;
+    logic [BANKS-1:0] bank;
+    logic [7:0]       row;
+    logic [255:0]     data;
+    logic             tag;
 
-    arq_clock_gate u_pair_gate (
+    arq_clock_gate u_queue_gate (
       .clk(clk),
-      .enable(accept[p] | core_reset),
+      .enable(queue_take[q] | queue_shift[q] | core_reset),
       .test_enable(scan_en),
-      .gated_clk(pair_clk)
+      .gated_clk(queue_clk)
     );
 
-    always_ff @(posedge pair_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (core_reset) begin
-        upper <= 1'b0;
+        bank <= '0;
         row <= '0;
         data <= '0;
+        tag <= 1'b0;
+      end else if (queue_shift[q]) begin
+        bank <= queue_bank[(q + 1) % WRITE_CREDITS];
+        row <= queue_row[(q + 1) % WRITE_CREDITS];
+        data <= queue_data[(q + 1) % WRITE_CREDITS];
+        tag <= queue_tag[(q + 1) % WRITE_CREDITS];
       end else begin
-        upper <= txw_bank[0];
+        bank <= landing_bank;
         row <= txw_row;
         data <= txw_data;
+        tag <= txdw_valid;
       end
     end
 
-    assign pending_upper[p] = upper;
-    assign pending_row[p] = row;
-    assign pending_data[p] = data;
+    assign queue_bank[q] = bank;
+    assign queue_row[q] = row;
+    assign queue_data[q] = data;
+    assign queue_tag[q] = tag;
   end
 
   // data banks
@@ -174,15 +180,15 @@ module arq_tx_buffer #(
     logic       bank_write;
     logic [7:0] bank_address;
 
-    assign bank_write = pending[m / 2] & (pending_upper[m / 2] == 1'(m % 2)) & ~read_now[m];
-    assign bank_address = read_now[m] ? read_row : pending_row[m / 2];
+    assign bank_write = queue_valid[0] & queue_bank[0][m] & ~read_now[m];
+    assign bank_address = read_now[m] ? read_row : queue_row[0];
 
     arq_sram_256x256 u_sram (
       .clk(clk),
       .enable(read_now[m] | bank_write),
       .write(bank_write),
       .address(bank_address),
-      .write_data(pending_data[m / 2]),
+      .write_data(queue_data[0]),
       .read_data(bank_data[m])
     );
   end
@@ -221,6 +227,25 @@ module arq_tx_buffer #(
     end
   end
 
+  // descriptor queue
+  // A descriptor arrives with the last beat of its block, which carries a tag
+  // through the write queue. The oldest descriptor goes to its macro once no
+  // tagged beat of its own is left in the queue, so its data is in the bank.
+  logic [1:0]              created_valid;
+  logic [1:0][SLOT_W-1:0]  created_slot;
+  logic [1:0][31:0]        created_data;
+  logic [1:0]              tags_queued;
+  logic                    created_clear;
+  logic                    create_go;
+  logic                    created_shift;
+  logic [1:0]              created_take;
+  logic                    tag_pop;
+
+  // The head descriptor's beat has left the queue when fewer tagged beats than
+  // descriptors are waiting.
+  assign created_clear = created_valid[1] ? ~tags_queued[1] : (tags_queued == 2'd0);
+  assign tag_pop = head_pop & queue_tag[0];
+
   // descriptor macros
   // The send rewrite always goes first. A segmenter write beats a timer read
   // on the same macro, and the timer simply retries.
@@ -235,16 +260,49 @@ module arq_tx_buffer #(
   logic [MACROS-1:0][31:0] descriptor_out;
 
   assign rewrite_macro = txaw_slot[SLOT_W-1:8];
-  assign create_macro = txdw_slot[SLOT_W-1:8];
+  assign create_macro = created_slot[0][SLOT_W-1:8];
   assign timer_macro = txtr_slot[SLOT_W-1:8];
-  assign txdw_ready = fence_clear & ~(txaw_valid & (rewrite_macro == create_macro));
+  assign create_go = created_valid[0] & created_clear & ~(txaw_valid & (rewrite_macro == create_macro));
+  assign txdw_done = create_go;
   assign txtr_ready = ~(txaw_valid & (rewrite_macro == timer_macro))
-                    & ~(txdw_valid & txdw_ready & (create_macro == timer_macro));
+                    & ~(create_go & (create_macro == timer_macro));
+
+  assign created_shift = create_go & created_valid[1];
+  assign created_take[0] = txdw_valid & (create_go ? ~created_valid[1] : ~created_valid[0]);
+  assign created_take[1] = txdw_valid & (create_go ? created_valid[1] : created_valid[0]);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      created_valid <= '0;
+      created_slot <= '0;
+      created_data <= '0;
+      tags_queued <= '0;
+    end else begin
+      created_valid[0] <= created_take[0] | created_shift | (created_valid[0] & ~create_go);
+      created_valid[1] <= created_take[1] | (created_valid[1] & ~create_go);
+      if (created_shift) begin
+        created_slot[0] <= created_slot[1];
+        created_data[0] <= created_data[1];
+      end else if (created_take[0]) begin
+        created_slot[0] <= txdw_slot;
+        created_data[0] <= txdw_data;
+      end
+      if (created_take[1]) begin
+        created_slot[1] <= txdw_slot;
+        created_data[1] <= txdw_data;
+      end
+      if (txdw_valid & ~tag_pop) begin
+        tags_queued <= tags_queued + 2'd1;
+      end else if (tag_pop & ~txdw_valid) begin
+        tags_queued <= tags_queued - 2'd1;
+      end
+    end
+  end
 
   always_comb begin
     for (int d = 0; d < MACROS; d++) begin
       rewrite_hit[d] = txaw_valid & (rewrite_macro == MACRO_W'(d));
-      create_hit[d] = descriptor_accept & (create_macro == MACRO_W'(d));
+      create_hit[d] = create_go & (create_macro == MACRO_W'(d));
       timer_hit[d] = txtr_valid & txtr_ready & (timer_macro == MACRO_W'(d));
     end
   end
@@ -257,13 +315,13 @@ module arq_tx_buffer #(
       if (rewrite_hit[d]) begin
         descriptor_address = txaw_slot[7:0];
       end else if (create_hit[d]) begin
-        descriptor_address = txdw_slot[7:0];
+        descriptor_address = created_slot[0][7:0];
       end else begin
         descriptor_address = txtr_slot[7:0];
       end
     end
 
-    assign descriptor_write = rewrite_hit[d] ? txaw_data : txdw_data;
+    assign descriptor_write = rewrite_hit[d] ? txaw_data : created_data[0];
 
     arq_sram_256x32 u_sram (
       .clk(clk),

@@ -2,10 +2,12 @@
 // A two-entry skid takes the host stream, and a gearbox turns host beats into
 // block beats with a 64-bit rotation that steps with the block index. Beats go
 // to the buffer in the order 1, 2, 0, 3, so that the header and the CRC are
-// known when they are needed. A block counts as written once the buffer has
-// accepted its descriptor, which it does only after every beat is in its bank.
+// known when they are needed. The buffer never refuses a beat, since we send
+// only against credits that it returns, and a block counts as written once the
+// buffer reports its descriptor written.
 module arq_tx_segmenter #(
-  parameter int WINDOW_BLOCKS = 512
+  parameter int WINDOW_BLOCKS = 512,
+  parameter int WRITE_CREDITS = 3
 ) (
   input  logic                             clk,
   input  logic                             core_reset,
@@ -27,12 +29,12 @@ module arq_tx_segmenter #(
   output logic [3:0]                       txw_bank,
   output logic [7:0]                       txw_row,
   output logic [255:0]                     txw_data,
-  input  logic                             txw_ready,
+  input  logic                             txw_credit,
 
   output logic                             txdw_valid,
   output logic [$clog2(WINDOW_BLOCKS)-1:0] txdw_slot,
   output logic [31:0]                      txdw_data,
-  input  logic                             txdw_ready,
+  input  logic                             txdw_done,
 
   output logic                             ev_frame_accepted,
   output logic                             ev_frame_dropped
@@ -193,9 +195,22 @@ module arq_tx_segmenter #(
   logic         head_empty;
   logic [255:0] head_mask;
 
-  for (genvar i = 0; i < 32; i++) begin : g_keep_prefix
-    assign keep_prefix[i] = &head_keep[i:0];
+  // Prefix ANDs in five levels, so that the mask does not become a chain.
+  logic [5:0][31:0] keep_levels;
+
+  assign keep_levels[0] = head_keep;
+
+  for (genvar l = 0; l < 5; l++) begin : g_keep_level
+    for (genvar i = 0; i < 32; i++) begin : g_keep_bit
+      if (((i >> l) & 1) == 1) begin : g_join
+        assign keep_levels[l + 1][i] = keep_levels[l][i] & keep_levels[l][((i >> l) << l) - 1];
+      end else begin : g_pass
+        assign keep_levels[l + 1][i] = keep_levels[l][i];
+      end
+    end
   end
+
+  assign keep_prefix = keep_levels[5];
 
   assign keep_edge = {1'b0, keep_prefix} ^ {keep_prefix, 1'b1};
 
@@ -255,6 +270,7 @@ module arq_tx_segmenter #(
   logic drop_pop;
   logic closing;
   logic overflow;
+  logic end_here;
   logic end_now;
   logic closing_final;
 
@@ -274,10 +290,12 @@ module arq_tx_segmenter #(
   assign drop_pop = dropping & head_valid;
   assign pop = consume | discard | drop_pop;
 
-  assign closing = emit & (beat_index == 2'd3);
-  assign overflow = (beat_index == 2'd3) & keep_prefix[5'd24 - {block_phase, 3'b000}];
-  assign end_now = consume & head_end;
-  assign closing_final = final_here | (end_now & ~overflow);
+  // The state below loads only on emit, so its terms leave emit out.
+  assign closing = beat_index == 2'd3;
+  assign overflow = closing & keep_prefix[5'd24 - {block_phase, 3'b000}];
+  assign end_here = take_head & head_end;
+  assign end_now = emit & end_here;
+  assign closing_final = final_here | (end_here & ~overflow);
 
   // gearbox data
   logic [255:0] current_data;
@@ -321,7 +339,7 @@ module arq_tx_segmenter #(
       end_phase <= '0;
     end else if (emit) begin
       beat_index <= beat_index + 2'd1;
-      if (end_now) begin
+      if (end_here) begin
         end_bytes <= head_bytes;
         end_beat <= beat_index;
         end_phase <= block_phase;
@@ -334,14 +352,14 @@ module arq_tx_segmenter #(
         block_phase <= '0;
       end else if (closing) begin
         in_frame <= 1'b1;
-        frame_done <= frame_done | end_now;
-        final_here <= end_now;
-        final_remainder <= end_now;
+        frame_done <= frame_done | end_here;
+        final_here <= end_here;
+        final_remainder <= end_here;
         block_phase <= block_phase + 2'd1;
       end else begin
         in_frame <= 1'b1;
-        frame_done <= frame_done | end_now;
-        final_here <= final_here | end_now;
+        frame_done <= frame_done | end_here;
+        final_here <= final_here | end_here;
       end
     end
   end
@@ -402,28 +420,43 @@ module arq_tx_segmenter #(
   end
 
   // block numbering and window space
+  // The numbering steps under a clock gate, so that the emit decision reaches
+  // only the gate and never the incrementers.
+  logic number_clk;
+
   always_ff @(posedge clk) begin
+    if (core_reset) begin
+      space_q <= 1'b0;
+    end else begin
+      space_q <= window_used < cfg_window;
+    end
+  end
+
+  arq_clock_gate u_number_gate (
+    .clk(clk),
+    .enable((emit & starting) | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
     if (core_reset) begin
       next_seq <= '0;
       next_bank <= '0;
       next_block_row <= '0;
       next_slot <= '0;
-      space_q <= 1'b0;
     end else begin
-      space_q <= window_used < cfg_window;
-      if (emit & starting) begin
-        next_seq <= next_seq + 16'd1;
-        if (next_bank == 4'(BANKS - 1)) begin
-          next_bank <= '0;
-          next_block_row <= next_block_row + 6'd1;
-        end else begin
-          next_bank <= next_bank + 4'd1;
-        end
-        if (next_slot == SLOT_W'(WINDOW_BLOCKS - 1)) begin
-          next_slot <= '0;
-        end else begin
-          next_slot <= next_slot + SLOT_W'(1);
-        end
+      next_seq <= next_seq + 16'd1;
+      if (next_bank == 4'(BANKS - 1)) begin
+        next_bank <= '0;
+        next_block_row <= next_block_row + 6'd1;
+      end else begin
+        next_bank <= next_bank + 4'd1;
+      end
+      if (next_slot == SLOT_W'(WINDOW_BLOCKS - 1)) begin
+        next_slot <= '0;
+      end else begin
+        next_slot <= next_slot + SLOT_W'(1);
       end
     end
   end
@@ -431,6 +464,7 @@ module arq_tx_segmenter #(
   // gearbox output register
   logic              bb_valid;
   logic [1:0]        bb_beat;
+  logic              bb_last;
   logic [255:0]      bb_data;
   logic              bb_eof;
   logic [1:0]        bb_count_mode;
@@ -445,6 +479,7 @@ module arq_tx_segmenter #(
     if (core_reset) begin
       bb_valid <= 1'b0;
       bb_beat <= '0;
+      bb_last <= 1'b0;
       bb_eof <= 1'b0;
       bb_count_mode <= COUNT_FULL;
       bb_sof <= 1'b0;
@@ -456,6 +491,7 @@ module arq_tx_segmenter #(
       bb_valid <= can_emit;
       if (can_emit) begin
         bb_beat <= beat_index;
+        bb_last <= closing;
         bb_eof <= closing_final;
         if (~closing_final) begin
           bb_count_mode <= COUNT_FULL;
@@ -518,18 +554,21 @@ module arq_tx_segmenter #(
   // CRC partial sums
   // Beat 3 is moved up by four bytes before the partial sums, so that the
   // 32-byte matrix yields the contribution of its 28 bytes ahead of the CRC.
+  // The flag bb_last copies bb_beat == 3 into a flop of its own, because it
+  // selects all 256 inputs.
   logic [255:0]                   crc_input;
   logic [CHUNKS-1:0][31:0]        chunk_sum;
   logic [CHUNKS-1:0][31:0]        partial;
   logic                           p_valid;
   logic [1:0]                     p_beat;
+  logic                           p_last;
   logic [3:0]                     p_bank;
   logic [5:0]                     p_block_row;
   logic [SLOT_W-1:0]              p_slot;
   logic [31:0]                    p_header;
   logic                           partial_clk;
 
-  assign crc_input = (bb_beat == 2'd3) ? {bb_data[223:0], 32'h0} : bb_data;
+  assign crc_input = bb_last ? {bb_data[223:0], 32'h0} : bb_data;
 
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
@@ -558,6 +597,7 @@ module arq_tx_segmenter #(
     if (core_reset) begin
       p_valid <= 1'b0;
       p_beat <= '0;
+      p_last <= 1'b0;
       p_bank <= '0;
       p_block_row <= '0;
       p_slot <= '0;
@@ -566,8 +606,9 @@ module arq_tx_segmenter #(
       p_valid <= bb_valid;
       if (bb_valid) begin
         p_beat <= bb_beat;
+        p_last <= bb_last;
       end
-      if (bb_valid & (bb_beat == 2'd3)) begin
+      if (bb_valid & bb_last) begin
         p_bank <= bb_bank;
         p_block_row <= bb_block_row;
         p_slot <= bb_slot;
@@ -607,7 +648,7 @@ module arq_tx_segmenter #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       crc_state <= '0;
-    end else if (adv & p_valid & (p_beat != 2'd3)) begin
+    end else if (adv & p_valid & ~p_last) begin
       crc_state <= crc_advanced ^ partial_total;
     end
   end
@@ -618,7 +659,7 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_hold_gate (
     .clk(clk),
-    .enable((adv & bb_valid & ((bb_beat == 2'd0) | (bb_beat == 2'd3))) | core_reset),
+    .enable((adv & bb_valid & ((bb_beat == 2'd0) | bb_last)) | core_reset),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -631,43 +672,76 @@ module arq_tx_segmenter #(
     end
   end
 
+  // write credits
+  // The buffer takes every beat that we send, so we spend a credit per beat and
+  // one of two descriptor credits per last beat. Both returns cross the die and
+  // are registered here, and a registered return can be spent at once, which
+  // lets three credits keep one beat a cycle going.
+  localparam int CREDIT_W = $clog2(WRITE_CREDITS + 1);
+
+  logic                credit_return;
+  logic                done_return;
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_after;
+  logic                credit_ok;
+  logic [1:0]          descriptor_credits;
+  logic [1:0]          descriptor_credits_after;
+  logic                descriptor_ok;
+
   // buffer write register
-  // Beats leave in the order 1, 2, 0, 3. The last beat of a block waits while
-  // the previous descriptor is still outstanding, because the buffer fences a
-  // descriptor on the beats that it accepted before the descriptor was shown.
+  // Beats leave in the order 1, 2, 0, 3, each for exactly one cycle. The
+  // descriptor leaves with beat 3.
   logic write_beat3;
   logic write_beat0;
   logic write_middle;
   logic write_load;
-  logic write_full;
-  logic write_last;
-  logic write_accept;
+  logic send;
+  logic send_last;
   logic write_clk;
 
-  assign write_beat3 = p_valid & (p_beat == 2'd3);
-  assign write_beat0 = bb_valid & (bb_beat == 2'd3);
-  assign write_middle = bb_valid & ((bb_beat == 2'd1) | (bb_beat == 2'd2));
+  assign write_beat3 = p_valid & p_last;
+  assign write_beat0 = bb_valid & bb_last;
+  assign write_middle = bb_valid & (bb_beat[1] ^ bb_beat[0]);
   assign write_load = write_beat3 | write_beat0 | write_middle;
-  assign txw_valid = write_full & ~(write_last & txdw_valid);
-  assign write_accept = txw_valid & txw_ready;
-  assign adv = ~write_full | write_accept;
+  assign adv = ~write_load | ((credit_ok | credit_return) & (~write_beat3 | descriptor_ok | done_return));
+  assign send = write_load & adv;
+  assign send_last = write_beat3 & adv;
+
+  assign credits_after = credits + CREDIT_W'(credit_return) - CREDIT_W'(send);
+  assign descriptor_credits_after = descriptor_credits + 2'(done_return) - 2'(send_last);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      write_full <= 1'b0;
-      write_last <= 1'b0;
+      credit_return <= 1'b0;
+      done_return <= 1'b0;
+      credits <= CREDIT_W'(WRITE_CREDITS);
+      credit_ok <= 1'b1;
+      descriptor_credits <= 2'd2;
+      descriptor_ok <= 1'b1;
+    end else begin
+      credit_return <= txw_credit;
+      done_return <= txdw_done;
+      credits <= credits_after;
+      credit_ok <= credits_after != '0;
+      descriptor_credits <= descriptor_credits_after;
+      descriptor_ok <= descriptor_credits_after != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      txw_valid <= 1'b0;
       txw_bank <= '0;
       txw_row <= '0;
-    end else if (adv) begin
-      write_full <= write_load;
-      write_last <= write_beat3;
-      if (write_beat3) begin
+    end else begin
+      txw_valid <= send;
+      if (send & write_beat3) begin
         txw_bank <= p_bank;
         txw_row <= {p_block_row, 2'd3};
-      end else if (write_beat0) begin
+      end else if (send & write_beat0) begin
         txw_bank <= bb_bank;
         txw_row <= {bb_block_row, 2'd0};
-      end else if (write_middle) begin
+      end else if (send) begin
         txw_bank <= bb_bank;
         txw_row <= {bb_block_row, bb_beat};
       end
@@ -676,7 +750,7 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_write_gate (
     .clk(clk),
-    .enable((adv & write_load) | core_reset),
+    .enable(send | core_reset),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -694,6 +768,8 @@ module arq_tx_segmenter #(
   end
 
   // descriptor and commit
+  // A block counts as written once the buffer reports its descriptor written,
+  // which it does only after the block's last beat is in its bank.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       txdw_valid <= 1'b0;
@@ -701,15 +777,13 @@ module arq_tx_segmenter #(
       txdw_data <= '0;
       tx_write_seq <= '0;
     end else begin
-      if (write_accept & write_last) begin
-        txdw_valid <= 1'b1;
+      txdw_valid <= send_last;
+      if (send_last) begin
         txdw_slot <= p_slot;
         txdw_data <= {23'h0, p_header[arq_pkg::HDR_BYTES_MSB:arq_pkg::HDR_BYTES_LSB],
                       p_header[arq_pkg::HDR_EOF], p_header[arq_pkg::HDR_SOF]};
-      end else if (txdw_valid & txdw_ready) begin
-        txdw_valid <= 1'b0;
       end
-      if (txdw_valid & txdw_ready) begin
+      if (done_return) begin
         tx_write_seq <= tx_write_seq + 16'd1;
       end
     end

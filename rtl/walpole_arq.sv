@@ -131,11 +131,11 @@ module walpole_arq #(
   logic [3:0]         txw_bank;
   logic [7:0]         txw_row;
   logic [255:0]       txw_data;
-  logic               txw_ready;
+  logic               txw_credit;
   logic               txdw_valid;
   logic [SLOT_W-1:0]  txdw_slot;
   logic [31:0]        txdw_data;
-  logic               txdw_ready;
+  logic               txdw_done;
   logic               txr_valid;
   logic [SLOT_W-1:0]  txr_slot;
   logic [1:0]         txr_beat;
@@ -239,11 +239,11 @@ module walpole_arq #(
     .txw_bank(txw_bank),
     .txw_row(txw_row),
     .txw_data(txw_data),
-    .txw_ready(txw_ready),
+    .txw_credit(txw_credit),
     .txdw_valid(txdw_valid),
     .txdw_slot(txdw_slot),
     .txdw_data(txdw_data),
-    .txdw_ready(txdw_ready),
+    .txdw_done(txdw_done),
     .ev_frame_accepted(events[0]),
     .ev_frame_dropped(events[1])
   );
@@ -256,11 +256,11 @@ module walpole_arq #(
     .txw_bank(txw_bank),
     .txw_row(txw_row),
     .txw_data(txw_data),
-    .txw_ready(txw_ready),
+    .txw_credit(txw_credit),
     .txdw_valid(txdw_valid),
     .txdw_slot(txdw_slot),
     .txdw_data(txdw_data),
-    .txdw_ready(txdw_ready),
+    .txdw_done(txdw_done),
     .txr_valid(txr_valid),
     .txr_slot(txr_slot),
     .txr_beat(txr_beat),

@@ -33,11 +33,11 @@ module arq_txd_tb #(
   logic [3:0]         txw_bank;
   logic [7:0]         txw_row;
   logic [255:0]       txw_data;
-  logic               txw_ready;
+  logic               txw_credit;
   logic               txdw_valid;
   logic [SLOT_W-1:0]  txdw_slot;
   logic [31:0]        txdw_data;
-  logic               txdw_ready;
+  logic               txdw_done;
   logic               txr_valid = 1'b0;
   logic [SLOT_W-1:0]  txr_slot = '0;
   logic [1:0]         txr_beat = '0;
@@ -72,11 +72,11 @@ module arq_txd_tb #(
     .txw_bank(txw_bank),
     .txw_row(txw_row),
     .txw_data(txw_data),
-    .txw_ready(txw_ready),
+    .txw_credit(txw_credit),
     .txdw_valid(txdw_valid),
     .txdw_slot(txdw_slot),
     .txdw_data(txdw_data),
-    .txdw_ready(txdw_ready),
+    .txdw_done(txdw_done),
     .ev_frame_accepted(ev_frame_accepted),
     .ev_frame_dropped(ev_frame_dropped)
   );
@@ -89,11 +89,11 @@ module arq_txd_tb #(
     .txw_bank(txw_bank),
     .txw_row(txw_row),
     .txw_data(txw_data),
-    .txw_ready(txw_ready),
+    .txw_credit(txw_credit),
     .txdw_valid(txdw_valid),
     .txdw_slot(txdw_slot),
     .txdw_data(txdw_data),
-    .txdw_ready(txdw_ready),
+    .txdw_done(txdw_done),
     .txr_valid(txr_valid),
     .txr_slot(txr_slot),
     .txr_beat(txr_beat),
@@ -377,8 +377,10 @@ module arq_txd_tb #(
   // window limit, events
   int frames_seen = 0;
   int drops_seen = 0;
-  int write_waits = 0;
-  int descriptor_waits = 0;
+  int queue_full_cycles = 0;
+  int descriptors_full_cycles = 0;
+  int beats_out = 0;
+  int descriptors_out = 0;
 
   always @(negedge clk) begin
     if (!core_reset) begin
@@ -386,10 +388,27 @@ module arq_txd_tb #(
         $display("ERROR cycle %0d: write %0d base %0d beyond window %0d", cycle, tx_write_seq, tx_base_seq, cfg_window);
         errors++;
       end
-      write_waits += 32'(txw_valid & ~txw_ready);
-      descriptor_waits += 32'(txdw_valid & ~txdw_ready);
       frames_seen += 32'(ev_frame_accepted);
       drops_seen += 32'(ev_frame_dropped);
+    end
+  end
+
+  // The buffer has room for three beats and two descriptors. The credit
+  // returns are sampled at the clock edge, where the segmenter takes them.
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      beats_out += 32'(txw_valid) - 32'(txw_credit);
+      descriptors_out += 32'(txdw_valid) - 32'(txdw_done);
+      if (beats_out < 0 || beats_out > 3 || descriptors_out < 0 || descriptors_out > 2) begin
+        $display("ERROR cycle %0d: %0d beats and %0d descriptors in the buffer", cycle, beats_out, descriptors_out);
+        errors++;
+      end
+      if (txdw_valid && !(txw_valid && txw_row[1:0] == 2'd3 && 32'(txw_bank) == 32'(txdw_slot) % (WINDOW_BLOCKS / 64))) begin
+        $display("ERROR cycle %0d: descriptor of slot %0d without its last beat", cycle, txdw_slot);
+        errors++;
+      end
+      queue_full_cycles += 32'(beats_out == 3);
+      descriptors_full_cycles += 32'(descriptors_out == 2);
     end
   end
 
@@ -414,6 +433,8 @@ module arq_txd_tb #(
     core_reset = 1'b1;
     repeat (4) @(posedge clk);
     #0.2;
+    beats_out = 0;
+    descriptors_out = 0;
     expected_block.delete();
     expected_descriptor.delete();
     expected_blocks = 0;
@@ -535,8 +556,8 @@ module arq_txd_tb #(
       $display("ERROR: frames %0d of %0d, drops %0d of %0d", frames_seen, frames_expected, drops_seen, drops_expected);
       errors++;
     end
-    $display("window %0d: %0d reads, %0d descriptors, %0d frames, %0d drops, %0d write and %0d descriptor waits",
-             WINDOW_BLOCKS, reads_done, descriptors_done, frames_seen, drops_seen, write_waits, descriptor_waits);
+    $display("window %0d: %0d reads, %0d descriptors, %0d frames, %0d drops, %0d cycles with the write queue and %0d with the descriptors full",
+             WINDOW_BLOCKS, reads_done, descriptors_done, frames_seen, drops_seen, queue_full_cycles, descriptors_full_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
