@@ -1,8 +1,9 @@
 // Receive checker: line input register, block framing, CRC-32 and the data block window check.
-// Every registered beat is shown to the window tracker with its index, and rx_block_good rises in the
-// beat 3 cycle of a well-framed block whose CRC matches. A data block is checked against the receive
-// window and the received bitmap in the two cycles after its header, so its beats are written into the
-// reassembly buffer from a two-stage delay line, and its received bit is requested only on a good CRC.
+// Every registered beat is shown to the window tracker with its index, and the registered verdict
+// rx_block_good rises in the cycle after beat 3 of a well-framed block whose CRC matches. A data
+// block is checked against the receive window and the received bitmap in the two cycles after its
+// header, so its beats are written into the reassembly buffer from a two-stage delay line, and its
+// received bit is requested only on a good CRC.
 module arq_rx_checker
   import arq_pkg::*;
 #(
@@ -155,9 +156,21 @@ module arq_rx_checker
     end
   end
 
-  // beat 3 is run through whole, its stored CRC included, and must leave the residue
+  // Beat 3 is run through whole, its stored CRC included, and must leave the
+  // residue. The verdict goes to the window tracker registered, because there
+  // it gates every map update.
+  logic block_good;
+
   assign crc_match = crc_next == CRC_RESIDUE;
-  assign rx_block_good = block_end & in_last & crc_match;
+  assign block_good = block_end & in_last & crc_match;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      rx_block_good <= 1'b0;
+    end else begin
+      rx_block_good <= block_good;
+    end
+  end
 
   // header, slot of the sequence number
   logic              header_here;
@@ -263,18 +276,25 @@ module arq_rx_checker
   assign rxdw_slot = head_slot;
   assign rxdw_data = delay2_data[31:0];
 
-  // block verdict
-  logic good_data;
+  // Block verdict. The received bit is requested straight from beat 3, so
+  // that a copy of the block right behind it already finds the bit set. The
+  // rest follows one cycle later from registered signals, while the header
+  // still belongs to this block.
   logic taken;
+  logic block_checked;
+  logic early_seen;
+  logic good_data;
 
+  assign taken = block_good & head_data & accepted & ~rx_resync;
   assign good_data = rx_block_good & head_data;
-  assign taken = good_data & accepted & ~rx_resync;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       rx_done_valid <= 1'b0;
       rx_done_seq <= '0;
       rx_done_slot <= '0;
+      block_checked <= 1'b0;
+      early_seen <= 1'b0;
       rx_seen_data <= 1'b0;
       ev_block_accepted <= 1'b0;
       ev_crc_error <= 1'b0;
@@ -284,10 +304,12 @@ module arq_rx_checker
       rx_done_valid <= taken;
       rx_done_seq <= head_seq;
       rx_done_slot <= head_slot;
+      block_checked <= block_end;
+      early_seen <= early_last;
       rx_seen_data <= good_data;
-      ev_block_accepted <= taken;
-      ev_crc_error <= (block_end & ~(in_last & crc_match)) | early_last;
-      ev_block_rejected <= good_data & ~taken;
+      ev_block_accepted <= rx_done_valid;
+      ev_crc_error <= (block_checked & ~rx_block_good) | early_seen;
+      ev_block_rejected <= good_data & ~rx_done_valid;
       ev_control_accepted <= rx_block_good & ~head_data;
     end
   end

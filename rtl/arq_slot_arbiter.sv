@@ -2,8 +2,8 @@
 //
 // When its read sequencer is free and the beat buffer has room for a whole
 // block, the arbiter commits either the held control block or the window
-// tracker's offer (oldest pending block, else the next new block). It then
-// issues four beat reads, and a token for each beat follows the transmit
+// tracker's registered offer (oldest pending block, else the next new block).
+// It then issues four beat reads, and a token for each beat follows the transmit
 // buffer's three-cycle read latency so that control and data beats reach the
 // beat buffer in commit order. The beat buffer feeds a skid register and the
 // output register, whose load enable comes straight from line_tx_ready.
@@ -84,9 +84,6 @@ module arq_slot_arbiter #(
   logic        restart_seen;
   logic        control_due;
 
-  assign interval_due = slots_since_control >= cfg_ack_interval;
-  assign control_due = first_control | fade_control | nack_due | (interval_due & (ctl_wanted | restart_pending));
-
   // decision
   logic       issue_active;
   logic [1:0] issue_beat;
@@ -113,11 +110,18 @@ module arq_slot_arbiter #(
     if (core_reset) begin
       slot_phase <= '0;
       slots_since_control <= '0;
+      interval_due <= 1'b0;
+      control_due <= 1'b0;
       first_control <= 1'b1;
       fade_control <= 1'b0;
       restart_seen <= 1'b1;
     end else begin
       slot_phase <= slot_phase + 2'd1;
+      // The due flags are registered so that the decision and the take behind
+      // it start from flops. They stay stale for a cycle or two after a
+      // control block commits, while control_busy blocks a new claim anyway.
+      interval_due <= slots_since_control >= cfg_ack_interval;
+      control_due <= first_control | fade_control | nack_due | (interval_due & (ctl_wanted | restart_pending));
       if (control_go) begin
         slots_since_control <= '0;
       end else if ((slot_phase == 2'd3) && !interval_due) begin

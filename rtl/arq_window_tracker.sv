@@ -3,12 +3,12 @@
 // The tracker keeps one bit per buffer slot in five bitmaps (in flight, acked,
 // pending and two alternating hold-off maps) and the window pointers base, send
 // and the credit limit. A received control block is decoded while its beats
-// arrive: the ack-relative bitmap is rotated into slot order in the beat-2 cycle,
-// and the update lands at the edge that ends the beat-3 cycle, when the CRC
-// verdict is known. A four-stage pipeline (find within groups, pick a group,
-// decode, recheck) offers the oldest pending block or the next new block every
-// cycle, and the slot arbiter takes an offer at most once every four cycles, so
-// each scan sees the bit that the previous take cleared.
+// arrive, and its map updates are registered as masks in the beat-3 cycle, so
+// the commit in the next cycle, when the checker's CRC verdict arrives, is a
+// gate per bit. A three-stage scan (find within groups, pick and decode the
+// first group, recheck) registers an offer of the oldest pending block or the
+// next new block for the slot arbiter, and a take is registered before it
+// clears its bit, with the next scan masking that bit meanwhile.
 module arq_window_tracker #(
   parameter int WINDOW_BLOCKS = 512,
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS)
@@ -67,8 +67,9 @@ module arq_window_tracker #(
 
   localparam int GROUPS = WINDOW_BLOCKS / 32;
   localparam int GROUP_W = SLOT_W - 5;
-  localparam int LEAVES = 1 << $clog2(2 * GROUPS);
-  localparam int LEAF_LEVELS = $clog2(LEAVES);
+  localparam int SCAN_GROUPS = WINDOW_BLOCKS / 64;
+  localparam int SCAN_W = SLOT_W - 6;
+  localparam int LEAVES = 2 * SCAN_GROUPS;
   localparam int MID_BITS = 256;
   localparam logic [SLOT_W:0] WINDOW = WINDOW_BLOCKS[SLOT_W:0];
   localparam logic [16:0] WINDOW_WIDE = WINDOW_BLOCKS[16:0];
@@ -83,25 +84,35 @@ module arq_window_tracker #(
     return sum[SLOT_W-1:0];
   endfunction
 
-  // lowest set bit of a 32-bit group as {found, index}, built as a tree
-  function automatic logic [5:0] find_first32(input logic [31:0] bits);
-    logic [31:0] node_found;
-    logic [4:0] node_index [32];
-    for (int i = 0; i < 32; i++) begin
+  // lowest set bit of a 64-bit scan group as {found, index}, built as a tree
+  function automatic logic [6:0] find_first64(input logic [63:0] bits);
+    logic [63:0] node_found;
+    logic [5:0] node_index [64];
+    for (int i = 0; i < 64; i++) begin
       node_found[i] = bits[i];
       node_index[i] = '0;
     end
-    for (int level = 0; level < 5; level++) begin
-      for (int n = 0; n < (16 >> level); n++) begin
+    for (int level = 0; level < 6; level++) begin
+      for (int n = 0; n < (32 >> level); n++) begin
         if (node_found[2 * n]) begin
           node_index[n] = node_index[2 * n];
         end else begin
-          node_index[n] = node_index[2 * n + 1] | (5'd1 << level);
+          node_index[n] = node_index[2 * n + 1] | (6'd1 << level);
         end
         node_found[n] = node_found[2 * n] | node_found[2 * n + 1];
       end
     end
     return {node_found[0], node_index[0]};
+  endfunction
+
+  // lowest set bit as a one-hot, through a log-depth prefix OR
+  function automatic logic [LEAVES-1:0] lowest_onehot(input logic [LEAVES-1:0] bits);
+    logic [LEAVES-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < LEAVES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
   endfunction
 
   // Thermometer of a slot (bit i set for i >= slot) in factored form: group
@@ -166,24 +177,9 @@ module arq_window_tracker #(
   logic [SLOT_W-1:0] send_slot_late;
   therm_t            base_therm;
   logic [WINDOW_BLOCKS-1:0] base_mask;
-  logic [31:0]       base_low_onehot;
-  logic [WINDOW_BLOCKS-1:0] base_onehot;
 
   assign tx_base_seq = base;
   assign base_mask = therm_expand(base_therm);
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      if (j == 0) begin
-        base_low_onehot[j] = base_therm.low[j];
-      end else begin
-        base_low_onehot[j] = base_therm.low[j] & ~base_therm.low[j - 1];
-      end
-    end
-    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
-      base_onehot[i] = base_therm.equal[i / 32] & base_low_onehot[i % 32];
-    end
-  end
 
   // Control block decode
 
@@ -198,6 +194,31 @@ module arq_window_tracker #(
   assign beat_2 = rx_beat_valid & (rx_beat_index == 2'd2) & control_block;
   assign beat_3 = rx_beat_valid & (rx_beat_index == 2'd3) & control_block;
 
+  // commit strobes, one cycle after beat 3 with the registered CRC verdict
+  logic control_done;
+  logic control_good;
+  logic apply;
+  logic far_restart;
+  logic pre_apply;
+  logic pre_far_restart;
+  logic pre_restart_clear;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      control_block <= 1'b0;
+      control_done <= 1'b0;
+    end else begin
+      control_done <= beat_3;
+      if (beat_0) begin
+        control_block <= rx_beat_data[arq_pkg::HDR_TYPE];
+      end
+    end
+  end
+
+  assign control_good = rx_block_good & control_done;
+  assign apply = control_good & pre_apply;
+  assign far_restart = control_good & pre_far_restart;
+
   // beat 0 fields
   logic        field_enable;
   logic [15:0] field_ack;
@@ -210,18 +231,22 @@ module arq_window_tracker #(
   logic [16:0] ack_end_offset;
   logic [15:0] beat_ack;
   logic [15:0] beat_count;
+  logic [15:0] ack_from_base;
+  logic [15:0] ack_from_field;
+  logic [16:0] end_from_base;
+  logic [16:0] end_from_field;
 
   assign field_enable = beat_0 & rx_beat_data[arq_pkg::HDR_TYPE];
   assign beat_ack = rx_beat_data[arq_pkg::CTL_ACK_LSB +: 16];
   assign beat_count = rx_beat_data[arq_pkg::CTL_COUNT_LSB +: 16];
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      control_block <= 1'b0;
-    end else if (beat_0) begin
-      control_block <= rx_beat_data[arq_pkg::HDR_TYPE];
-    end
-  end
+  // A block whose beat 0 meets the commit of the block before it must see the
+  // new base, so both offsets are formed and the commit picks one. The pick is
+  // an AND-OR, which Yosys does not fold back in front of the adders.
+  assign ack_from_base = beat_ack - base;
+  assign ack_from_field = beat_ack - field_ack;
+  assign end_from_base = {1'b0, ack_from_base} + {1'b0, beat_count};
+  assign end_from_field = {1'b0, ack_from_field} + {1'b0, beat_count};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -240,8 +265,8 @@ module arq_window_tracker #(
       field_epoch <= rx_beat_data[arq_pkg::CTL_EPOCH_LSB +: 8];
       field_echo <= rx_beat_data[arq_pkg::CTL_ECHO_LSB +: 8];
       field_restart <= rx_beat_data[arq_pkg::HDR_RESTART];
-      ack_offset <= beat_ack - base;
-      ack_end_offset <= {1'b0, beat_ack - base} + {1'b0, beat_count};
+      ack_offset <= (ack_from_field & {16{apply}}) | (ack_from_base & {16{~apply}});
+      ack_end_offset <= (end_from_field & {17{apply}}) | (end_from_base & {17{~apply}});
     end
   end
 
@@ -363,9 +388,6 @@ module arq_window_tracker #(
   therm_t end_therm;
   logic   free_wrap;
   logic   report_wrap;
-  logic   pre_apply;
-  logic   pre_far_restart;
-  logic   pre_restart_clear;
   logic   echo_match;
 
   assign echo_match = field_echo == local_epoch;
@@ -390,31 +412,39 @@ module arq_window_tracker #(
     end
   end
 
-  // beat 3: apply when the CRC passes
-  logic control_good;
-  logic apply;
-  logic far_restart;
+  // Beat 3: every map update as two registered masks. Acknowledge marks the
+  // slots freed by ack and the selective acknowledges, report marks the
+  // reported range outside the freed one, so their pairs give free (10),
+  // selective acknowledge (11) and selective NACK (01).
   logic [WINDOW_BLOCKS-1:0] free_range;
   logic [WINDOW_BLOCKS-1:0] report_range;
   logic [WINDOW_BLOCKS-1:0] ack_mask;
   logic [WINDOW_BLOCKS-1:0] end_mask;
-  logic [WINDOW_BLOCKS-1:0] free_apply;
-  logic [WINDOW_BLOCKS-1:0] sack_apply;
-  logic [WINDOW_BLOCKS-1:0] nack_apply;
-  logic [WINDOW_BLOCKS-1:0] acknowledged_apply;
-
-  assign control_good = beat_3 & rx_block_good;
-  assign apply = control_good & pre_apply;
-  assign far_restart = control_good & pre_far_restart;
+  logic                     update_clk;
+  logic [WINDOW_BLOCKS-1:0] acknowledge_update;
+  logic [WINDOW_BLOCKS-1:0] report_update;
 
   assign ack_mask = therm_expand(ack_therm);
   assign end_mask = therm_expand(end_therm);
   assign free_range = slot_range(base_mask, ack_mask, free_wrap, free_full);
   assign report_range = slot_range(ack_mask, end_mask, report_wrap, report_full);
-  assign free_apply = free_range & {WINDOW_BLOCKS{apply}};
-  assign sack_apply = report_range & aligned & {WINDOW_BLOCKS{apply}};
-  assign nack_apply = report_range & ~aligned & {WINDOW_BLOCKS{apply}};
-  assign acknowledged_apply = (free_range | (report_range & aligned)) & {WINDOW_BLOCKS{apply}};
+
+  arq_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(beat_3 | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    if (core_reset) begin
+      acknowledge_update <= '0;
+      report_update <= '0;
+    end else begin
+      acknowledge_update <= (free_range | (report_range & aligned)) & {WINDOW_BLOCKS{pre_apply}};
+      report_update <= report_range & ~free_range & {WINDOW_BLOCKS{pre_apply}};
+    end
+  end
 
   // restart state
   logic in_reset;
@@ -467,165 +497,185 @@ module arq_window_tracker #(
 
   // Oldest-pending scan and offer
 
-  // stage 1: first pending bit of each group, from base and from slot 0
-  logic [GROUPS-1:0] group_any_from_base;
-  logic [GROUPS-1:0] group_any;
-  logic [4:0]        group_first_from_base [GROUPS];
-  logic [4:0]        group_first [GROUPS];
+  // a take is registered and clears its pending bit one cycle later, so the
+  // scan that starts in that cycle masks the bit itself
+  logic [GROUPS-1:0]        take_group;
+  logic [31:0]              take_low;
+  logic                     take_reissue;
+  logic                     take_new;
+  logic [WINDOW_BLOCKS-1:0] take_onehot;
+  logic [WINDOW_BLOCKS-1:0] scan_bits;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      take_onehot[i] = take_group[i / 32] & take_low[i % 32];
+    end
+  end
+
+  assign scan_bits = pending & ~take_onehot;
+
+  // stage 1: first pending bit of each 64-slot scan group, from base and from slot 0
+  logic [SCAN_GROUPS-1:0] group_any_from_base;
+  logic [SCAN_GROUPS-1:0] group_any;
+  logic [5:0]             group_first_from_base [SCAN_GROUPS];
+  logic [5:0]             group_first [SCAN_GROUPS];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       group_any_from_base <= '0;
       group_any <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_first_from_base[g] <= '0;
-        group_first[g] <= '0;
+      for (int s = 0; s < SCAN_GROUPS; s++) begin
+        group_first_from_base[s] <= '0;
+        group_first[s] <= '0;
       end
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        {group_any_from_base[g], group_first_from_base[g]} <= find_first32(pending[32 * g +: 32] & base_mask[32 * g +: 32]);
-        {group_any[g], group_first[g]} <= find_first32(pending[32 * g +: 32]);
+      for (int s = 0; s < SCAN_GROUPS; s++) begin
+        {group_any_from_base[s], group_first_from_base[s]} <= find_first64(scan_bits[64 * s +: 64] & base_mask[64 * s +: 64]);
+        {group_any[s], group_first[s]} <= find_first64(scan_bits[64 * s +: 64]);
       end
     end
   end
 
-  // stage 2: first group, from base first, then wrapped to slot 0
+  // stage 2: first scan group, from base first and then wrapped to slot 0, decoded
   logic              scan_found;
   logic [SLOT_W-1:0] scan_slot;
-  logic              leaf_found_result;
-  logic [SLOT_W-1:0] leaf_slot_result;
+  logic [GROUPS-1:0] scan_group;
+  logic [31:0]       scan_low;
+  logic [LEAVES-1:0] leaf_found;
+  logic [LEAVES-1:0] leaf_first;
+  logic [SCAN_GROUPS-1:0] first_group;
+  logic [SCAN_W-1:0] first_group_index;
+  logic [5:0]        first_index;
 
   always_comb begin
-    logic [LEAVES-1:0] leaf_found;
-    logic [SLOT_W-1:0] leaf_slot [LEAVES];
-    for (int k = 0; k < LEAVES; k++) begin
-      leaf_found[k] = 1'b0;
-      leaf_slot[k] = '0;
+    for (int s = 0; s < SCAN_GROUPS; s++) begin
+      leaf_found[s] = group_any_from_base[s];
+      leaf_found[SCAN_GROUPS + s] = group_any[s];
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      leaf_found[g] = group_any_from_base[g];
-      leaf_slot[g] = {GROUP_W'(g), group_first_from_base[g]};
-      leaf_found[GROUPS + g] = group_any[g];
-      leaf_slot[GROUPS + g] = {GROUP_W'(g), group_first[g]};
+    leaf_first = lowest_onehot(leaf_found);
+    first_group_index = '0;
+    first_index = '0;
+    for (int s = 0; s < SCAN_GROUPS; s++) begin
+      first_group[s] = leaf_first[s] | leaf_first[SCAN_GROUPS + s];
+      first_group_index = first_group_index | (first_group[s] ? SCAN_W'(s) : '0);
+      first_index = first_index | (leaf_first[s] ? group_first_from_base[s] : 6'd0) | (leaf_first[SCAN_GROUPS + s] ? group_first[s] : 6'd0);
     end
-    for (int level = 0; level < LEAF_LEVELS; level++) begin
-      for (int n = 0; n < (LEAVES >> (level + 1)); n++) begin
-        if (!leaf_found[2 * n]) begin
-          leaf_slot[n] = leaf_slot[2 * n + 1];
-        end else begin
-          leaf_slot[n] = leaf_slot[2 * n];
-        end
-        leaf_found[n] = leaf_found[2 * n] | leaf_found[2 * n + 1];
-      end
-    end
-    leaf_found_result = leaf_found[0];
-    leaf_slot_result = leaf_slot[0];
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       scan_found <= 1'b0;
       scan_slot <= '0;
+      scan_group <= '0;
+      scan_low <= '0;
     end else begin
-      scan_found <= leaf_found_result;
-      scan_slot <= leaf_slot_result;
-    end
-  end
-
-  // stage 3: decode the candidate and check for new data
-  logic              candidate;
-  logic [SLOT_W-1:0] candidate_slot;
-  logic [GROUPS-1:0] candidate_group;
-  logic [31:0]       candidate_low;
-  logic              new_ok;
-  logic [15:0]       credit_left;
-
-  assign credit_left = credit_limit - send;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      candidate <= 1'b0;
-      candidate_slot <= '0;
-      candidate_group <= '0;
-      candidate_low <= '0;
-      new_ok <= 1'b0;
-    end else begin
-      candidate <= scan_found & ~restart_pending;
-      candidate_slot <= scan_slot;
+      scan_found <= |leaf_found;
+      scan_slot <= {first_group_index, first_index};
       for (int g = 0; g < GROUPS; g++) begin
-        candidate_group[g] <= scan_slot[SLOT_W-1:5] == GROUP_W'(g);
+        scan_group[g] <= first_group[g / 2] & (first_index[5] == g[0]);
       end
       for (int j = 0; j < 32; j++) begin
-        candidate_low[j] <= scan_slot[4:0] == 5'(j);
+        scan_low[j] <= first_index[4:0] == 5'(j);
       end
-      new_ok <= (send != tx_write_seq) & (credit_left != 16'd0) & ~credit_left[15] & ~restart_pending;
     end
   end
 
-  // stage 4: recheck against the bitmaps as they are now, then offer
+  // Stage 3: recheck against the bitmaps and register the offer. A control
+  // block that commits in this cycle and frees or acknowledges the candidate
+  // turns the offer into new data, as a failed recheck does.
   logic [GROUPS-1:0] recheck_group;
+  logic [GROUPS-1:0] cleared_group;
   logic              still_pending;
-  logic              take_candidate;
-  logic              take_new;
-  logic [WINDOW_BLOCKS-1:0] candidate_onehot;
+  logic              cleared;
+  logic              new_ok;
+  logic [15:0]       credit_left;
+  logic              offer_reissue;
+  logic              offer_new;
+  logic [SLOT_W-1:0] offer_slot;
+  logic [GROUPS-1:0] offer_group;
+  logic [31:0]       offer_low;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      recheck_group[g] = |(candidate_low & pending[32 * g +: 32] & ~acked[32 * g +: 32]);
-    end
-    for (int i = 0; i < WINDOW_BLOCKS; i++) begin
-      candidate_onehot[i] = candidate_group[i / 32] & candidate_low[i % 32];
+      recheck_group[g] = |(scan_low & pending[32 * g +: 32] & ~acked[32 * g +: 32]);
+      cleared_group[g] = |(scan_low & acknowledge_update[32 * g +: 32]);
     end
   end
 
-  assign still_pending = |(recheck_group & candidate_group);
-  assign pick_reissue = candidate & still_pending;
-  assign pick_valid = pick_reissue | new_ok;
-  assign pick_slot = pick_reissue ? candidate_slot : send_slot;
+  assign still_pending = |(recheck_group & scan_group);
+  assign cleared = |(cleared_group & scan_group) & control_good;
+  assign credit_left = credit_limit - send;
+  assign new_ok = (send != tx_write_seq) & (credit_left != 16'd0) & ~credit_left[15] & ~restart_pending;
 
-  // A take clears the candidate's pending bit and sets its hold-off without
-  // waiting for the recheck. When the recheck fails the slot has been freed or
-  // acked in the meantime, so neither write changes what is sent.
-  assign take_candidate = pick_take & candidate;
-  assign take_new = pick_take & new_ok & ~pick_reissue;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      offer_reissue <= 1'b0;
+      offer_new <= 1'b0;
+      offer_slot <= '0;
+      offer_group <= '0;
+      offer_low <= '0;
+    end else begin
+      offer_reissue <= scan_found & still_pending & ~cleared & ~restart_pending;
+      offer_new <= new_ok;
+      offer_slot <= scan_slot;
+      offer_group <= scan_group;
+      offer_low <= scan_low;
+    end
+  end
 
-  // send pointer, and the first send recorded one cycle later
-  logic              sent_new;
-  logic [SLOT_W-1:0] sent_slot;
+  assign pick_reissue = offer_reissue;
+  assign pick_valid = offer_reissue | offer_new;
+  assign pick_slot = offer_reissue ? offer_slot : send_slot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      take_group <= '0;
+      take_low <= '0;
+      take_reissue <= 1'b0;
+      take_new <= 1'b0;
+    end else begin
+      take_group <= offer_group & {GROUPS{pick_take & offer_reissue}};
+      take_low <= offer_low;
+      take_reissue <= pick_take & offer_reissue;
+      take_new <= pick_take & offer_new & ~offer_reissue;
+    end
+  end
+
+  // send pointer, and the first send recorded in the cycle after the take
   logic [WINDOW_BLOCKS-1:0] sent_onehot;
+  logic [GROUPS-1:0]        sent_group;
+  logic [31:0]              sent_low;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       send <= '0;
       send_slot <= '0;
-      sent_new <= 1'b0;
-      sent_slot <= '0;
-    end else begin
-      sent_new <= take_new;
-      sent_slot <= send_slot;
-      if (take_new) begin
-        send <= send + 16'd1;
-        send_slot <= slot_add(send_slot, (SLOT_W + 1)'(1));
-      end
+    end else if (take_new) begin
+      send <= send + 16'd1;
+      send_slot <= slot_add(send_slot, (SLOT_W + 1)'(1));
     end
   end
 
-  logic [GROUPS-1:0] sent_group;
-  logic [31:0]       sent_low;
-
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      sent_group[g] = sent_new & (sent_slot[SLOT_W-1:5] == GROUP_W'(g));
+      sent_group[g] = take_new & (send_slot[SLOT_W-1:5] == GROUP_W'(g));
     end
     for (int j = 0; j < 32; j++) begin
-      sent_low[j] = sent_slot[4:0] == 5'(j);
+      sent_low[j] = send_slot[4:0] == 5'(j);
     end
     for (int i = 0; i < WINDOW_BLOCKS; i++) begin
       sent_onehot[i] = sent_group[i / 32] & sent_low[i % 32];
     end
   end
 
-  // base pointer and its delayed views
+  // base pointer and its delayed views; the send offset takes the new base
+  // already in the commit cycle, for a block whose beat 1 follows at once
+  logic [15:0] send_from_base;
+  logic [15:0] send_from_field;
+
+  assign send_from_base = send - base;
+  assign send_from_field = send - field_ack;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       base <= '0;
@@ -638,8 +688,8 @@ module arq_window_tracker #(
         base <= field_ack;
         base_slot <= ack_slot;
       end
+      send_offset <= (send_from_field & {16{apply}}) | (send_from_base & {16{~apply}});
       base_therm <= therm_of(base_slot);
-      send_offset <= send - base;
       send_slot_late <= send_slot;
     end
   end
@@ -652,17 +702,19 @@ module arq_window_tracker #(
   logic        holdoff_flip;
   logic        holdoff_current;
 
+  // the flip is found one cycle before its tick, while the count is already final
   assign tick = tick_count == 4'hF;
-  assign holdoff_flip = tick & (holdoff_count + 16'd1 >= {1'b0, cfg_holdoff[15:1]});
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tick_count <= '0;
       tx_time <= '0;
       holdoff_count <= '0;
+      holdoff_flip <= 1'b0;
       holdoff_current <= 1'b0;
     end else begin
       tick_count <= tick_count + 4'd1;
+      holdoff_flip <= (tick_count == 4'hE) & (holdoff_count + 16'd1 >= {1'b0, cfg_holdoff[15:1]});
       if (tick) begin
         tx_time <= tx_time + 16'd1;
       end
@@ -722,42 +774,61 @@ module arq_window_tracker #(
     end
   end
 
-  // timer: read the descriptor at base, then check age and bitmaps
+  // Timer: read the descriptor at base, check age and bitmaps, then mark. The
+  // mark waits one cycle after the decision and is dropped if a commit moved
+  // base at the end of the decision cycle.
   typedef enum logic [2:0] {
     TIMER_IDLE,
     TIMER_REQUEST,
     TIMER_WAIT,
     TIMER_CHECK,
-    TIMER_DECIDE
+    TIMER_DECIDE,
+    TIMER_MARK
   } timer_state_t;
 
   timer_state_t      timer_state;
   logic              timer_expired;
   logic [15:0]       timer_last_send;
+  logic [GROUPS-1:0] timer_group;
+  logic [31:0]       timer_low;
   logic [GROUPS-1:0] timer_busy_group;
   logic              timer_mark;
+  logic [GROUPS-1:0] timer_mark_group;
+  logic              timer_base;
+  logic              base_moved;
   logic              window_holds_sent;
 
   assign window_holds_sent = send != base;
   assign txtr_valid = timer_state == TIMER_REQUEST;
-
-  assign timer_mark = (timer_state == TIMER_DECIDE) & timer_expired & ~(|(timer_busy_group & base_therm.equal)) & (txtr_slot == base_slot) & window_holds_sent & ~recent_send & ~fade & ~restart_pending;
+  assign timer_base = txtr_slot == base_slot;
+  assign timer_mark = (timer_state == TIMER_MARK) & ~base_moved;
+  assign timer_mark_group = timer_group & {GROUPS{timer_mark}};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       timer_state <= TIMER_IDLE;
       txtr_slot <= '0;
+      timer_group <= '0;
+      timer_low <= '0;
       timer_last_send <= '0;
       timer_expired <= 1'b0;
       timer_busy_group <= '0;
+      base_moved <= 1'b0;
       ev_timer_expiry <= 1'b0;
     end else begin
       ev_timer_expiry <= timer_mark;
+      base_moved <= apply;
       case (timer_state)
         TIMER_IDLE: begin
           if (tick & window_holds_sent & ~fade & ~restart_pending) begin
             timer_state <= TIMER_REQUEST;
             txtr_slot <= base_slot;
+            for (int g = 0; g < GROUPS; g++) begin
+              timer_group[g] <= base_slot[SLOT_W-1:5] == GROUP_W'(g);
+            end
+            for (int j = 0; j < 32; j++) begin
+              timer_low[j] <= base_slot[4:0] == 5'(j);
+            end
           end
         end
         TIMER_REQUEST: begin
@@ -775,7 +846,14 @@ module arq_window_tracker #(
           timer_state <= TIMER_DECIDE;
           timer_expired <= (tx_time - timer_last_send) > cfg_timeout;
           for (int g = 0; g < GROUPS; g++) begin
-            timer_busy_group[g] <= |(base_low_onehot & (pending[32 * g +: 32] | acked[32 * g +: 32]));
+            timer_busy_group[g] <= |(timer_low & (pending[32 * g +: 32] | acked[32 * g +: 32]));
+          end
+        end
+        TIMER_DECIDE: begin
+          if (timer_expired & ~(|(timer_busy_group & timer_group)) & timer_base & window_holds_sent & ~recent_send & ~fade & ~restart_pending) begin
+            timer_state <= TIMER_MARK;
+          end else begin
+            timer_state <= TIMER_IDLE;
           end
         end
         default: begin
@@ -788,28 +866,32 @@ module arq_window_tracker #(
   // Bitmap updates
 
   logic mark_all;
-  logic holdoff_clear_all;
 
   assign mark_all = far_restart | fade_end;
-  assign holdoff_clear_all = far_restart | fade_end;
 
   // The reported range ends at send, so a NACK never reaches a block that
   // was not sent, and in-flight need not be checked for it.
   always_comb begin
     for (int i = 0; i < WINDOW_BLOCKS; i++) begin
+      logic acknowledge_now;
+      logic report_now;
+      logic free_now;
+      logic sack_now;
       logic nack_mark;
       logic mark;
-      logic take_here;
       logic holdoff_keep;
-      nack_mark = nack_apply[i] & ~holdoff_0[i] & ~holdoff_1[i] & ~acked[i];
-      mark = nack_mark | (mark_all & inflight[i] & (~acked[i] | far_restart)) | (timer_mark & base_onehot[i] & ~acked[i]);
-      take_here = take_candidate & candidate_onehot[i];
-      pending_next[i] = (pending[i] | mark) & ~acknowledged_apply[i] & ~take_here;
-      acked_next[i] = (acked[i] | sack_apply[i]) & ~free_apply[i] & ~far_restart;
-      inflight_next[i] = (inflight[i] | sent_onehot[i]) & ~free_apply[i];
-      holdoff_keep = ~free_apply[i] & ~sent_onehot[i] & ~holdoff_clear_all;
-      holdoff_0_next[i] = (holdoff_0[i] | (take_here & ~holdoff_current)) & holdoff_keep & ~(holdoff_flip & holdoff_current);
-      holdoff_1_next[i] = (holdoff_1[i] | (take_here & holdoff_current)) & holdoff_keep & ~(holdoff_flip & ~holdoff_current);
+      acknowledge_now = acknowledge_update[i] & control_good;
+      report_now = report_update[i] & control_good;
+      free_now = acknowledge_now & ~report_update[i];
+      sack_now = acknowledge_now & report_update[i];
+      nack_mark = report_now & ~acknowledge_update[i] & ~holdoff_0[i] & ~holdoff_1[i] & ~acked[i];
+      mark = nack_mark | (mark_all & inflight[i] & (~acked[i] | far_restart)) | (timer_mark_group[i / 32] & timer_low[i % 32] & ~acked[i]);
+      pending_next[i] = (pending[i] | mark) & ~acknowledge_now & ~take_onehot[i];
+      acked_next[i] = (acked[i] | sack_now) & ~free_now & ~far_restart;
+      inflight_next[i] = (inflight[i] | sent_onehot[i]) & ~free_now;
+      holdoff_keep = ~free_now & ~sent_onehot[i] & ~mark_all;
+      holdoff_0_next[i] = (holdoff_0[i] | (take_onehot[i] & ~holdoff_current)) & holdoff_keep & ~(holdoff_flip & holdoff_current);
+      holdoff_1_next[i] = (holdoff_1[i] | (take_onehot[i] & holdoff_current)) & holdoff_keep & ~(holdoff_flip & ~holdoff_current);
     end
   end
 
@@ -821,28 +903,28 @@ module arq_window_tracker #(
 
   arq_clock_gate u_pending_gate (
     .clk(clk),
-    .enable(beat_3 | take_candidate | timer_mark | fade_end | core_reset),
+    .enable(control_done | take_reissue | timer_mark | fade_end | core_reset),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
 
   arq_clock_gate u_acked_gate (
     .clk(clk),
-    .enable(beat_3 | core_reset),
+    .enable(control_done | core_reset),
     .test_enable(scan_en),
     .gated_clk(acked_clk)
   );
 
   arq_clock_gate u_inflight_gate (
     .clk(clk),
-    .enable(beat_3 | sent_new | core_reset),
+    .enable(control_done | take_new | core_reset),
     .test_enable(scan_en),
     .gated_clk(inflight_clk)
   );
 
   arq_clock_gate u_holdoff_gate (
     .clk(clk),
-    .enable(beat_3 | take_candidate | sent_new | fade_end | holdoff_flip | core_reset),
+    .enable(control_done | take_reissue | take_new | fade_end | holdoff_flip | core_reset),
     .test_enable(scan_en),
     .gated_clk(holdoff_clk)
   );

@@ -262,9 +262,16 @@ module txc_tb;
     end
   end
 
-  // far-end control block, one beat a cycle, as the checker presents it
+  // far-end control block, one beat a cycle, as the checker presents it, with
+  // the CRC verdict registered one cycle after beat 3
   int beat_3_cycle;
   bit corrupt = 0;
+  bit crc_ok = 0;
+  bit chain = 0;
+
+  always @(posedge clk) begin
+    rx_block_good <= rx_beat_valid && (rx_beat_index == 2'd3) && crc_ok;
+  end
 
   task automatic send_control(input logic [15:0] ack, input logic [15:0] count, input logic [15:0] limit, input logic [15:0] tx_base, input logic [7:0] epoch, input logic [7:0] echo, input logic restart, input logic [WINDOW_BLOCKS-1:0] bitmap);
     logic [1023:0] block;
@@ -284,15 +291,17 @@ module txc_tb;
       rx_beat_valid = 1'b1;
       rx_beat_index = 2'(b);
       rx_beat_data = block[256 * b +: 256];
-      rx_block_good = (b == 3) && !corrupt;
+      crc_ok = (b == 3) && !corrupt;
       if (b == 3) begin
         beat_3_cycle = cycle;
       end
     end
-    @(posedge clk);
-    #0.1;
-    rx_beat_valid = 1'b0;
-    rx_block_good = 1'b0;
+    // a chained block follows at once, its beat 0 meeting this block's commit
+    if (!chain) begin
+      @(posedge clk);
+      #0.1;
+      rx_beat_valid = 1'b0;
+    end
   endtask
 
   // acknowledge of everything below ack, with a bitmap of received blocks
@@ -464,6 +473,25 @@ module txc_tb;
     report(16'd24, 16'd0, '0);
     wait_cycles(40);
     if (tx_base_seq != 16'd24) fail("cumulative acknowledge did not move base");
+
+    // back to back: the second block is decoded against the base that the
+    // first one sets in the same cycle, and only 27 is reissued
+    write_target = 30;
+    wait_cycles(60);
+    mark = sent_log.size();
+    bitmap = '0;
+    bitmap[1] = 1'b1;
+    bitmap[2] = 1'b1;
+    chain = 1;
+    report(16'd26, 16'd0, '0);
+    chain = 0;
+    report(16'd27, 16'd29, bitmap);
+    wait_cycles(40);
+    if (tx_base_seq != 16'd27) fail("back-to-back acknowledge did not move base to 27");
+    if (sent_log.size() != mark + 1 || sent_log[mark].seq != 16'd27 || sent_log[mark].control) fail("back-to-back NACK of 27 not reissued exactly once");
+    report(16'd30, 16'd0, '0);
+    wait_cycles(20);
+    if (tx_base_seq != 16'd30) fail("acknowledge after the back-to-back pair did not move base");
 
     // throughput: full-rate new data with control blocks both ways
     write_target = 24 + 400;
