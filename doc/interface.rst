@@ -102,7 +102,7 @@ beats that follow up to the real ``tlast`` then form a frame of their own. A
 ``tlast`` beat with ``tkeep`` all zero closes the frame without adding bytes,
 and a frame with no bytes at all is discarded without a block and without
 being counted. ``host_tx_tready`` is low while the window is full, while the
-retransmit buffer holds off the writer, and in reset.
+engine waits for room in the retransmit buffer, and in reset.
 
 Every 480 bytes of a frame a block ends exactly where a host beat ends. The
 engine sends such a block only once the next host beat has arrived, because
@@ -133,6 +133,27 @@ except in reset. While ``fade_active`` is high nothing is sent on ``line_tx``,
 apart from the blocks that were already committed when it rose. They go out
 whole, so a block can start on ``line_tx`` up to 6 cycles after
 ``fade_active`` rises.
+
+Reissues
+~~~~~~~~
+
+With no loss on the line no block is reissued. Reissues go oldest first. The
+times below are in ``clk`` cycles, with TIMEOUT in its register units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - first beat of the reissue on ``line_tx``
+   * - one block reported missing
+     - 12 cycles after beat 3 of the reporting control block is at
+       ``line_rx``, when nothing else is being sent
+   * - several blocks reported missing at once
+     - each within 14 cycles of the report, plus 4 cycles for every block
+       sent on the line ahead of it
+   * - timer, on an otherwise idle line
+     - from ``16 * TIMEOUT`` to ``16 * TIMEOUT + 48`` cycles after the last
+       send of the block
 
 Resets
 ------
@@ -170,7 +191,9 @@ handshake return to idle.
 
 From the first edge of a reset no transfer completes on any port:
 ``host_tx_tready``, ``host_rx_tvalid``, ``line_tx_valid``, ``line_rx_ready``
-and ``apb_pready`` are forced low by the asynchronously asserted reset.
+and ``apb_pready`` are forced low by the asynchronously asserted reset. After
+a reset is released, ``host_tx_tready``, ``line_rx_ready`` and ``apb_pready``
+stay low for at least the first two whole cycles of their clock.
 
 Registers
 ---------
@@ -331,16 +354,20 @@ Where requests meet
      - cannot happen: each block has one bit
    * - a NACK for a block that is already acknowledged
      - ignored
-   * - an acknowledge landing between the scan and the decision
-     - the decision stage rechecks and drops the pick; the slot then goes to
-       the next candidate in the order of the specification
+   * - an acknowledge landing while the oldest-pending scan runs
+     - the last scan stage rechecks the candidate and drops it; the slot then
+       goes to the next candidate in the order of the specification
+   * - an acknowledge landing in the decision cycle itself
+     - too late for the recheck; the block is sent once more and the far end
+       drops it
    * - a reissue and a new block due in one slot
      - the reissue goes first
    * - a control block due together with a pending block
      - the control block goes first, unless it became due in the decision
        cycle itself, when the data block already chosen goes first and the
        control block next
-   * - a NACK landing in the cycle that the arbiter takes the same block
+   * - a NACK landing in the cycle that the arbiter takes the same block, or
+       in the next cycle
      - the take wins and the NACK is dropped
    * - a segmenter write and a buffer read on one bank
      - the read wins and the write waits

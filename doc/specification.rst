@@ -80,7 +80,7 @@ every block whose NACK and reissue are still on their way.
      - 4096 cycles
    * - NACK to reissue
      - built pipeline (see Pipelines), limit 14
-     - 11 cycles
+     - 12 cycles
    * - ``line_tx_ready`` to load enable
      - 943 - 28 - 470 ps
      - 445 ps
@@ -219,13 +219,14 @@ Transmit window
 The transmitter holds three sequence numbers. ``base`` is the oldest block not
 yet acknowledged, ``send`` is the oldest block never sent, and ``write`` is the
 next block that the segmenter will build. Blocks from ``base`` up to ``write``
-are in the retransmit buffer. A block counts as written when the buffer accepts
-its descriptor, and the buffer accepts a descriptor only after every beat
-accepted before it is in its bank, so a block below ``write`` can be read from
-the next cycle. Up to two blocks can be in the segmenter's pipeline beyond
-``write``. The segmenter's window check counts them, so ``write - base`` never
-exceeds the ``WINDOW`` setting. A new block is sent only when ``send`` is below
-the far end's credit ``limit``.
+are in the retransmit buffer. A block counts as written once its descriptor is
+in the macro. The buffer writes a descriptor only after the block's beat 3 has
+left its write queue, so every beat is in its bank before ``write`` steps past
+the block, and a block below ``write`` can be read from the next cycle. Blocks
+that are numbered but not yet written sit in the segmenter's pipeline or the
+buffer's queues. The segmenter's window check counts them, so ``write - base``
+never exceeds the ``WINDOW`` setting. A new block is sent only when ``send``
+is below the far end's credit ``limit``.
 
 A block's slot in either buffer is ``(base_slot + (seq - base_seq)) mod
 WINDOW_BLOCKS``, never ``seq mod WINDOW_BLOCKS``, so the depth need not be a
@@ -269,8 +270,9 @@ block, see below). Then:
   its reissue hold-off.
 * ``limit`` replaces the credit limit.
 
-When the slot arbiter takes a block in the same cycle that a NACK for its slot
-lands, the take wins and the NACK is dropped. For a reissue the take starts
+When a NACK for a block lands in the cycle that the slot arbiter takes the
+block, or in the next cycle, when the registered take clears the pending bit,
+the take wins and the NACK is dropped. For a reissue the take starts
 the block's hold-off, which would mask that NACK a cycle later in any case.
 
 Slot decisions
@@ -301,14 +303,25 @@ due, the arbiter raises ``ctl_hold`` one cycle before it commits, and from then
 on the control block goes first. When control becomes due in the decision cycle
 itself, the data block already chosen takes that slot and the control block
 takes the next one. This keeps the line at one block every 4.0 cycles under
-full load.
+full load. The arbiter registers its acknowledge interval and due conditions,
+so a control block can be claimed one cycle after it becomes due.
 
 The window tracker scans for the oldest pending block in every cycle, so a
-decision never waits for a scan phase. Decisions are at least four cycles
-apart, so each scan sees the bit that the previous take cleared. A picked
+decision never waits for a scan phase. The take of a decision in cycle ``D`` is
+registered into the tracker. The scan that starts in ``D+1`` masks the taken
+slot, its later stages run in ``D+2`` and ``D+3``, and its offer is ready for
+the next decision in ``D+4``, so the loop closes within one slot. A picked
 block is checked again in the last scan stage (still pending and not
-acknowledged), because acknowledges can land while the scan runs. When the
-line is idle a slot starts in the cycle that a decision is ready.
+acknowledged), because acknowledges can land while the scan runs. An
+acknowledge that commits in the cycle of that stage counts against the
+candidate as well. One that commits in the decision cycle itself comes too late
+for the recheck, and the block is sent once more, which the far end drops. When
+the line is idle a slot starts in the cycle that a decision is ready.
+
+Reissues go oldest first. When several blocks are reported missing at once,
+each reissue starts on ``line_tx`` within 14 cycles of the NACK, plus 4 cycles
+for every block sent on the line ahead of it. With no loss on the line no block
+is reissued.
 
 Hold-off and timer
 ~~~~~~~~~~~~~~~~~~
@@ -320,7 +333,8 @@ bit of a slot is set when the arbiter takes the block. It is cleared when the
 slot is freed, when the slot is sent for the first time (so only reissues are
 held off), at fade end and at a far-end restart. Two hold-off maps alternate.
 Every ``HOLDOFF/2`` units the map that is not current is cleared and becomes
-the current one, which receives the new takes. The hold-off of one block
+the current one, which receives the new takes. The flip is found one cycle
+ahead of its tick. The hold-off of one block
 therefore lasts between one half and one whole setting. A reissue that is
 itself lost is reported again after its hold-off, and the timer is the last
 resort.
@@ -331,9 +345,13 @@ marks that block pending when its age, the current time less its time of last
 send in 16-cycle units, exceeds the ``TIMEOUT`` setting. It does not run during
 a fade or while the local restart flag is set. A descriptor read that overlaps
 a send of the same slot can return the time from before that send, so the
-result is dropped when the slot was taken in the last 12 to 16 cycles. A block
-that is already pending or acknowledged is left alone, and only a block that
-the timer marks pending counts as a timer expiry.
+result is dropped when the slot was taken in the last 12 to 16 cycles. The
+mark is made one cycle after the timer's decision, and it is dropped when a
+control block moved ``base`` at the end of the decision cycle. A block that is
+already pending or acknowledged is left alone, and only a block that the timer
+marks pending counts as a timer expiry. On an otherwise idle line the timer
+reissues a block no earlier than ``16 * TIMEOUT`` cycles and no later than
+``16 * TIMEOUT + 48`` cycles after its last send.
 
 Fade
 ~~~~
@@ -382,8 +400,10 @@ hold-off bit and marks every sent block that it still holds pending, because
 the far end has lost the blocks that it had acknowledged selectively.
 
 On a resync the receiver keeps its delivery slot and moves only the sequence
-numbers. A data header decoded in the resync cycle was mapped with the old
-sequence numbers, so its block is rejected. After taking a new expected
+numbers. ``rx_resync`` pulses in the cycle after the registered verdict of the
+control block. A data block whose header is decoded in the resync cycle, or
+which starts in the cycle right after the resyncing control block, was mapped
+with the old slot base, so it is rejected. After taking a new expected
 sequence number the receiver frees blocks without delivering them until one
 with the start-of-frame flag arrives, so it never starts in the middle of a
 frame.
@@ -438,13 +458,13 @@ other units and the testbench depend on, counted in ``clk`` cycles.
    * - path
      - cycles
    * - last host beat of a block to the step of ``tx_write_seq``
-     - about 7
+     - about 8
    * - retransmit buffer read, request to data (``txr_*``)
      - 3
    * - timer descriptor read, acceptance to data (``txtr_*``)
      - 2
    * - last NACK beat at ``line_rx`` to first reissued beat at ``line_tx``
-     - 11
+     - 12
    * - control block build, ``N = WINDOW_BLOCKS/64``
      - N + 5 (13 at 512)
    * - core reset release to the first control block ready
@@ -470,17 +490,32 @@ rotation at 64-bit grain. The next stage forms the header and eight partial CRC
 sums over 32 bits each. The stage after it folds them into the CRC state and
 gives the final CRC with beat 3. The write register sends the beats to the
 buffer in the order 1, 2, 0, 3, so that the header and the CRC are known by the
-time beats 0 and 3 are written. The descriptor is written once beat 3 is
-accepted, and ``tx_write_seq`` steps in the cycle that the descriptor is
-accepted.
+time beats 0 and 3 are written.
 
-A read request in cycle ``c`` goes through a constant slot-to-bank-and-row
-table into registers. The SRAM is accessed in ``c+1``, a one-hot mux selects
-the bank into a register in ``c+2``, and the data is valid in ``c+3``.
-Segmenter beats wait in one clock-gated write register per bank pair and are
-written in the cycle after acceptance, unless the reader uses that bank. The
-descriptor macros are accessed in the cycle of acceptance. The arbiter's
-rewrite goes first, then the segmenter's write, then the timer's read.
+The write path has no ready. The segmenter sends each beat for exactly one
+cycle and spends a write credit on it. It starts with ``WRITE_CREDITS`` = 3
+credits and can spend a returned credit in the cycle after it arrives, so three
+credits keep one beat a cycle going. The descriptor goes out as a one-cycle
+pulse together with beat 3 and spends one of two descriptor credits. The buffer
+pulses ``txdw_done`` when it writes the descriptor into its macro. The
+segmenter registers that pulse and steps ``tx_write_seq`` on the registered
+copy, so the step comes one cycle after the macro write.
+
+In the buffer, beats enter a three-beat queue in order. The head is written
+into its bank in any cycle when the reader is not using that bank, and each
+beat written returns one ``txw_credit`` pulse. The head register drives the
+write data of all banks. A copy per channel would cost 256 flops each, and we
+keep it in reserve in case the channels congest. Beat 3 carries a tag through
+the queue. The buffer keeps up to two descriptors and writes the oldest into
+its macro once the tagged beat of its block has left the queue, so a block's
+data is always in its bank before the block counts as written.
+
+The descriptor macros serve the arbiter's rewrite at each send first, then the
+segmenter's descriptor, then the timer's read, which retries until it is
+accepted. A read request in cycle ``c`` goes through a constant
+slot-to-bank-and-row table into registers. The SRAM is accessed in ``c+1``, a
+one-hot mux selects the bank into a register in ``c+2``, and the data is valid
+in ``c+3``.
 
 Transmit control
 ~~~~~~~~~~~~~~~~
@@ -503,10 +538,18 @@ shown on ``rx_beat_*``.
      - bitmap rotated by the ack slot into slot order, range factors,
        everything decided except the CRC
    * - 3
-     - every map, ``base``, the credit limit and the restart state update at
-       the edge that ends the cycle, gated by ``rx_block_good``
+     - two masks per slot registered, acknowledge and report, from the
+       aligned bitmap and the range thermometers
+   * - next
+     - commit: every map, ``base``, the credit limit and the restart state
+       update as an AND-OR of the registered masks with the registered
+       ``rx_block_good``
 
-The oldest-pending scan has four stages and runs in every cycle:
+A control block whose beat 0 meets the commit of the block before it forms its
+offsets against both the old and the new ``base``, and the commit picks one.
+This lets control blocks follow each other back to back.
+
+The oldest-pending scan has three stages and runs in every cycle:
 
 .. list-table::
    :header-rows: 1
@@ -514,41 +557,50 @@ The oldest-pending scan has four stages and runs in every cycle:
    * - stage
      - work
    * - S1
-     - first pending bit in each 32-slot group, searched from ``base`` and
-       from slot 0
+     - first pending bit in each 64-slot group, searched from ``base`` and
+       from slot 0, with a slot taken in the previous cycle masked out
    * - S2
-     - choose the group
+     - pick the first group and decode the candidate slot
    * - S3
-     - decode the candidate slot and check for new data
-   * - S4
-     - recheck that the candidate is still pending and not acknowledged, and
-       offer it to the arbiter
+     - recheck that the candidate is still pending and not acknowledged,
+       counting an acknowledge that commits in the same cycle, and register
+       the offer to the arbiter
 
 The arbiter commits when its read sequencer is free and its beat buffer has
 room for a whole block. It then issues four beat reads, and a token for each
 beat follows the three-cycle read latency, so that control and data beats
 reach the beat buffer in commit order. The beat buffer holds eight beats and
 feeds a skid register and the output register, whose load enable is
-``line_tx_ready``. With ``C`` the cycle in which the last beat of a NACK is at
-``line_rx``, the reissue goes as follows:
+``line_tx_ready``. With ``n`` the cycle in which beat 3 of a NACK control
+block is at the ``line_rx`` pins, the reissue goes as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - step
-   * - C + 1
-     - beat 3 in the input register, CRC verdict, pending bit set at the end
+   * - n + 1
+     - beat 3 in the checker's input register, CRC verdict registered,
+       acknowledge and report masks registered in the window tracker
+   * - n + 2
+     - commit of the masks with the registered verdict, pending bit set
+   * - n + 3
+     - scan stage S1
+   * - n + 4
+     - scan stage S2
+   * - n + 5
+     - scan stage S3, offer registered
+   * - n + 6
+     - arbiter decision from the registered offer, take registered into the
+       tracker
+   * - n + 7
+     - first beat read request, taken bit cleared and hold-off set at the end
        of the cycle
-   * - C + 2 to C + 5
-     - scan stages S1 to S4, commit at the end of C + 5
-   * - C + 6
-     - first beat read request
-   * - C + 9
+   * - n + 10
      - read data returns
-   * - C + 10
+   * - n + 11
      - beat buffer into the output register
-   * - C + 11
+   * - n + 12
      - first beat on ``line_tx``
 
 This holds whatever the phase of the NACK, against the limit of 14 cycles
@@ -574,9 +626,11 @@ buffer, checks the window against the current delivery pointer, looks up the
 received bit and registers the accept decision. The beats pass through a
 two-stage delay line, so beat ``k`` is written two cycles after it was in the
 input register, and the descriptor is written together with beat 0.
-``rx_block_good`` is formed in the beat 3 cycle. The request to set the
-received bit is registered one cycle later, early enough for the lookup of the
-next block.
+The CRC verdict is formed in the beat 3 cycle and goes to the window tracker
+registered, so ``rx_block_good`` is high in the cycle after beat 3. The request
+to set the received bit is registered straight from the unregistered verdict,
+early enough for the lookup of the next block. ``rx_seen_data`` and the
+checker's four event pulses come one cycle after that request.
 
 The reassembly buffer divides the opened slot by the bank count with two small
 tables (the slot split at 64) and writes through one gated register per
@@ -611,9 +665,17 @@ synchronizers and reset synchronizers sit behind the wrappers
 ``arq_sram_256x256``, ``arq_sram_256x32``, ``arq_clock_gate``, ``arq_sync`` and
 ``arq_reset_sync``. Every flop but those of the reset synchronizers has a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
-The core reset ``core_reset`` is the inverted output of the ``rst_n``
-synchronizer. It asserts asynchronously, and every valid and ready output is
-gated with it, so no transfer completes from the first edge of a reset.
+
+``port_reset`` is the inverted output of the ``rst_n`` synchronizer. It asserts
+asynchronously and gates ``host_tx_tready``, ``host_rx_tvalid``,
+``line_tx_valid`` and ``line_rx_ready``, so no transfer completes from the
+first edge of a reset. The unit flops take a registered copy, ``core_reset``,
+which keeps the wide reset tree out of the paths into the unit logic. It is
+released one cycle after ``port_reset``, while every ready and valid register
+is still clear. Whatever a unit does in the first cycle of a reset, before
+``core_reset`` has risen, is cleared by the reset in the next cycle. Every
+port's ready, ``apb_pready`` included, stays low for the first two whole cycles
+of its clock after a reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -669,19 +731,38 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
    * - signal
      - from, to
      - meaning
+   * - ``port_reset``
+     - top, segmenter, slot arbiter, checker and deliver unit
+     - the ``rst_n`` synchronizer output, asserted asynchronously, gating the
+       valid and ready ports
+   * - ``core_reset``
+     - top, every unit
+     - ``port_reset`` registered once, the reset of every unit flop
    * - ``tx_write_seq[15:0]``
      - segmenter, window tracker
      - ``write``: blocks below it are complete in the retransmit buffer, data
-       and descriptor, and may be read from the next cycle
+       and descriptor, and may be read from the next cycle; steps on the
+       registered ``txdw_done``
    * - ``tx_base_seq[15:0]``
      - window tracker, segmenter and control builder
      - ``base``
-   * - ``txw_*``
+   * - ``txw_valid``, ``txw_bank``, ``txw_row``, ``txw_data[255:0]``
      - segmenter, transmit buffer
-     - one beat write (bank, row, data) with a valid and ready handshake
-   * - ``txdw_*``
+     - one beat write, valid for exactly one cycle and never refused; each
+       beat spends one write credit
+   * - ``txw_credit``
+     - transmit buffer, segmenter
+     - pulse per beat written into its bank; the segmenter starts with
+       ``WRITE_CREDITS`` = 3 and can spend a returned credit the cycle after
+       it arrives
+   * - ``txdw_valid``, ``txdw_slot``, ``txdw_data[31:0]``
      - segmenter, transmit buffer
-     - descriptor write at block creation, valid and ready
+     - descriptor at block creation, a one-cycle pulse with beat 3 of the
+       block; the buffer holds up to two
+   * - ``txdw_done``
+     - transmit buffer, segmenter
+     - pulse when a descriptor is written into its macro, which is only after
+       the block's beat 3 has left the write queue
    * - ``txr_*``
      - slot arbiter, transmit buffer
      - beat read by slot and beat; always accepted; data returns exactly three
@@ -699,12 +780,13 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
        its index in the block
    * - ``rx_block_good``
      - checker, window tracker
-     - in the cycle of beat 3: ``last`` is on beat 3 and on no earlier beat,
+     - in the cycle after beat 3: ``last`` is on beat 3 and on no earlier beat,
        and the CRC matches
    * - ``rx_resync``, ``rx_resync_seq[15:0]``
      - window tracker, receive tracker and deliver unit
-     - pulse: take ``rx_resync_seq`` as the expected sequence number (first good
-       control block after a core reset, or a new far-end restart)
+     - pulse in the cycle after ``rx_block_good``: take ``rx_resync_seq`` as
+       the expected sequence number (first good control block after a core
+       reset, or a new far-end restart)
    * - ``restart_pending``, ``local_epoch[7:0]``, ``far_epoch_echo[7:0]``
      - window tracker, control builder
      - restart fields of outgoing control blocks
@@ -738,7 +820,8 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
        (``pick_reissue`` set) or else the next new block
    * - ``pick_take``
      - slot arbiter, window tracker
-     - the arbiter commits the offer
+     - the arbiter commits the offer; the tracker registers the take and
+       clears the taken bit one cycle later
    * - ``tx_time[15:0]``
      - window tracker, slot arbiter
      - time in units of 16 cycles, written into the descriptor at each send
@@ -754,10 +837,12 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
        beats are written one a cycle and the descriptor with beat 0
    * - ``rx_done_valid``, ``rx_done_seq``, ``rx_done_slot``
      - checker, receive tracker
-     - pulse: a good data block was accepted, set its received bit
+     - pulse in the cycle after beat 3, straight from the unregistered
+       verdict: a good data block was accepted, set its received bit
    * - ``rx_seen_data``
      - checker, receive tracker
-     - pulse: a good data block arrived, accepted or not
+     - pulse in the cycle after ``rx_block_good``: a good data block arrived,
+       accepted or not
    * - ``rx_free``
      - deliver unit, receive tracker
      - pulse: the slot at the delivery pointer is freed
@@ -926,16 +1011,18 @@ pins and line pins on the same level.
 In each half the eight data banks stand unrotated in two rows of four. Every
 fakeram pin is on one edge on M4, so the banks form facing pairs around two
 vertical channels, the left bank mirrored (MY) and the right one in R0. The
-descriptor macros sit at the east ends of the rows, next to the units that
-read and write them. The segmenter and the deliver unit sit in a strip along
-the west edge, each beside its own host pins. The window tracker, slot
-arbiter, control builder, checker and receive tracker sit in a strip along the
-east edge around the boundary between the halves, which keeps the NACK loop
-and the control block path short. The APB slave and the counters sit at the
-south edge. Write data is registered once per channel next to the banks, and
-read data passes a 4-to-1 mux in each channel and a 2-to-1 mux and register in
-the strip. Each channel leaves room for hold buffers on the SRAM inputs. At
-448 or 576 blocks the arrays are drawn again for the other bank counts.
+descriptor macros sit at the east ends of the rows, next to the units that read
+and write them. The segmenter and the deliver unit sit in a strip along the
+west edge, each beside its own host pins. The window tracker, slot arbiter,
+control builder, checker and receive tracker sit in a strip along the east edge
+around the boundary between the halves, which keeps the NACK loop and the
+control block path short. The APB slave and the counters sit at the south edge.
+In the transmit half the head of the write queue drives the write data of every
+bank from one register. In the receive half the write data is registered once
+per channel next to the banks. In both halves read data passes a 4-to-1 mux in
+each channel and a 2-to-1 mux and register in the strip. Each channel leaves
+room for hold buffers on the SRAM inputs. At 448 or 576 blocks the arrays are
+drawn again for the other bank counts.
 
 Signals use M1 to M7. Every third M7 track over the whole block is kept empty
 for the chip's own buses, and M8 and M9 carry only power. The grid has M1 and
@@ -963,7 +1050,7 @@ flop has a synchronous reset.
    * - ``u_core_reset_sync``
      - ``rst_n``
      - ``clk``
-     - ``core_reset``
+     - ``port_reset``, and ``core_reset`` through one register
    * - ``u_apb_reset_sync``
      - ``presetn``
      - ``pclk``
@@ -1006,13 +1093,40 @@ words that they qualify are held stable while they are taken.
      - ``clk`` to ``pclk``
      - the held words into ``apb_prdata``, through ``snapshot_valid``
 
-Test
+Scan
 ~~~~
 
-The block has full scan with 16 chains, 15 on ``clk`` and 1 on ``pclk``,
-balanced within 10%, and no chain mixes the two domains. The scan ports stand
-in the RTL with ``scan_out`` tied low, and the chains are stitched in the
-layout. Clock gates are placed in the RTL through ``arq_clock_gate`` on the
+The block has full scan with 16 chains, and no chain mixes the two domains.
+The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
+stitched in the layout. The reset synchronizers' flops with an asynchronous
+reset are the only flops left out of scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 14
+     - ``clk``
+     - 1,162
+   * - 15
+     - ``pclk``
+     - 141
+
+The ``pclk`` domain has too few flops for chain 15 to come within 10% of the
+``clk`` chains, so only chains 0 to 14 are balanced. Every scan flop is an
+SDFHx1 with only a QN output, so the chain data is inverted once per cell. The
+flow writes the parity of each chain into ``scan_chains.txt``.
+
+In the functional mode the scan ports get a port delay of 380 ps, and those of
+chain 15 get 4.5 ns. The shift mode uses the shift budgets. In shift the resets
+get an input delay from the tester clocks, keep the 943 ps bound and have no
+hold check. The crossing exceptions name the synchronizer first stages and the
+word-capture registers, not whole clocks. The SRAMs have only a typical view,
+so their timing gets a 10% derate.
+
+Clock gates are placed in the RTL through ``arq_clock_gate`` on the
 wide data registers, with the synchronous reset ORed into each enable and the
 test enable on ``scan_en``. No automatic clock gating runs, because it would
 let flops with a synchronous reset miss their reset. In scan shift both clocks
