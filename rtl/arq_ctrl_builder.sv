@@ -28,6 +28,13 @@ module arq_ctrl_builder #(
   output logic [3:0]                       ctl_version
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   import arq_pkg::*;
 
   localparam int CHUNKS = WINDOW_BLOCKS / 64;
@@ -102,7 +109,7 @@ module arq_ctrl_builder #(
   // Reset leaves the sequence one cycle short of its first load, so that the first snapshot
   // sees restart fields that the window tracker steps as the core reset releases.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       step <= 4'hF;
     end else if (load) begin
       step <= 4'd1;
@@ -126,13 +133,13 @@ module arq_ctrl_builder #(
 
   arq_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(load | core_reset),
+    .enable(load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       snapshot_received <= '0;
       snapshot_ack <= '0;
       snapshot_limit <= '0;
@@ -166,7 +173,7 @@ module arq_ctrl_builder #(
   assign received_chunks = snapshot_received;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       fetch_index <= '0;
     end else if (load) begin
       fetch_index <= CHUNK_INDEX_W'(rx_ack_slot[SLOT_W-1:6]);
@@ -178,7 +185,7 @@ module arq_ctrl_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       fetch_chunk <= '0;
       previous_chunk <= '0;
     end else begin
@@ -193,7 +200,7 @@ module arq_ctrl_builder #(
   logic [63:0] count_mask;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       count_chunks <= '0;
       count_bits <= '0;
     end else if (load) begin
@@ -228,7 +235,7 @@ module arq_ctrl_builder #(
   assign header_chunk_high = {16'd0, snapshot_echo, snapshot_epoch, snapshot_tx_base, snapshot_count};
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       build_chunk <= '0;
     end else if (header_low) begin
       build_chunk <= header_chunk_low;
@@ -250,7 +257,7 @@ module arq_ctrl_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       crc_term <= '0;
     end else begin
       crc_term <= crc_term_next;
@@ -268,7 +275,7 @@ module arq_ctrl_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       crc_state <= '0;
     end else if (crc_first) begin
       crc_state <= CRC_START ^ crc_term;
@@ -283,13 +290,13 @@ module arq_ctrl_builder #(
 
   arq_clock_gate u_work_gate (
     .clk(clk),
-    .enable(work_shift | core_reset),
+    .enable(work_shift | unit_reset),
     .test_enable(scan_en),
     .gated_clk(work_clk)
   );
 
   always_ff @(posedge work_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       work_bitmap <= '0;
     end else begin
       work_bitmap <= {build_chunk, work_bitmap[WINDOW_BLOCKS-1:64]};
@@ -311,13 +318,13 @@ module arq_ctrl_builder #(
 
   arq_clock_gate u_held_gate (
     .clk(clk),
-    .enable(commit | core_reset),
+    .enable(commit | unit_reset),
     .test_enable(scan_en),
     .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       held_bitmap <= '0;
       held_ack <= '0;
       held_limit <= '0;
@@ -343,7 +350,7 @@ module arq_ctrl_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ctl_ready <= 1'b0;
     end else if (commit) begin
       ctl_ready <= 1'b1;

@@ -36,6 +36,13 @@ module arq_rx_buffer #(
   output logic [31:0]       rxdr_data
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int CHANNELS = (BANKS + 3) / 4;
   localparam int MACROS = (WINDOW_BLOCKS + 255) / 256;
   localparam int MACRO_W = SLOT_W - 8;
@@ -82,7 +89,7 @@ module arq_rx_buffer #(
   assign remainder_wraps = remainder_sum >= (BANK_W + 1)'(BANKS);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       open_bank <= '0;
       open_group <= '0;
     end else if (rxw_open) begin
@@ -98,7 +105,7 @@ module arq_rx_buffer #(
   logic [CHANNELS-1:0][255:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       write_valid <= 1'b0;
       write_bank <= '0;
       write_row <= '0;
@@ -115,7 +122,7 @@ module arq_rx_buffer #(
     logic         channel_load;
     logic [255:0] channel_data;
 
-    assign channel_load = (rxw_valid && (open_bank / 4) == c) || core_reset;
+    assign channel_load = (rxw_valid && (open_bank / 4) == c) || unit_reset;
 
     arq_clock_gate u_gate (
       .clk(clk),
@@ -125,7 +132,7 @@ module arq_rx_buffer #(
     );
 
     always_ff @(posedge channel_clk) begin
-      if (core_reset) begin
+      if (unit_reset) begin
         channel_data <= '0;
       end else begin
         channel_data <= rxw_data;
@@ -165,7 +172,7 @@ module arq_rx_buffer #(
   logic              return_clk;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       read_pending <= 1'b0;
       read_bank <= '0;
       rxr_data_valid <= 1'b0;
@@ -178,13 +185,13 @@ module arq_rx_buffer #(
 
   arq_clock_gate u_return_gate (
     .clk(clk),
-    .enable(read_pending | core_reset),
+    .enable(read_pending | unit_reset),
     .test_enable(scan_en),
     .gated_clk(return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       rxr_data <= '0;
     end else begin
       rxr_data <= bank_data[read_bank];
@@ -197,7 +204,7 @@ module arq_rx_buffer #(
   logic [31:0]       desc_write_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       desc_write_valid <= 1'b0;
       desc_write_slot <= '0;
       desc_write_data <= '0;
@@ -238,7 +245,7 @@ module arq_rx_buffer #(
   logic [MACRO_W-1:0] desc_macro;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       desc_pending <= 1'b0;
       desc_macro <= '0;
       rxdr_data_valid <= 1'b0;

@@ -51,6 +51,13 @@ module arq_rx_checker
   output logic                     ev_control_accepted
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   // input register
   logic         ready_q;
   logic         in_valid;
@@ -58,7 +65,7 @@ module arq_rx_checker
   logic [255:0] in_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ready_q <= 1'b0;
       in_valid <= 1'b0;
       in_last <= 1'b0;
@@ -81,7 +88,7 @@ module arq_rx_checker
   logic       early_last;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       beat_index <= '0;
       overlong <= 1'b0;
     end else if (in_valid) begin
@@ -147,7 +154,7 @@ module arq_rx_checker
 
   // the register is seeded after every last, so no seed mux sits in the verdict path
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       crc_state <= CRC_INIT;
     end else if (in_valid && in_last) begin
       crc_state <= CRC_INIT;
@@ -165,7 +172,7 @@ module arq_rx_checker
   assign block_good = block_end & in_last & crc_match;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       rx_block_good <= 1'b0;
     end else begin
       rx_block_good <= block_good;
@@ -184,7 +191,7 @@ module arq_rx_checker
   assign header_here = beat_present & (beat_index == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       head_pending <= 1'b0;
       head_data <= 1'b0;
       head_bytes_ok <= 1'b0;
@@ -223,7 +230,7 @@ module arq_rx_checker
                       & in_window & ~already_received;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       accepted <= 1'b0;
       head_slot <= '0;
     end else begin
@@ -252,7 +259,7 @@ module arq_rx_checker
   logic [255:0] delay2_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       delay1_valid <= 1'b0;
       delay1_beat <= '0;
       delay1_data <= '0;
@@ -289,7 +296,7 @@ module arq_rx_checker
   assign good_data = rx_block_good & head_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       rx_done_valid <= 1'b0;
       rx_done_seq <= '0;
       rx_done_slot <= '0;

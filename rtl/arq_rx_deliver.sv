@@ -43,6 +43,13 @@ module arq_rx_deliver #(
   output logic              ev_frame_aborted
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   import arq_pkg::*;
 
   localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(WINDOW_BLOCKS - 1);
@@ -58,7 +65,7 @@ module arq_rx_deliver #(
   assign free_go = rx_free & ~rx_resync;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       free_slot <= '0;
       free_bank <= '0;
       free_group <= '0;
@@ -87,7 +94,7 @@ module arq_rx_deliver #(
   assign desc_go = rxdr_valid & rxdr_ready;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       fetch_seq <= '0;
       fetch_slot <= '0;
       fetch_bank <= '0;
@@ -110,7 +117,7 @@ module arq_rx_deliver #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       desc_held <= '0;
     end else begin
       desc_held <= desc_held + 2'(desc_go) - 2'(plan_pop);
@@ -127,7 +134,7 @@ module arq_rx_deliver #(
   logic              plan_push;
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       desc_live1 <= 1'b0;
       desc_bank1 <= '0;
       desc_group1 <= '0;
@@ -157,7 +164,7 @@ module arq_rx_deliver #(
   logic [1:0]             plan_count;
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       plan_sof <= '0;
       plan_eof <= '0;
       plan_bytes <= '0;
@@ -221,7 +228,7 @@ module arq_rx_deliver #(
   assign plan_pop = !rx_resync && head_valid && (skip || (read_go && last_read));
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       read_beat <= '0;
       frame_block <= '0;
       hunting <= 1'b1;
@@ -246,7 +253,7 @@ module arq_rx_deliver #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       data_held <= '0;
     end else begin
       data_held <= data_held + 2'(read_go) - 2'(take_beat);
@@ -265,7 +272,7 @@ module arq_rx_deliver #(
   logic       return_valid;
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       tag_live1 <= 1'b0;
       tag_rotation1 <= '0;
       tag_bytes1 <= '0;
@@ -305,7 +312,7 @@ module arq_rx_deliver #(
   assign fifo_pop = take_beat & ~fifo_empty;
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       fifo_write <= 1'b0;
       fifo_read <= 1'b0;
       fifo_count <= '0;
@@ -329,13 +336,13 @@ module arq_rx_deliver #(
 
     arq_clock_gate u_gate (
       .clk(clk),
-      .enable((fifo_push && fifo_write == 1'(i)) || core_reset),
+      .enable((fifo_push && fifo_write == 1'(i)) || unit_reset),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (core_reset) begin
+      if (unit_reset) begin
         entry_data <= '0;
         entry_rotation <= '0;
         entry_bytes <= '0;
@@ -465,13 +472,13 @@ module arq_rx_deliver #(
 
   arq_clock_gate u_held_gate (
     .clk(clk),
-    .enable(held_load | core_reset),
+    .enable(held_load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       held <= '0;
     end else begin
       held <= held_next;
@@ -479,7 +486,7 @@ module arq_rx_deliver #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       fill <= '0;
       flush_pending <= 1'b0;
       abort_pending <= 1'b0;
@@ -534,7 +541,7 @@ module arq_rx_deliver #(
   assign skid_load = ~out_load & push_valid;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
@@ -547,13 +554,13 @@ module arq_rx_deliver #(
 
   arq_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load | core_reset),
+    .enable(out_load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       host_rx_tdata <= '0;
       host_rx_tkeep <= '0;
       host_rx_tlast <= 1'b0;
@@ -568,13 +575,13 @@ module arq_rx_deliver #(
 
   arq_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load | core_reset),
+    .enable(skid_load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       skid_data <= '0;
       skid_keep <= '0;
       skid_last <= 1'b0;
@@ -591,7 +598,7 @@ module arq_rx_deliver #(
 
   // frame events at the host handshake
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ev_frame_delivered <= 1'b0;
       ev_frame_aborted <= 1'b0;
     end else begin

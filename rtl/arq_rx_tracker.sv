@@ -33,6 +33,13 @@ module arq_rx_tracker #(
   output logic                     ctl_wanted
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int GROUPS = WINDOW_BLOCKS / 64;
   localparam int GROUP_W = SLOT_W - 6;
   localparam logic [GROUP_W-1:0] LAST_GROUP = GROUP_W'(GROUPS - 1);
@@ -50,7 +57,7 @@ module arq_rx_tracker #(
   logic [BASE_W-1:0] slot_base;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       deliver_seq <= '0;
       deliver_slot <= '0;
       slot_base <= '0;
@@ -75,7 +82,7 @@ module arq_rx_tracker #(
   logic [WINDOW_BLOCKS-1:0] received;
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       received <= '0;
     end else begin
       for (int i = 0; i < WINDOW_BLOCKS; i++) begin
@@ -101,7 +108,7 @@ module arq_rx_tracker #(
   assign new_gap = done_go & done_extends & (done_ahead != 16'd0);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       top_seq <= '0;
     end else if (rx_resync) begin
       top_seq <= rx_resync_seq;
@@ -133,7 +140,7 @@ module arq_rx_tracker #(
   assign ack_offset = ack_slot[5:0];
 
   always_ff @(posedge clk) begin
-    if (core_reset || rx_resync) begin
+    if (unit_reset || rx_resync) begin
       scan_phase <= '0;
     end else begin
       scan_phase <= scan_phase + 2'd1;
@@ -161,7 +168,7 @@ module arq_rx_tracker #(
   assign room = deliver_seq + 16'(WINDOW_BLOCKS) - ack_seq;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       scan_bits <= '0;
       scan_offset <= '0;
       scan_room <= '0;
@@ -195,7 +202,7 @@ module arq_rx_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       scan_step <= '0;
       scan_room_s2 <= '0;
     end else if (scan_phase == 2'd1) begin
@@ -206,7 +213,7 @@ module arq_rx_tracker #(
 
   // stage 3: never beyond the delivery pointer plus the window
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ack_step <= '0;
     end else if (scan_phase == 2'd2) begin
       ack_step <= (scan_room_s2 < scan_step) ? scan_room_s2 : scan_step;
@@ -219,7 +226,7 @@ module arq_rx_tracker #(
   assign next_group = (ack_group == LAST_GROUP) ? '0 : ack_group + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ack_seq <= '0;
       ack_slot <= '0;
     end else if (rx_resync) begin
@@ -233,7 +240,7 @@ module arq_rx_tracker #(
 
   // published receive state
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       rx_ack_seq <= '0;
       rx_ack_slot <= '0;
       rx_count <= '0;
@@ -255,7 +262,7 @@ module arq_rx_tracker #(
   logic version_match;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       state_changed <= 1'b0;
       gap_found <= 1'b0;
       data_seen <= 1'b0;
@@ -269,7 +276,7 @@ module arq_rx_tracker #(
   assign version_match = ctl_sent && (ctl_version == rx_version);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       rx_version <= '0;
       nack_due <= 1'b0;
       ctl_wanted <= 1'b0;

@@ -61,12 +61,19 @@ module arq_slot_arbiter #(
   output logic              ev_control_sent
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int DEPTH = 8;
   localparam int READ_LATENCY = 3;
 
   // fade input register
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       fade <= 1'b0;
       fade_end <= 1'b0;
     end else begin
@@ -107,7 +114,7 @@ module arq_slot_arbiter #(
   assign ctl_hold = hold;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       slot_phase <= '0;
       slots_since_control <= '0;
       interval_due <= 1'b0;
@@ -148,7 +155,7 @@ module arq_slot_arbiter #(
   // becomes due in a decision cycle goes in the next slot, and the data
   // offer takes this one rather than leave it empty.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       hold <= 1'b0;
       control_busy <= 1'b0;
     end else begin
@@ -163,7 +170,7 @@ module arq_slot_arbiter #(
 
   // events
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ctl_sent <= 1'b0;
       ev_control_sent <= 1'b0;
       ev_block_new_sent <= 1'b0;
@@ -182,7 +189,7 @@ module arq_slot_arbiter #(
   logic [SLOT_W-1:0] issue_slot;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       issue_active <= 1'b0;
       issue_beat <= '0;
       issue_control <= 1'b0;
@@ -214,7 +221,7 @@ module arq_slot_arbiter #(
   logic [SLOT_W-1:0]       token_slot [READ_LATENCY];
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       token_valid <= '0;
       token_control <= '0;
       token_reissue <= '0;
@@ -250,7 +257,7 @@ module arq_slot_arbiter #(
 
   // descriptor rewrite from the header beat of each data block
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txaw_valid <= 1'b0;
       txaw_slot <= '0;
       txaw_data <= '0;
@@ -277,7 +284,7 @@ module arq_slot_arbiter #(
 
     arq_clock_gate u_entry_gate (
       .clk(clk),
-      .enable((arrive_valid & (write_pointer == 3'(k))) | core_reset),
+      .enable((arrive_valid & (write_pointer == 3'(k))) | unit_reset),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -285,7 +292,7 @@ module arq_slot_arbiter #(
     logic [256:0] entry;
 
     always_ff @(posedge entry_clk) begin
-      if (core_reset) begin
+      if (unit_reset) begin
         entry <= '0;
       end else begin
         entry <= arrive_entry;
@@ -296,7 +303,7 @@ module arq_slot_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -324,7 +331,7 @@ module arq_slot_arbiter #(
   assign output_load = line_tx_ready | ~output_valid;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       output_valid <= 1'b0;
       line_tx_last <= 1'b0;
       line_tx_data <= '0;
@@ -339,7 +346,7 @@ module arq_slot_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       skid_valid <= 1'b0;
     end else if (output_load) begin
       skid_valid <= 1'b0;
@@ -352,13 +359,13 @@ module arq_slot_arbiter #(
 
   arq_clock_gate u_skid_gate (
     .clk(clk),
-    .enable((pop & ~output_load) | core_reset),
+    .enable((pop & ~output_load) | unit_reset),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       skid_entry <= '0;
     end else begin
       skid_entry <= head;

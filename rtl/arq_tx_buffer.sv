@@ -40,6 +40,13 @@ module arq_tx_buffer #(
   output logic [31:0]                      txtr_data
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS);
   localparam int BANKS = WINDOW_BLOCKS / 64;
   localparam int MACROS = (WINDOW_BLOCKS + 255) / 256;
@@ -75,7 +82,7 @@ module arq_tx_buffer #(
   assign read_map = SLOT_MAP[txr_slot];
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       read_now <= '0;
       read_row <= '0;
       read_out_select <= '0;
@@ -125,7 +132,7 @@ module arq_tx_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       queue_valid <= '0;
     end else begin
       for (int q = 0; q < WRITE_CREDITS; q++) begin
@@ -143,13 +150,13 @@ module arq_tx_buffer #(
 
     arq_clock_gate u_queue_gate (
       .clk(clk),
-      .enable(queue_take[q] | queue_shift[q] | core_reset),
+      .enable(queue_take[q] | queue_shift[q] | unit_reset),
       .test_enable(scan_en),
       .gated_clk(queue_clk)
     );
 
     always_ff @(posedge queue_clk) begin
-      if (core_reset) begin
+      if (unit_reset) begin
         bank <= '0;
         row <= '0;
         data <= '0;
@@ -206,13 +213,13 @@ module arq_tx_buffer #(
 
   arq_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_out_valid | core_reset),
+    .enable(read_out_valid | unit_reset),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txr_data <= '0;
     end else begin
       txr_data <= read_mux;
@@ -220,7 +227,7 @@ module arq_tx_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txr_data_valid <= 1'b0;
     end else begin
       txr_data_valid <= read_out_valid;
@@ -272,7 +279,7 @@ module arq_tx_buffer #(
   assign created_take[1] = txdw_valid & (create_go ? created_valid[1] : created_valid[0]);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       created_valid <= '0;
       created_slot <= '0;
       created_data <= '0;
@@ -344,7 +351,7 @@ module arq_tx_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       timer_select <= '0;
       timer_pending <= 1'b0;
       txtr_data_valid <= 1'b0;

@@ -40,6 +40,13 @@ module arq_tx_segmenter #(
   output logic                             ev_frame_dropped
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS);
   localparam int BANKS = WINDOW_BLOCKS / 64;
   localparam int CHUNKS = 8;
@@ -132,7 +139,7 @@ module arq_tx_segmenter #(
   assign spare_valid_next = spare_load ? push : (spare_valid & ~head_free);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       ready_q <= 1'b0;
@@ -145,13 +152,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load | core_reset),
+    .enable(head_load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       head_data <= '0;
       head_keep <= '0;
       head_last <= 1'b0;
@@ -168,13 +175,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(spare_load | core_reset),
+    .enable(spare_load | unit_reset),
     .test_enable(scan_en),
     .gated_clk(spare_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       spare_data <= '0;
       spare_keep <= '0;
       spare_last <= 1'b0;
@@ -327,7 +334,7 @@ module arq_tx_segmenter #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       beat_index <= '0;
       block_phase <= '0;
       in_frame <= 1'b0;
@@ -366,13 +373,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_prev_gate (
     .clk(clk),
-    .enable(emit | core_reset),
+    .enable(emit | unit_reset),
     .test_enable(scan_en),
     .gated_clk(prev_clk)
   );
 
   always_ff @(posedge prev_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       prev_data <= '0;
     end else begin
       prev_data <= current_data[255:32] & {224{take_head}};
@@ -406,7 +413,7 @@ module arq_tx_segmenter #(
 
   // drop after reset
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       dropping <= host_mid_frame;
       ev_frame_dropped <= 1'b0;
       ev_frame_accepted <= 1'b0;
@@ -425,7 +432,7 @@ module arq_tx_segmenter #(
   logic number_clk;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       space_q <= 1'b0;
     end else begin
       space_q <= window_used < cfg_window;
@@ -434,13 +441,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_number_gate (
     .clk(clk),
-    .enable((emit & starting) | core_reset),
+    .enable((emit & starting) | unit_reset),
     .test_enable(scan_en),
     .gated_clk(number_clk)
   );
 
   always_ff @(posedge number_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       next_seq <= '0;
       next_bank <= '0;
       next_block_row <= '0;
@@ -476,7 +483,7 @@ module arq_tx_segmenter #(
   logic              bb_clk;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       bb_valid <= 1'b0;
       bb_beat <= '0;
       bb_last <= 1'b0;
@@ -513,13 +520,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_bb_gate (
     .clk(clk),
-    .enable(emit | core_reset),
+    .enable(emit | unit_reset),
     .test_enable(scan_en),
     .gated_clk(bb_clk)
   );
 
   always_ff @(posedge bb_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       bb_data <= '0;
     end else begin
       bb_data <= gear_beat;
@@ -580,13 +587,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_partial_gate (
     .clk(clk),
-    .enable((adv & bb_valid) | core_reset),
+    .enable((adv & bb_valid) | unit_reset),
     .test_enable(scan_en),
     .gated_clk(partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       partial <= '0;
     end else begin
       partial <= chunk_sum;
@@ -594,7 +601,7 @@ module arq_tx_segmenter #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       p_valid <= 1'b0;
       p_beat <= '0;
       p_last <= 1'b0;
@@ -646,7 +653,7 @@ module arq_tx_segmenter #(
   assign crc_value = ~(crc_tail ^ partial_total ^ crc_header);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       crc_state <= '0;
     end else if (adv & p_valid & ~p_last) begin
       crc_state <= crc_advanced ^ partial_total;
@@ -659,13 +666,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_hold_gate (
     .clk(clk),
-    .enable((adv & bb_valid & ((bb_beat == 2'd0) | bb_last)) | core_reset),
+    .enable((adv & bb_valid & ((bb_beat == 2'd0) | bb_last)) | unit_reset),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       hold_data <= '0;
     end else begin
       hold_data <= bb_data;
@@ -711,7 +718,7 @@ module arq_tx_segmenter #(
   assign descriptor_credits_after = descriptor_credits + 2'(done_return) - 2'(send_last);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       credit_return <= 1'b0;
       done_return <= 1'b0;
       credits <= CREDIT_W'(WRITE_CREDITS);
@@ -729,7 +736,7 @@ module arq_tx_segmenter #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txw_valid <= 1'b0;
       txw_bank <= '0;
       txw_row <= '0;
@@ -750,13 +757,13 @@ module arq_tx_segmenter #(
 
   arq_clock_gate u_write_gate (
     .clk(clk),
-    .enable(send | core_reset),
+    .enable(send | unit_reset),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txw_data <= '0;
     end else if (write_beat3) begin
       txw_data <= {crc_value, hold_data[223:0]};
@@ -771,7 +778,7 @@ module arq_tx_segmenter #(
   // A block counts as written once the buffer reports its descriptor written,
   // which it does only after the block's last beat is in its bank.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       txdw_valid <= 1'b0;
       txdw_slot <= '0;
       txdw_data <= '0;

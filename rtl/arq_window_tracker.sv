@@ -65,6 +65,13 @@ module arq_window_tracker #(
   output logic              ev_far_restart
 );
 
+  // local copy of the core reset, one register per unit
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam int GROUPS = WINDOW_BLOCKS / 32;
   localparam int GROUP_W = SLOT_W - 5;
   localparam int SCAN_GROUPS = WINDOW_BLOCKS / 64;
@@ -204,7 +211,7 @@ module arq_window_tracker #(
   logic pre_restart_clear;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       control_block <= 1'b0;
       control_done <= 1'b0;
     end else begin
@@ -249,7 +256,7 @@ module arq_window_tracker #(
   assign end_from_field = {1'b0, ack_from_field} + {1'b0, beat_count};
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       field_ack <= '0;
       field_limit <= '0;
       field_tx_base <= '0;
@@ -278,20 +285,20 @@ module arq_window_tracker #(
 
   arq_clock_gate u_bitmap_low_gate (
     .clk(clk),
-    .enable(field_enable | core_reset),
+    .enable(field_enable | unit_reset),
     .test_enable(scan_en),
     .gated_clk(bitmap_low_clk)
   );
 
   arq_clock_gate u_bitmap_mid_gate (
     .clk(clk),
-    .enable(beat_1 | core_reset),
+    .enable(beat_1 | unit_reset),
     .test_enable(scan_en),
     .gated_clk(bitmap_mid_clk)
   );
 
   always_ff @(posedge bitmap_low_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       bitmap_low <= '0;
     end else begin
       bitmap_low <= rx_beat_data[arq_pkg::CTL_BITMAP_LSB +: 128];
@@ -299,7 +306,7 @@ module arq_window_tracker #(
   end
 
   always_ff @(posedge bitmap_mid_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       bitmap_mid <= '0;
     end else begin
       bitmap_mid <= rx_beat_data[MID_BITS-1:0];
@@ -317,7 +324,7 @@ module arq_window_tracker #(
   assign end_in_window = ack_end_offset <= {1'b0, send_offset};
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ack_ok <= 1'b0;
       free_full <= 1'b0;
       report_full <= 1'b0;
@@ -370,13 +377,13 @@ module arq_window_tracker #(
 
   arq_clock_gate u_aligned_gate (
     .clk(clk),
-    .enable(beat_2 | core_reset),
+    .enable(beat_2 | unit_reset),
     .test_enable(scan_en),
     .gated_clk(aligned_clk)
   );
 
   always_ff @(posedge aligned_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       aligned <= '0;
     end else begin
       aligned <= bitmap_rotated;
@@ -393,7 +400,7 @@ module arq_window_tracker #(
   assign echo_match = field_echo == local_epoch;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       ack_therm <= '0;
       end_therm <= '0;
       free_wrap <= 1'b0;
@@ -431,13 +438,13 @@ module arq_window_tracker #(
 
   arq_clock_gate u_update_gate (
     .clk(clk),
-    .enable(beat_3 | core_reset),
+    .enable(beat_3 | unit_reset),
     .test_enable(scan_en),
     .gated_clk(update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       acknowledge_update <= '0;
       report_update <= '0;
     end else begin
@@ -450,7 +457,7 @@ module arq_window_tracker #(
   logic in_reset;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       in_reset <= 1'b1;
     end else begin
       in_reset <= 1'b0;
@@ -462,7 +469,7 @@ module arq_window_tracker #(
   always_ff @(posedge clk) begin
     if (power_on_reset) begin
       local_epoch <= '0;
-    end else if (in_reset & ~core_reset) begin
+    end else if (in_reset & ~unit_reset) begin
       local_epoch <= local_epoch + 8'h01 + {7'b0000000, &local_epoch};
     end
   end
@@ -472,7 +479,7 @@ module arq_window_tracker #(
   // sent before the reset, and its base can point at blocks that the far end
   // has freed since.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       restart_pending <= 1'b1;
       far_epoch_echo <= '0;
       rx_resync <= 1'b0;
@@ -521,7 +528,7 @@ module arq_window_tracker #(
   logic [5:0]             group_first [SCAN_GROUPS];
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       group_any_from_base <= '0;
       group_any <= '0;
       for (int s = 0; s < SCAN_GROUPS; s++) begin
@@ -563,7 +570,7 @@ module arq_window_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       scan_found <= 1'b0;
       scan_slot <= '0;
       scan_group <= '0;
@@ -608,7 +615,7 @@ module arq_window_tracker #(
   assign new_ok = (send != tx_write_seq) & (credit_left != 16'd0) & ~credit_left[15] & ~restart_pending;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       offer_reissue <= 1'b0;
       offer_new <= 1'b0;
       offer_slot <= '0;
@@ -628,7 +635,7 @@ module arq_window_tracker #(
   assign pick_slot = offer_reissue ? offer_slot : send_slot;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       take_group <= '0;
       take_low <= '0;
       take_reissue <= 1'b0;
@@ -647,7 +654,7 @@ module arq_window_tracker #(
   logic [31:0]              sent_low;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       send <= '0;
       send_slot <= '0;
     end else if (take_new) begin
@@ -677,7 +684,7 @@ module arq_window_tracker #(
   assign send_from_field = send - field_ack;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       base <= '0;
       base_slot <= '0;
       base_therm <= therm_of('0);
@@ -706,7 +713,7 @@ module arq_window_tracker #(
   assign tick = tick_count == 4'hF;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       tick_count <= '0;
       tx_time <= '0;
       holdoff_count <= '0;
@@ -737,7 +744,7 @@ module arq_window_tracker #(
   logic              recent_send;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       took <= 1'b0;
       took_slot <= '0;
       recent_valid <= '0;
@@ -805,7 +812,7 @@ module arq_window_tracker #(
   assign timer_mark_group = timer_group & {GROUPS{timer_mark}};
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       timer_state <= TIMER_IDLE;
       txtr_slot <= '0;
       timer_group <= '0;
@@ -903,34 +910,34 @@ module arq_window_tracker #(
 
   arq_clock_gate u_pending_gate (
     .clk(clk),
-    .enable(control_done | take_reissue | timer_mark | fade_end | core_reset),
+    .enable(control_done | take_reissue | timer_mark | fade_end | unit_reset),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
 
   arq_clock_gate u_acked_gate (
     .clk(clk),
-    .enable(control_done | core_reset),
+    .enable(control_done | unit_reset),
     .test_enable(scan_en),
     .gated_clk(acked_clk)
   );
 
   arq_clock_gate u_inflight_gate (
     .clk(clk),
-    .enable(control_done | take_new | core_reset),
+    .enable(control_done | take_new | unit_reset),
     .test_enable(scan_en),
     .gated_clk(inflight_clk)
   );
 
   arq_clock_gate u_holdoff_gate (
     .clk(clk),
-    .enable(control_done | take_reissue | take_new | fade_end | holdoff_flip | core_reset),
+    .enable(control_done | take_reissue | take_new | fade_end | holdoff_flip | unit_reset),
     .test_enable(scan_en),
     .gated_clk(holdoff_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       pending <= '0;
     end else begin
       pending <= pending_next;
@@ -938,7 +945,7 @@ module arq_window_tracker #(
   end
 
   always_ff @(posedge acked_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       acked <= '0;
     end else begin
       acked <= acked_next;
@@ -946,7 +953,7 @@ module arq_window_tracker #(
   end
 
   always_ff @(posedge inflight_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       inflight <= '0;
     end else begin
       inflight <= inflight_next;
@@ -954,7 +961,7 @@ module arq_window_tracker #(
   end
 
   always_ff @(posedge holdoff_clk) begin
-    if (core_reset) begin
+    if (unit_reset) begin
       holdoff_0 <= '0;
       holdoff_1 <= '0;
     end else begin

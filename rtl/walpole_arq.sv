@@ -62,7 +62,8 @@ module walpole_arq #(
   logic apb_reset_n;
   logic apb_reset_n_clk;
   logic core_reset_n_pclk;
-  logic port_reset;
+  logic port_reset_west;
+  logic port_reset_east;
   logic core_reset;
   logic apb_reset;
   logic apb_reset_clk;
@@ -73,6 +74,25 @@ module walpole_arq #(
     .reset_n_in(rst_n),
     .test_mode(test_mode),
     .reset_n_out(core_reset_n)
+  );
+
+  // The port handshakes take the core reset from synchronizers of their own,
+  // one at each long edge, so that the gating stays next to its pins.
+  logic port_reset_west_n;
+  logic port_reset_east_n;
+
+  arq_reset_sync u_port_reset_west (
+    .clk(clk),
+    .reset_n_in(rst_n),
+    .test_mode(test_mode),
+    .reset_n_out(port_reset_west_n)
+  );
+
+  arq_reset_sync u_port_reset_east (
+    .clk(clk),
+    .reset_n_in(rst_n),
+    .test_mode(test_mode),
+    .reset_n_out(port_reset_east_n)
   );
 
   arq_reset_sync u_apb_reset_sync (
@@ -96,18 +116,18 @@ module walpole_arq #(
     .reset_n_out(core_reset_n_pclk)
   );
 
-  assign port_reset = ~core_reset_n;
+  assign port_reset_west = ~port_reset_west_n;
+  assign port_reset_east = ~port_reset_east_n;
   assign apb_reset = ~apb_reset_n;
   assign apb_reset_clk = ~apb_reset_n_clk;
   assign core_reset_pclk = ~core_reset_n_pclk;
 
   // core reset distribution
-  // The synchronizer output gates the port handshakes at once. The unit flops
-  // take a registered copy, which keeps the wide reset tree off the paths into
-  // their logic and releases one cycle after the ports, while every ready and
-  // valid register is still clear.
+  // The units take a registered copy, and each unit registers it once more,
+  // which keeps the wide reset trees off the paths into their logic. The
+  // ports are released first, while every ready and valid register is clear.
   always_ff @(posedge clk) begin
-    core_reset <= port_reset;
+    core_reset <= ~core_reset_n;
   end
 
   // both resets together act as power-up
@@ -224,7 +244,7 @@ module walpole_arq #(
   arq_tx_segmenter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_tx_segmenter (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset),
+    .port_reset(port_reset_west),
     .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
@@ -314,7 +334,7 @@ module walpole_arq #(
   arq_slot_arbiter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_slot_arbiter (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset),
+    .port_reset(port_reset_east),
     .scan_en(scan_en),
     .cfg_ack_interval(cfg_ack_interval),
     .fade_active(fade_active),
@@ -374,7 +394,7 @@ module walpole_arq #(
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_checker (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset),
+    .port_reset(port_reset_east),
     .line_rx_data(line_rx_data),
     .line_rx_last(line_rx_last),
     .line_rx_valid(line_rx_valid),
@@ -458,7 +478,7 @@ module walpole_arq #(
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_deliver (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset),
+    .port_reset(port_reset_west),
     .scan_en(scan_en),
     .rx_resync(rx_resync),
     .rx_resync_seq(rx_resync_seq),
