@@ -69,3 +69,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 121,332
      - 53.17%
      - scan chains in columns, wider legalizer reach
+   * - place-05-registered-verdict
+     - placement
+     - -321.1
+     - -335,770
+     -
+     -
+     -
+     - 123,607
+     - 53.29%
+     - RTL 0464f7f: registered CRC verdict, precomputed tracker masks, write credits, registered reset copy
