@@ -6,44 +6,95 @@ block in an eight-bank retransmit buffer until the far end acknowledges it, and
 reissues the blocks that the far end reports missing. On receive it checks each
 block, puts blocks back in order in a banked reassembly buffer and hands whole
 frames to the host. It runs one block per four cycles each way at 1.06 GHz
-(271 Gb/s raw) and is hardened flat in ASAP7 with 20 SRAM macros.
+(271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
+20 SRAM macros.
 
-The design is not signed off. This README states what is closed and what is
-open; every figure names the run and commit that produced it.
+The design is **not signed off**. It is placed, but not yet clock-tree built,
+routed or run through the full `signoff` command. The tables below say what is
+closed and what is open, and every figure names the run and commit that made
+it.
 
-## Layout
+<img src="runs/place-05-registered-verdict.png" width="240" alt="placed layout">
 
-No layout picture yet: the design has not been placed.
+Placed layout of run place-05 (commit 0464f7f): transmit banks north, receive
+banks south, each in columns around vertical channels, the descriptor macros at
+the east ends, host pins west, line pins east, APB, scan, clocks and resets
+south.
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 943 ps at SS with 5% OCV | not yet placed | |
-| throughput, line transmit | at most 4.0 cycles per block | not yet run | |
-| throughput, line receive | at most 4.0 cycles per block | not yet run | |
+| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-321 ps placed** (open) | place-05, 0464f7f |
+| throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
+| throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
+| NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 5d44864 |
+| placed size | about 50,000 cells, 20 macros | **123,607 cells** (open), 20 macros | place-05, 0464f7f |
+| outline | 1.5 times as high as wide, 52% at start | 285.1 x 427.7 um, 51.93% | place-05, 0464f7f |
+| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items) | place-04 |
+| scan | 16 chains | 15 on clk (1,226 flops each), 1 on pclk (141) | place-05, 0464f7f |
+| SLVT share | at most 35% of cells | 23.9% at synthesis | synth-01 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage, 0464f7f |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants, 0464f7f |
+| clock tree, routing, hold, IR drop, DRC, LVS | signoff | not run (open) | |
+| ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test command: reference model tests, then `signoff run signoff/walpole_arq.toml --only lock,design,bench` |
-| `make model` | the Murphi protocol and pipeline models (outside CI) |
+| `make test` | the CI test command: reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
+| `make bench` | every bench run in Verilator, as sign-off runs them |
+| `make place` | synthesis, floorplan with grid and scan swap, global placement with scan stitch, placement; each stage reruns only when the content of its inputs changes |
+| `make model` | the Murphi protocol and pipeline models (outside CI, about 6 minutes) |
+| `python3 flow/kit_update.py` | the kit update under `build/kit_update/`: banned cells and M1 to M5 capacitance raised 12% |
 
 Tools: the installed `signoff` command is the project's sign-off and is
 required. So are Verilator, Yosys with `read_slang`, OpenROAD with
-OpenROAD-flow-scripts and its ASAP7 platform, Icarus Verilog, and the Debian
-packages `python3-pytest` and `rumur`, which `.ci/run` installs.
+OpenROAD-flow-scripts and its ASAP7 platform, KLayout, and the Debian packages
+`python3-pytest` and `rumur`, which `.ci/run` installs. `build/` holds every
+result and is not committed.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with block format, protocol,
-  units, floorplan and clocking
-- `doc/interface.rst`: ports, registers and reset behaviour
-- `doc/design_review.rst`: the review table
+  pipelines, floorplan and clocking, sizes and margins
+- `doc/interface.rst`: ports, registers, resets and where requests meet
+- `doc/design_review.rst`: the review table, R1 to R21
 - `doc/integration.rst`: integration notes
 - `runs/`: the run table and the records of deciding runs
 
-## Closed and open
+## Closed
 
-Everything is open at this commit.
+- Specification, interface specification, design review table and
+  integration notes.
+- Protocol and pipeline models: the protocol model found a double delivery
+  after a receiver reset (R20), fixed in the specification and RTL; both
+  models now pass (runs/model-01).
+- Reference model with 1,234 tests.
+- The full RTL at 512 blocks, elaborating and passing a short bench run at
+  every allowed depth.
+- The bench: twelve runs covering R1 to R21, with the figures above.
+- Constraints for `func` and `shift`; `signoff run --early` on the placed
+  database passes lock, placement, exceptions, constrained and sdc.
+- The designed floorplan, grid, scan swap and stitch, and placement.
+
+## Open
+
+- Placed setup timing: -321 ps against -47 ps (place-05). The remaining
+  groups are in the window tracker's scan, the resync into the deliver unit,
+  and the reset trees; commit 5d44864 answers the reset trees and has not been
+  placed yet.
+- Size: 123,607 placed cells against about 50,000. The window tracker alone
+  has about 47,000, and each flop needs an inverter because the only scan
+  flop has an inverted output. The depth stays at 512, which the 20 macros
+  fix.
+- The pclk scan chain (141 flops) cannot be within 10% of the clk chains.
+- Mutant survivors in control logic: 3 of 20 (listed by `signoff`); each still
+  wants a better test.
+- Everything from the clock tree on: routing, GDS, full sign-off in both
+  modes, the four-state and scan-shift simulations, RTL freeze and the pin
+  order, the what-if timing with the updated RC, and the ECO.
+- Known weaknesses: R19 in the design review (epoch after a reset of both
+  domains), a 4-bit receive version that can wrap, and an acknowledge that
+  commits in the decision cycle, which lets one block go out once more.
