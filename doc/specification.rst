@@ -666,14 +666,17 @@ synchronizers and reset synchronizers sit behind the wrappers
 ``arq_reset_sync``. Every flop but those of the reset synchronizers has a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 
-``port_reset`` is the inverted output of the ``rst_n`` synchronizer. It asserts
-asynchronously and gates ``host_tx_tready``, ``host_rx_tvalid``,
-``line_tx_valid`` and ``line_rx_ready``, so no transfer completes from the
-first edge of a reset. The unit flops take a registered copy, ``core_reset``,
-which keeps the wide reset tree out of the paths into the unit logic. It is
-released one cycle after ``port_reset``, while every ready and valid register
-is still clear. Whatever a unit does in the first cycle of a reset, before
-``core_reset`` has risen, is cleared by the reset in the next cycle. Every
+The ports are gated by two synchronizers of ``rst_n`` of their own, one for
+each long edge, so that the gating stays next to its pins. ``port_reset_west``
+gates ``host_tx_tready`` and ``host_rx_tvalid``, and ``port_reset_east`` gates
+``line_tx_valid`` and ``line_rx_ready``. Both assert asynchronously, so no
+transfer completes from the first edge of a reset. The unit flops take a
+registered copy of a third synchronizer's output, ``core_reset``, and every unit
+registers it once more as its own ``unit_reset``, which keeps the wide reset
+trees out of the paths into the unit logic. The units are therefore released
+two cycles after the ports, while every ready and valid register is still
+clear. Whatever a unit does in the first cycles of a reset, before its own
+reset has risen, is cleared by the reset in the next cycle. Every
 port's ready, ``apb_pready`` included, stays low for the first two whole cycles
 of its clock after a reset is released.
 
@@ -731,13 +734,14 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
    * - signal
      - from, to
      - meaning
-   * - ``port_reset``
-     - top, segmenter, slot arbiter, checker and deliver unit
-     - the ``rst_n`` synchronizer output, asserted asynchronously, gating the
+   * - ``port_reset_west``, ``port_reset_east``
+     - top, segmenter and deliver unit (west), slot arbiter and checker (east)
+     - ``rst_n`` synchronizer outputs, asserted asynchronously, gating the
        valid and ready ports
    * - ``core_reset``
      - top, every unit
-     - ``port_reset`` registered once, the reset of every unit flop
+     - the ``u_core_reset_sync`` output registered once; each unit registers it
+       again as the reset of its flops
    * - ``tx_write_seq[15:0]``
      - segmenter, window tracker
      - ``write``: blocks below it are complete in the retransmit buffer, data
@@ -1050,7 +1054,11 @@ flop has a synchronous reset.
    * - ``u_core_reset_sync``
      - ``rst_n``
      - ``clk``
-     - ``port_reset``, and ``core_reset`` through one register
+     - ``core_reset`` through one register
+   * - ``u_port_reset_west``, ``u_port_reset_east``
+     - ``rst_n``
+     - ``clk``
+     - gating of the host and line handshakes
    * - ``u_apb_reset_sync``
      - ``presetn``
      - ``pclk``
