@@ -79,3 +79,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 123,607
      - 53.29%
      - RTL 0464f7f: registered CRC verdict, precomputed tracker masks, write credits, registered reset copy
+   * - place-06-unit-resets
+     - placement
+     - -227.4
+     - -327
+     -
+     -
+     -
+     - 124,402
+     - 53.32%
+     - RTL 5d44864: a reset register per unit, a port reset synchronizer per long edge
