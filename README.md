@@ -14,9 +14,9 @@ routed or run through the full `signoff` command. The tables below say what is
 closed and what is open, and every figure names the run and commit that made
 it.
 
-<img src="runs/place-05-registered-verdict.png" width="240" alt="placed layout">
+<img src="runs/place-06-unit-resets.png" width="240" alt="placed layout">
 
-Placed layout of run place-05 (commit 0464f7f): transmit banks north, receive
+Placed layout of run place-06 (commit 5d44864): transmit banks north, receive
 banks south, each in columns around vertical channels, the descriptor macros at
 the east ends, host pins west, line pins east, APB, scan, clocks and resets
 south.
@@ -25,12 +25,12 @@ south.
 
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-321 ps placed** (open) | place-05, 0464f7f |
+| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-227 ps placed**, 10 failing endpoints (open) | place-06, 5d44864 |
 | throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 5d44864 |
-| placed size | about 50,000 cells, 20 macros | **123,607 cells** (open), 20 macros | place-05, 0464f7f |
-| outline | 1.5 times as high as wide, 52% at start | 285.1 x 427.7 um, 51.93% | place-05, 0464f7f |
+| placed size | about 50,000 cells, 20 macros | **124,402 cells** (open), 20 macros | place-06, 5d44864 |
+| outline | 1.5 times as high as wide, 52% at start | 285.1 x 427.7 um, 51.94% | place-06, 5d44864 |
 | pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items) | place-04 |
 | scan | 16 chains | 15 on clk (1,226 flops each), 1 on pclk (141) | place-05, 0464f7f |
 | SLVT share | at most 35% of cells | 23.9% at synthesis | synth-01 |
@@ -81,11 +81,10 @@ result and is not committed.
 
 ## Open
 
-- Placed setup timing: -321 ps against -47 ps (place-05). The remaining
-  groups are in the window tracker's scan, the resync into the deliver unit,
-  and the reset trees; commit 5d44864 answers the reset trees and has not been
-  placed yet.
-- Size: 123,607 placed cells against about 50,000. The window tracker alone
+- Placed setup timing: -227 ps against -47 ps, with 10 failing endpoints
+  (place-06). They are the window tracker's last scan stage into the
+  registered offer and one bitmap alignment path.
+- Size: 124,402 placed cells against about 50,000. The window tracker alone
   has about 47,000, and each flop needs an inverter because the only scan
   flop has an inverted output. The depth stays at 512, which the 20 macros
   fix.
