@@ -25,7 +25,8 @@ module arq_rx_checker
   output logic [255:0]             rx_beat_data,
   output logic                     rx_block_good,
 
-  input  logic                     rx_resync,
+  input  logic                     rx_resync_armed,
+  input  logic                     rx_resync_good,
   input  logic                     rx_synced,
   input  logic [15:0]              rx_deliver_seq,
   input  logic [BASE_W-1:0]        rx_slot_base,
@@ -56,6 +57,17 @@ module arq_rx_checker
 
   always_ff @(posedge clk) begin
     unit_reset <= core_reset;
+  end
+
+  // resync register, in step with the receive tracker and the deliver unit
+  logic rx_resync;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      rx_resync <= 1'b0;
+    end else begin
+      rx_resync <= rx_resync_armed & rx_resync_good;
+    end
   end
 
   // input register

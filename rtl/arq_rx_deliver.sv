@@ -14,8 +14,9 @@ module arq_rx_deliver #(
   input  logic              port_reset,
   input  logic              scan_en,
 
-  input  logic              rx_resync,
-  input  logic [15:0]       rx_resync_seq,
+  input  logic              rx_resync_armed,
+  input  logic              rx_resync_good,
+  input  logic [15:0]       rx_resync_base,
   input  logic [15:0]       rx_ack_seq,
   output logic              rx_free,
 
@@ -48,6 +49,22 @@ module arq_rx_deliver #(
 
   always_ff @(posedge clk) begin
     unit_reset <= core_reset;
+  end
+
+  // Resync register. The window tracker arms the resync and the checker's
+  // verdict confirms it, and every receive unit registers the pair itself so
+  // that they all act in the same cycle.
+  logic        rx_resync;
+  logic [15:0] rx_resync_seq;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      rx_resync <= 1'b0;
+      rx_resync_seq <= '0;
+    end else begin
+      rx_resync <= rx_resync_armed & rx_resync_good;
+      rx_resync_seq <= rx_resync_base;
+    end
   end
 
   import arq_pkg::*;

@@ -11,8 +11,9 @@ module arq_rx_tracker #(
   input  logic                     clk,
   input  logic                     core_reset,
 
-  input  logic                     rx_resync,
-  input  logic [15:0]              rx_resync_seq,
+  input  logic                     rx_resync_armed,
+  input  logic                     rx_resync_good,
+  input  logic [15:0]              rx_resync_base,
   input  logic                     rx_done_valid,
   input  logic [15:0]              rx_done_seq,
   input  logic [SLOT_W-1:0]        rx_done_slot,
@@ -38,6 +39,22 @@ module arq_rx_tracker #(
 
   always_ff @(posedge clk) begin
     unit_reset <= core_reset;
+  end
+
+  // Resync register. The window tracker arms the resync and the checker's
+  // verdict confirms it, and every receive unit registers the pair itself so
+  // that they all act in the same cycle.
+  logic        rx_resync;
+  logic [15:0] rx_resync_seq;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      rx_resync <= 1'b0;
+      rx_resync_seq <= '0;
+    end else begin
+      rx_resync <= rx_resync_armed & rx_resync_good;
+      rx_resync_seq <= rx_resync_base;
+    end
   end
 
   localparam int GROUPS = WINDOW_BLOCKS / 64;

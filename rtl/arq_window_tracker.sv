@@ -57,7 +57,7 @@ module arq_window_tracker #(
   output logic              restart_pending,
   output logic [7:0]        local_epoch,
   output logic [7:0]        far_epoch_echo,
-  output logic              rx_resync,
+  output logic              rx_resync_armed,
   output logic [15:0]       rx_resync_seq,
 
   // events
@@ -390,14 +390,27 @@ module arq_window_tracker #(
     end
   end
 
-  // beat 2: range factors and the decisions that wait only for the CRC
+  // Beat 2: range factors and the decisions that wait only for the CRC. These
+  // registers load in every cycle from beat 1 up to and including the next
+  // beat, so their enable comes from a local flop rather than from the
+  // checker's beat valid. The last load is beat 2, and nothing reads them
+  // before beat 3.
   therm_t ack_therm;
   therm_t end_therm;
   logic   free_wrap;
   logic   report_wrap;
   logic   echo_match;
+  logic   beat_2_armed;
 
   assign echo_match = field_echo == local_epoch;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      beat_2_armed <= 1'b0;
+    end else begin
+      beat_2_armed <= beat_1 | (beat_2_armed & ~rx_beat_valid);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
@@ -408,7 +421,7 @@ module arq_window_tracker #(
       pre_apply <= 1'b0;
       pre_far_restart <= 1'b0;
       pre_restart_clear <= 1'b0;
-    end else if (beat_2) begin
+    end else if (beat_2_armed) begin
       ack_therm <= therm_of(ack_slot);
       end_therm <= therm_of(end_slot);
       free_wrap <= ack_slot < base_slot;
@@ -478,20 +491,30 @@ module arq_window_tracker #(
   // block that echoes our epoch. An earlier block can predate acknowledges
   // sent before the reset, and its base can point at blocks that the far end
   // has freed since.
+  //
+  // The resync is armed in the cycle of the verdict and each receive unit
+  // gates it with the verdict in its own register, so the long wires to them
+  // start at flops. The base field holds until the next block's beat 0.
+  assign rx_resync_seq = field_tx_base;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      rx_resync_armed <= 1'b0;
+    end else begin
+      rx_resync_armed <= beat_3 & (pre_restart_clear | (pre_far_restart & ~restart_pending));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       restart_pending <= 1'b1;
       far_epoch_echo <= '0;
-      rx_resync <= 1'b0;
-      rx_resync_seq <= '0;
       ev_far_restart <= 1'b0;
       credit_limit <= '0;
     end else begin
-      rx_resync <= control_good & (pre_restart_clear | (pre_far_restart & ~restart_pending));
       ev_far_restart <= far_restart;
       if (control_good) begin
         far_epoch_echo <= field_epoch;
-        rx_resync_seq <= field_tx_base;
       end
       if (control_good & pre_restart_clear) begin
         restart_pending <= 1'b0;
@@ -543,13 +566,21 @@ module arq_window_tracker #(
     end
   end
 
-  // stage 2: first scan group, from base first and then wrapped to slot 0, decoded
-  logic              scan_found;
+  // Stage 2: first scan group, from base first and then wrapped to slot 0,
+  // decoded. Each leaf also looks up its own candidate in the next state of
+  // pending and in the aligned bitmap, so that the recheck in stage 3 is a
+  // pick among the leaves. A slot is never pending and acknowledged at once,
+  // so pending alone decides.
   logic [SLOT_W-1:0] scan_slot;
   logic [GROUPS-1:0] scan_group;
   logic [31:0]       scan_low;
   logic [LEAVES-1:0] leaf_found;
   logic [LEAVES-1:0] leaf_first;
+  logic [LEAVES-1:0] leaf_live;
+  logic [LEAVES-1:0] leaf_aligned;
+  logic [LEAVES-1:0] scan_leaf;
+  logic [LEAVES-1:0] scan_leaf_live;
+  logic [LEAVES-1:0] scan_leaf_aligned;
   logic [SCAN_GROUPS-1:0] first_group;
   logic [SCAN_W-1:0] first_group_index;
   logic [5:0]        first_index;
@@ -558,6 +589,10 @@ module arq_window_tracker #(
     for (int s = 0; s < SCAN_GROUPS; s++) begin
       leaf_found[s] = group_any_from_base[s];
       leaf_found[SCAN_GROUPS + s] = group_any[s];
+      leaf_live[s] = pending_next[64 * s + int'(group_first_from_base[s])];
+      leaf_live[SCAN_GROUPS + s] = pending_next[64 * s + int'(group_first[s])];
+      leaf_aligned[s] = aligned[64 * s + int'(group_first_from_base[s])];
+      leaf_aligned[SCAN_GROUPS + s] = aligned[64 * s + int'(group_first[s])];
     end
     leaf_first = lowest_onehot(leaf_found);
     first_group_index = '0;
@@ -571,12 +606,13 @@ module arq_window_tracker #(
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      scan_found <= 1'b0;
       scan_slot <= '0;
       scan_group <= '0;
       scan_low <= '0;
+      scan_leaf <= '0;
+      scan_leaf_live <= '0;
+      scan_leaf_aligned <= '0;
     end else begin
-      scan_found <= |leaf_found;
       scan_slot <= {first_group_index, first_index};
       for (int g = 0; g < GROUPS; g++) begin
         scan_group[g] <= first_group[g / 2] & (first_index[5] == g[0]);
@@ -584,15 +620,22 @@ module arq_window_tracker #(
       for (int j = 0; j < 32; j++) begin
         scan_low[j] <= first_index[4:0] == 5'(j);
       end
+      scan_leaf <= leaf_first;
+      scan_leaf_live <= leaf_live;
+      scan_leaf_aligned <= leaf_aligned;
     end
   end
 
-  // Stage 3: recheck against the bitmaps and register the offer. A control
-  // block that commits in this cycle and frees or acknowledges the candidate
-  // turns the offer into new data, as a failed recheck does.
-  logic [GROUPS-1:0] recheck_group;
-  logic [GROUPS-1:0] cleared_group;
+  // Stage 3: recheck and register the offer. A control block that commits in
+  // this cycle and frees or acknowledges the candidate turns the offer into
+  // new data, as a failed recheck does. Its masks are rebuilt here for the
+  // candidate alone from the range factors, which hold through the commit.
   logic              still_pending;
+  logic              candidate_base;
+  logic              candidate_ack;
+  logic              candidate_end;
+  logic              candidate_freed;
+  logic              candidate_reported;
   logic              cleared;
   logic              new_ok;
   logic [15:0]       credit_left;
@@ -602,15 +645,18 @@ module arq_window_tracker #(
   logic [GROUPS-1:0] offer_group;
   logic [31:0]       offer_low;
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      recheck_group[g] = |(scan_low & pending[32 * g +: 32] & ~acked[32 * g +: 32]);
-      cleared_group[g] = |(scan_low & acknowledge_update[32 * g +: 32]);
-    end
-  end
+  function automatic logic therm_bit(input therm_t t, input logic [GROUPS-1:0] group, input logic [31:0] low);
+    return (|(t.above & group)) | ((|(t.equal & group)) & (|(t.low & low)));
+  endfunction
 
-  assign still_pending = |(recheck_group & scan_group);
-  assign cleared = |(cleared_group & scan_group) & control_good;
+  assign candidate_base = therm_bit(base_therm, scan_group, scan_low);
+  assign candidate_ack = therm_bit(ack_therm, scan_group, scan_low);
+  assign candidate_end = therm_bit(end_therm, scan_group, scan_low);
+  assign candidate_freed = (free_wrap ? (candidate_base | ~candidate_ack) : (candidate_base & ~candidate_ack)) | free_full;
+  assign candidate_reported = (report_wrap ? (candidate_ack | ~candidate_end) : (candidate_ack & ~candidate_end)) | report_full;
+
+  assign still_pending = |(scan_leaf & scan_leaf_live);
+  assign cleared = control_good & pre_apply & (candidate_freed | (candidate_reported & (|(scan_leaf & scan_leaf_aligned))));
   assign credit_left = credit_limit - send;
   assign new_ok = (send != tx_write_seq) & (credit_left != 16'd0) & ~credit_left[15] & ~restart_pending;
 
@@ -622,7 +668,7 @@ module arq_window_tracker #(
       offer_group <= '0;
       offer_low <= '0;
     end else begin
-      offer_reissue <= scan_found & still_pending & ~cleared & ~restart_pending;
+      offer_reissue <= still_pending & ~cleared & ~restart_pending;
       offer_new <= new_ok;
       offer_slot <= scan_slot;
       offer_group <= scan_group;

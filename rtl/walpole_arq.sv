@@ -174,7 +174,7 @@ module walpole_arq #(
   logic               restart_pending;
   logic [7:0]         local_epoch;
   logic [7:0]         far_epoch_echo;
-  logic               rx_resync;
+  logic               rx_resync_armed;
   logic [15:0]        rx_resync_seq;
   logic               ctl_ready;
   logic               ctl_hold;
@@ -325,7 +325,7 @@ module walpole_arq #(
     .restart_pending(restart_pending),
     .local_epoch(local_epoch),
     .far_epoch_echo(far_epoch_echo),
-    .rx_resync(rx_resync),
+    .rx_resync_armed(rx_resync_armed),
     .rx_resync_seq(rx_resync_seq),
     .ev_timer_expiry(events[5]),
     .ev_far_restart(events[12])
@@ -403,7 +403,8 @@ module walpole_arq #(
     .rx_beat_index(rx_beat_index),
     .rx_beat_data(rx_beat_data),
     .rx_block_good(rx_block_good),
-    .rx_resync(rx_resync),
+    .rx_resync_armed(rx_resync_armed),
+    .rx_resync_good(rx_block_good),
     .rx_synced(rx_synced),
     .rx_deliver_seq(rx_deliver_seq),
     .rx_slot_base(rx_slot_base),
@@ -454,8 +455,9 @@ module walpole_arq #(
   arq_rx_tracker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_tracker (
     .clk(clk),
     .core_reset(core_reset),
-    .rx_resync(rx_resync),
-    .rx_resync_seq(rx_resync_seq),
+    .rx_resync_armed(rx_resync_armed),
+    .rx_resync_good(rx_block_good),
+    .rx_resync_base(rx_resync_seq),
     .rx_done_valid(rx_done_valid),
     .rx_done_seq(rx_done_seq),
     .rx_done_slot(rx_done_slot),
@@ -480,8 +482,9 @@ module walpole_arq #(
     .core_reset(core_reset),
     .port_reset(port_reset_west),
     .scan_en(scan_en),
-    .rx_resync(rx_resync),
-    .rx_resync_seq(rx_resync_seq),
+    .rx_resync_armed(rx_resync_armed),
+    .rx_resync_good(rx_block_good),
+    .rx_resync_base(rx_resync_seq),
     .rx_ack_seq(rx_ack_seq),
     .rx_free(rx_free),
     .rxr_valid(rxr_valid),

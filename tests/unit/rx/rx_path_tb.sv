@@ -78,7 +78,7 @@ module rx_path_tb #(
     .line_rx_ready(line_rx_ready),
     .rx_beat_valid(rx_beat_valid), .rx_beat_index(rx_beat_index), .rx_beat_data(rx_beat_data),
     .rx_block_good(rx_block_good),
-    .rx_resync(rx_resync), .rx_synced(rx_synced), .rx_deliver_seq(rx_deliver_seq),
+    .rx_resync_armed(rx_resync), .rx_resync_good(rx_resync), .rx_synced(rx_synced), .rx_deliver_seq(rx_deliver_seq),
     .rx_slot_base(rx_slot_base), .rx_received(rx_received),
     .rxw_open(rxw_open), .rxw_slot(rxw_slot), .rxw_valid(rxw_valid), .rxw_beat(rxw_beat),
     .rxw_data(rxw_data), .rxdw_valid(rxdw_valid), .rxdw_slot(rxdw_slot), .rxdw_data(rxdw_data),
@@ -100,7 +100,7 @@ module rx_path_tb #(
 
   arq_rx_tracker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_tracker (
     .clk(clk), .core_reset(core_reset),
-    .rx_resync(rx_resync), .rx_resync_seq(rx_resync_seq),
+    .rx_resync_armed(rx_resync), .rx_resync_good(rx_resync), .rx_resync_base(rx_resync_seq),
     .rx_done_valid(rx_done_valid), .rx_done_seq(rx_done_seq), .rx_done_slot(rx_done_slot),
     .rx_seen_data(rx_seen_data), .rx_free(rx_free), .ctl_sent(ctl_sent), .ctl_version(ctl_version),
     .rx_synced(rx_synced), .rx_ack_seq(rx_ack_seq), .rx_ack_slot(rx_ack_slot), .rx_count(rx_count),
@@ -110,7 +110,7 @@ module rx_path_tb #(
 
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_deliver (
     .clk(clk), .core_reset(core_reset), .port_reset(core_reset), .scan_en(1'b0),
-    .rx_resync(rx_resync), .rx_resync_seq(rx_resync_seq), .rx_ack_seq(rx_ack_seq), .rx_free(rx_free),
+    .rx_resync_armed(rx_resync), .rx_resync_good(rx_resync), .rx_resync_base(rx_resync_seq), .rx_ack_seq(rx_ack_seq), .rx_free(rx_free),
     .rxr_valid(rxr_valid), .rxr_bank(rxr_bank), .rxr_row(rxr_row), .rxr_ready(rxr_ready),
     .rxr_data_valid(rxr_data_valid), .rxr_data(rxr_data),
     .rxdr_valid(rxdr_valid), .rxdr_slot(rxdr_slot), .rxdr_ready(rxdr_ready),
@@ -316,6 +316,7 @@ module rx_path_tb #(
     rx_resync_seq <= seq;
     @(posedge clk);
     rx_resync <= 1'b0;
+    @(posedge clk);
     next_seq = seq;
     blocks.delete();
     block_seq.delete();

@@ -62,8 +62,10 @@ module txc_tb;
   logic               restart_pending;
   logic [7:0]         local_epoch;
   logic [7:0]         far_epoch_echo;
-  logic               rx_resync;
-  logic [15:0]        rx_resync_seq;
+  logic               rx_resync_armed;
+  logic [15:0]        rx_resync_base;
+  logic               rx_resync = 1'b0;
+  logic [15:0]        rx_resync_seq = '0;
   logic               ev_timer_expiry;
   logic               ev_far_restart;
   logic               ctl_ready = 1'b1;
@@ -107,8 +109,8 @@ module txc_tb;
     .restart_pending(restart_pending),
     .local_epoch(local_epoch),
     .far_epoch_echo(far_epoch_echo),
-    .rx_resync(rx_resync),
-    .rx_resync_seq(rx_resync_seq),
+    .rx_resync_armed(rx_resync_armed),
+    .rx_resync_seq(rx_resync_base),
     .ev_timer_expiry(ev_timer_expiry),
     .ev_far_restart(ev_far_restart)
   );
@@ -333,6 +335,12 @@ module txc_tb;
   int timer_expiries = 0;
   int far_restarts = 0;
   int resyncs = 0;
+
+  // the receive units' resync register
+  always @(posedge clk) begin
+    rx_resync <= rx_resync_armed && rx_block_good;
+    if (rx_resync_armed && rx_block_good) rx_resync_seq <= rx_resync_base;
+  end
 
   always @(posedge clk) begin
     if (ev_block_new_sent) new_sent++;
