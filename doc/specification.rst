@@ -379,7 +379,7 @@ asserted together. After a core reset:
 * While the flag is set, only the restart, ``epoch``, ``echo`` and ``tx_base``
   fields of received control blocks are used.
 * The receiver drops data blocks until the block that clears the flag. The
-  window tracker then fires ``rx_resync``, and the receiver takes that block's
+  window tracker then resynchronizes the receive units, which take that block's
   ``tx_base`` as its expected sequence number. An earlier block from the far
   end can carry a ``tx_base`` for blocks that the acknowledges we sent before
   our reset have freed since, and taking it would deliver a frame twice. Only
@@ -400,8 +400,8 @@ hold-off bit and marks every sent block that it still holds pending, because
 the far end has lost the blocks that it had acknowledged selectively.
 
 On a resync the receiver keeps its delivery slot and moves only the sequence
-numbers. ``rx_resync`` pulses in the cycle after the registered verdict of the
-control block. A data block whose header is decoded in the resync cycle, or
+numbers. Each receive unit's resync pulse comes in the cycle after the
+registered verdict of the control block. A data block whose header is decoded in the resync cycle, or
 which starts in the cycle right after the resyncing control block, was mapped
 with the old slot base, so it is rejected. After taking a new expected
 sequence number the receiver frees blocks without delivering them until one
@@ -786,11 +786,13 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
      - checker, window tracker
      - in the cycle after beat 3: ``last`` is on beat 3 and on no earlier beat,
        and the CRC matches
-   * - ``rx_resync``, ``rx_resync_seq[15:0]``
-     - window tracker, receive tracker and deliver unit
-     - pulse in the cycle after ``rx_block_good``: take ``rx_resync_seq`` as
-       the expected sequence number (first good control block after a core
-       reset, or a new far-end restart)
+   * - ``rx_resync_armed``, ``rx_resync_seq[15:0]``
+     - window tracker, checker, receive tracker and deliver unit
+     - set in the beat-3 cycle of a control block that resynchronizes the
+       receiver (the block that clears the restart flag, or a new far-end
+       restart), with its ``tx_base``; each receive unit registers
+       ``rx_resync_armed & rx_block_good``, and the sequence number, as its own
+       resync pulse, so all three act in the same cycle
    * - ``restart_pending``, ``local_epoch[7:0]``, ``far_epoch_echo[7:0]``
      - window tracker, control builder
      - restart fields of outgoing control blocks
