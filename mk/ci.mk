@@ -10,5 +10,6 @@ signoff-ci:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# the CI test command
-test: test-model signoff-ci depth-test ci-flow check-flow-tests
+# the CI test command; CI places only globally, so the check cases start there
+test: test-model signoff-ci depth-test ci-flow
+	$(MAKE) check-flow-tests CHECK_STAGE_DIR=$(GLOBAL_DIR)
