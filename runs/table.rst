@@ -89,3 +89,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 124,402
      - 53.32%
      - RTL 5d44864: a reset register per unit, a port reset synchronizer per long edge
+   * - place-07-scan-recheck
+     - placement
+     - -110.1
+     - -8,734
+     -
+     -
+     -
+     - 128,757
+     - 53.34%
+     - RTL 71bf91c: scan recheck from leaf lookups, registered resync arm, local beat-2 enable

@@ -14,9 +14,9 @@ routed or run through the full `signoff` command. The tables below say what is
 closed and what is open, and every figure names the run and commit that made
 it.
 
-<img src="runs/place-06-unit-resets.png" width="240" alt="placed layout">
+<img src="runs/place-07-scan-recheck.png" width="240" alt="placed layout">
 
-Placed layout of run place-06 (commit 5d44864): transmit banks north, receive
+Placed layout of run place-07 (commit 71bf91c): transmit banks north, receive
 banks south, each in columns around vertical channels, the descriptor macros at
 the east ends, host pins west, line pins east, APB, scan, clocks and resets
 south.
@@ -25,17 +25,17 @@ south.
 
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-227 ps placed**, 10 failing endpoints (open) | place-06, 5d44864 |
+| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-110 ps placed**, TNS -8.7 ns (open) | place-07, 71bf91c |
 | throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 5d44864 |
-| placed size | about 50,000 cells, 20 macros | **124,402 cells** (open), 20 macros | place-06, 5d44864 |
-| outline | 1.5 times as high as wide, 52% at start | 285.1 x 427.7 um, 51.94% | place-06, 5d44864 |
+| placed size | about 50,000 cells, 20 macros | **128,757 cells** (open), 20 macros | place-07, 71bf91c |
+| outline | 1.5 times as high as wide, 52% at start | 1.500, 51.9% at floorplan, 53.34% placed | place-07, 71bf91c |
 | pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items) | place-04 |
-| scan | 16 chains | 15 on clk (1,226 flops each), 1 on pclk (141) | place-05, 0464f7f |
-| SLVT share | at most 35% of cells | 23.9% at synthesis | synth-01 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | signoff coverage, 0464f7f |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants, 0464f7f |
+| scan | 16 chains | 15 on clk (1,230 or 1,231 flops), 1 on pclk (141) | place-07, 71bf91c |
+| SLVT share | at most 35% of cells | 26.8% of placed cells | place-07, 71bf91c |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, 71bf91c |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 71bf91c |
 | clock tree, routing, hold, IR drop, DRC, LVS | signoff | not run (open) | |
 | ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
 
@@ -81,16 +81,16 @@ result and is not committed.
 
 ## Open
 
-- Placed setup timing: -227 ps against -47 ps, with 10 failing endpoints
-  (place-06). They are the window tracker's last scan stage into the
-  registered offer and one bitmap alignment path.
-- Size: 124,402 placed cells against about 50,000. The window tracker alone
-  has about 47,000, and each flop needs an inverter because the only scan
+- Placed setup timing: -110 ps against -47 ps, TNS -8.7 ns (place-07). The
+  failing endpoints are almost all the alignment of the control bitmap in the
+  window tracker.
+- Size: 128,757 placed cells against about 50,000. The window tracker alone
+  has about 50,000, and each flop needs an inverter because the only scan
   flop has an inverted output. The depth stays at 512, which the 20 macros
   fix.
 - The pclk scan chain (141 flops) cannot be within 10% of the clk chains.
-- Mutant survivors in control logic: 3 of 20 (listed by `signoff`); each still
-  wants a better test.
+- Mutant survivors: 1 of 30 over all modules and 2 of 20 in control logic
+  (listed by `signoff`); each still wants a better test.
 - Everything from the clock tree on: routing, GDS, full sign-off in both
   modes, the four-state and scan-shift simulations, RTL freeze and the pin
   order, the what-if timing with the updated RC, and the ECO.
