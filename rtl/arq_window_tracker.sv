@@ -320,8 +320,13 @@ module arq_window_tracker #(
   logic [SLOT_W-1:0] ack_slot;
   logic [SLOT_W-1:0] end_slot;
   logic              end_in_window;
+  logic [SLOT_W-1:0] ack_slot_next;
+  logic [7:0]        rotate_unit;
+  logic [7:0]        rotate_eight;
+  logic [SCAN_GROUPS-1:0] rotate_group;
 
   assign end_in_window = ack_end_offset <= {1'b0, send_offset};
+  assign ack_slot_next = slot_add(base_slot, ack_offset[SLOT_W:0]);
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
@@ -330,11 +335,17 @@ module arq_window_tracker #(
       report_full <= 1'b0;
       ack_slot <= '0;
       end_slot <= '0;
+      rotate_unit <= 8'd1;
+      rotate_eight <= 8'd1;
+      rotate_group <= SCAN_GROUPS'(1);
     end else if (beat_1) begin
       ack_ok <= ack_offset <= send_offset;
       free_full <= ack_offset == 16'(WINDOW_BLOCKS);
       report_full <= (ack_offset == 16'd0) & (send_offset == 16'(WINDOW_BLOCKS)) & (ack_end_offset >= WINDOW_WIDE);
-      ack_slot <= slot_add(base_slot, ack_offset[SLOT_W:0]);
+      ack_slot <= ack_slot_next;
+      rotate_unit <= 8'd1 << ack_slot_next[2:0];
+      rotate_eight <= 8'd1 << ack_slot_next[5:3];
+      rotate_group <= SCAN_GROUPS'(1) << ack_slot_next[SLOT_W-1:6];
       if (end_in_window) begin
         end_slot <= slot_add(base_slot, ack_end_offset[SLOT_W:0]);
       end else begin
@@ -359,17 +370,30 @@ module arq_window_tracker #(
     end
   end
 
-  // one stage per bit of ack_slot, each a rotation by a constant modulo the depth
-  logic [WINDOW_BLOCKS-1:0] rotate_stage [SLOT_W+1];
+  // We rotate by ack_slot bits 2:0, then bits 5:3, then by whole groups of
+  // 64, so each step stays a rotation modulo the depth. The selects are
+  // one-hot flops decoded in beat 1, and the bitmap bits of beat 2, which
+  // arrive late from the checker, pass three AND-OR levels only.
+  logic [WINDOW_BLOCKS-1:0] rotate_by_unit;
+  logic [WINDOW_BLOCKS-1:0] rotate_by_eight;
 
-  assign rotate_stage[0] = bitmap_relative;
-  assign bitmap_rotated = rotate_stage[SLOT_W];
+  for (genvar j = 0; j < WINDOW_BLOCKS; j++) begin : g_rotate
+    logic [7:0]             unit_taps;
+    logic [7:0]             eight_taps;
+    logic [SCAN_GROUPS-1:0] group_taps;
 
-  for (genvar b = 0; b < SLOT_W; b++) begin : g_rotate
-    localparam int AMOUNT = (1 << b) % WINDOW_BLOCKS;
-    logic [WINDOW_BLOCKS-1:0] shifted;
-    assign shifted = {rotate_stage[b][WINDOW_BLOCKS-1-AMOUNT:0], rotate_stage[b][WINDOW_BLOCKS-1:WINDOW_BLOCKS-AMOUNT]};
-    assign rotate_stage[b + 1] = ack_slot[b] ? shifted : rotate_stage[b];
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      assign unit_taps[k] = bitmap_relative[(j + WINDOW_BLOCKS - k) % WINDOW_BLOCKS];
+      assign eight_taps[k] = rotate_by_unit[(j + WINDOW_BLOCKS - 8 * k) % WINDOW_BLOCKS];
+    end
+
+    for (genvar k = 0; k < SCAN_GROUPS; k++) begin : g_group_tap
+      assign group_taps[k] = rotate_by_eight[(j + WINDOW_BLOCKS - 64 * k) % WINDOW_BLOCKS];
+    end
+
+    assign rotate_by_unit[j] = |(unit_taps & rotate_unit);
+    assign rotate_by_eight[j] = |(eight_taps & rotate_eight);
+    assign bitmap_rotated[j] = |(group_taps & rotate_group);
   end
 
   logic                     aligned_clk;
