@@ -533,10 +533,12 @@ shown on ``rx_beat_*``.
      - fields, ``ack - base``, ``ack + count``, bitmap bits 0 to 127
    * - 1
      - range check, ack slot, end slot (capped at ``send``), bitmap bits 128
-       to 383
+       to 383, the rotation selects decoded from the ack slot into one-hot
+       registers (by ``ack_slot[2:0]``, by ``ack_slot[5:3]`` and by 64-bit
+       group)
    * - 2
-     - bitmap rotated by the ack slot into slot order, range factors,
-       everything decided except the CRC
+     - bitmap rotated into slot order by three AND-OR stages from those
+       selects, range factors, everything decided except the CRC
    * - 3
      - two masks per slot registered, acknowledge and report, from the
        aligned bitmap and the range thermometers
