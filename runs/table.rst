@@ -99,3 +99,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 128,757
      - 53.34%
      - RTL 71bf91c: scan recheck from leaf lookups, registered resync arm, local beat-2 enable
+   * - place-08-onehot-rotation
+     - placement
+     - -101.0
+     - -4,608
+     -
+     -
+     -
+     - 128,604
+     - 53.29%
+     - RTL 905d0be: bitmap rotation from pre-decoded one-hot selects

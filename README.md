@@ -14,9 +14,9 @@ routed or run through the full `signoff` command. The tables below say what is
 closed and what is open, and every figure names the run and commit that made
 it.
 
-<img src="runs/place-07-scan-recheck.png" width="240" alt="placed layout">
+<img src="runs/place-08-onehot-rotation.png" width="240" alt="placed layout">
 
-Placed layout of run place-07 (commit 71bf91c): transmit banks north, receive
+Placed layout of run place-08 (commit 905d0be): transmit banks north, receive
 banks south, each in columns around vertical channels, the descriptor macros at
 the east ends, host pins west, line pins east, APB, scan, clocks and resets
 south.
@@ -25,15 +25,15 @@ south.
 
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-110 ps placed**, TNS -8.7 ns (open) | place-07, 71bf91c |
+| core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-101 ps placed**, TNS -4.6 ns (open) | place-08, 905d0be |
 | throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
 | NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 5d44864 |
-| placed size | about 50,000 cells, 20 macros | **128,757 cells** (open), 20 macros | place-07, 71bf91c |
-| outline | 1.5 times as high as wide, 52% at start | 1.500, 51.9% at floorplan, 53.34% placed | place-07, 71bf91c |
+| placed size | about 50,000 cells, 20 macros | **128,604 cells** (open), 20 macros | place-08, 905d0be |
+| outline | 1.5 times as high as wide, 52% at start | 1.500, 52.0% at floorplan, 53.29% placed | place-08, 905d0be |
 | pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items) | place-04 |
-| scan | 16 chains | 15 on clk (1,230 or 1,231 flops), 1 on pclk (141) | place-07, 71bf91c |
-| SLVT share | at most 35% of cells | 26.8% of placed cells | place-07, 71bf91c |
+| scan | 16 chains | 15 on clk (1,231 or 1,232 flops), 1 on pclk (141) | place-08, 905d0be |
+| SLVT share | at most 35% of cells | 25.8% of placed cells | place-08, 905d0be |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, 71bf91c |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 71bf91c |
 | clock tree, routing, hold, IR drop, DRC, LVS | signoff | not run (open) | |
@@ -81,10 +81,11 @@ result and is not committed.
 
 ## Open
 
-- Placed setup timing: -110 ps against -47 ps, TNS -8.7 ns (place-07). The
-  failing endpoints are almost all the alignment of the control bitmap in the
-  window tracker.
-- Size: 128,757 placed cells against about 50,000. The window tracker alone
+- Placed setup timing: -101 ps against -47 ps, TNS -4.6 ns (place-08). Left
+  are the east port reset gating of `line_tx_valid` (placed away from its pin),
+  two scan paths in the window tracker, the checker's accept path, and
+  `line_tx_ready` into the output enables (-14 ps).
+- Size: 128,604 placed cells against about 50,000. The window tracker alone
   has about 50,000, and each flop needs an inverter because the only scan
   flop has an inverted output. The depth stays at 512, which the 20 macros
   fix.
