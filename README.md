@@ -26,16 +26,16 @@ south.
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 943 ps, placed WNS no worse than -47 ps | **-101 ps placed**, TNS -4.6 ns (open) | place-08, 905d0be |
-| throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
-| throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 5d44864 |
-| NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 5d44864 |
+| throughput, line transmit | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 905d0be |
+| throughput, line receive | at most 4.0 cycles per block | 4.0 | signoff bench, workload run, 905d0be |
+| NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 905d0be |
 | placed size | about 50,000 cells, 20 macros | **128,604 cells** (open), 20 macros | place-08, 905d0be |
 | outline | 1.5 times as high as wide, 52% at start | 1.500, 52.0% at floorplan, 53.29% placed | place-08, 905d0be |
-| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items) | place-04 |
+| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` (267 items pass) | CI flow at global placement, 905d0be |
 | scan | 16 chains | 15 on clk (1,231 or 1,232 flops), 1 on pclk (141) | place-08, 905d0be |
 | SLVT share | at most 35% of cells | 25.8% of placed cells | place-08, 905d0be |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, 71bf91c |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 71bf91c |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, 905d0be |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 905d0be |
 | clock tree, routing, hold, IR drop, DRC, LVS | signoff | not run (open) | |
 | ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
 
@@ -43,7 +43,7 @@ south.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test command: reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
+| `make test` | the CI test command (about 22 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
 | `make bench` | every bench run in Verilator, as sign-off runs them |
 | `make place` | synthesis, floorplan with grid and scan swap, global placement with scan stitch, placement; each stage reruns only when the content of its inputs changes |
 | `make model` | the Murphi protocol and pipeline models (outside CI, about 6 minutes) |
