@@ -273,6 +273,7 @@
     u_far.quiet = 0;
     drain(20000, "latency");
     test_nack_order();
+    test_ack_during_reissue();
     test_timer_tail();
   endtask
 
@@ -389,6 +390,170 @@
 
     u_far.quiet = 0;
     drain(20000, "nack order");
+    settle(400, 20000);
+    apb_write(REG_TIMEOUT, 256);
+    apb_write(REG_HOLDOFF, 80);
+  endtask
+
+  // Selective acknowledges that land while a NACKed window is being reissued. With line_tx
+  // ready, reissues leave at one decision every 4 cycles and each starts on line_tx 6 cycles after
+  // its decision, so we know the arbiter's next decisions. Each control block acknowledges the one
+  // block that the scan offers in the cycle of its commit, 3 cycles after a decision, and its count
+  // ends the report range just past that block. The recheck must turn that offer down. Every
+  // block that stays unacknowledged is reissued once, oldest first.
+  task automatic test_ack_during_reissue();
+    logic [15:0] base;
+    block_t nack;
+    block_t blk;
+    bit acked [];
+    int sends [];
+    int last;
+    int offset;
+    int controls;
+    int seen;
+    int target;
+    int ahead;
+    int inject_delay;
+    longint decision;
+    longint injected;
+    int waited;
+    int wrong;
+    int previous;
+    apb_write(REG_TIMEOUT, 32'hFFFF);
+    apb_write(REG_HOLDOFF, 32'hFFFF);
+    settle(400, 20000);
+
+    // a full window that the far end does not acknowledge
+    u_far.quiet = 1;
+    wait_cycles(200);
+    base = next_new_seq;
+    for (int i = 0; i < window_blocks / 64; i++) begin
+      send_a(64 * PAYLOAD_BYTES);
+    end
+    waited = 0;
+    while (next_new_seq != base + 16'(window_blocks) && waited < 8000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    settle(100, 4000);
+    if (next_new_seq != base + 16'(window_blocks)) begin
+      fail($sformatf("ack during reissue: %0d of %0d blocks sent", seq_diff(next_new_seq, base), window_blocks));
+    end
+
+    // the whole window NACKed
+    acked = new[window_blocks];
+    sends = new[window_blocks];
+    acked_at.delete();
+    ack_watch = 1;
+    ack_watch_exact = 1;
+    logged_seq.delete();
+    logged_start.delete();
+    logged_first.delete();
+    logged_blocks.delete();
+    send_logging = 1;
+    nack = control_block(1'b0, base, base + 16'(window_blocks), window_blocks, u_far.tx_base, u_far.epoch, dut_epoch);
+    u_line_in.inject(block_seal(nack));
+    waited = 0;
+    while (logged_seq.size() == 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // one acknowledge for each slot offer
+    controls = 0;
+    inject_delay = 4;
+    target = 0;
+    while (logged_seq.size() > 0 && target < window_blocks) begin
+      seen = logged_seq.size();
+      waited = 0;
+      while (logged_seq.size() == seen && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (logged_seq.size() == seen) begin
+        break;
+      end
+      last = seq_diff(logged_seq[logged_seq.size() - 1], base);
+      decision = logged_start[logged_start.size() - 1] - 6;
+
+      // the commit lands 2 cycles after the last beat, which the line takes inject_delay to deliver
+      ahead = 1;
+      while (decision + 4 * ahead + 1 - inject_delay <= cycle) begin
+        ahead++;
+      end
+      target = last;
+      for (int k = 0; k <= ahead && target < window_blocks; k++) begin
+        target++;
+        while (target < window_blocks && acked[target]) begin
+          target++;
+        end
+      end
+      if (target >= window_blocks) begin
+        break;
+      end
+      while (cycle < decision + 4 * ahead + 1 - inject_delay) begin
+        wait_cycles(1);
+      end
+      acked[target] = 1;
+      blk = control_block(1'b0, base, base + 16'(window_blocks), target + 1, u_far.tx_base, u_far.epoch, dut_epoch);
+      for (int i = 0; i <= target; i++) begin
+        blk[128 + i] = acked[i];
+      end
+      injected = cycle;
+      u_line_in.inject(block_seal(blk));
+      controls++;
+
+      // wait for the decisions after the commit
+      waited = 0;
+      while (!acked_at.exists(base + 16'(target)) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!acked_at.exists(base + 16'(target))) begin
+        fail($sformatf("ack during reissue: control block %0d not seen at line_rx", controls));
+        break;
+      end
+      inject_delay = int'(acked_at[base + 16'(target)] - injected);
+      while (logged_start[logged_start.size() - 1] < acked_at[base + 16'(target)] + 10 && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    wait_cycles(300);
+    send_logging = 0;
+    ack_watch = 0;
+
+    // each unacknowledged block once, in order
+    wrong = 0;
+    previous = -1;
+    for (int k = 0; k < logged_seq.size(); k++) begin
+      offset = seq_diff(logged_seq[k], base);
+      if (logged_first[k] || offset >= window_blocks || offset <= previous) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("ack during reissue: reissue %0d is block %0d after block %0d", k, logged_seq[k], base + 16'(previous)));
+        end
+      end else begin
+        sends[offset]++;
+        previous = offset;
+      end
+    end
+    for (int i = 0; i < window_blocks; i++) begin
+      if (!acked[i] && sends[i] != 1) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("ack during reissue: unacknowledged block %0d reissued %0d times", base + 16'(i), sends[i]));
+        end
+      end
+    end
+    if (!ack_watch_exact) begin
+      fail("ack during reissue: line_tx was not ready throughout");
+    end
+    note($sformatf("ack during reissue: %0d control blocks acknowledged %0d blocks, %0d reissues",
+                   controls, acked_at.size(), logged_seq.size()));
+
+    u_far.quiet = 0;
+    drain(20000, "ack during reissue");
     settle(400, 20000);
     apb_write(REG_TIMEOUT, 256);
     apb_write(REG_HOLDOFF, 80);

@@ -412,6 +412,11 @@ module walpole_arq_tb;
   longint      logged_blocks [$];
   longint      nack_tx_blocks = 0;
 
+  // acknowledge watch: when each block was first acknowledged selectively at line_rx
+  bit          ack_watch = 0;
+  bit          ack_watch_exact = 0;
+  longint      acked_at [logic [15:0]];
+
   // gap pattern probe
   bit          gap_probe = 0;
   logic [15:0] gap_ack;
@@ -541,6 +546,13 @@ module walpole_arq_tb;
       end else begin
         tx_reissues++;
         first = 0;
+        // With line_tx ready throughout, a block starts on line_tx 6 cycles after the arbiter's
+        // decision, and an acknowledge commits 2 cycles after its last beat at line_rx. A reissue
+        // that starts 9 or more cycles after that beat was therefore decided after the commit.
+        if (ack_watch && ack_watch_exact && acked_at.exists(seq) && start >= acked_at[seq] + 9) begin
+          fail($sformatf("block %0d reissued %0d cycles after the control block that acknowledged it",
+                         seq, start - acked_at[seq]));
+        end
       end
       if (send_logging) begin
         logged_seq.push_back(seq);
@@ -563,6 +575,9 @@ module walpole_arq_tb;
 
   always @(posedge clk) begin
     fade_edges = fade ? fade_edges + 1 : 0;
+    if (line_tx_valid && !line_tx_ready) begin
+      ack_watch_exact = 0;
+    end
     if (line_tx_valid && line_tx_ready) begin
       if (tx_beats == 0) begin
         tx_start = cycle;
@@ -617,6 +632,13 @@ module walpole_arq_tb;
           rx_bad_blocks++;
         end else if (hdr_control(rx_block)) begin
           rx_good_controls++;
+          if (ack_watch) begin
+            for (int i = 0; i < ctl_count(rx_block) && i < BITMAP_BITS; i++) begin
+              if (ctl_bit(rx_block, i) && !acked_at.exists(ctl_ack(rx_block) + 16'(i))) begin
+                acked_at[ctl_ack(rx_block) + 16'(i)] = cycle;
+              end
+            end
+          end
           if (dut_restarting && dut_epoch_known && ctl_echo(rx_block) == dut_epoch) begin
             dut_restarting = 0;
           end
