@@ -430,6 +430,10 @@ slot once its received bit is set, strips the header, realigns the payload and
 sends it on the host receive stream. It frees the slot after its last beat is
 read, which moves the delivery pointer and the credit limit.
 
+The checker registers the header's slot as a 32-bit low one-hot and a group
+one-hot in every cycle, so that the received-bitmap lookup for acceptance is
+an AND-OR rather than a 512-input mux.
+
 A data block with a good CRC is still rejected when its byte count is 0 or
 above 120, when it lies outside the window, when its slot is already received,
 and before the good control block that clears the local restart flag. Beats
@@ -568,12 +572,20 @@ The oldest-pending scan has three stages and runs in every cycle:
        counting an acknowledge that commits in the same cycle, and register
        the offer to the arbiter
 
+The slot taken in the previous cycle is masked in S1 through a low one-hot
+registered once per 64-slot group and gated with that group, so that each copy
+loads only its own 64 slots. The S3 recheck looks up the candidate for a good
+and for a failed verdict of the control block that commits in that cycle, and
+the registered verdict picks one at the end. The lookup leaves out the NACK,
+timer, fade and restart marks, which is exact because control blocks commit
+at least four cycles apart.
+
 The arbiter commits when its read sequencer is free and its beat buffer has
 room for a whole block. It then issues four beat reads, and a token for each
 beat follows the three-cycle read latency, so that control and data beats
 reach the beat buffer in commit order. The beat buffer holds eight beats and
-feeds a skid register and the output register, whose load enable is
-``line_tx_ready``. With ``n`` the cycle in which beat 3 of a NACK control
+feeds a skid register and the output register, which loads through the clock
+gate ``u_output_gate`` enabled by ``line_tx_ready``. With ``n`` the cycle in which beat 3 of a NACK control
 block is at the ``line_rx`` pins, the reissue goes as follows:
 
 .. list-table::
@@ -668,10 +680,13 @@ synchronizers and reset synchronizers sit behind the wrappers
 ``arq_reset_sync``. Every flop but those of the reset synchronizers has a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 
-The ports are gated by two synchronizers of ``rst_n`` of their own, one for
-each long edge, so that the gating stays next to its pins. ``port_reset_west``
-gates ``host_tx_tready`` and ``host_rx_tvalid``, and ``port_reset_east`` gates
-``line_tx_valid`` and ``line_rx_ready``. Both assert asynchronously, so no
+The ports are gated by synchronizers of ``rst_n`` of their own, placed so that
+each gate's flop stays next to its pins. ``port_reset_west`` at the top gates
+``host_tx_tready`` and ``host_rx_tvalid``. The slot arbiter and the checker
+each hold their own synchronizer, ``u_port_reset``, which gates
+``line_tx_valid`` and ``line_rx_ready``. They sit inside the units because
+synthesis merges equal synchronizers at one level into a single flop, whose
+tree then reached every edge. Both assert asynchronously, so no
 transfer completes from the first edge of a reset. The unit flops take a
 registered copy of a third synchronizer's output, ``core_reset``, and every unit
 registers it once more as its own ``unit_reset``, which keeps the wide reset
@@ -736,10 +751,10 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
    * - signal
      - from, to
      - meaning
-   * - ``port_reset_west``, ``port_reset_east``
-     - top, segmenter and deliver unit (west), slot arbiter and checker (east)
-     - ``rst_n`` synchronizer outputs, asserted asynchronously, gating the
-       valid and ready ports
+   * - ``port_reset_west``
+     - top, segmenter and deliver unit
+     - ``rst_n`` synchronizer output, asserted asynchronously, gating the
+       host valid and ready ports
    * - ``core_reset``
      - top, every unit
      - the ``u_core_reset_sync`` output registered once; each unit registers it
@@ -783,7 +798,9 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
    * - ``rx_beat_valid``, ``rx_beat_index[1:0]``, ``rx_beat_data[255:0]``
      - checker, window tracker
      - each received beat while it is in the checker's input register, with
-       its index in the block
+       its index in the block; bits 127:0 come from a copy register in the
+       checker that loads with the input register, so that the tracker's
+       bitmap alignment does not load the input register's outputs
    * - ``rx_block_good``
      - checker, window tracker
      - in the cycle after beat 3: ``last`` is on beat 3 and on no earlier beat,
@@ -877,7 +894,10 @@ one cycle late, when the output flops have already loaded their next value, so
 no logic behind such a flop can keep valid/ready. Each of these ready inputs
 therefore drives the load enable of its output register directly, and a skid
 register behind the output register lets the logic upstream work from a
-registered ready. The time left on these paths is derived in Main sizes and
+registered ready. On the line side the 257-bit output register loads through
+the clock gate ``u_output_gate``, whose enable is ``line_tx_ready`` or an empty
+output register, so that the ready pin meets one gate instead of a buffer tree
+to every data mux. The time left on these paths is derived in Main sizes and
 margins.
 
 APB registers
@@ -1059,7 +1079,8 @@ flop has a synchronous reset.
      - ``rst_n``
      - ``clk``
      - ``core_reset`` through one register
-   * - ``u_port_reset_west``, ``u_port_reset_east``
+   * - ``u_port_reset_west``, ``u_slot_arbiter/u_port_reset``,
+       ``u_rx_checker/u_port_reset``
      - ``rst_n``
      - ``clk``
      - gating of the host and line handshakes

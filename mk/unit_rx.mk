@@ -2,7 +2,7 @@
 UNIT_RX_DIR := build/unit_rx
 UNIT_RX_UNITS := arq_rx_checker arq_rx_buffer arq_rx_tracker arq_rx_deliver
 UNIT_RX_DEPTHS := 384 448 512 576
-UNIT_RX_RTL := rtl/arq_pkg.sv rtl/arq_clock_gate.sv rtl/arq_sram_256x256.sv rtl/arq_sram_256x32.sv \
+UNIT_RX_RTL := rtl/arq_pkg.sv rtl/arq_clock_gate.sv rtl/arq_reset_sync.sv rtl/arq_sram_256x256.sv rtl/arq_sram_256x32.sv \
   $(addprefix rtl/,$(addsuffix .sv,$(UNIT_RX_UNITS)))
 UNIT_RX_BENCH := tests/unit/rx/icg_model.sv tests/unit/rx/fakeram_models.sv tests/unit/rx/rx_path_tb.sv
 UNIT_RX_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM

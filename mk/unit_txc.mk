@@ -1,6 +1,6 @@
 # Unit checks of the window tracker and slot arbiter: lint, bench, synthesis and a quick timing check
 UNIT_TXC_BUILD := build/unit_txc
-UNIT_TXC_RTL := rtl/arq_pkg.sv rtl/arq_clock_gate.sv rtl/arq_window_tracker.sv rtl/arq_slot_arbiter.sv
+UNIT_TXC_RTL := rtl/arq_pkg.sv rtl/arq_clock_gate.sv rtl/arq_reset_sync.sv rtl/arq_window_tracker.sv rtl/arq_slot_arbiter.sv
 UNIT_TXC_BENCH := tests/unit/txc/icg_model.sv tests/unit/txc/txc_tb.sv
 UNIT_TXC_TOPS := arq_window_tracker arq_slot_arbiter
 UNIT_TXC_DEPTHS := 384 448 512 576

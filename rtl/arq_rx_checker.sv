@@ -13,7 +13,8 @@ module arq_rx_checker
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
-  input  logic                     port_reset,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
 
   input  logic [255:0]             line_rx_data,
   input  logic                     line_rx_last,
@@ -90,7 +91,32 @@ module arq_rx_checker
     end
   end
 
-  assign line_rx_ready = ready_q & ~port_reset;
+  // The ready gate has a reset synchronizer of its own, kept inside the unit
+  // so that Yosys cannot merge it with the top's and its flop stays at the pin.
+  logic port_reset_n;
+
+  arq_reset_sync u_port_reset (
+    .clk(clk),
+    .reset_n_in(rst_n),
+    .test_mode(test_mode),
+    .reset_n_out(port_reset_n)
+  );
+
+  assign line_rx_ready = ready_q & port_reset_n;
+
+  // The window tracker takes the low half of each beat from a copy of its
+  // own, because in_data also feeds the CRC trees and those wires delayed
+  // the bitmap rotation behind it. The copy loads only while we are ready,
+  // which keeps Yosys from merging it into in_data.
+  logic [127:0] beat_low_copy;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      beat_low_copy <= '0;
+    end else if (ready_q) begin
+      beat_low_copy <= line_rx_data[127:0];
+    end
+  end
 
   // beat position
   logic [1:0] beat_index;
@@ -121,7 +147,7 @@ module arq_rx_checker
 
   assign rx_beat_valid = beat_present;
   assign rx_beat_index = beat_index;
-  assign rx_beat_data = in_data;
+  assign rx_beat_data = {in_data[255:128], beat_low_copy};
 
   // CRC-32 as XOR trees
   localparam int CRC_INPUTS = 288;
@@ -191,16 +217,26 @@ module arq_rx_checker
     end
   end
 
-  // header, slot of the sequence number
+  // Header, slot of the sequence number. The slot is also registered as a
+  // group and a low one-hot, so that the received lookup in the next cycle is
+  // an AND-OR rather than a mux behind a 10-bit select. Those two load in
+  // every cycle, since only the cycle after a header reads them, which keeps
+  // them off the header enable.
+  localparam int RECEIVED_GROUPS = 2 * WINDOW_BLOCKS / 32;
+
   logic              header_here;
   logic              head_pending;
   logic              head_data;
   logic              head_bytes_ok;
   logic [15:0]       head_seq;
   logic [BASE_W-1:0] head_slot_raw;
+  logic [BASE_W-1:0] head_slot_sum;
+  logic [31:0]       head_slot_low;
+  logic [RECEIVED_GROUPS-1:0] head_slot_group;
   logic              resync_seen;
 
   assign header_here = beat_present & (beat_index == 2'd0);
+  assign head_slot_sum = in_data[HDR_SEQ_LSB +: BASE_W] + rx_slot_base;
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
@@ -209,6 +245,8 @@ module arq_rx_checker
       head_bytes_ok <= 1'b0;
       head_seq <= '0;
       head_slot_raw <= '0;
+      head_slot_low <= '0;
+      head_slot_group <= '0;
       resync_seen <= 1'b0;
     end else begin
       head_pending <= header_here;
@@ -218,7 +256,13 @@ module arq_rx_checker
         head_bytes_ok <= (in_data[HDR_BYTES_MSB:HDR_BYTES_LSB] != '0)
                          && (in_data[HDR_BYTES_MSB:HDR_BYTES_LSB] <= 7'(PAYLOAD_BYTES));
         head_seq <= in_data[HDR_SEQ_MSB:HDR_SEQ_LSB];
-        head_slot_raw <= in_data[HDR_SEQ_LSB +: BASE_W] + rx_slot_base;
+        head_slot_raw <= head_slot_sum;
+      end
+      for (int j = 0; j < 32; j++) begin
+        head_slot_low[j] <= head_slot_sum[4:0] == 5'(j);
+      end
+      for (int g = 0; g < RECEIVED_GROUPS; g++) begin
+        head_slot_group[g] <= head_slot_sum[BASE_W-1:5] == (BASE_W - 5)'(g);
       end
     end
   end
@@ -227,6 +271,7 @@ module arq_rx_checker
   logic [15:0]              window_offset;
   logic                     in_window;
   logic [2*WINDOW_BLOCKS-1:0] received_twice;
+  logic [RECEIVED_GROUPS-1:0] received_group;
   logic                     already_received;
   logic                     accept_now;
   logic                     accepted;
@@ -235,7 +280,14 @@ module arq_rx_checker
   assign window_offset = head_seq - rx_deliver_seq;
   assign in_window = window_offset < 16'(WINDOW_BLOCKS);
   assign received_twice = {rx_received, rx_received};
-  assign already_received = received_twice[head_slot_raw];
+
+  always_comb begin
+    for (int g = 0; g < RECEIVED_GROUPS; g++) begin
+      received_group[g] = |(received_twice[32 * g +: 32] & head_slot_low);
+    end
+  end
+
+  assign already_received = |(received_group & head_slot_group);
 
   // a header decoded in the resync cycle used the old slot base, so its block is dropped
   assign accept_now = head_pending & head_data & head_bytes_ok & rx_synced & ~resync_seen

@@ -6,14 +6,15 @@
 // It then issues four beat reads, and a token for each beat follows the transmit
 // buffer's three-cycle read latency so that control and data beats reach the
 // beat buffer in commit order. The beat buffer feeds a skid register and the
-// output register, whose load enable comes straight from line_tx_ready.
+// output register, whose clock gate is enabled straight from line_tx_ready.
 module arq_slot_arbiter #(
   parameter int WINDOW_BLOCKS = 512,
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS)
 ) (
   input  logic              clk,
   input  logic              core_reset,
-  input  logic              port_reset,
+  input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              scan_en,
   input  logic [15:0]       cfg_ack_interval,
 
@@ -321,11 +322,14 @@ module arq_slot_arbiter #(
   end
 
   // Skid and output registers. The beat buffer pops on registered state only,
-  // and line_tx_ready reaches nothing but the two load enables.
+  // and line_tx_ready reaches nothing but the load enables. The wide output
+  // register loads through a clock gate, so that the ready input meets one
+  // gate enable instead of a buffer tree to 257 data muxes.
   logic         skid_valid;
   logic [256:0] skid_entry;
   logic         output_valid;
   logic         output_load;
+  logic         output_clk;
 
   assign pop = (count != 4'd0) & ~skid_valid;
   assign output_load = line_tx_ready | ~output_valid;
@@ -333,10 +337,23 @@ module arq_slot_arbiter #(
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       output_valid <= 1'b0;
-      line_tx_last <= 1'b0;
-      line_tx_data <= '0;
     end else if (output_load) begin
       output_valid <= skid_valid | pop;
+    end
+  end
+
+  arq_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load | unit_reset),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (unit_reset) begin
+      line_tx_last <= 1'b0;
+      line_tx_data <= '0;
+    end else begin
       if (skid_valid) begin
         {line_tx_last, line_tx_data} <= skid_entry;
       end else begin
@@ -372,6 +389,17 @@ module arq_slot_arbiter #(
     end
   end
 
-  assign line_tx_valid = output_valid & ~port_reset;
+  // The valid gate has a reset synchronizer of its own, kept inside the unit
+  // so that Yosys cannot merge it with the top's and its flop stays at the pin.
+  logic port_reset_n;
+
+  arq_reset_sync u_port_reset (
+    .clk(clk),
+    .reset_n_in(rst_n),
+    .test_mode(test_mode),
+    .reset_n_out(port_reset_n)
+  );
+
+  assign line_tx_valid = output_valid & port_reset_n;
 
 endmodule

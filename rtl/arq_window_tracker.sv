@@ -171,6 +171,8 @@ module arq_window_tracker #(
   logic [WINDOW_BLOCKS-1:0] inflight_next;
   logic [WINDOW_BLOCKS-1:0] acked_next;
   logic [WINDOW_BLOCKS-1:0] pending_next;
+  logic [WINDOW_BLOCKS-1:0] live_if_good;
+  logic [WINDOW_BLOCKS-1:0] live_if_bad;
   logic [WINDOW_BLOCKS-1:0] holdoff_0_next;
   logic [WINDOW_BLOCKS-1:0] holdoff_1_next;
 
@@ -551,10 +553,12 @@ module arq_window_tracker #(
 
   // Oldest-pending scan and offer
 
-  // a take is registered and clears its pending bit one cycle later, so the
-  // scan that starts in that cycle masks the bit itself
+  // A take is registered and clears its pending bit one cycle later, so the
+  // scan that starts in that cycle masks the bit itself. The low one-hot is
+  // registered once per scan group and gated with that group, so that each
+  // copy drives only its own 64 slots rather than wires across the bitmap.
   logic [GROUPS-1:0]        take_group;
-  logic [31:0]              take_low;
+  logic [31:0]              take_low [SCAN_GROUPS];
   logic                     take_reissue;
   logic                     take_new;
   logic [WINDOW_BLOCKS-1:0] take_onehot;
@@ -562,7 +566,7 @@ module arq_window_tracker #(
 
   always_comb begin
     for (int i = 0; i < WINDOW_BLOCKS; i++) begin
-      take_onehot[i] = take_group[i / 32] & take_low[i % 32];
+      take_onehot[i] = take_group[i / 32] & take_low[i / 64][i % 32];
     end
   end
 
@@ -594,13 +598,16 @@ module arq_window_tracker #(
   // decoded. Each leaf also looks up its own candidate in the next state of
   // pending and in the aligned bitmap, so that the recheck in stage 3 is a
   // pick among the leaves. A slot is never pending and acknowledged at once,
-  // so pending alone decides.
+  // so pending alone decides. The lookup is made for both outcomes of a
+  // control block's verdict, which then only picks one per leaf.
   logic [SLOT_W-1:0] scan_slot;
   logic [GROUPS-1:0] scan_group;
   logic [31:0]       scan_low;
   logic [LEAVES-1:0] leaf_found;
   logic [LEAVES-1:0] leaf_first;
   logic [LEAVES-1:0] leaf_live;
+  logic [LEAVES-1:0] leaf_live_good;
+  logic [LEAVES-1:0] leaf_live_bad;
   logic [LEAVES-1:0] leaf_aligned;
   logic [LEAVES-1:0] scan_leaf;
   logic [LEAVES-1:0] scan_leaf_live;
@@ -613,11 +620,14 @@ module arq_window_tracker #(
     for (int s = 0; s < SCAN_GROUPS; s++) begin
       leaf_found[s] = group_any_from_base[s];
       leaf_found[SCAN_GROUPS + s] = group_any[s];
-      leaf_live[s] = pending_next[64 * s + int'(group_first_from_base[s])];
-      leaf_live[SCAN_GROUPS + s] = pending_next[64 * s + int'(group_first[s])];
+      leaf_live_good[s] = live_if_good[64 * s + int'(group_first_from_base[s])];
+      leaf_live_good[SCAN_GROUPS + s] = live_if_good[64 * s + int'(group_first[s])];
+      leaf_live_bad[s] = live_if_bad[64 * s + int'(group_first_from_base[s])];
+      leaf_live_bad[SCAN_GROUPS + s] = live_if_bad[64 * s + int'(group_first[s])];
       leaf_aligned[s] = aligned[64 * s + int'(group_first_from_base[s])];
       leaf_aligned[SCAN_GROUPS + s] = aligned[64 * s + int'(group_first[s])];
     end
+    leaf_live = control_good ? leaf_live_good : leaf_live_bad;
     leaf_first = lowest_onehot(leaf_found);
     first_group_index = '0;
     first_index = '0;
@@ -707,12 +717,16 @@ module arq_window_tracker #(
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       take_group <= '0;
-      take_low <= '0;
+      for (int s = 0; s < SCAN_GROUPS; s++) begin
+        take_low[s] <= '0;
+      end
       take_reissue <= 1'b0;
       take_new <= 1'b0;
     end else begin
-      take_group <= offer_group & {GROUPS{pick_take & offer_reissue}};
-      take_low <= offer_low;
+      take_group <= offer_group;
+      for (int s = 0; s < SCAN_GROUPS; s++) begin
+        take_low[s] <= offer_low & {32{pick_take & offer_reissue & (offer_group[2 * s] | offer_group[2 * s + 1])}};
+      end
       take_reissue <= pick_take & offer_reissue;
       take_new <= pick_take & offer_new & ~offer_reissue;
     end
@@ -868,7 +882,8 @@ module arq_window_tracker #(
   logic [15:0]       timer_last_send;
   logic [GROUPS-1:0] timer_group;
   logic [31:0]       timer_low;
-  logic [GROUPS-1:0] timer_busy_group;
+  logic              timer_busy;
+  logic [31:0]       timer_column;
   logic              timer_mark;
   logic [GROUPS-1:0] timer_mark_group;
   logic              timer_base;
@@ -881,6 +896,17 @@ module arq_window_tracker #(
   assign timer_mark = (timer_state == TIMER_MARK) & ~base_moved;
   assign timer_mark_group = timer_group & {GROUPS{timer_mark}};
 
+  // The busy check selects the group first, because each group select stays
+  // within its own 32 slots, while a low select would fan out over the map.
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      timer_column[j] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        timer_column[j] = timer_column[j] | (timer_group[g] & (pending[32 * g + j] | acked[32 * g + j]));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       timer_state <= TIMER_IDLE;
@@ -889,7 +915,7 @@ module arq_window_tracker #(
       timer_low <= '0;
       timer_last_send <= '0;
       timer_expired <= 1'b0;
-      timer_busy_group <= '0;
+      timer_busy <= 1'b0;
       base_moved <= 1'b0;
       ev_timer_expiry <= 1'b0;
     end else begin
@@ -922,12 +948,10 @@ module arq_window_tracker #(
         TIMER_CHECK: begin
           timer_state <= TIMER_DECIDE;
           timer_expired <= (tx_time - timer_last_send) > cfg_timeout;
-          for (int g = 0; g < GROUPS; g++) begin
-            timer_busy_group[g] <= |(timer_low & (pending[32 * g +: 32] | acked[32 * g +: 32]));
-          end
+          timer_busy <= |(timer_column & timer_low);
         end
         TIMER_DECIDE: begin
-          if (timer_expired & ~(|(timer_busy_group & timer_group)) & timer_base & window_holds_sent & ~recent_send & ~fade & ~restart_pending) begin
+          if (timer_expired & ~timer_busy & timer_base & window_holds_sent & ~recent_send & ~fade & ~restart_pending) begin
             timer_state <= TIMER_MARK;
           end else begin
             timer_state <= TIMER_IDLE;
@@ -948,6 +972,12 @@ module arq_window_tracker #(
 
   // The reported range ends at send, so a NACK never reaches a block that
   // was not sent, and in-flight need not be checked for it.
+  //
+  // A scan candidate was pending one cycle earlier and not taken, so if it is
+  // no longer pending now, a control block has just freed or acknowledged it.
+  // No mark can then set it again, because the next control block commits
+  // four cycles later at the earliest, so the leaf lookup leaves all marks
+  // out. That keeps fade_end, the timer and the far restart off its path.
   always_comb begin
     for (int i = 0; i < WINDOW_BLOCKS; i++) begin
       logic acknowledge_now;
@@ -964,6 +994,8 @@ module arq_window_tracker #(
       nack_mark = report_now & ~acknowledge_update[i] & ~holdoff_0[i] & ~holdoff_1[i] & ~acked[i];
       mark = nack_mark | (mark_all & inflight[i] & (~acked[i] | far_restart)) | (timer_mark_group[i / 32] & timer_low[i % 32] & ~acked[i]);
       pending_next[i] = (pending[i] | mark) & ~acknowledge_now & ~take_onehot[i];
+      live_if_good[i] = pending[i] & ~acknowledge_update[i] & ~take_onehot[i];
+      live_if_bad[i] = pending[i] & ~take_onehot[i];
       acked_next[i] = (acked[i] | sack_now) & ~free_now & ~far_restart;
       inflight_next[i] = (inflight[i] | sent_onehot[i]) & ~free_now;
       holdoff_keep = ~free_now & ~sent_onehot[i] & ~mark_all;

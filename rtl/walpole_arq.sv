@@ -63,7 +63,6 @@ module walpole_arq #(
   logic apb_reset_n_clk;
   logic core_reset_n_pclk;
   logic port_reset_west;
-  logic port_reset_east;
   logic core_reset;
   logic apb_reset;
   logic apb_reset_clk;
@@ -76,23 +75,16 @@ module walpole_arq #(
     .reset_n_out(core_reset_n)
   );
 
-  // The port handshakes take the core reset from synchronizers of their own,
-  // one at each long edge, so that the gating stays next to its pins.
+  // The host handshakes take the core reset from a synchronizer of their own
+  // at the west edge, so that the gating stays next to its pins. The line
+  // handshakes have one each inside the slot arbiter and the checker.
   logic port_reset_west_n;
-  logic port_reset_east_n;
 
   arq_reset_sync u_port_reset_west (
     .clk(clk),
     .reset_n_in(rst_n),
     .test_mode(test_mode),
     .reset_n_out(port_reset_west_n)
-  );
-
-  arq_reset_sync u_port_reset_east (
-    .clk(clk),
-    .reset_n_in(rst_n),
-    .test_mode(test_mode),
-    .reset_n_out(port_reset_east_n)
   );
 
   arq_reset_sync u_apb_reset_sync (
@@ -117,7 +109,6 @@ module walpole_arq #(
   );
 
   assign port_reset_west = ~port_reset_west_n;
-  assign port_reset_east = ~port_reset_east_n;
   assign apb_reset = ~apb_reset_n;
   assign apb_reset_clk = ~apb_reset_n_clk;
   assign core_reset_pclk = ~core_reset_n_pclk;
@@ -334,7 +325,8 @@ module walpole_arq #(
   arq_slot_arbiter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_slot_arbiter (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset_east),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .cfg_ack_interval(cfg_ack_interval),
     .fade_active(fade_active),
@@ -394,7 +386,8 @@ module walpole_arq #(
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_checker (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(port_reset_east),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
     .line_rx_data(line_rx_data),
     .line_rx_last(line_rx_last),
     .line_rx_valid(line_rx_valid),

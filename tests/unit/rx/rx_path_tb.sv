@@ -73,7 +73,7 @@ module rx_path_tb #(
   logic [5:0]               events;
 
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_checker (
-    .clk(clk), .core_reset(core_reset), .port_reset(core_reset),
+    .clk(clk), .core_reset(core_reset), .rst_n(~core_reset), .test_mode(1'b0),
     .line_rx_data(line_rx_data), .line_rx_last(line_rx_last), .line_rx_valid(line_rx_valid),
     .line_rx_ready(line_rx_ready),
     .rx_beat_valid(rx_beat_valid), .rx_beat_index(rx_beat_index), .rx_beat_data(rx_beat_data),

@@ -118,7 +118,8 @@ module txc_tb;
   arq_slot_arbiter #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_arbiter (
     .clk(clk),
     .core_reset(core_reset),
-    .port_reset(core_reset),
+    .rst_n(~core_reset),
+    .test_mode(1'b0),
     .scan_en(1'b0),
     .cfg_ack_interval(cfg_ack_interval),
     .fade_active(fade_active),
