@@ -49,3 +49,7 @@ Signals use M1 to M7. Every third M7 track over the whole block is left empty
 for the chip's buses, and M8 and M9 carry only power. The supply pins are on
 M9. The pin order of the two long edges is written at RTL freeze from the
 placed design.
+``make pin-order`` writes the tables below from the latest DEF of the flow and
+stops without writing them when any signal pin is off its planned edge.
+
+.. include:: pin_order.rst
