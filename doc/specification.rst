@@ -1100,6 +1100,32 @@ flop has a synchronous reset.
 The power-on reset, both resets asserted together, clears the restart epoch
 and the segmenter's record of whether the host is inside a frame.
 
+Clock tree
+~~~~~~~~~~
+
+Both trees are built by the flow's clock stage on LVT buffers, with the clock
+wires estimated on M5 and clusters of at most 20 flops within 30 um. Three
+steps go beyond the stock tree builder.
+
+- Every clock gate above 48 flops is cloned, so that each copy drives one
+  compact group of at most 48 flops, split by location. A gate above a
+  thousand flops sat under a subtree of its own some 300 ps deep, so its clock
+  pin, which times its enable, came that much before its flops. The copies
+  share the enable and test enable nets.
+- The tree builder treats clock gates and SRAMs as macros and clusters them
+  apart from the flops. These clusters are held to 8 sinks within 40 um,
+  because with the stock 168 um one leaf drove gates so far apart that its
+  wire took 180 ps and skewed the chains' hold paths.
+- The SRAMs read in 218 ps and hold their write pins for 50 ps, so an SRAM is
+  best clocked a little ahead of its flops. After the tree is built, each
+  SRAM's clock pin climbs the tree one buffer at a time until it arrives at
+  least 40 ps before the flops' mean, or until its driver is no buffer.
+
+The timing repair after the tree reads the constraints again with the tree
+built, so that the port budgets count from its mean arrival, and repairs hold
+at both corners with ``scan_en`` and ``test_mode`` free, so that the chains'
+paths get their hold repair too.
+
 Crossings
 ~~~~~~~~~
 

@@ -77,3 +77,78 @@ proc check_constrained {} {
     error "$count unconstrained endpoints"
   }
 }
+
+# Both sign-off corners for clock tree, hold repair and routing; the SRAMs
+# have one view, which serves at each.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc apply_dont_use {} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+  # The scan flops were swapped in by the flow itself, so the resizer may size
+  # them, but not into SLVT, since the kit update bans every SLVT flop.
+  unset_dont_use [get_lib_cells */SDFH*]
+  set_dont_use [get_lib_cells */SDFH*_SL]
+}
+
+proc write_stage_summary {path} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[dbu_um [$core dx]] * [dbu_um [$core dy]]}]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {![string match TAPCELL* [$master getName]]} {
+      incr cells
+    }
+  }
+  set summary {}
+  foreach corner {slow fast} {
+    lappend summary [format "setup_wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
+    lappend summary [format "setup_tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
+    lappend summary [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+    lappend summary [format "hold_tns_ps_%s %.1f" $corner [total_negative_slack -min -corner $corner]]
+  }
+  lappend summary "cells $cells"
+  lappend summary [format "cell_area_um2 %.1f" $cell_area]
+  lappend summary [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  write_summary $path $summary
+  puts [join $summary "\n"]
+}
+
+# Test controls for the flow's repairs. With them free, the electrical repair
+# builds the scan enable's buffer tree and hold repair sees the chains' paths,
+# which functional mode holds off. Shift mode by case analysis would not do
+# for hold, since OpenSTA then passes no clock through the gates' test enable.
+proc set_test_controls {mode} {
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  switch $mode {
+    func {
+      set_case_analysis 0 $ports
+    }
+    shift {
+      set_case_analysis 1 $ports
+    }
+  }
+}

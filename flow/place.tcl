@@ -8,11 +8,7 @@ set_parasitic_model
 set out_dir $::env(PLACE_DIR)
 set block [ord::get_db_block]
 
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells */$pattern]
-}
-# The scan flops were swapped in by the flow itself, so the resizer may size them.
-unset_dont_use [get_lib_cells */SDFH*]
+apply_dont_use
 
 # worst paths with their depth and units
 proc report_worst_paths {path count} {
@@ -40,7 +36,9 @@ proc report_worst_paths {path count} {
 
 # repair
 estimate_parasitics -placement
+set_test_controls free
 repair_design
+set_test_controls func
 report_worst_paths $out_dir/worst_paths_before_repair.txt 3000
 report_tns -digits 1
 # Setup repair is bounded: with the RTL's deepest paths near twice the period

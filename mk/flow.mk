@@ -36,10 +36,22 @@ export SYNTH_DIR      = $(FLOW_BUILD)/synth
 export FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 export GLOBAL_DIR     = $(FLOW_BUILD)/global_place
 export PLACE_DIR      = $(FLOW_BUILD)/place
+export CTS_DIR        = $(FLOW_BUILD)/cts
+export CTS_REPAIR_DIR = $(FLOW_BUILD)/cts_repair
+export GRT_DIR        = $(FLOW_BUILD)/grt
+export DRT_DIR        = $(FLOW_BUILD)/drt
+export FINAL_DIR      = $(FLOW_BUILD)/final
+export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_ODB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 GLOBAL_ODB     = $(GLOBAL_DIR)/$(DESIGN_NAME).odb
 PLACED_ODB     = $(PLACE_DIR)/$(DESIGN_NAME).odb
+CTS_ODB        = $(CTS_DIR)/$(DESIGN_NAME).odb
+CTS_REPAIR_ODB = $(CTS_REPAIR_DIR)/$(DESIGN_NAME).odb
+GRT_ODB        = $(GRT_DIR)/$(DESIGN_NAME).odb
+DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
+FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 run_stage = python3 flow/run_stage.py
 openroad_run = openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -51,9 +63,16 @@ floorplan_vars = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM
   M7_RESERVED_EVERY PLACE_SITE TAP_CELL_NAME MACRO_NAMES SC_LEFS ADDITIONAL_LEFS SLOW_LIB_FILES
 global_vars = PLACE_DENSITY SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 place_vars = PLACE_REPAIR_TIMING PLACE_REPAIR_TNS_PCT PLACE_REPAIR_PASSES DONT_USE_CELLS
+cts_vars = CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_SRAM_EARLY_PS CTS_EXTRA_ARGS CTS_ROOT_BUF CTS_BUF_LIST CTS_GATE_SINKS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+  DONT_USE_CELLS SLOW_LIB_FILES FAST_LIB_FILES
+cts_repair_vars = CTS_REPAIR_TNS_PCT CTS_REPAIR_PASSES HOLD_MARGIN_PS DONT_USE_CELLS
+grt_vars = GRT_CONGESTION_ITERATIONS GRT_LAYER_ADJUSTMENTS GRT_REPAIR_TNS_PCT GRT_REPAIR_PASSES HOLD_MARGIN_PS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
+drt_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -85,6 +104,50 @@ place: $(if $(FLOW_UPSTREAM),global_place)
 	  --vars $(place_vars) --outputs $(PLACED_ODB) -- \
 	  $(openroad_run) flow/place.tcl
 	@cat $(PLACE_DIR)/summary.txt
+
+cts: $(if $(FLOW_UPSTREAM),place)
+	@$(run_stage) --stage $(CTS_DIR) \
+	  --inputs $(PLACED_ODB) flow/common.tcl flow/cts.tcl $(SDC_FILE) \
+	  --vars $(cts_vars) --outputs $(CTS_ODB) -- \
+	  $(openroad_run) flow/cts.tcl
+	@grep -m 4 -i "latency\|skew" $(CTS_DIR)/skew.txt || true
+
+cts_repair: $(if $(FLOW_UPSTREAM),cts)
+	@$(run_stage) --stage $(CTS_REPAIR_DIR) \
+	  --inputs $(CTS_ODB) flow/common.tcl flow/cts_repair.tcl $(SDC_FILE) \
+	  --vars $(cts_repair_vars) --outputs $(CTS_REPAIR_ODB) -- \
+	  $(openroad_run) flow/cts_repair.tcl
+	@cat $(CTS_REPAIR_DIR)/summary.txt
+
+grt: $(if $(FLOW_UPSTREAM),cts_repair)
+	@$(run_stage) --stage $(GRT_DIR) \
+	  --inputs $(CTS_REPAIR_ODB) flow/common.tcl flow/grt.tcl $(SDC_FILE) \
+	  --vars $(grt_vars) --outputs $(GRT_ODB) -- \
+	  $(openroad_run) flow/grt.tcl
+	@cat $(GRT_DIR)/summary.txt
+
+drt: $(if $(FLOW_UPSTREAM),grt)
+	@$(run_stage) --stage $(DRT_DIR) \
+	  --inputs $(GRT_ODB) flow/common.tcl flow/drt.tcl $(SDC_FILE) \
+	  --vars $(drt_vars) --outputs $(DRT_ODB) -- \
+	  $(openroad_run) flow/drt.tcl
+
+# The GDS merges the routed DEF with the cells' layouts through the
+# platform's layer map; the SRAM models have no layout of their own.
+gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+final: $(if $(FLOW_UPSTREAM),drt)
+	@$(run_stage) --stage $(FINAL_DIR) \
+	  --inputs $(DRT_ODB) $(DRT_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
+	  sh flow/final.sh $(DRT_DIR) $(FINAL_DIR) "$(gds_files)"
+
+# hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
+views: $(if $(FLOW_UPSTREAM),final)
+	@$(run_stage) --stage $(VIEWS_DIR) \
+	  --inputs $(FINAL_ODB) flow/common.tcl flow/views.tcl $(SDC_FILE) \
+	  --vars SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES --outputs $(VIEWS_DIR)/$(DESIGN_NAME).lef -- \
+	  sh -c 'for corner in SLOW TYPICAL FAST; do VIEW_CORNER=$$corner $(openroad_run) flow/views.tcl || exit 1; done'
+	@ls $(VIEWS_DIR)
 
 # CI: the flow through global placement, both modes' constraints in full,
 # the early sign-off and our own floorplan and scan checks

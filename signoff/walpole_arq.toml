@@ -17,6 +17,10 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Power comes from the sustained workload run at the typical corner.
+[power]
+workload = "test=workload,seed=1"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,23 @@
+# Walpole-ARQ detailed routing and fill
+source flow/common.tcl
+
+read_corner_libraries
+read_db $::env(GRT_DIR)/$design.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set out_dir $::env(DRT_DIR)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DRT_END_ITERATION)
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def

@@ -1,0 +1,17 @@
+# Sign-off of the routed design: the flow from a clean checkout, the sign-off
+# command in full, and our own checks of what it does not measure
+
+.PHONY: signoff signoff-only own-checks
+
+signoff: final
+	$(MAKE) signoff-only
+
+# A failing check of our own does not stop the others; make still fails.
+signoff-only:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: gate-scan gate-reset gate-r6 gate-tests vt-share banned-count report-tests
+	$(MAKE) check-flow CHECK_STAGE_DIR=$(FINAL_DIR)
