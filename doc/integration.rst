@@ -42,6 +42,19 @@ Host receive frames
 must drop whole. After a core reset of this block a frame that was partly
 delivered on ``host_rx`` stays unfinished, and the host must drop it as well.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block under
+``build/base/views/``: the GDS's abstract as ``walpole_arq.lef``, the netlist
+without fill, decap and tap cells, the constraints as the flow read them, one
+SPEF from the platform's extraction rules, and a Liberty timing model for each
+of SS, TT and FF. Each Liberty file is written in an OpenROAD session of its
+own, because with several corners loaded the fast model took the slow
+corner's clock-to-output delays. The models count the driving cell that the
+constraints set on every input, the clock port's included, so their arcs carry
+that cell's delay, which the chip level's own clock buffer replaces.
+
 Physical
 --------
 

@@ -112,7 +112,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets {*}$::env(CTS_EXTRA_ARGS)
 
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
 

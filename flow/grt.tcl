@@ -37,12 +37,18 @@ report_worst_slack -min -digits 1
 # The electrical repair ran at the clock stage. Run again here on global-route
 # parasitics it had not finished after 40 minutes at this size.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PCT) \
-  -max_passes $::env(GRT_REPAIR_PASSES)
-set_test_controls free
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set_test_controls func
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$::env(GRT_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PCT) \
+    -max_passes $::env(GRT_REPAIR_PASSES)
+}
+# Hold was repaired after the tree. Here, on global-route parasitics, hold
+# repair reroutes each touched net and had not finished after 45 minutes.
+if {$::env(GRT_REPAIR_HOLD)} {
+  set_test_controls free
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  set_test_controls func
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_timing.rpt
