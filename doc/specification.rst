@@ -1168,7 +1168,7 @@ reset are the only flops left out of scan.
      - flops per chain
    * - 0 to 14
      - ``clk``
-     - 1,162
+     - 1,258 or 1,259
    * - 15
      - ``pclk``
      - 141
@@ -1191,3 +1191,14 @@ test enable on ``scan_en``. No automatic clock gating runs, because it would
 let flops with a synchronous reset miss their reset. In scan shift both clocks
 run at 10 ns, and ``scan_en`` and ``test_mode`` are held by case analysis in
 each mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2486fa5. Its last changes came from the placed
+timing reports of runs place-08 and later: the line ports' reset
+synchronizers inside the slot arbiter and the checker, the line output
+register behind a clock gate, and the one-hot lookups in the window tracker
+and the checker. From this commit on the bench covers at least 90% of the
+RTL's lines and branches in CI with no exclusion, and a later change to the
+RTL goes in as an ECO with its own sign-off configuration.
