@@ -9,8 +9,7 @@ set out_dir $::env(DRT_DIR)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
+detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(DRT_END_ITERATION)
 
 filler_placement $::env(FILL_CELLS)

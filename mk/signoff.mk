@@ -15,3 +15,9 @@ signoff-only:
 
 own-checks: gate-scan gate-reset gate-r6 gate-tests vt-share banned-count report-tests
 	$(MAKE) check-flow CHECK_STAGE_DIR=$(FINAL_DIR)
+
+# feed points of the supply nets for the drop check, written from the
+# floorplan into the committed signoff/power_sources.toml
+.PHONY: power-sources
+power-sources: floorplan
+	python3 flow/power_sources.py --def $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --out signoff/power_sources.toml

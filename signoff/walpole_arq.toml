@@ -1,4 +1,4 @@
-include = "signoff/walpole_arq.limits.toml"
+include = ["signoff/walpole_arq.limits.toml", "signoff/power_sources.toml"]
 name = "walpole_arq-$variant"
 design = "design.json"
 patience = 4
@@ -17,7 +17,8 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
-# Power comes from the sustained workload run at the typical corner.
+# Power comes from the sustained workload run at the typical corner. The feed
+# points, one per bump on the M9 supply pins, are in power_sources.toml.
 [power]
 workload = "test=workload,seed=1"
 
