@@ -77,8 +77,9 @@ First review
        survives a core reset and resends an old block.
      - Clock gates only through ``arq_clock_gate`` in the RTL, with the reset
        ORed into each enable. Synthesis runs no automatic clock gating.
-     - ``reset_core`` on the final netlist (gate-level run); four-state run on
-       the netlist after reset.
+     - ``reset_core`` on the final netlist (sign-off gatesim); ``make gate-r6``,
+       a core reset in mid-traffic with the pending-bitmap gate idle, on the
+       final netlist; ``make gate-reset``, four-state, on RTL and netlist.
    * - R7
      - serious
      - A core reset at one end restarts its sequence numbers at 0 while the
@@ -116,15 +117,15 @@ First review
        and resends an old block forever.
      - The timer acts only while the window holds a sent block.
      - ``idle``: ten timeouts with everything acknowledged and no
-       ``line_tx_valid``; four-state run after reset.
+       ``line_tx_valid``; ``make gate-reset``, four-state, after reset.
    * - R11
      - moderate
      - ``clockgate`` ties the ICG's test enable low, so in shift the gated
        flops clock only when their enable happens to be high.
      - Explicit ICGs with the test enable on ``scan_en``.
-     - Scan shift simulation through all 16 chains of the stitched netlist;
-       the floorplan and scan check finds no clock gate with a tied test
-       enable.
+     - ``make gate-scan``, a shift through all 16 chains of the final
+       netlist; the floorplan and scan check finds no clock gate with a tied
+       test enable.
    * - R12
      - moderate
      - At 448 blocks there are 7 banks and at 576 there are 9 banks and 3
@@ -201,7 +202,8 @@ held for the plan, and each fix is now in the specification.
        value, so no logic can keep valid/ready; a bench that holds ready high
        passes anyway.
      - ``line_tx_ready`` and ``host_rx_tready`` drive the load enable of their
-       output registers directly, with a skid register behind; the paths have
+       output registers directly (on the line side the enable of the output
+       register's clock gate), with a skid register behind; the paths have
        445 ps and 535 ps.
      - ``backpressure`` with random ready on both output streams; the port
        budgets in sign-off timing.

@@ -80,6 +80,8 @@ export GRT_REPAIR_TNS_PCT = 100
 export GRT_REPAIR_PASSES = 10
 export GRT_CONGESTION_ITERATIONS = 20
 export DRT_END_ITERATION = 10
-export FILL_CELLS       = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
-                          DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Rows take the Vt of their cells, so each Vt needs its own fill.
+export FILL_CELLS       = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
+                          DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+                          DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY  = fakeram.*

@@ -12,6 +12,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(DRT_END_ITERATION)
 
+# The routed database is kept before fill, so that a failed fill costs no
+# second routing.
+write_db $out_dir/${design}_routed.odb
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Hold, overflow and DRC are empty until the clock tree and routing stages run.
-Cells count placed standard cells without taps, and utilization counts cells,
+Hold, overflow and DRC are empty for runs that stopped before the clock tree
+and routing stages. Cells count placed standard cells without taps, and utilization counts cells,
 taps and macros over the core. Runs that were stopped have no final report, so
 their cells are the netlist plus the buffers that the log reports.
 
@@ -109,3 +109,23 @@ their cells are the netlist plus the buffers that the log reports.
      - 128,604
      - 53.29%
      - RTL 905d0be: bitmap rotation from pre-decoded one-hot selects
+   * - cts-01-trial-trees
+     - repair after the tree, global routing
+     - -361.9
+     - -46,685
+     - -2.4 ps at FF
+     - 0
+     -
+     - 160,527
+     - 56.23%
+     - on place-08: gate cloning, SRAM clock placement, gate clusters (trial 2 of three)
+   * - route-01-first-pass
+     - @@STAGE@@
+     - @@WNS@@
+     - @@TNS@@
+     - @@HOLD@@
+     - 0
+     - @@DRC@@
+     - @@CELLS@@
+     - @@UTIL@@
+     - RTL 2486fa5 (frozen), flow f5ff00f: the first pass to GDS
