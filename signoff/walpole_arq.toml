@@ -81,3 +81,8 @@ reason = "held words, taken only after the synchronized request or acknowledge o
 what = "unread_input"
 names = ["apb_penable"]
 reason = "a transfer starts on the first registered cycle with apb_psel and is answered no earlier than the second access cycle, so apb_penable carries nothing the completer needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB registers are word-aligned and every writable field lies in bits 15:0, so the byte address bits, the upper write data and its strobes carry nothing the registers take"
