@@ -120,12 +120,12 @@ their cells are the netlist plus the buffers that the log reports.
      - 56.23%
      - on place-08: gate cloning, SRAM clock placement, gate clusters (trial 2 of three)
    * - route-01-first-pass
-     - @@STAGE@@
-     - @@WNS@@
-     - @@TNS@@
-     - @@HOLD@@
+     - GDS and sign-off
+     - -167.1
+     - -17,510
+     - -74.8 ps at FF
      - 0
-     - @@DRC@@
-     - @@CELLS@@
-     - @@UTIL@@
+     - 0 router markers; 519 deck markers beyond a stock block's
+     - 156,652
+     - 56.00%
      - RTL 2486fa5 (frozen), flow f5ff00f: the first pass to GDS
