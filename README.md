@@ -88,7 +88,11 @@ exceptions and sdc. structure failed on 20 APB input bits that the registers
 do not read, which the interface specification states; they are now listed
 under `[[allow]]` and `--only structure` passes. slack, electrical, clocks, ir
 and drc failed, and each failing item is a row of `signoff/pending` with its
-figure and reason. routing, goals, levels, faults and record were still running when these figures were taken. antenna, frozen and rebuilt had nothing to judge
+figure and reason. routing, goals, levels, faults and record had not ended when this README
+was written: the routing check runs the router's checker tile by tile, and one
+of the first twelve tiles reported 12 markers before the check's own filter of
+tile-edge markers, so routing is not known to pass. Because the run did not
+end, `runs/signoff.csv` for the record check is not written yet. antenna, frozen and rebuilt had nothing to judge
 (the kit has no antenna rules, nothing is frozen, no view is listed).
 
 ## Closed
@@ -131,6 +135,11 @@ Every sign-off item that fails is a row of `signoff/pending`. In short:
 - DRC beyond a stock block's: 446 markers of the M6 maximum width and 73 of
   the V7 enclosure, all at the grid's M5-to-M8 via stacks.
 - Clock port skew (98 ps against 47 ps) and clock slew on 37 pins.
+- The sign-off routing check, goals and record have not ended on route-01,
+  and `runs/signoff.csv` is not recorded.
+- `make signoff` has not yet run end to end from a clean checkout: route-01
+  ran its stages with `make`, and three of them were rerun after the fixes
+  that runs/route-01 names.
 - Size: 156,652 cells against about 50,000 planned. The window tracker alone
   is about 50,000 cells at 512 blocks, every scan flop needs an inverter
   because the only scan flop has an inverted output, and the clock tree's
