@@ -117,5 +117,7 @@ figures of the failing checks:
      - 446 and 73 markers in the 256 windows that the deck ran
 
 structure failed only on APB input bits that the registers do not read, now
-listed under ``[[allow]]``. gatesim, equiv, rtl, crossings, lvs, power, grid
-and the rest passed.
+listed under ``[[allow]]``. routing passed with the router's checker run
+afresh. gatesim, equiv, rtl, crossings, lvs, grid and the rest passed. Power
+at the workload and the typical corner is 189.2 mW, 120.6 mW of it in the
+SRAMs. The run took 52 minutes and wrote ``runs/signoff.csv``.

@@ -42,8 +42,9 @@ south.
 | no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | route-01, 2486fa5 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, 2486fa5 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, 2486fa5 |
+| power | at the workload, typical corner | 189.2 mW (120.6 mW of it in the SRAMs) | sign-off of route-01, 2486fa5 |
 | static IR drop | 2.5% per rail | **VDD 3.99%** (open), VSS within | sign-off of route-01, 2486fa5 |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | router left 0 violations; DRC: 446 M6.W.2 and 73 V7.M7.EN.1 markers at the grid's via stacks (open), 95,477 more in 13 rules that stock blocks break too; LVS passes | route-01, sign-off of route-01, 2486fa5 |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | router left 0 violations and sign-off's routing check passes; DRC: 446 M6.W.2 and 73 V7.M7.EN.1 markers at the grid's via stacks (open), 95,477 more in 13 rules that stock blocks break too; LVS passes | route-01, sign-off of route-01, 2486fa5 |
 | clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | **98 ps** port skew at SS (open), 37 pins over 60 ps slew (open) | sign-off of route-01, 2486fa5 |
 | slew, capacitance | Liberty's limits | **1,065 pins** over the slew limit at SS, 54 over capacitance (open) | sign-off of route-01, 2486fa5 |
 | ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
@@ -88,12 +89,13 @@ exceptions and sdc. structure failed on 20 APB input bits that the registers
 do not read, which the interface specification states; they are now listed
 under `[[allow]]` and `--only structure` passes. slack, electrical, clocks, ir
 and drc failed, and each failing item is a row of `signoff/pending` with its
-figure and reason. routing, goals, levels, faults and record had not ended when this README
-was written: the routing check runs the router's checker tile by tile, and one
-of the first twelve tiles reported 12 markers before the check's own filter of
-tile-edge markers, so routing is not known to pass. Because the run did not
-end, `runs/signoff.csv` for the record check is not written yet. antenna, frozen and rebuilt had nothing to judge
-(the kit has no antenna rules, nothing is frozen, no view is listed).
+figure and reason. routing passed (the router's checker found no marker,
+and no open, short or wire outside the die) and so did goals. The verdict was
+SIGNOFF FAIL, on structure, ir, drc, slack, clocks and electrical. The run
+wrote `runs/signoff.csv` (`--record`), against which later runs hold their
+main figures. antenna, frozen, rebuilt, levels and faults had nothing to judge
+(no antenna rules in the kit, nothing frozen, no view listed, no hardened
+block, no fault listed).
 
 ## Closed
 
@@ -135,8 +137,6 @@ Every sign-off item that fails is a row of `signoff/pending`. In short:
 - DRC beyond a stock block's: 446 markers of the M6 maximum width and 73 of
   the V7 enclosure, all at the grid's M5-to-M8 via stacks.
 - Clock port skew (98 ps against 47 ps) and clock slew on 37 pins.
-- The sign-off routing check, goals and record have not ended on route-01,
-  and `runs/signoff.csv` is not recorded.
 - `make signoff` has not yet run end to end from a clean checkout: route-01
   ran its stages with `make`, and three of them were rerun after the fixes
   that runs/route-01 names.
