@@ -31,8 +31,8 @@ banned-count: report-def $(KIT_UPDATE_DIR)/banned_cells.txt
 	python3 flow/banned_count.py --def $(REPORT_DEF) --banned $(KIT_UPDATE_DIR)/banned_cells.txt \
 	  --macros $(MACRO_NAMES) $(BANNED_COUNT_FLAGS) --report $(REPORTS_DIR)/banned_count.txt
 
-# The routed database by default, with the clock tree built
-export WHATIF_ODB ?= $(DRT_ODB)
+# The final routed database by default, with the clock tree built
+export WHATIF_ODB ?= $(FINAL_ODB)
 export WHATIF_PARASITICS ?= extraction
 export WHATIF_CLOCK_TREE ?= 1
 export WHATIF_REPORT ?= $(REPORTS_DIR)/whatif_rc_$(WHATIF_PARASITICS).txt
