@@ -110,57 +110,161 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets {*}$::env(CTS_EXTRA_ARGS)
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$::env(CTS_EXTRA_ARGS)
 
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
 
-# SRAM clock arrival
-# The SRAMs' reads take 218 ps and their write pins hold for 50 ps, so an SRAM
-# is best clocked a little ahead of its flops, where its write pins need no
-# hold buffers and its reads gain the time. The builder puts them near the
-# flops' mean, so each SRAM's pin climbs the tree, one buffer at a time,
-# until it arrives at least CTS_SRAM_EARLY_PS before the mean.
+# flop arrivals balanced
+# The builder balances the clock gates' own pins, not the flops behind them,
+# and its delay buffers overshoot: in route-01 the flops' arrivals at SS
+# spread from 487 to 714 ps, by clock gate, and that spread cost setup, the
+# hold buffers and the port registers' skew. We walk the built tree from the
+# root down, and where every flop below a buffer or gate arrives more than
+# CTS_BALANCE_PS before a target, its input gets delay buffers. The target is
+# a high percentile of the first arrivals, so that the port registers in the
+# late branches stay near the mean.
+# Late branches stay: moving their inputs up the tree loaded the upper nets
+# and made every branch below them later still.
 set_propagated_clock [all_clocks]
-proc sram_latencies {} {
-  estimate_parasitics -placement
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set macro [sta::sta_to_db_inst [$pin instance]]
-    if {[[$macro getMaster] isBlock]} {
-      dict set found $macro [expr {[dict get $corners slow] * 1e12}]
-    }
-  }
-  return $found
+
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match ICG* $master]}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
-  set mean [mean_clock_arrival clk slow]
-  set moved 0
-  dict for {macro latency} [sram_latencies] {
-    puts [format "round %d %s %.0f ps, flops' mean %.0f ps" $round [$macro getName] $latency $mean]
-    if {$latency <= $mean - $::env(CTS_SRAM_EARLY_PS)} {
-      continue
-    }
-    set pin [$macro findITerm clk]
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set buffer [$driver getInst]
-    $pin connect [[$buffer findITerm A] getNet]
-    incr moved
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
+proc tree_input {inst} {
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK]
+  }
+  return $pin
+}
+
+# parent of each tree cell, and the latest flop below it
+proc flop_arrivals {} {
+  estimate_parasitics -placement
+  set parent {}
+  set below {}
+  set all {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    lappend all $latency
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set child ""
+    for {set level 0} {$level < 60} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+        break
+      }
+      set inst [$driver getInst]
+      if {$child ne ""} {
+        dict set parent $child $inst
+      }
+      if {![dict exists $below $inst] || [dict get $below $inst] < $latency} {
+        dict set below $inst $latency
+      }
+      set child $inst
+      set net [[tree_input $inst] getNet]
     }
   }
-  if {$moved == 0} {
+  set all [lsort -real $all]
+  set rank [expr {[llength $all] * $::env(CTS_BALANCE_TARGET_PCT) / 100}]
+  return [list [lindex $all $rank] [lindex $all 0] [lindex $all end] $parent $below]
+}
+
+proc depth {inst parent} {
+  set depth 0
+  while {[dict exists $parent $inst]} {
+    set inst [dict get $parent $inst]
+    incr depth
+  }
+  return $depth
+}
+
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster $::env(CTS_DELAY_BUF)]
+set delays 0
+set report {}
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  lassign [flop_arrivals] percentile earliest latest parent below
+  if {$round == 0} {
+    set target $percentile
+  }
+  lappend report [format "round %d: flops from %.0f to %.0f ps, target %.0f" \
+    $round $earliest $latest $target]
+  puts [lindex $report end]
+
+  set ranked {}
+  dict for {inst latest_below} $below {
+    lappend ranked [list [depth $inst $parent] $inst]
+  }
+  set chosen {}
+  set early 0
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set inst [lindex $entry 1]
+    set above $inst
+    set taken 0
+    while {[dict exists $parent $above]} {
+      set above [dict get $parent $above]
+      if {[dict exists $chosen $above]} {
+        set taken 1
+        break
+      }
+    }
+    if {$taken} {
+      continue
+    }
+    set gap [expr {$target - [dict get $below $inst]}]
+    set pin [tree_input $inst]
+    set net [$pin getNet]
+    if {$gap > $::env(CTS_BALANCE_PS)} {
+      set count [expr {min(4, max(1, int($gap / $::env(CTS_DELAY_BUF_PS))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set name "clkdelay_[incr delays]"
+        set buffer [odb::dbInst_create $block $delay_cell $name]
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $delayed setSigType CLOCK
+        $pin disconnect
+        $pin connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [[$buffer findITerm A] getNet]
+        set pin [$buffer findITerm A]
+      }
+      dict set chosen $inst 1
+      incr early
+    }
+  }
+  lappend report "  $early inputs delayed"
+  puts [lindex $report end]
+  if {$early == 0} {
     break
   }
+  detailed_placement -max_displacement {2000 400}
 }
+lappend report "$delays delay buffers"
+global_connect
+
+# SRAM clock arrival
+# The SRAMs stay where the builder put them, near the flops' mean, and their
+# write pins get hold buffers in the channels. Climbing each SRAM's clock pin
+# up the tree to clock it 40 ps early, as route-01 did, loaded the upper nets
+# that the transmit banks share: in the next tree the banks ended 740 to
+# 780 ps against a flops' mean of 696 ps, and flops below them 900 ps.
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set macro [sta::sta_to_db_inst [$pin instance]]
+  if {[[$macro getMaster] isBlock]} {
+    lappend report [format "%s %.0f ps, flops' mean %.0f ps" [$macro getName] \
+      [expr {[dict get $corners slow] * 1e12}] $mean]
+  }
+}
+write_summary $out_dir/balance.txt $report
 
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $out_dir/skew.txt
