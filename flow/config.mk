@@ -89,3 +89,8 @@ export FILL_CELLS       = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER
                           DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
                           DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY  = fakeram.*
+
+# ECO on the routed database
+export ECO_SLEW_MARGIN_PCT = 10
+export ECO_REPAIR_PASSES = 10
+export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L

@@ -40,6 +40,7 @@ export CTS_DIR        = $(FLOW_BUILD)/cts
 export CTS_REPAIR_DIR = $(FLOW_BUILD)/cts_repair
 export GRT_DIR        = $(FLOW_BUILD)/grt
 export DRT_DIR        = $(FLOW_BUILD)/drt
+export ECO_DIR        = $(FLOW_BUILD)/eco
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -50,6 +51,7 @@ CTS_ODB        = $(CTS_DIR)/$(DESIGN_NAME).odb
 CTS_REPAIR_ODB = $(CTS_REPAIR_DIR)/$(DESIGN_NAME).odb
 GRT_ODB        = $(GRT_DIR)/$(DESIGN_NAME).odb
 DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
+ECO_ODB        = $(ECO_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -69,10 +71,12 @@ cts_repair_vars = CTS_REPAIR_TNS_PCT CTS_REPAIR_PASSES HOLD_MARGIN_PS DONT_USE_C
 grt_vars = GRT_REPAIR_HOLD GRT_REPAIR_SETUP GRT_CONGESTION_ITERATIONS GRT_LAYER_ADJUSTMENTS GRT_REPAIR_TNS_PCT GRT_REPAIR_PASSES HOLD_MARGIN_PS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
 drt_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+eco_vars = ECO_PORT_BUFFER ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
 final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt eco final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -132,14 +136,23 @@ drt: $(if $(FLOW_UPSTREAM),grt)
 	  --vars $(drt_vars) --outputs $(DRT_ODB) -- \
 	  $(openroad_run) flow/drt.tcl
 
+# timing and electrical repair on the routed database, and routing of the
+# nets that it touched
+eco: $(if $(FLOW_UPSTREAM),drt)
+	@$(run_stage) --stage $(ECO_DIR) \
+	  --inputs $(DRT_DIR)/$(DESIGN_NAME)_routed.odb flow/common.tcl flow/eco_extract.tcl flow/eco.tcl \
+	  $(SDC_FILE) --vars $(eco_vars) --outputs $(ECO_ODB) -- \
+	  sh -c '$(openroad_run) flow/eco_extract.tcl && $(openroad_run) flow/eco.tcl && rm $(ECO_DIR)/$(DESIGN_NAME)_routed.spef'
+	@cat $(ECO_DIR)/eco.txt $(ECO_DIR)/summary.txt
+
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),drt)
+final: $(if $(FLOW_UPSTREAM),eco)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(DRT_ODB) $(DRT_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --inputs $(ECO_ODB) $(ECO_DIR)/$(DESIGN_NAME).def flow/final.sh \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(DRT_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(ECO_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)

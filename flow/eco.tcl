@@ -1,0 +1,219 @@
+# Walpole-ARQ timing and electrical ECO on the routed database
+#
+# Detailed routing leaves the slew, capacitance and hold misses that only
+# routed wires show (route-01: 1,065 slew pins and 1,338 hold endpoints at
+# sign-off, after repairs that had seen placement and global-route wires
+# only). This stage times the routed database before fill with its extracted
+# SPEF, repairs it, legalizes only the new and resized cells, destroys the
+# wires of every net whose pins changed, and routes those nets again. Nets
+# that a repair changes are estimated from placement until they are routed;
+# with global-route estimates each hold buffer rerouted its net, and hold
+# repair on route-01 had not finished in 16 minutes.
+source flow/common.tcl
+
+read_corner_libraries
+read_db $::env(DRT_DIR)/${design}_routed.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_parasitic_model
+apply_dont_use
+set out_dir $::env(ECO_DIR)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each net's pins and each cell's master and place, to find what the repairs
+# touch.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# The first estimate loads the global routes that the database keeps, which
+# the incremental routing below starts from. The second makes placement the
+# estimate for changed nets, and the SPEF then times every routed net.
+estimate_parasitics -global_routing
+estimate_parasitics -placement
+read_spef -corner slow $out_dir/${design}_routed.spef
+read_spef -corner fast $out_dir/${design}_routed.spef
+puts "before the ECO"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.txt
+
+global_route -start_incremental
+
+# port buffers
+# Sign-off wants a buffer between each switching port and the logic. The
+# flow's repairs had left 28 ports of route-01 straight on logic (the APB
+# address and strobe, the resets, some scan ports), so each port whose net
+# does not meet exactly one buffer or inverter gets one at its pin.
+proc is_buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+set port_buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set sinks [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {[llength $sinks] == 1 && [is_buffer_cell [[lindex $sinks 0] getInst]]} {
+      continue
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength $sinks] == 1 && [is_buffer_cell [$driver getInst]]} {
+      continue
+    }
+  }
+  # The port keeps its net, and the logic moves to a new one.
+  set name "port_buffer_[incr port_buffers]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "ECO: $port_buffers port buffers"
+
+# Slew and capacitance, then setup, with the test controls free. Free, the
+# setup repair also sees the shift mode's reset bypass, whose paths from the
+# reset ports keep the 943 ps bound; route-01 missed it by 134 ps there,
+# since every earlier repair held the controls at 0.
+set_test_controls free
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+
+# No buffer removal on the routed database: on route-01 a setup repair that
+# removed eight buffers left the worst path at -249 ps, from -83 ps.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES) \
+  -skip_buffer_removal
+
+# hold, free and then in functional mode, as after the tree
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_test_controls func
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Only new and resized cells move: the others are locked around the
+# legalization and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+
+# Nets whose pins changed, or that reach a cell that is new, resized or moved,
+# lose their wires and are routed again.
+set touched_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  incr touched_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: $touched_cells cells new, resized or moved, [dict size $touched] nets touched, $rerouted wires destroyed"
+
+detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DRT_END_ITERATION)
+write_db $out_dir/${design}_routed.odb
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+puts "after the ECO, on global-route estimates"
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $out_dir/timing.txt
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
+  -digits 1 >> $out_dir/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/timing.txt
+write_summary $out_dir/eco.txt [list "port_buffers $port_buffers" "cells_touched $touched_cells" \
+  "nets_touched [dict size $touched]" "wires_destroyed $rerouted"]
+write_stage_summary $out_dir/summary.txt
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
