@@ -4,11 +4,11 @@
 # routed wires show (route-01: 1,065 slew pins and 1,338 hold endpoints at
 # sign-off, after repairs that had seen placement and global-route wires
 # only). This stage times the routed database before fill with its extracted
-# SPEF, repairs it, legalizes only the new and resized cells, destroys the
-# wires of every net whose pins changed, and routes those nets again. Nets
-# that a repair changes are estimated from placement until they are routed;
-# with global-route estimates each hold buffer rerouted its net, and hold
-# repair on route-01 had not finished in 16 minutes.
+# SPEF, repairs it, legalizes only the new and resized cells, updates the
+# global routes of the nets it touched and routes the block again in detail.
+# Nets that a repair changes are estimated from placement until they are
+# routed; with global-route estimates each hold buffer rerouted its net, and
+# hold repair on route-01 had not finished in 16 minutes.
 source flow/common.tcl
 
 read_corner_libraries
@@ -157,8 +157,7 @@ check_placement -verbose
 
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 
-# Nets whose pins changed, or that reach a cell that is new, resized or moved,
-# lose their wires and are routed again.
+# nets that the ECO touched
 set touched_cells 0
 set touched {}
 foreach inst [$block getInsts] {
@@ -183,16 +182,22 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+puts "ECO: $touched_cells cells new, resized or moved, [dict size $touched] nets touched"
+
+# Every signal net loses its wires and is routed again from its guides. On
+# route-01 a detailed route that kept the other nets' wires stopped with
+# DRT-1231, a pin without access point, on a net that the ECO had not touched.
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "ECO: $touched_cells cells new, resized or moved, [dict size $touched] nets touched, $rerouted wires destroyed"
 
 detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $::env(DRT_END_ITERATION)
