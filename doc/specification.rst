@@ -1058,6 +1058,14 @@ M2 rails, M5 and M6 straps and an M8 and M9 mesh, whose via stacks stay off
 the reserved M7 tracks. Each macro gets M5 straps over its M4 supply pins, and
 the block's supply pins are on M9.
 
+M9 is thin (0.4 ohm a square in the sign-off extraction), so most of the static
+drop lies in the mesh around each bump. With 1.6 um straps every 21.6 um per
+rail, run route-01 dropped 3.99% on VDD against the 2.5% limit, at one feed
+point per bump and a bump pitch of 43.2 um per rail. The mesh therefore has a
+1.6 um strap every 10.8 um per rail on both layers. Each M5-to-M8 via stack is
+one cut wide and six cuts tall, which keeps its M6 landing at 444 nm, below the
+640 nm maximum M6 width, and gives its M7 pad 11 nm of enclosure at both ends.
+
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
@@ -1116,15 +1124,36 @@ steps go beyond the stock tree builder.
   apart from the flops. These clusters are held to 8 sinks within 40 um,
   because with the stock 168 um one leaf drove gates so far apart that its
   wire took 180 ps and skewed the chains' hold paths.
-- The SRAMs read in 218 ps and hold their write pins for 50 ps, so an SRAM is
-  best clocked a little ahead of its flops. After the tree is built, each
-  SRAM's clock pin climbs the tree one buffer at a time until it arrives at
-  least 40 ps before the flops' mean, or until its driver is no buffer.
+- The tree builder balances the clock gates' own pins, not the flops behind
+  them, and its delay buffers overshoot. In route-01 the flops' arrivals at SS
+  spread from 487 to 714 ps, grouped by clock gate. After the tree is built we
+  walk it from the root down, and where every flop below a buffer or gate
+  arrives more than 12 ps before the 75th percentile of the arrivals, its
+  input gets BUFx2 delay buffers, up to four a round over eight rounds. Late
+  branches are left alone. Moving their inputs up the tree was tried on the
+  route-01 tree and loaded the upper nets so much that every branch below them
+  came later still.
+- The SRAMs stay where the builder put them, near the flops' mean, and their
+  write pins, which hold for 50 ps, get hold buffers in the channels. Route-01
+  moved each SRAM's clock pin up the tree until it arrived 40 ps before the
+  flops' mean. On the next tree that loaded the upper nets that the transmit
+  banks share, so the banks ended 740 to 780 ps against a mean of 696 ps and
+  flops below them near 900 ps, and the step was dropped.
 
 The timing repair after the tree reads the constraints again with the tree
 built, so that the port budgets count from its mean arrival, and repairs hold
 at both corners with ``scan_en`` and ``test_mode`` free, so that the chains'
 paths get their hold repair too.
+
+The routed block gets one more repair, because the wires of detailed routing
+add slew and hold misses that placement and global-route estimates do not
+show. That stage extracts the routed block, times it with the extracted
+parasitics, puts a buffer behind every input port and ahead of every output
+port, repairs slew, capacitance and setup with the test controls free and
+hold at both corners, and then routes the block again in detail from the
+updated global routes. With the test controls free the setup repair also sees
+the shift mode's reset bypass, whose paths from ``rst_n`` and ``presetn`` keep
+the 943 ps bound.
 
 Crossings
 ~~~~~~~~~
