@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_VARIANT ?= base
 export FLOW_BUILD   ?= build/$(FLOW_VARIANT)
-export FLOW_THREADS ?= 6
+export FLOW_THREADS ?= 8
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
@@ -91,20 +91,20 @@ FLOW_UPSTREAM ?= 1
 floorplan: $(if $(FLOW_UPSTREAM),synth)
 	@$(run_stage) --stage $(FLOORPLAN_DIR) \
 	  --inputs $(SYNTH_NETLIST) flow/common.tcl flow/floorplan.tcl flow/pdn.tcl \
-	  flow/scan_swap.tcl $(sdc_files) --vars $(floorplan_vars) --outputs $(FLOORPLAN_ODB) -- \
+	  flow/scan_swap.tcl $(SDC_FILE) --vars $(floorplan_vars) --outputs $(FLOORPLAN_ODB) -- \
 	  $(openroad_run) flow/floorplan.tcl
 	@cat $(FLOORPLAN_DIR)/summary.txt
 
 global_place: $(if $(FLOW_UPSTREAM),floorplan)
 	@$(run_stage) --stage $(GLOBAL_DIR) \
 	  --inputs $(FLOORPLAN_ODB) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl \
-	  $(sdc_files) --vars $(global_vars) --outputs $(GLOBAL_ODB) -- \
+	  $(SDC_FILE) --vars $(global_vars) --outputs $(GLOBAL_ODB) -- \
 	  $(openroad_run) flow/global_place.tcl
 	@head -n $(SCAN_CHAINS) $(GLOBAL_DIR)/scan_chains.txt
 
 place: $(if $(FLOW_UPSTREAM),global_place)
 	@$(run_stage) --stage $(PLACE_DIR) \
-	  --inputs $(GLOBAL_ODB) flow/common.tcl flow/place.tcl $(sdc_files) \
+	  --inputs $(GLOBAL_ODB) flow/common.tcl flow/place.tcl $(SDC_FILE) \
 	  --vars $(place_vars) --outputs $(PLACED_ODB) -- \
 	  $(openroad_run) flow/place.tcl
 	@cat $(PLACE_DIR)/summary.txt
