@@ -60,7 +60,14 @@ Physical
 
 Signals use M1 to M7. Every third M7 track over the whole block is left empty
 for the chip's buses, and M8 and M9 carry only power. The supply pins are on
-M9. The pin order of the two long edges is written at RTL freeze from the
+M9, as 1.6 um straps every 10.8 um for each rail. The static IR drop of the
+block was computed for bumps 43.2 um apart in each direction for each rail,
+each on a pad at least 16 um long over one M9 strap of its rail, so the chip's
+bump plan must give the block at least that. With one contact point per bump
+in place of a pad, the drop on VDD was 2.71% (run route-02 before its ECO),
+above the 2.5% limit.
+
+The pin order of the two long edges is written at RTL freeze from the
 placed design.
 ``make pin-order`` writes the tables below from the latest DEF of the flow and
 stops without writing them when any signal pin is off its planned edge.

@@ -1062,7 +1062,11 @@ M9 is thin (0.4 ohm a square in the sign-off extraction), so most of the static
 drop lies in the mesh around each bump. With 1.6 um straps every 21.6 um per
 rail, run route-01 dropped 3.99% on VDD against the 2.5% limit, at one feed
 point per bump and a bump pitch of 43.2 um per rail. The mesh therefore has a
-1.6 um strap every 10.8 um per rail on both layers. Each M5-to-M8 via stack is
+1.6 um strap every 10.8 um per rail on both layers, which brought the drop to
+2.71% with one point per bump. A bump's pad spreads its current along its
+strap, so the sign-off sources model each bump as a 16 um pad that feeds its
+M9 strap every 4 um, and the integration notes ask the chip for pads of at
+least that length. Each M5-to-M8 via stack is
 one cut wide and six cuts tall, which keeps its M6 landing at 444 nm, below the
 640 nm maximum M6 width, and gives its M7 pad 11 nm of enclosure at both ends.
 
