@@ -129,3 +129,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 156,652
      - 56.00%
      - RTL 2486fa5 (frozen), flow f5ff00f: the first pass to GDS
+   * - route-02-balanced-tree-eco
+     - GDS and sign-off
+     - -71.4
+     - -2,594
+     - -0.8 ps at FF
+     - 0
+     - 0 router markers; none beyond a stock block's
+     - 161,230
+     - 56.20%
+     - flow 5f9479b: six-row grid stacks and 10.8 um mesh, balanced flops, ECO on the routed block
