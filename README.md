@@ -130,9 +130,10 @@ the SLVT share, the banned cells and the floorplan and scan check.
 Every sign-off item that fails is a row of `signoff/pending`. In short:
 
 - Setup at SS in functional mode: -71 ps on 152 endpoints after extraction.
-  The ECO's repair had reached -21 ps on its own estimate, and the detailed
-  route that followed it lengthened some repaired nets. A second ECO round,
-  timed on the extraction of the rerouted block, is next.
+  The ECO's repair had reached -21 ps on its own estimate; the extraction
+  after its second detailed route reads 50 ps worse, which we have not traced
+  yet. A second ECO round, timed on the extraction of the rerouted block, is
+  next.
 - Hold: one endpoint at -0.8 ps (an SRAM address pin at FF).
 - Shift mode: the paths from `rst_n` through the test-mode reset bypass miss
   the 943 ps reset bound by up to 359 ps at registers, 659 ps at
@@ -140,10 +141,10 @@ Every sign-off item that fails is a row of `signoff/pending`. In short:
   with the test controls free and still left them, so the reset's path from
   the south edge needs buffering of its own.
 - Slew and capacitance: 61 pins over the slew limit at SS and 3 over
-  capacitance, on nets that the second detailed route lengthened.
-- Clocks: 39 port registers, all in the transmit segmenter, arrive up to
-  127 ps after the mean (47 ps allowed), and one clock pin has 85 ps of slew
-  at TT (60 ps allowed).
+  capacitance, left after the ECO's repair on the first route's extraction.
+- Clocks: 39 port registers arrive more than 47 ps from the mean, the worst
+  the transmit segmenter's `push_last_q` at 127 ps, and one clock pin has
+  85 ps of slew at TT (60 ps allowed).
 - `make signoff` has not run end to end from a clean checkout in one go:
   route-02 ran `make eco`, `make final`, the sign-off command and
   `make -k own-checks` by hand, and three stamps of the early stages were
@@ -152,11 +153,12 @@ Every sign-off item that fails is a row of `signoff/pending`. In short:
 - Size: 161,230 cells against about 50,000 planned. The window tracker alone
   is about 50,000 cells at 512 blocks, every scan flop needs an inverter
   because the only scan flop has an inverted output, and 21,554 hold buffers
-  went in after the tree, most on scan paths between chain neighbours on
-  different clock leaves. Reordering the chains by clock leaf after the tree
-  would remove most of them.
-- About 224 flops on fifteen leaves of the ungated tree, behind three
-  long-wire repeaters, arrive 47 to 90 ps after the mean. The balancing only
+  went in after the tree, 15,400 of them in the repair with the test controls
+  free, which sees the scan paths. Reordering the chains by clock leaf after
+  the tree should remove many of those; it has not been tried.
+- 224 flops on fifteen leaves of the ungated tree, most behind three
+  long-wire repeaters, arrive 47 to 90 ps after the mean (placement estimate
+  on the tree stage's database). The balancing only
   delays early branches, and moving late flops to nearer leaves found homes
   for 32 of them only.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
