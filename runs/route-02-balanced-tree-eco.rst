@@ -96,19 +96,18 @@ placer's sensitivity to its start and not for a fix.
 The balancing worked as planned on the early side: no flop arrived more than
 19 ps before the target of 688 ps. The late side stayed as built: 224 flops
 on fifteen regs-tree leaves, most of them behind three long-wire repeaters,
-arrived 47 to 90 ps after the mean of 690 ps, and 37 of them are port
-registers
-(``u_tx_segmenter/push_keep_q`` and the segmenter's valid and ready
-registers). Moving those flops to leaves nearer the mean was tried on the
+arrived 47 to 90 ps after the mean of 690 ps on the tree stage's placement
+estimate, and 37 of them are port registers (``u_tx_segmenter/push_keep_q``
+and the segmenter's valid and ready registers, among others). Moving those flops to leaves nearer the mean was tried on the
 tree stage's database and found homes for only 32 flops within 60 um, so the
 step was dropped. The hold buffers after the tree stayed at 21,554 (route-01:
-21,274), so the spread that costs them is between chain neighbours on
-different leaves, not between gated and ungated branches.
+21,274), which suggests that the spread that costs them lies between chain
+neighbours on different leaves more than between gated and ungated branches.
+We have not counted it.
 
 The setup repair at global routing ended at -61.2 ps in its own estimate and
 at -136.8 ps once the nets it had changed were routed again, as in route-01.
-The ECO, timed on the extracted SPEF of the routed
-block, took setup to -21.0 ps with one endpoint left and hold to +2.9 ps, and
+The ECO, timed on the extracted SPEF of the routed block, took setup to -21.0 ps with one endpoint left and hold to +2.9 ps, and
 the routed block after it has no router violation.
 
 Sign-off
@@ -147,7 +146,8 @@ with ``make -k own-checks``. Against route-01:
      - 1 pin over 60 ps (85 ps)
    * - IR drop, VDD
      - 3.99%, one point per bump
-     - 1.51% with each bump's 16 um pad feeding its strap; 2.71% with one point per bump before the ECO
+     - 1.51% with each bump's 16 um pad feeding its strap; 2.71% with one
+       point per bump before the ECO
    * - DRC beyond a stock block's
      - 446 M6.W.2 and 73 V7.M7.EN.1 markers
      - none
@@ -160,6 +160,7 @@ the test controls free so as to see them. We have not traced why yet. The
 likely cause is that the ECO estimated the reset nets it changed from
 placement, and the second detailed route built them longer across the die
 from the south edge.
+
 Our own checks passed on the final netlist and database: the scan shift
 through all 16 chains, the four-state reset on RTL and netlist, the R6 core
 reset in mid-traffic, their bad-input cases, the SLVT share (19.9%), the
