@@ -72,11 +72,13 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # In shift test_mode takes the resets past the synchronizers, so a reset
-# reaches some registers' D pins straight from its port. The tester drives it
-# from its own clock, which the input delays give, and the paths keep the
-# same one-cycle bound as in the functional mode.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$apb_edge 0 [get_ports presetn]
+# reaches some registers' D pins, and the reset gating of the valid and ready
+# outputs, straight from its port. As in the functional mode the resets are
+# asynchronous inputs with no input delay, and every path from them keeps the
+# one-cycle bound, counted from the port. An input delay at the clocks' mean
+# arrival had started these paths at the tree's latency while the bound
+# ignores it at the capture end (route-02: 714 ps of the 943 gone before the
+# first gate, rst_n to line_tx_valid at -659 ps).
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold is meaningless for an asynchronous assertion.
 set_false_path -hold -from [get_ports {rst_n presetn}]

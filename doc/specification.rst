@@ -1212,9 +1212,12 @@ SDFHx1 with only a QN output, so the chain data is inverted once per cell. The
 flow writes the parity of each chain into ``scan_chains.txt``.
 
 In the functional mode the scan ports get a port delay of 380 ps, and those of
-chain 15 get 4.5 ns. The shift mode uses the shift budgets. In shift the resets
-get an input delay from the tester clocks, keep the 943 ps bound and have no
-hold check. The crossing exceptions name the synchronizer first stages and the
+chain 15 get 4.5 ns. The shift mode uses the shift budgets. In shift, as in the
+functional mode, the resets are asynchronous inputs with no input delay: every
+path from them keeps the 943 ps bound, counted from the port, and has no hold
+check. An input delay at the clocks' mean arrival would start these paths at
+the tree's latency (about 714 ps at SS on route-02) while the bound ignores
+latency at the capturing end. The crossing exceptions name the synchronizer first stages and the
 word-capture registers, not whole clocks. The SRAMs have only a typical view,
 so their timing gets a 10% derate.
 

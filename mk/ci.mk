@@ -13,3 +13,4 @@ signoff-quick:
 # the CI test command; CI places only globally, so the check cases start there
 test: test-model signoff-ci depth-test ci-flow
 	$(MAKE) check-flow-tests CHECK_STAGE_DIR=$(GLOBAL_DIR)
+	$(MAKE) check-sdc-tests

@@ -181,6 +181,17 @@ check-flow:
 	  --def $(CHECK_STAGE_DIR)/$(DESIGN_NAME).def --config flow/config.mk --lef $(check_lefs) \
 	  --limits signoff/walpole_arq.limits.toml --report $(CHECK_STAGE_DIR)/checks.txt
 
+# the constraint check must fail on constraints that leave an endpoint untimed
+.PHONY: check-sdc-tests
+check-sdc-tests: global_place
+	@if CHECK_ODB=$(GLOBAL_ODB) CHECK_SDC=tests/cases/shift_without_reset_bound.sdc \
+	    $(openroad_run) flow/check_sdc.tcl > $(GLOBAL_DIR)/check_bad_sdc.log 2>&1; then \
+	  echo "check_sdc.tcl passed constraints without the reset bound"; exit 1; \
+	fi
+	@grep -q "unconstrained endpoints" $(GLOBAL_DIR)/check_bad_sdc.log \
+	  || { tail -n 20 $(GLOBAL_DIR)/check_bad_sdc.log; exit 1; }
+	@echo "check_sdc.tcl fails on shift_without_reset_bound.sdc, as it must"
+
 # each bad input must fail its check
 check-flow-tests:
 	CHECK_STAGE_DIR=$(CHECK_STAGE_DIR) python3 tests/flow/run_cases.py --lef $(check_lefs) --limits signoff/walpole_arq.limits.toml
