@@ -94,3 +94,22 @@ export GDS_ALLOW_EMPTY  = fakeram.*
 export ECO_SLEW_MARGIN_PCT = 10
 export ECO_REPAIR_PASSES = 10
 export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
+
+# second ECO round, on the extraction of the first round's route
+# Port registers within 40 ps of the clock mean at SS (sign-off's bound is
+# 47 ps; 180 gated port registers of the transmit segmenter sit at 34 to 38
+# ps on route-02 and stay where they are), clock
+# pins under 55 ps of slew at SS (sign-off's 60 ps at TT read 85 where SS
+# read 89), setup repaired to 10 ps to cover the estimates of changed nets.
+export ECO2_PORT_SKEW_PS   = 40
+export ECO2_CLOCK_SLEW_PS  = 55
+export ECO2_LEAF_RADIUS_UM = 40
+export ECO2_LEAF_FANOUT    = 24
+export ECO2_LEAF_BUFFER    = BUFx12f_ASAP7_75t_L
+export ECO2_LEAF_REPEATER  = BUFx12f_ASAP7_75t_L
+export ECO2_SETUP_MARGIN_PS = 10
+export ECO2_SETUP_ROUNDS   = 3
+# useful skew: delay buffers of about 18 ps at SS (route-02's clkdelay
+# cells), at most four on one clock pin
+export ECO2_SKEW_STEP_PS   = 18
+export ECO2_SKEW_MAX_BUFFERS = 4

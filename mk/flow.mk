@@ -41,6 +41,8 @@ export CTS_REPAIR_DIR = $(FLOW_BUILD)/cts_repair
 export GRT_DIR        = $(FLOW_BUILD)/grt
 export DRT_DIR        = $(FLOW_BUILD)/drt
 export ECO_DIR        = $(FLOW_BUILD)/eco
+export ECO2_DIR       = $(FLOW_BUILD)/eco2
+export ECO2_ROUTE_DIR = $(FLOW_BUILD)/eco2_route
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -52,6 +54,8 @@ CTS_REPAIR_ODB = $(CTS_REPAIR_DIR)/$(DESIGN_NAME).odb
 GRT_ODB        = $(GRT_DIR)/$(DESIGN_NAME).odb
 DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
 ECO_ODB        = $(ECO_DIR)/$(DESIGN_NAME).odb
+ECO2_ODB       = $(ECO2_DIR)/$(DESIGN_NAME)_repaired.odb
+ECO2_ROUTE_ODB = $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -73,10 +77,14 @@ grt_vars = GRT_REPAIR_HOLD GRT_REPAIR_SETUP GRT_CONGESTION_ITERATIONS GRT_LAYER_
 drt_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 eco_vars = ECO_PORT_BUFFER ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
+eco2_vars = ECO2_PORT_SKEW_PS ECO2_CLOCK_SLEW_PS ECO2_LEAF_RADIUS_UM ECO2_LEAF_FANOUT ECO2_LEAF_BUFFER \
+  ECO2_LEAF_REPEATER ECO2_SETUP_MARGIN_PS ECO2_SETUP_ROUNDS ECO2_SKEW_STEP_PS ECO2_SKEW_MAX_BUFFERS CTS_DELAY_BUF ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS \
+  GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
+eco2_route_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt eco final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -145,14 +153,30 @@ eco: $(if $(FLOW_UPSTREAM),drt)
 	  sh -c '$(openroad_run) flow/eco_extract.tcl && $(openroad_run) flow/eco.tcl && rm $(ECO_DIR)/$(DESIGN_NAME)_routed.spef'
 	@cat $(ECO_DIR)/eco.txt $(ECO_DIR)/summary.txt
 
+# a second round on the extraction of the first round's route: port
+# registers and clock pin slew, then the same repairs
+eco2: $(if $(FLOW_UPSTREAM),eco)
+	@$(run_stage) --stage $(ECO2_DIR) \
+	  --inputs $(ECO_DIR)/$(DESIGN_NAME)_routed.odb flow/common.tcl flow/extract.tcl flow/eco2.tcl flow/spef_drop_nets.py \
+	  $(SDC_FILE) --vars $(eco2_vars) --outputs $(ECO2_ODB) -- \
+	  sh -c 'EXTRACT_ODB=$(ECO_DIR)/$(DESIGN_NAME)_routed.odb EXTRACT_SPEF=$(ECO2_DIR)/$(DESIGN_NAME)_routed.spef $(openroad_run) flow/extract.tcl && $(openroad_run) flow/eco2.tcl && rm $(ECO2_DIR)/$(DESIGN_NAME)_routed.spef $(ECO2_DIR)/$(DESIGN_NAME)_edited.spef'
+	@cat $(ECO2_DIR)/eco.txt $(ECO2_DIR)/summary.txt
+
+eco2_route: $(if $(FLOW_UPSTREAM),eco2)
+	@$(run_stage) --stage $(ECO2_ROUTE_DIR) \
+	  --inputs $(ECO2_ODB) flow/common.tcl flow/eco2_route.tcl $(SDC_FILE) \
+	  --vars $(eco2_route_vars) --outputs $(ECO2_ROUTE_ODB) -- \
+	  $(openroad_run) flow/eco2_route.tcl
+	@cat $(ECO2_ROUTE_DIR)/summary.txt
+
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),eco)
+final: $(if $(FLOW_UPSTREAM),eco2_route)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(ECO_ODB) $(ECO_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --inputs $(ECO2_ROUTE_ODB) $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(ECO_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(ECO2_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)
