@@ -1159,6 +1159,27 @@ updated global routes. With the test controls free the setup repair also sees
 the shift mode's reset bypass, whose paths from ``rst_n`` and ``presetn`` keep
 the 943 ps bound.
 
+A second round then starts from the rerouted block and its own extraction,
+because the first round's estimate and sign-off parted by 50 ps on route-02.
+The cause was the resizer's own bookkeeping: it times the nets of every cell
+that it resizes on placement estimates, which read faster than their routed
+wires. The second round therefore reads the extraction of every net whose
+pins are unchanged again after each setup repair, up to three times, and
+repairs again on what it shows. Before the repairs it edits the clock:
+
+- A port register that arrives more than 40 ps from the clk mean (sign-off
+  allows 47) gets a leaf of its own, a buffer beside it and a repeater midway,
+  fed from the point of its buffer chain whose arrival brings it nearest the
+  mean. Each point is tried with the clock-wire estimate, which read within
+  3 ps of the extraction on route-02's long tree wires. The other registers of
+  the late leaves stay where they are: moving a whole late branch earlier took
+  125 ps from the setup of the registers below it in a trial.
+- A clock pin with more than 55 ps of slew at SS moves to a nearby leaf that
+  arrives within 40 ps of it, or else gets a buffer beside its driver.
+- After the setup repair, a register that still misses setup, whose own
+  outgoing paths and hold have room, gets its clock later by up to four delay
+  buffers beside it. Port registers keep their clock.
+
 Crossings
 ~~~~~~~~~
 

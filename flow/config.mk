@@ -100,15 +100,18 @@ export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 # 47 ps; 180 gated port registers of the transmit segmenter sit at 34 to 38
 # ps on route-02 and stay where they are), clock
 # pins under 55 ps of slew at SS (sign-off's 60 ps at TT read 85 where SS
-# read 89), setup repaired to 10 ps to cover the estimates of changed nets.
+# read 89). Setup is repaired to 30 ps on the resizer's estimates, in up to
+# four rounds: on route-02 each round's estimate read 27 to 38 ps better than
+# the extraction of the unchanged nets after it (eco2 with 10 ps and three
+# rounds: -17, -7 and +9 ps estimated; -49, -35 and -30 ps read).
 export ECO2_PORT_SKEW_PS   = 40
 export ECO2_CLOCK_SLEW_PS  = 55
 export ECO2_LEAF_RADIUS_UM = 40
 export ECO2_LEAF_FANOUT    = 24
 export ECO2_LEAF_BUFFER    = BUFx12f_ASAP7_75t_L
 export ECO2_LEAF_REPEATER  = BUFx12f_ASAP7_75t_L
-export ECO2_SETUP_MARGIN_PS = 10
-export ECO2_SETUP_ROUNDS   = 3
+export ECO2_SETUP_MARGIN_PS = 30
+export ECO2_SETUP_ROUNDS   = 4
 # useful skew: delay buffers of about 18 ps at SS (route-02's clkdelay
 # cells), at most four on one clock pin
 export ECO2_SKEW_STEP_PS   = 18
