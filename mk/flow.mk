@@ -43,6 +43,7 @@ export DRT_DIR        = $(FLOW_BUILD)/drt
 export ECO_DIR        = $(FLOW_BUILD)/eco
 export ECO2_DIR       = $(FLOW_BUILD)/eco2
 export ECO2_ROUTE_DIR = $(FLOW_BUILD)/eco2_route
+export NET_NAMES_DIR  = $(FLOW_BUILD)/net_names
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -56,6 +57,7 @@ DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
 ECO_ODB        = $(ECO_DIR)/$(DESIGN_NAME).odb
 ECO2_ODB       = $(ECO2_DIR)/$(DESIGN_NAME)_repaired.odb
 ECO2_ROUTE_ODB = $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).odb
+NET_NAMES_ODB  = $(NET_NAMES_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -84,7 +86,7 @@ eco2_route_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAY
 final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route net_names final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -169,14 +171,23 @@ eco2_route: $(if $(FLOW_UPSTREAM),eco2)
 	  $(openroad_run) flow/eco2_route.tcl
 	@cat $(ECO2_ROUTE_DIR)/summary.txt
 
+# nets that share an instance's name are renamed, since the SPEF name map
+# holds both
+net_names: $(if $(FLOW_UPSTREAM),eco2_route)
+	@$(run_stage) --stage $(NET_NAMES_DIR) \
+	  --inputs $(ECO2_ROUTE_ODB) flow/common.tcl flow/net_names.tcl \
+	  --outputs $(NET_NAMES_ODB) -- \
+	  $(openroad_run) flow/net_names.tcl
+	@cat $(NET_NAMES_DIR)/renamed.txt
+
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),eco2_route)
+final: $(if $(FLOW_UPSTREAM),net_names)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(ECO2_ROUTE_ODB) $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --inputs $(NET_NAMES_ODB) $(NET_NAMES_DIR)/$(DESIGN_NAME).def flow/final.sh \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(ECO2_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(NET_NAMES_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)
