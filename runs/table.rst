@@ -139,3 +139,23 @@ their cells are the netlist plus the buffers that the log reports.
      - 161,230
      - 56.20%
      - flow 5f9479b: six-row grid stacks and 10.8 um mesh, balanced flops, ECO on the routed block
+   * - rebuild-01-clean-checkout
+     - GDS and sign-off
+     - -58.5
+     - -6,035
+     - -8.4 ps at FF
+     - 0
+     - 0 router markers; none beyond a stock block's
+     - 161,685
+     - 56.23%
+     - ``make signoff`` from a clean clone of 6ab3b02 (route-02's flow), in one go
+   * - route-03-second-eco
+     - GDS and sign-off
+     - -43.9
+     - -424
+     - -4.7 ps at FF
+     - not reported by the incremental global route
+     - 4 router markers at one M2 spot; none beyond a stock block's in the deck
+     - 162,009
+     - 56.27%
+     - flow 4632301 on route-02's databases: shift reset constraints, second ECO round with clock leaves for late port registers
