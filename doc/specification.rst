@@ -1180,6 +1180,32 @@ repairs again on what it shows. Before the repairs it edits the clock:
   outgoing paths and hold have room, gets its clock later by up to four delay
   buffers beside it. Port registers keep their clock.
 
+The second round's figures were still off, for a reason that we found only
+afterwards: the timer keeps one set of parasitics a corner, and once the
+extraction has been read, a net that is estimated alone keeps none, so the
+wires of every net that an edit or a repair had changed read as free. Its
+port leaves came 40 to 60 ps later than it had judged. The third round
+therefore writes the placement estimate of every net to a SPEF and merges the
+changed nets of it into the extraction (``flow/spef_merge.py``), so that each
+changed net is timed on its estimate and every other net on its extraction.
+On route-03 the estimate of the late leaves' nets read 4 to 15 ps slower than
+their extraction. The round then:
+
+- moves the input of each late port leaf's repeater up its buffer chain, with
+  delay buffers beside the repeater where the higher point brings the
+  registers early, and times each try on the merged parasitics,
+- puts delay buffers between a clock gate and its tree where the registers
+  below the gate miss setup, as many as bring them to 25 ps of setup while
+  their outgoing paths keep 25 ps and their data inputs 15 ps of hold (the
+  window tracker's ``aligned`` registers arrive about 60 ps before the
+  registers that launch into them and have over 340 ps on their outgoing
+  paths; the hold of their scan inputs is left to the hold repair),
+- gives the loads of a net that read over 85% of the slew limit on the
+  extraction a buffer halfway between the driver and them,
+- repairs slew, capacitance, setup and hold as the earlier rounds did, and
+- routes in detail only the nets that it touched, so that every other net
+  keeps the wires that it was timed on.
+
 Crossings
 ~~~~~~~~~
 

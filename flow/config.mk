@@ -116,3 +116,26 @@ export ECO2_SETUP_ROUNDS   = 4
 # cells), at most four on one clock pin
 export ECO2_SKEW_STEP_PS   = 18
 export ECO2_SKEW_MAX_BUFFERS = 4
+
+# third ECO round, on the extraction of the second round's route
+# Port register leaves of the second round move when over 40 ps from the
+# mean, in up to four tries. Gated branches whose registers miss setup get
+# up to five delay buffers (a BUFx2 in a chain: 17 ps at SS, taken as 11 ps
+# at FF, which is more than it gives, so that hold keeps its margin), aiming
+# at 25 ps of setup, and keeping 15 ps of data hold and 25 ps on the
+# registers' outgoing paths. Wires are split where a
+# load reads over 85% of the 320 ps slew limit on the extraction. The two
+# nets of route-03's router markers are routed again.
+export ECO3_PORT_SKEW_PS   = 40
+export ECO3_SETUP_MARGIN_PS = 25
+export ECO3_SKEW_HOLD_MARGIN_PS = 15
+export ECO3_SKEW_MAX_BUFFERS = 5
+export ECO3_DELAY_STEP_PS  = 17
+export ECO3_DELAY_STEP_FAST_PS = 11
+export ECO3_FEED_TRIES     = 4
+export ECO3_SLEW_LIMIT_PS  = 320
+export ECO3_WIRE_SLEW_PCT  = 85
+export ECO3_WIRE_BUFFER    = BUFx12f_ASAP7_75t_L
+export ECO3_SETUP_ROUNDS   = 3
+export ECO3_REROUTE_NETS   = u_window_tracker/_27384_ u_window_tracker/_30131_
+export ECO3_ROUTE_TRIES    = 2

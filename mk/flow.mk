@@ -44,6 +44,9 @@ export ECO_DIR        = $(FLOW_BUILD)/eco
 export ECO2_DIR       = $(FLOW_BUILD)/eco2
 export ECO2_ROUTE_DIR = $(FLOW_BUILD)/eco2_route
 export NET_NAMES_DIR  = $(FLOW_BUILD)/net_names
+export ECO3_EXTRACT_DIR = $(FLOW_BUILD)/eco3_extract
+export ECO3_DIR       = $(FLOW_BUILD)/eco3
+export ECO3_ROUTE_DIR = $(FLOW_BUILD)/eco3_route
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -58,6 +61,9 @@ ECO_ODB        = $(ECO_DIR)/$(DESIGN_NAME).odb
 ECO2_ODB       = $(ECO2_DIR)/$(DESIGN_NAME)_repaired.odb
 ECO2_ROUTE_ODB = $(ECO2_ROUTE_DIR)/$(DESIGN_NAME).odb
 NET_NAMES_ODB  = $(NET_NAMES_DIR)/$(DESIGN_NAME).odb
+ECO3_SPEF      = $(ECO3_EXTRACT_DIR)/$(DESIGN_NAME).spef
+ECO3_ODB       = $(ECO3_DIR)/$(DESIGN_NAME)_repaired.odb
+ECO3_ROUTE_ODB = $(ECO3_ROUTE_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -83,10 +89,17 @@ eco2_vars = ECO2_PORT_SKEW_PS ECO2_CLOCK_SLEW_PS ECO2_LEAF_RADIUS_UM ECO2_LEAF_F
   ECO2_LEAF_REPEATER ECO2_SETUP_MARGIN_PS ECO2_SETUP_ROUNDS ECO2_SKEW_STEP_PS ECO2_SKEW_MAX_BUFFERS CTS_DELAY_BUF ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS \
   GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
 eco2_route_vars = DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+eco3_vars = ECO3_PORT_SKEW_PS ECO3_SETUP_MARGIN_PS ECO3_SKEW_HOLD_MARGIN_PS ECO3_SKEW_MAX_BUFFERS \
+  ECO3_DELAY_STEP_PS ECO3_DELAY_STEP_FAST_PS ECO3_FEED_TRIES \
+  ECO3_SLEW_LIMIT_PS ECO3_WIRE_SLEW_PCT ECO3_WIRE_BUFFER ECO3_SETUP_ROUNDS ECO3_REROUTE_NETS CTS_DELAY_BUF \
+  ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+eco3_route_vars = ECO3_ROUTE_TRIES DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER
 final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route net_names final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route net_names eco3_extract eco3 eco3_route final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -180,14 +193,36 @@ net_names: $(if $(FLOW_UPSTREAM),eco2_route)
 	  $(openroad_run) flow/net_names.tcl
 	@cat $(NET_NAMES_DIR)/renamed.txt
 
+# a third round on the extraction of the second round's route: the port
+# register leaves' feed points, useful skew at clock gates, long wires and the
+# same repairs; its route keeps every wire that it did not touch
+eco3_extract: $(if $(FLOW_UPSTREAM),net_names)
+	@$(run_stage) --stage $(ECO3_EXTRACT_DIR) \
+	  --inputs $(NET_NAMES_ODB) flow/common.tcl flow/extract.tcl --outputs $(ECO3_SPEF) -- \
+	  sh -c 'EXTRACT_ODB=$(NET_NAMES_ODB) EXTRACT_SPEF=$(ECO3_SPEF) $(openroad_run) flow/extract.tcl'
+
+eco3: $(if $(FLOW_UPSTREAM),eco3_extract)
+	@$(run_stage) --stage $(ECO3_DIR) \
+	  --inputs $(NET_NAMES_ODB) $(ECO3_SPEF) flow/common.tcl flow/eco3.tcl flow/spef_merge.py \
+	  $(SDC_FILE) --vars $(eco3_vars) --outputs $(ECO3_ODB) -- \
+	  sh -c '$(openroad_run) flow/eco3.tcl && rm $(ECO3_DIR)/estimate_*.spef $(ECO3_DIR)/merged_*.spef'
+	@cat $(ECO3_DIR)/eco.txt $(ECO3_DIR)/summary.txt
+
+eco3_route: $(if $(FLOW_UPSTREAM),eco3)
+	@$(run_stage) --stage $(ECO3_ROUTE_DIR) \
+	  --inputs $(ECO3_ODB) $(ECO3_DIR)/touched_nets.txt flow/common.tcl flow/eco3_route.tcl flow/eco3_route.sh \
+	  $(SDC_FILE) --vars $(eco3_route_vars) --outputs $(ECO3_ROUTE_ODB) -- \
+	  sh flow/eco3_route.sh
+	@cat $(ECO3_ROUTE_DIR)/route.txt $(ECO3_ROUTE_DIR)/summary.txt
+
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),net_names)
+final: $(if $(FLOW_UPSTREAM),eco3_route)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(NET_NAMES_ODB) $(NET_NAMES_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --inputs $(ECO3_ROUTE_ODB) $(ECO3_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(NET_NAMES_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(ECO3_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)
