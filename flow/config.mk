@@ -137,5 +137,8 @@ export ECO3_SLEW_LIMIT_PS  = 320
 export ECO3_WIRE_SLEW_PCT  = 85
 export ECO3_WIRE_BUFFER    = BUFx12f_ASAP7_75t_L
 export ECO3_SETUP_ROUNDS   = 3
+# Hold at the ports is repaired as if the budgets' reference register came
+# 12 ps later, for sign-off's own choice of it.
+export ECO3_PORT_HOLD_EXTRA_PS = 12
 export ECO3_REROUTE_NETS   = u_window_tracker/_27384_ u_window_tracker/_30131_
-export ECO3_ROUTE_TRIES    = 2
+export ECO_ROUTE_TRIES     = 2

@@ -567,6 +567,24 @@ for {set round 1} {$round <= $::env(ECO3_SETUP_ROUNDS)} {incr round} {
     $round [worst_slack -max]]
 }
 
+# Sign-off counts the port budgets from the register nearest the mean that
+# it finds, which need not be the one that this session found: on the first
+# try of this round another register, a few ps off at FF, made ten input
+# paths miss hold by 10 ps. The hold repair therefore sees the ports' minimum
+# delays moved by a few ps against hold.
+set extra $::env(ECO3_PORT_HOLD_EXTRA_PS)
+set hold_inputs $budget_inputs
+set hold_outputs $budget_outputs
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend hold_inputs [get_ports "scan_in\[$chain\]"]
+  lappend hold_outputs [get_ports "scan_out\[$chain\]"]
+}
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  set reference $::clock_arrival::chosen($key)
+  set_input_delay -clock clk -reference_pin $reference -min [expr {-$extra}] $hold_inputs
+  set_output_delay -clock clk -reference_pin $reference -min $extra $hold_outputs
+}
+
 # The hold repair sees its own buffers' nets without wires, so each pass is
 # followed by the merged parasitics and a second pass on what they show.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

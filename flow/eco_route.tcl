@@ -1,20 +1,20 @@
-# Walpole-ARQ routing of the third ECO round
+# Walpole-ARQ routing of an ECO round from the third on
 #
 # Only the nets that the round touched lose their wires, so every other net
 # keeps the parasitics that the round timed it on. A detailed route that kept
 # the other wires once stopped on a pin without access on an untouched net
 # (route-01, DRT-1231). The nets and instances that the router's error names
-# are then written out, and flow/eco3_route.sh runs this script again with
+# are then written out, and flow/eco_route.sh runs this script again with
 # their wires destroyed too; after the last try it destroys every signal wire,
 # as the second round did.
 source flow/common.tcl
 
 read_corner_libraries
-read_db $::env(ECO3_DIR)/${design}_repaired.odb
+read_db $::env(ROUTE_ROUND_DIR)/${design}_repaired.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_parasitic_model
-set out_dir $::env(ECO3_ROUTE_DIR)
+set out_dir $::env(ROUTE_DIR)
 set block [ord::get_db_block]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -34,9 +34,9 @@ proc read_names {path} {
   return $names
 }
 
-set reroute [concat [read_names $::env(ECO3_DIR)/touched_nets.txt] [read_names $out_dir/access_nets.txt]]
+set reroute [concat [read_names $::env(ROUTE_ROUND_DIR)/touched_nets.txt] [read_names $out_dir/access_nets.txt]]
 set rerouted 0
-if {$::env(ECO3_ROUTE_ALL)} {
+if {$::env(ROUTE_ALL)} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -60,7 +60,7 @@ if {$::env(ECO3_ROUTE_ALL)} {
     }
   }
 }
-puts "ECO3: $rerouted nets lose their wires"
+puts "ECO route: $rerouted nets lose their wires"
 
 if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITERATION)} message]} {
@@ -85,8 +85,8 @@ if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_re
       }
     }
   }
-  puts "ECO3: detailed route stopped: $message"
-  puts "ECO3: [llength $nets] nets named by the error"
+  puts "ECO route: detailed route stopped: $message"
+  puts "ECO route: [llength $nets] nets named by the error"
   set handle [open $out_dir/access_nets.txt a]
   foreach name [lsort -unique $nets] {
     puts $handle $name
@@ -101,14 +101,14 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-puts "after the third ECO round, on global-route estimates"
+puts "after the ECO round, on global-route estimates"
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $out_dir/timing.txt
 report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
   -digits 1 >> $out_dir/timing.txt
 
 # Nets apart from instance names, as flow/net_names.tcl does for the second
-# round; the names that this round gives its own cells never collide, but
+# round; the names that the rounds give their own cells never collide, but
 # the resizer's might.
 set renamed 0
 foreach net [$block getNets] {
@@ -121,8 +121,8 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-puts "ECO3: $renamed nets renamed"
-write_summary $out_dir/route.txt [list "wires_destroyed $rerouted" "route_all $::env(ECO3_ROUTE_ALL)" \
+puts "ECO route: $renamed nets renamed"
+write_summary $out_dir/route.txt [list "wires_destroyed $rerouted" "route_all $::env(ROUTE_ALL)" \
   "nets_renamed $renamed"]
 write_stage_summary $out_dir/summary.txt
 
