@@ -1206,6 +1206,15 @@ their extraction. The round then:
 - routes in detail only the nets that it touched, so that every other net
   keeps the wires that it was timed on.
 
+The constraints count the port budgets from the register that arrives
+nearest the mean when they are read, and sign-off makes that choice on its
+own database. The third round therefore leaves the clock gate above its own
+choice alone, and repairs hold at the ports as if that register came 12 ps
+later. A fourth round then times the third round's route on its extraction
+with the constraints read afresh and changes data paths only: long wires,
+setup to 15 ps and hold, each on the merged parasitics, and a delay buffer
+beside any endpoint that the hold repair leaves.
+
 Crossings
 ~~~~~~~~~
 

@@ -142,3 +142,15 @@ export ECO3_SETUP_ROUNDS   = 3
 export ECO3_PORT_HOLD_EXTRA_PS = 12
 export ECO3_REROUTE_NETS   = u_window_tracker/_27384_ u_window_tracker/_30131_
 export ECO_ROUTE_TRIES     = 2
+
+# fourth ECO round, on the extraction of the third round's route: data paths
+# only, setup to 15 ps on the merged parasitics in up to three rounds, the
+# same wire split and port hold room as the third round, and delay buffers
+# beside at most 50 endpoints that the hold repair leaves
+export ECO4_SETUP_MARGIN_PS = 15
+export ECO4_SETUP_ROUNDS   = 3
+export ECO4_SLEW_LIMIT_PS  = 320
+export ECO4_WIRE_SLEW_PCT  = 85
+export ECO4_WIRE_BUFFER    = BUFx12f_ASAP7_75t_L
+export ECO4_PORT_HOLD_EXTRA_PS = 12
+export ECO4_HOLD_BUFFERS_MAX = 50

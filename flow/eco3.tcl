@@ -6,7 +6,7 @@
 # tracker's gated branches whose registers miss setup and whose outgoing
 # paths and hold have room, the long wires whose slew breaks the limit, the
 # remaining setup misses and hold. The routing of this round keeps every
-# wire that no edit touches (eco3_route.tcl), so the nets that this script
+# wire that no edit touches (eco_route.tcl), so the nets that this script
 # does not change keep the parasitics that it reads here.
 source flow/common.tcl
 

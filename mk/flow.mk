@@ -47,6 +47,9 @@ export NET_NAMES_DIR  = $(FLOW_BUILD)/net_names
 export ECO3_EXTRACT_DIR = $(FLOW_BUILD)/eco3_extract
 export ECO3_DIR       = $(FLOW_BUILD)/eco3
 export ECO3_ROUTE_DIR = $(FLOW_BUILD)/eco3_route
+export ECO4_EXTRACT_DIR = $(FLOW_BUILD)/eco4_extract
+export ECO4_DIR       = $(FLOW_BUILD)/eco4
+export ECO4_ROUTE_DIR = $(FLOW_BUILD)/eco4_route
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -64,6 +67,9 @@ NET_NAMES_ODB  = $(NET_NAMES_DIR)/$(DESIGN_NAME).odb
 ECO3_SPEF      = $(ECO3_EXTRACT_DIR)/$(DESIGN_NAME).spef
 ECO3_ODB       = $(ECO3_DIR)/$(DESIGN_NAME)_repaired.odb
 ECO3_ROUTE_ODB = $(ECO3_ROUTE_DIR)/$(DESIGN_NAME).odb
+ECO4_SPEF      = $(ECO4_EXTRACT_DIR)/$(DESIGN_NAME).spef
+ECO4_ODB       = $(ECO4_DIR)/$(DESIGN_NAME)_repaired.odb
+ECO4_ROUTE_ODB = $(ECO4_ROUTE_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -94,12 +100,15 @@ eco3_vars = ECO3_PORT_SKEW_PS ECO3_SETUP_MARGIN_PS ECO3_SKEW_HOLD_MARGIN_PS ECO3
   ECO3_SLEW_LIMIT_PS ECO3_WIRE_SLEW_PCT ECO3_WIRE_BUFFER ECO3_SETUP_ROUNDS ECO3_REROUTE_NETS CTS_DELAY_BUF \
   ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+eco4_vars = ECO4_SETUP_MARGIN_PS ECO4_SETUP_ROUNDS ECO4_SLEW_LIMIT_PS ECO4_WIRE_SLEW_PCT ECO4_WIRE_BUFFER \
+  ECO4_PORT_HOLD_EXTRA_PS ECO4_HOLD_BUFFERS_MAX CTS_DELAY_BUF ECO_SLEW_MARGIN_PCT ECO_REPAIR_PASSES HOLD_MARGIN_PS \
+  DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 eco_route_vars = ECO_ROUTE_TRIES DRT_END_ITERATION FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER
 final_vars = GDS_ALLOW_EMPTY
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route net_names eco3_extract eco3 eco3_route final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt eco eco2 eco2_route net_names eco3_extract eco3 eco3_route eco4_extract eco4 eco4_route final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -215,14 +224,35 @@ eco3_route: $(if $(FLOW_UPSTREAM),eco3)
 	  env ROUTE_ROUND_DIR=$(ECO3_DIR) ROUTE_DIR=$(ECO3_ROUTE_DIR) sh flow/eco_route.sh
 	@cat $(ECO3_ROUTE_DIR)/route.txt $(ECO3_ROUTE_DIR)/summary.txt
 
+# a fourth round on the extraction of the third round's route: data paths
+# only, with the constraints read afresh
+eco4_extract: $(if $(FLOW_UPSTREAM),eco3_route)
+	@$(run_stage) --stage $(ECO4_EXTRACT_DIR) \
+	  --inputs $(ECO3_ROUTE_ODB) flow/common.tcl flow/extract.tcl --outputs $(ECO4_SPEF) -- \
+	  sh -c 'EXTRACT_ODB=$(ECO3_ROUTE_ODB) EXTRACT_SPEF=$(ECO4_SPEF) $(openroad_run) flow/extract.tcl'
+
+eco4: $(if $(FLOW_UPSTREAM),eco4_extract)
+	@$(run_stage) --stage $(ECO4_DIR) \
+	  --inputs $(ECO3_ROUTE_ODB) $(ECO4_SPEF) flow/common.tcl flow/eco4.tcl flow/spef_merge.py \
+	  $(SDC_FILE) --vars $(eco4_vars) --outputs $(ECO4_ODB) -- \
+	  sh -c '$(openroad_run) flow/eco4.tcl && rm $(ECO4_DIR)/estimate_*.spef $(ECO4_DIR)/merged_*.spef'
+	@cat $(ECO4_DIR)/eco.txt $(ECO4_DIR)/summary.txt
+
+eco4_route: $(if $(FLOW_UPSTREAM),eco4)
+	@$(run_stage) --stage $(ECO4_ROUTE_DIR) \
+	  --inputs $(ECO4_ODB) $(ECO4_DIR)/touched_nets.txt flow/common.tcl flow/eco_route.tcl flow/eco_route.sh \
+	  $(SDC_FILE) --vars $(eco_route_vars) --outputs $(ECO4_ROUTE_ODB) -- \
+	  env ROUTE_ROUND_DIR=$(ECO4_DIR) ROUTE_DIR=$(ECO4_ROUTE_DIR) sh flow/eco_route.sh
+	@cat $(ECO4_ROUTE_DIR)/route.txt $(ECO4_ROUTE_DIR)/summary.txt
+
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),eco3_route)
+final: $(if $(FLOW_UPSTREAM),eco4_route)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(ECO3_ROUTE_ODB) $(ECO3_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  --inputs $(ECO4_ROUTE_ODB) $(ECO4_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(ECO3_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(ECO4_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)
