@@ -159,3 +159,13 @@ their cells are the netlist plus the buffers that the log reports.
      - 162,009
      - 56.27%
      - flow 4632301 on route-02's databases: shift reset constraints, second ECO round with clock leaves for late port registers
+   * - route-04-merged-parasitics
+     - GDS and sign-off
+     - -38.4
+     - -1,688
+     - +6.1 ps at FF
+     - not reported by the incremental global route
+     - no router marker; none beyond a stock block's in the deck
+     - 164,209
+     - 56.43%
+     - flow 9d160fc on route-03's databases: third and fourth ECO rounds timed on the extraction with the changed nets' estimates merged in, routing only the touched nets

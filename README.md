@@ -9,18 +9,22 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The design is **not signed off**. Run route-03 (RTL commit 2486fa5, flow
-commit 4632301) carried it to a routed, filled GDS with two ECO rounds on
+The design is **not signed off**. Run route-04 (RTL commit 2486fa5, flow
+commit 9d160fc) carried it to a routed, filled GDS with four ECO rounds on
 the routed block, and `signoff run` ran on it in full. The verdict was
-SIGNOFF FAIL: routing failed on four router markers at one M2 spot, whose pending row did not match the items' names when the run started (it does now), and clocks failed only because its clock-slew row had nothing left under it (the row is gone); slack and electrical were open, and every item that missed is a row of `signoff/pending` with its
-figure and reason. `make signoff` has rebuilt the block from a clean checkout
+SIGNOFF FAIL, on two items only: setup at SS missed on 110 paths from input
+ports, and slew on 6 pins. We had taken their pending rows out before the
+run, expecting the fourth round to close them; they are rows of
+`signoff/pending` again, with their figures and reasons. Hold, port skew,
+clock slew, capacitance, routing (no router marker left), DRC, LVS, IR
+drop and the functional checks passed. `make signoff` has rebuilt the block from a clean checkout
 in one go (run rebuild-01, at commit 6ab3b02). The RTL is frozen at commit
 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
-<img src="runs/route-03-second-eco.png" width="240" alt="routed layout">
+<img src="runs/route-04-merged-parasitics.png" width="240" alt="routed layout">
 
-Routed layout of run route-03 (RTL 2486fa5): transmit banks north, receive
+Routed layout of run route-04 (RTL 2486fa5): transmit banks north, receive
 banks south, each in columns around vertical channels, the descriptor macros
 at the east ends, host pins west, line pins east, APB, scan, clocks and resets
 south. The hatching is the M8 and M9 supply mesh.
@@ -29,27 +33,27 @@ south. The hatching is the M8 and M9 supply mesh.
 
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | **-44 ps** after extraction, 37 endpoints, 0.42 ns in all (open; route-02: -71 ps on 152); TT and FF pass | sign-off of route-03, 4632301 |
-| hold, every corner and mode | no negative slack | **-4.7 ps** at FF, 1 endpoint, a scan path (open; route-02: -0.8 ps) | sign-off of route-03, 4632301 |
-| shift mode, reset bound of 943 ps | no negative slack | setup, the reset outputs and recovery pass at every corner since the reset ports count from the port (route-02 with the same constraints: +356, +56 and +673 ps at SS) | sign-off of route-03, 4632301 |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | **-38 ps** after extraction, 110 endpoints, 1.69 ns in all, every one behind an input port (line_rx_data 70, host_tx_tdata and tkeep 17, line_tx_ready 12, host_rx_tready 11); no path between registers misses (open; route-03: -44 ps on 37, mostly in the window tracker); TT and FF pass | sign-off of route-04, 9d160fc |
+| hold, every corner and mode | no negative slack | passes in both modes at SS, TT and FF, worst +6.1 ps at FF (route-03: -4.7 ps at FF) | sign-off of route-04, 9d160fc |
+| shift mode, reset bound of 943 ps | no negative slack | setup, hold, the reset outputs and recovery pass at every corner | sign-off of route-04, 9d160fc |
 | placed setup, the trial-netlist target | no worse than -47 ps | -5.9 ps | route-02, 2486fa5 |
 | throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 | sign-off bench, 2486fa5 |
 | NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 2486fa5 |
-| size | about 50,000 placed cells, 20 macros | **124,672** cells synthesized (within the 1.5 times 100,000 ceiling), 130,252 placed, 162,009 routed; 20 macros | route-03, 2486fa5 |
-| outline | 1.5 times as high as wide, 52% at start | 1.500, 51.96% at floorplan, 56.3% routed | route-03, 2486fa5 |
-| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` on the final database (267 items pass) and `make pin-order` | route-03, 4632301 |
-| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | route-03, 4632301 |
-| SLVT share | at most 35% of cells | 20.7% of placed cells (`make vt-share`) | route-03, 4632301 |
-| cells banned by the kit update | known before the ECO | 0 (`make banned-count`) | route-03, 4632301 |
+| size | about 50,000 placed cells, 20 macros | **124,672** cells synthesized (within the 1.5 times 100,000 ceiling), 130,252 placed, 164,209 routed; 20 macros | route-04, 2486fa5 |
+| outline | 1.5 times as high as wide, 52% at start | 1.500, 51.96% at floorplan, 56.4% routed | route-04, 2486fa5 |
+| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` on the final database (267 items pass) and `make pin-order` | route-04, 9d160fc |
+| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | route-04, 9d160fc |
+| SLVT share | at most 35% of cells | 20.4% of placed cells (`make vt-share`) | route-04, 9d160fc |
+| cells banned by the kit update | known before the ECO | 0 of 164,209 (`make banned-count`) | route-04, 9d160fc |
 | kit update what-if | known before the ECO | -167.1 ps with the platform's RC, -230.1 ps with the update's (2,616 endpoints) | what-if on route-01, 891490c |
-| no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | route-03, 4632301 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off of route-02, 2486fa5 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off of route-02, 2486fa5 |
-| power | at the workload, typical corner | 189.2 mW | sign-off of route-03, 4632301 |
-| static IR drop | 2.5% per rail | 1.51% on VDD and 1.66% on VSS with each bump's 16 um pad feeding its strap; 2.71% on VDD with one point per bump | sign-off of route-03; route-02 before its ECO, 2486fa5 |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | **4 markers** at one M2 spot between two window-tracker nets, a spacing and three end-of-line keep-outs (open); no open, short or wire outside the die; DRC passes (105,450 markers in 16 rules that stock blocks break too, which it does not judge, on 256 windows); LVS passes | sign-off of route-03, 4632301 |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | **60 ps** port skew at SS, 38 of 1,584 port registers over (open; route-02: 127 ps); clock slew within 60 ps at TT on every clock pin (route-02: one pin at 85 ps) | sign-off of route-03, 4632301 |
-| slew, capacitance | Liberty's limits | **39 pins** over the slew limit at SS, 1 over capacitance (open; route-02: 61 and 3) | sign-off of route-03, 4632301 |
+| no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | route-04, 9d160fc |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off of route-04, 9d160fc |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off of route-04, 9d160fc |
+| power | at the workload, typical corner | 189.6 mW | sign-off of route-04, 9d160fc |
+| static IR drop | 2.5% per rail | 1.66% at most with each bump's 16 um pad feeding its strap; 2.71% on VDD with one point per bump | sign-off of route-04; route-02 before its ECO, 2486fa5 |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | pass: no router marker, open, short or wire outside the die (route-03: 4 markers at one M2 spot); DRC passes (106,110 markers in 16 rules that stock blocks break too, which it does not judge, on 256 windows); LVS passes | sign-off of route-04, 9d160fc |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: every port register within 47 ps of the mean at SS, TT and FF (route-03: 38 over, worst 60 ps), clock slew within 60 ps | sign-off of route-04, 9d160fc |
+| slew, capacitance | Liberty's limits | **6 pins** over the slew limit at SS, worst 372 ps, at transmit-buffer drivers whose own output slew is over (open); no capacitance miss (route-03: 39 and 1) | sign-off of route-04, 9d160fc |
 | rebuild from a clean checkout | `make signoff` in one go | flow, sign-off command and own checks ran in one go; SIGNOFF OPEN (26 passed, every miss under a pending row); the figures differ from route-02's, since detailed placement mirrors cells differently from run to run | rebuild-01, 6ab3b02 |
 | ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
 
@@ -85,21 +89,20 @@ every result and is not committed.
 
 ## Sign-off
 
-`signoff run signoff/walpole_arq.toml --record` ran in full on route-03 (RTL
-2486fa5, flow 4632301), side by side with `make -k own-checks`, which is what
-`make signoff` runs one after the other once the GDS is built. It passed 24
-checks, among them parasitics, gatesim, equiv, crossings, drc, lvs, power
-and ir. The verdict was SIGNOFF FAIL: routing failed on four markers at one
-M2 spot, which had a pending row under a name that did not match the items
-(`routing:rules` for `rules/...`; fixed), and clocks failed only because its
-clock-slew row had nothing left under it (removed); the misses of slack and
-electrical are rows of `signoff/pending`.
-The run wrote `runs/signoff.csv`. antenna, frozen, rebuilt, levels and faults
-had nothing to judge (no antenna rules in the kit, nothing frozen, no view
-listed, no hardened block, no fault listed). Our own checks all passed on the
-final database and netlist: the scan shift through all 16 chains, the
-four-state reset on RTL and netlist, the R6 core reset, the bad-input cases,
-the SLVT share, the banned cells and the floorplan and scan check.
+`signoff run signoff/walpole_arq.toml --record` ran in full on route-04 (RTL
+2486fa5, flow 9d160fc), side by side with `make -k own-checks`, which is what
+`make signoff` runs one after the other once the GDS is built. It passed 26
+checks, among them routing, clocks, parasitics, gatesim, equiv, crossings,
+drc, lvs, power and ir.
+The verdict was SIGNOFF FAIL, on setup at SS (110 input-port paths) and on
+slew (6 pins): both rows had been taken out of `signoff/pending` before the
+run and are back in it now. The run wrote `runs/signoff.csv`. antenna,
+frozen, rebuilt, levels and faults had nothing to judge (no antenna rules in
+the kit, nothing frozen, no view listed, no hardened block, no fault listed).
+Our own checks all passed on the final database and netlist: the scan shift
+through all 16 chains, the four-state reset on RTL and netlist, the R6 core
+reset, the bad-input cases, the SLVT share (20.42%), the banned cells (0)
+and the floorplan and scan check (267 items).
 
 `make signoff` also ran from a clean clone of commit 6ab3b02, route-02's flow,
 in one go (`runs/rebuild-01-clean-checkout.rst`): SIGNOFF OPEN with 26 checks
@@ -118,14 +121,23 @@ passed and every miss under a pending row, and our own checks all passed.
 - The back end to a routed, filled GDS: clock trees with cloned clock gates
   and the flops behind each gate balanced by delay buffers, repair after the
   tree at both corners, global and detailed routing on M2 to M7 with every
-  third M7 track left empty, an ECO on the routed block (port buffers, slew,
-  setup and hold on the extracted SPEF, then a full detailed route again),
-  a second ECO round on the extraction of that route (clock leaves for the
-  late port registers, a buffer for the clock pin with too much slew, setup
-  repairs that read the extraction of unchanged nets again after each round,
-  delay buffers on the clock of two registers, hold), fill, GDS through the
-  platform's layer map, and the hand-off views. Each stage saves its database
-  and reruns only when its inputs' content changes.
+  third M7 track left empty, four ECO rounds on the routed block, fill, GDS
+  through the platform's layer map, and the hand-off views. Each stage saves
+  its database and reruns only when its inputs' content changes.
+- The ECO rounds on the routed block: the first repairs on the extraction and
+  routes again in full; the second gives the late port registers leaves of
+  their own; the third and fourth time every change on the extraction with
+  the placement estimate of the changed nets merged in
+  (`flow/spef_merge.py`), because a net estimated alone after the extraction
+  has been read keeps no parasitics, which had misled the first two rounds.
+  The third round moved the late port leaves' feed points, delayed nine of
+  the window tracker's `aligned` gate clones and six of the receive
+  deliverer's, split 164 long wires and repaired; the fourth repairs data
+  paths only. Both route only the nets they touched (`flow/eco_route.tcl`:
+  2,185 and 2,218 nets, about 25 minutes a stage against 62 for a full
+  route, no router violation).
+- Hold in every mode and corner, port skew and clock slew, capacitance,
+  routing, DRC, LVS and static IR drop pass at sign-off (route-04).
 - `make signoff` from a clean checkout in one go (rebuild-01, commit
   6ab3b02): the flow, the sign-off command in full and our own checks, with no
   hand step (`runs/rebuild-01-clean-checkout.rst`).
@@ -149,36 +161,29 @@ passed and every miss under a pending row, and our own checks all passed.
 
 Every sign-off item that fails is a row of `signoff/pending`. In short:
 
-- Setup at SS in functional mode: -44 ps on 37 endpoints (route-03), the
-  worst in the window tracker's rotation into `aligned`. The cause of the gap
-  between the ECO's estimates and sign-off is known: the resizer times the
-  nets of the cells that it resizes or inserts on placement estimates, which
-  read faster than the routed wires that those nets keep. The second round
-  reads the extraction again after each repair, which took its own figure
-  from -71 to -27.5 ps before routing; routed, sign-off reads -44 ps. Next:
-  useful skew at the `aligned` registers and a repair that times changed
-  nets on global routes.
-- Hold: one scan path at -4.7 ps at FF, which the second round had left at
-  +10 ps on estimates before routing.
-- Slew and capacitance: 39 pins over the slew limit at SS, the worst at the
-  inputs of the transmit buffer's long-wire repeaters (487 ps at `wire587`,
-  479 ps at `wire600`), which neither round's repair mended, and 1 pin over
-  capacitance by 0.23 fF.
-- Port skew: 38 port registers more than 47 ps from the clk mean, worst
-  60 ps (route-02: 127 ps). The second round gave them leaves of their own
-  fed from earlier in the tree; on clock-wire estimates they came within
-  21 ps of the mean, and routed they came 40 to 60 ps later than that. The
-  next round moves the feed points on the extraction.
-- Routing: the second round's detailed route stopped at its tenth iteration
-  with four markers at one spot on M2 between two window-tracker nets. A
-  stage that routes the nets in the router's report again is next.
+- Setup at SS in functional mode: -38 ps on 110 endpoints (route-04), every
+  one behind an input port (`line_rx_data`, `host_tx_tdata` and `tkeep`,
+  `line_tx_ready`, `host_rx_tready`); no path between registers misses.
+  The constraints count the port budgets from the register that arrives
+  nearest the clock's mean when they are read. Sign-off loads one corner at
+  a time and picks that register at each, while the ECO sessions load both
+  corners and picked another, so the rounds saw these paths with more room
+  than sign-off, and the fourth round's port hold repair, which assumed the
+  reference 12 ps later, added delay buffers on them. Next: time the ports
+  in the ECO rounds from sign-off's own choice at each corner and take out
+  the surplus hold buffers on those inputs.
+- Slew: 6 pins over the 320 ps limit at SS, worst 372 ps, at the outputs of
+  transmit-buffer drivers whose own slew is over and at the inputs of the
+  buffers that split their wires halfway. Next: a buffer beside the driver
+  for such nets.
 - `make signoff` rebuilds the block, but not bit for bit: with the same
   inputs, command and thread count, detailed placement mirrors a few cells
   differently from run to run, so every stage from the repair after the tree
   on differs, and rebuild-01's setup after routing read -58.5 ps where
   route-02's read -71.4 ps. Route-03's second ECO round ran on route-02's own
-  databases; a rebuild of commit 4632301 would run it on its own.
-- Size: 162,009 cells against about 50,000 planned. The window tracker alone
+  databases, and route-04's third and fourth rounds ran on route-03's; a
+  rebuild of commit 9d160fc would run every round on its own databases.
+- Size: 164,209 cells against about 50,000 planned. The window tracker alone
   is about 50,000 cells at 512 blocks, every scan flop needs an inverter
   because the only scan flop has an inverted output, and 21,554 hold buffers
   went in after the tree, 15,400 of them in the repair with the test controls
@@ -186,8 +191,8 @@ Every sign-off item that fails is a row of `signoff/pending`. In short:
   the tree should remove many of those; it has not been tried.
 - Apart from the port registers, the flops on the late leaves of the ungated
   tree's west branch still arrive 110 to 130 ps after the mean (route-02's
-  extraction); the second ECO round moved only the port registers, since
-  moving the branch took setup from the others.
+  extraction); the ECO rounds moved only the port registers and delayed the
+  gated branches whose setup wanted it.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
   depends on the chip's bumps having pads of at least 16 um over the M9
   straps, as the integration notes ask.
