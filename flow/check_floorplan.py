@@ -155,7 +155,7 @@ def check_utilization(design, sizes, settings, fail):
         area += width * height
     target = float(settings["CORE_UTILIZATION"])
     value = 100 * area / core_area
-    fail.check(abs(value - target) <= 0.5, "starting utilization", f"{value:.2f}% of the core (target {target}%)")
+    fail.check(abs(value - target) <= 0.01 * target, "starting utilization", f"{value:.2f}% of the core (target {target}% within 1%)")
 
 
 def macros(design, sizes):

@@ -32,9 +32,12 @@ export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
+# Outline fixed at RTL freeze: 124,727 um2 of die, 1.5 times as high as wide,
+# 51.96% starting utilization of the frozen netlist (limit 52%, within 1%).
+export DIE_AREA         = 0 0 288.360 432.540
+export CORE_AREA        = 2.160 2.160 286.200 430.380
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN_UM   = 2.16
 export MACRO_HALO_UM    = 2.0
 export CHANNEL_WIDTH_UM = 20.0
 export M7_RESERVED_EVERY = 3

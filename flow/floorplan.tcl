@@ -30,27 +30,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is 1.5 times as high as wide and the core holds cells and macros at
-# the starting utilization. Widths step by four sites so that both sides stay
-# on the manufacturing grid.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set margin $::env(CORE_MARGIN_UM)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set width_step 0.216
-set die_width [expr {$width_step * ceil(sqrt($core_target / $aspect) / $width_step)}]
-while {($die_width - 2 * $margin) * ($aspect * $die_width - 2 * $margin) < $core_target} {
-  set die_width [expr {$die_width + $width_step}]
-}
-set die_height [expr {$aspect * $die_width}]
-set row_height 0.27
-set core_height [expr {$row_height * round(($die_height - 2 * $margin) / $row_height)}]
-set core_bottom [expr {($die_height - $core_height) / 2}]
-set core_top [expr {$core_bottom + $core_height}]
-set core_left $margin
-set core_right [expr {$die_width - $margin}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top] -site $::env(PLACE_SITE)
+# The outline went to the chip's top level with the pin order at RTL freeze,
+# so it is a fixed setting now. It was drawn 1.5 times as high as wide at
+# 52% starting utilization of the frozen netlist.
+lassign $::env(DIE_AREA) - - die_width die_height
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_height [expr {$core_top - $core_bottom}]
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 puts [format "outline %.3f x %.3f um, cells %.0f um2, macros %.0f um2" \
   $die_width $die_height $cell_area $macro_area]
