@@ -104,6 +104,105 @@ cycles cover both steps. The APB side itself needs only one ``pclk`` edge inside
 reset, and bench runs that swept the reset length passed down to 6 ns, so
 40 ns has ample margin.
 
+Planned size
+~~~~~~~~~~~~
+
+At 512 blocks the block has the 20 macros and about 125,000 standard cells
+after synthesis, about 130,000 after placement and about 164,000 after routing.
+On the frozen RTL (commit 2486fa5) run route-02 placed 130,252 cells and run
+route-04 (flow 9d160fc) routed 164,209. The Walpole-ARQ requirements estimated
+about 50,000 placed cells. That target is missed, and the design is neither
+padded nor cut to meet it. The depth of 512 gives the eight-bank buffers and
+the 20 macros, and 384, the smallest allowed depth, would remove about 17,000
+cells by proportion from the units whose size follows the depth, which still
+leaves more than 100,000.
+
+The frozen RTL synthesizes to 124,672 cells in the count of Yosys, which
+includes the 20 macros. The counts below are from the synthesis of run
+route-01, which runs route-02 to route-04 kept unchanged, beside those of the
+first synthesis (run synth-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - first synthesis (cells)
+   * - ``arq_window_tracker``
+     - 52,336
+     - 5,651
+     - 44,935
+   * - ``arq_tx_segmenter``
+     - 12,757
+     - 2,101
+     - 12,253
+   * - ``arq_rx_checker``
+     - 9,118
+     - 1,082
+     - 7,990
+   * - ``arq_ctrl_builder``
+     - 8,782
+     - 2,025
+     - 8,689
+   * - ``arq_rx_deliver``
+     - 8,714
+     - 1,542
+     - 13,234
+   * - ``arq_slot_arbiter``
+     - 7,950
+     - 2,711
+     - 8,649
+   * - ``arq_tx_buffer`` (10 macros included)
+     - 6,692
+     - 1,227
+     - 5,584
+   * - ``arq_rx_buffer`` (10 macros included)
+     - 6,548
+     - 872
+     - 6,516
+   * - ``arq_rx_tracker``
+     - 5,546
+     - 757
+     - 5,468
+   * - ``arq_apb_regs``
+     - 3,529
+     - 627
+     - 3,529
+   * - ``arq_counters``
+     - 2,659
+     - 429
+     - 2,659
+   * - ``walpole_arq`` top level
+     - 41
+     - 9
+     -
+   * - total
+     - 124,672
+     - 19,033
+     - 119,546
+
+The window tracker alone had 44,935 cells in the first synthesis, 2.5 times its
+planned 18,000. It is one of the three units whose size follows the depth, with
+the receive tracker and the control builder, and the three hold 66,664 cells at
+freeze, about 130 per block of window. The second cause is the scan flop. The
+floorplan stage replaces each flop outside the reset synchronizers by an
+SDFHx1, and the rising-edge scan flops of ASAP7 (SDFHx1 to SDFHx4) have an
+inverted output only. Synthesis therefore maps the flops to DFFHQNx1, which has
+the same inverted output, and an inverter follows a flop wherever the logic
+needs the true value. The unit boundaries keep ABC from absorbing many of these
+inverters, and the frozen netlist has 15,719 inverters for its 19,033 flops.
+
+The back end adds about 40,000 cells, almost all of them buffers and the
+clock tree. Route-04 keeps the placement and clock tree of route-02, in which
+placement added 5,618 buffers and the repair after the clock tree added 21,554
+hold buffers. Of those, 15,400 came from the repair with the test controls
+free, which sees the shift paths of the scan chains, and 6,154 from the
+functional repair that follows it. The clock tree, with its cloned gates and
+358 delay buffers, makes up most of the other 4,800 cells of that step. The
+four ECO rounds on the routed block then add about 7,500 cells, a few hundred
+hold buffers among them.
+
 Block format
 ------------
 

@@ -2,9 +2,18 @@ Runs
 ====
 
 Hold, overflow and DRC are empty for runs that stopped before the clock tree
-and routing stages. Cells count placed standard cells without taps, and utilization counts cells,
-taps and macros over the core. Runs that were stopped have no final report, so
-their cells are the netlist plus the buffers that the log reports.
+and routing stages. Cells count placed standard cells without taps, and
+utilization counts cells, taps and macros over the core. Runs that were stopped
+have no final report, so their cells are the netlist plus the buffers that the
+log reports.
+
+Cell area is the area of the standard cells and taps, without fill, decaps and
+macros, as the summary of the run's last stage that changed cells counts it. It
+is therefore the part of the utilization that is not macros. Route-04's
+sign-off leaves the taps out and reads 22,135 um2 for the same database. For
+synth-01 the area is the one that Yosys gives for the netlist, without taps and
+before the scan flops replace the flops. The column is empty for runs that left
+no summary.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +26,7 @@ their cells are the netlist plus the buffers that the log reports.
      - overflow
      - DRC
      - cells
+     - cell area (um2)
      - utilization
      - what changed
    * - synth-01-first-real
@@ -27,6 +37,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 119,546
+     - 14,746
      -
      - first synthesis of the full RTL, arrays kept as registers
    * - place-01-timing-driven
@@ -38,6 +49,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      - 134,000
      -
+     -
      - timing-driven placement, receive units stand-ins
    * - place-02-first-real
      - setup repair (stopped)
@@ -47,6 +59,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 121,082
+     -
      -
      - routability-driven placement, open-ended setup repair
    * - place-03-array-west
@@ -58,6 +71,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      - 121,040
      -
+     -
      - array moved west, setup repair bounded
    * - place-04-columns
      - placement
@@ -67,6 +81,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 121,332
+     -
      - 53.17%
      - scan chains in columns, wider legalizer reach
    * - place-05-registered-verdict
@@ -77,6 +92,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 123,607
+     - 17,740.8
      - 53.29%
      - RTL 0464f7f: registered CRC verdict, precomputed tracker masks, write credits, registered reset copy
    * - place-06-unit-resets
@@ -87,6 +103,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 124,402
+     - 17,826.7
      - 53.32%
      - RTL 5d44864: a reset register per unit, a port reset synchronizer per long edge
    * - place-07-scan-recheck
@@ -97,6 +114,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 128,757
+     - 18,296.3
      - 53.34%
      - RTL 71bf91c: scan recheck from leaf lookups, registered resync arm, local beat-2 enable
    * - place-08-onehot-rotation
@@ -107,6 +125,7 @@ their cells are the netlist plus the buffers that the log reports.
      -
      -
      - 128,604
+     - 18,509.8
      - 53.29%
      - RTL 905d0be: bitmap rotation from pre-decoded one-hot selects
    * - cts-01-trial-trees
@@ -117,6 +136,7 @@ their cells are the netlist plus the buffers that the log reports.
      - 0
      -
      - 160,527
+     - 22,073.7
      - 56.23%
      - on place-08: gate cloning, SRAM clock placement, gate clusters (trial 2 of three)
    * - route-01-first-pass
@@ -127,6 +147,7 @@ their cells are the netlist plus the buffers that the log reports.
      - 0
      - 0 router markers; 519 deck markers beyond a stock block's
      - 156,652
+     - 22,018.2
      - 56.00%
      - RTL 2486fa5 (frozen), flow f5ff00f: the first pass to GDS
    * - route-02-balanced-tree-eco
@@ -137,6 +158,7 @@ their cells are the netlist plus the buffers that the log reports.
      - 0
      - 0 router markers; none beyond a stock block's
      - 161,230
+     - 22,260.5
      - 56.20%
      - flow 5f9479b: six-row grid stacks and 10.8 um mesh, balanced flops, ECO on the routed block
    * - rebuild-01-clean-checkout
@@ -147,6 +169,7 @@ their cells are the netlist plus the buffers that the log reports.
      - 0
      - 0 router markers; none beyond a stock block's
      - 161,685
+     - 22,295.3
      - 56.23%
      - ``make signoff`` from a clean clone of 6ab3b02 (route-02's flow), in one go
    * - route-03-second-eco
@@ -157,6 +180,7 @@ their cells are the netlist plus the buffers that the log reports.
      - not reported by the incremental global route
      - 4 router markers at one M2 spot; none beyond a stock block's in the deck
      - 162,009
+     - 22,353.4
      - 56.27%
      - flow 4632301 on route-02's databases: shift reset constraints, second ECO round with clock leaves for late port registers
    * - route-04-merged-parasitics
@@ -167,5 +191,6 @@ their cells are the netlist plus the buffers that the log reports.
      - not reported by the incremental global route
      - no router marker; none beyond a stock block's in the deck
      - 164,209
+     - 22,549.6
      - 56.43%
      - flow 9d160fc on route-03's databases: third and fourth ECO rounds timed on the extraction with the changed nets' estimates merged in, routing only the touched nets
