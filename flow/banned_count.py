@@ -33,9 +33,27 @@ def count_masters(path, macros):
     return masters, problems
 
 
+def count_census(path):
+    masters = Counter()
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3 or not fields[2].isdigit():
+            problems.append(f"unreadable census line {number} '{line.strip()[:60]}'")
+        elif fields[1] != "BLOCK":
+            masters[fields[0]] += int(fields[2])
+    if not masters:
+        problems.append(f"{path} lists no standard cell")
+    return masters, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--def", dest="def_path")
+    source.add_argument("--census", help="master census of a database from flow/whatif_rc.tcl")
     parser.add_argument("--banned", required=True, help="banned_cells.txt from flow/kit_update.py")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--change-limit-pct", type=float, default=5.0)
@@ -44,7 +62,10 @@ def main():
     args = parser.parse_args()
 
     banned, odd = read_banned(args.banned)
-    masters, problems = count_masters(args.def_path, set(args.macros))
+    if args.census:
+        masters, problems = count_census(args.census)
+    else:
+        masters, problems = count_masters(args.def_path, set(args.macros))
     problems += [f"{name} in {args.banned} is not an ASAP7 cell name" for name in odd]
     if not banned:
         problems.append(f"{args.banned} is empty")
@@ -53,7 +74,8 @@ def main():
     total = sum(used.values())
     share = 100 * total / max(cells, 1)
 
-    lines = [f"DEF {args.def_path}", f"banned list {args.banned} ({len(banned)} masters)", ""]
+    source = f"census {args.census}" if args.census else f"DEF {args.def_path}"
+    lines = [source, f"banned list {args.banned} ({len(banned)} masters)", ""]
     lines += [f"{count:7d}  {master}" for master, count in sorted(used.items(), key=lambda item: (-item[1], item[0]))]
     lines += ["", f"banned cells {total} in {len(used)} masters, {share:.2f}% of {cells} standard cells"]
     lines += [f"unparsed: {problem}" for problem in problems[:10]]
