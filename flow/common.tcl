@@ -57,13 +57,93 @@ proc read_constraints {path} {
       return $found
     } $query]
   }
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::recorded_$command
+    proc ::$command {args} [format {
+      lappend ::port_delay_calls [list %1$s $args]
+      return [::recorded_%1$s {*}$args]
+    } $command]
+  }
+  set ::port_delay_calls {}
   set failed [catch {read_sdc $path} message]
   foreach query $queries {
     rename ::$query {}
     rename ::unchecked_$query ::$query
   }
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::recorded_$command ::$command
+  }
   if {$failed} {
     error "$path: $message"
+  }
+}
+
+# Port budgets as sign-off counts them
+# The constraints count the port budgets from the register nearest the mean
+# clock arrival. With both corners loaded that is one register for both,
+# while sign-off loads one corner at a time and takes the nearest at each.
+# We shift every maximum delay by the gap at SS between the two choices and
+# every minimum delay by the gap at FF, so that setup at SS and hold at FF see
+# the budgets that sign-off will. Call it once parasitics are loaded.
+proc align_port_references {} {
+  set offsets [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock
+    set chosen $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set nearest [dict create]
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name]} {
+        continue
+      }
+      dict for {corner time} [dict get $rising $name] {
+        set off [expr {abs($time - [dict get $means $corner])}]
+        if {![dict exists $nearest $corner] || $off < [lindex [dict get $nearest $corner] 0]} {
+          dict set nearest $corner [list $off $pin]
+        }
+      }
+    }
+    # Setup sees the late arrival at the reference and hold the early one.
+    foreach {corner side} {slow max fast min} {
+      set pin [lindex [dict get $nearest $corner] 1]
+      set label [sta::get_full_name $pin]
+      set key [list $name $corner rise]
+      set time [dict get [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] $key]
+      set chosen_time [dict get [::clock_arrival::edges [lindex [$chosen vertices] 0] rise $side] $key]
+      set shift [sta::time_sta_ui [expr {$time - $chosen_time}]]
+      dict set offsets $chosen $side $shift
+      puts [format "port budgets of %s at %s: %s, %+.1f from %s" $name $corner $label \
+        $shift [sta::get_full_name $chosen]]
+    }
+  }
+
+  foreach call $::port_delay_calls {
+    lassign $call command arguments
+    set reference [lindex $arguments [expr {[lsearch -exact $arguments -reference_pin] + 1}]]
+    if {[lsearch -exact $arguments -reference_pin] < 0 || ![dict exists $offsets $reference]} {
+      continue
+    }
+    set sides {}
+    foreach side {max min} {
+      if {[lsearch -exact $arguments -$side] >= 0} {
+        lappend sides $side
+      }
+    }
+    if {![llength $sides]} {
+      set sides {max min}
+    }
+    set flags [lsearch -all -inline -not -regexp [lrange $arguments 0 end-2] {^-(max|min)$}]
+    set delay [lindex $arguments end-1]
+    set ports [lindex $arguments end]
+    foreach side $sides {
+      set shift [dict get $offsets $reference $side]
+      if {$command eq "set_output_delay"} {
+        set shift [expr {-$shift}]
+      }
+      $command {*}$flags -$side [expr {$delay + $shift}] $ports
+    }
   }
 }
 

@@ -75,6 +75,13 @@ export CTS_DELAY_BUF_PS = 15
 export CTS_BALANCE_PS   = 12
 export CTS_BALANCE_TARGET_PCT = 75
 export CTS_BALANCE_ROUNDS = 8
+# Port registers are kept within 20 ps of the mean at SS and FF on the
+# placement estimate, so that routing has room under sign-off's 47 ps.
+export CTS_PORT_SKEW_PS = 20
+export CTS_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# Scan chains are reordered by clock leaf after the tree. Branches within
+# 1 ps of the latest one left count as equal and the nearest is taken.
+export SCAN_REORDER_TOLERANCE_PS = 1
 export CTS_REPAIR_TNS_PCT = 100
 export CTS_REPAIR_PASSES = 10
 export HOLD_MARGIN_PS   = 10
@@ -93,67 +100,27 @@ export FILL_CELLS       = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER
                           DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY  = fakeram.*
 
-# ECO on the routed database
-export ECO_SLEW_MARGIN_PCT = 10
-export ECO_REPAIR_PASSES = 10
-export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
-
-# second ECO round, on the extraction of the first round's route
-# Port registers within 40 ps of the clock mean at SS (sign-off's bound is
-# 47 ps; 180 gated port registers of the transmit segmenter sit at 34 to 38
-# ps on route-02 and stay where they are), clock
-# pins under 55 ps of slew at SS (sign-off's 60 ps at TT read 85 where SS
-# read 89). Setup is repaired to 30 ps on the resizer's estimates, in up to
-# four rounds: on route-02 each round's estimate read 27 to 38 ps better than
-# the extraction of the unchanged nets after it (eco2 with 10 ps and three
-# rounds: -17, -7 and +9 ps estimated; -49, -35 and -30 ps read).
-export ECO2_PORT_SKEW_PS   = 40
-export ECO2_CLOCK_SLEW_PS  = 55
-export ECO2_LEAF_RADIUS_UM = 40
-export ECO2_LEAF_FANOUT    = 24
-export ECO2_LEAF_BUFFER    = BUFx12f_ASAP7_75t_L
-export ECO2_LEAF_REPEATER  = BUFx12f_ASAP7_75t_L
-export ECO2_SETUP_MARGIN_PS = 30
-export ECO2_SETUP_ROUNDS   = 4
-# useful skew: delay buffers of about 18 ps at SS (route-02's clkdelay
-# cells), at most four on one clock pin
-export ECO2_SKEW_STEP_PS   = 18
-export ECO2_SKEW_MAX_BUFFERS = 4
-
-# third ECO round, on the extraction of the second round's route
-# Port register leaves of the second round move when over 40 ps from the
-# mean, in up to four tries. Gated branches whose registers miss setup get
-# up to five delay buffers (a BUFx2 in a chain: 17 ps at SS, taken as 11 ps
-# at FF, which is more than it gives, so that hold keeps its margin), aiming
-# at 25 ps of setup, and keeping 15 ps of data hold and 25 ps on the
-# registers' outgoing paths. Wires are split where a
-# load reads over 85% of the 320 ps slew limit on the extraction. The two
-# nets of route-03's router markers are routed again.
-export ECO3_PORT_SKEW_PS   = 40
-export ECO3_SETUP_MARGIN_PS = 25
-export ECO3_SKEW_HOLD_MARGIN_PS = 15
-export ECO3_SKEW_MAX_BUFFERS = 5
-export ECO3_DELAY_STEP_PS  = 17
-export ECO3_DELAY_STEP_FAST_PS = 11
-export ECO3_FEED_TRIES     = 4
-export ECO3_SLEW_LIMIT_PS  = 320
-export ECO3_WIRE_SLEW_PCT  = 85
-export ECO3_WIRE_BUFFER    = BUFx12f_ASAP7_75t_L
-export ECO3_SETUP_ROUNDS   = 3
-# Hold at the ports is repaired as if the budgets' reference register came
-# 12 ps later, for sign-off's own choice of it.
-export ECO3_PORT_HOLD_EXTRA_PS = 12
-export ECO3_REROUTE_NETS   = u_window_tracker/_27384_ u_window_tracker/_30131_
-export ECO_ROUTE_TRIES     = 2
-
-# fourth ECO round, on the extraction of the third round's route: data paths
-# only, setup to 15 ps on the merged parasitics in up to three rounds, the
-# same wire split and port hold room as the third round, and delay buffers
-# beside at most 50 endpoints that the hold repair leaves
-export ECO4_SETUP_MARGIN_PS = 15
-export ECO4_SETUP_ROUNDS   = 3
-export ECO4_SLEW_LIMIT_PS  = 320
-export ECO4_WIRE_SLEW_PCT  = 85
-export ECO4_WIRE_BUFFER    = BUFx12f_ASAP7_75t_L
-export ECO4_PORT_HOLD_EXTRA_PS = 12
-export ECO4_HOLD_BUFFERS_MAX = 50
+# repair after routing
+# Rounds stop once the extraction shows setup of at least 3 ps, hold of at
+# least 1 ps in both test control states and no slew miss. Loads over 85% of
+# the 320 ps slew limit get a buffer beside their driver. Setup is repaired
+# to 10 ps and hold to 4 ps on the merged parasitics, since each round's
+# estimates of its own nets read 4 to 15 ps pessimistic on route-04.
+export POST_ROUTE_ROUNDS    = 3
+export POST_CLEAN_SETUP_PS  = 3
+export POST_CLEAN_HOLD_PS   = 1
+export POST_SLEW_LIMIT_PS   = 320
+export POST_WIRE_SLEW_PCT   = 85
+export POST_WIRE_BUFFER     = BUFx12f_ASAP7_75t_L
+export POST_SLEW_MARGIN_PCT = 15
+export POST_SETUP_MARGIN_PS = 10
+export POST_SETUP_ROUNDS    = 3
+export POST_REPAIR_PASSES   = 10
+export POST_HOLD_MARGIN_PS  = 4
+# A hold buffer's delay at FF is taken as 45% of its delay at SS (BUFx2 on
+# route-04: 33 ps at SS, 12 to 14 ps at FF), and the 1000 worst setup paths
+# are searched for surplus ones.
+export POST_HOLD_FAST_PCT   = 45
+export POST_SURPLUS_PATHS   = 1000
+export POST_HOLD_BUFFERS_MAX = 50
+export ECO_ROUTE_TRIES      = 2

@@ -247,6 +247,10 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   detailed_placement -max_displacement {2000 400}
 }
 lappend report "$delays delay buffers"
+
+source flow/cts_ports.tcl
+lappend report {*}$port_report
+detailed_placement -max_displacement {2000 400}
 global_connect
 
 # SRAM clock arrival

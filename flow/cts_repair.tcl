@@ -11,7 +11,11 @@ set_parasitic_model
 apply_dont_use
 set out_dir $::env(CTS_REPAIR_DIR)
 
+set block [ord::get_db_block]
+source flow/scan_reorder.tcl
+
 estimate_parasitics -placement
+align_port_references
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
@@ -26,7 +30,6 @@ set_test_controls func
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -16,6 +16,20 @@ detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_st
 # second routing.
 write_db $out_dir/${design}_routed.odb
 
+# A SPEF lists nets and instances in one name map, and the sign-off timer
+# reads the parasitics of a net that shares an instance's name as partial, so
+# such a net takes the suffix _net. No wire changes.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net ${name}_net exists already"
+    }
+    $net rename ${name}_net
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

@@ -1,12 +1,11 @@
-# Walpole-ARQ routing of an ECO round from the third on
+# Walpole-ARQ routing of a repair round's touched nets
 #
 # Only the nets that the round touched lose their wires, so every other net
 # keeps the parasitics that the round timed it on. A detailed route that kept
 # the other wires once stopped on a pin without access on an untouched net
 # (route-01, DRT-1231). The nets and instances that the router's error names
 # are then written out, and flow/eco_route.sh runs this script again with
-# their wires destroyed too; after the last try it destroys every signal wire,
-# as the second round did.
+# their wires destroyed too; after the last try it destroys every signal wire.
 source flow/common.tcl
 
 read_corner_libraries
@@ -107,9 +106,8 @@ report_checks -path_delay max -group_path_count 5 -corner slow -format full_cloc
 report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
   -digits 1 >> $out_dir/timing.txt
 
-# Nets apart from instance names, as flow/net_names.tcl does for the second
-# round; the names that the rounds give their own cells never collide, but
-# the resizer's might.
+# Nets apart from instance names, as after detailed routing; the names that
+# the rounds give their own cells never collide, but the resizer's might.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -30,6 +30,7 @@ pin_access
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
+align_port_references
 report_tns -digits 1
 report_worst_slack -min -digits 1
 

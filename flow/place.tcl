@@ -50,7 +50,6 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 # Repair buffers on long nets can land over a macro, 40 um from the nearest
 # row, beyond the legalizer's default reach (DPL-0036 on 52 cells).
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 GATE_DIR := build/gate
 GATE_ODB ?= $(FINAL_ODB)
-GATE_STITCH ?= $(GLOBAL_DIR)/scan_chains.txt
+GATE_STITCH ?= $(CTS_REPAIR_DIR)/scan_chains.txt
 GATE_NETLIST ?= $(GATE_DIR)/netlist/walpole_arq.v
 GATE_TIMEOUT ?= 3600
 GATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

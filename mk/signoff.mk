@@ -13,7 +13,8 @@ signoff-only:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: gate-scan gate-reset gate-r6 gate-tests vt-share banned-count report-tests
+own-checks: gate-scan gate-reset gate-r6 gate-tests vt-share banned-count report-tests kit-update-tests \
+  formal formal-tests
 	$(MAKE) check-flow CHECK_STAGE_DIR=$(FINAL_DIR)
 
 # feed points of the supply nets for the drop check, written from the
