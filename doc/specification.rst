@@ -1243,76 +1243,79 @@ steps go beyond the stock tree builder.
   banks share, so the banks ended 740 to 780 ps against a mean of 696 ps and
   flops below them near 900 ps, and the step was dropped.
 
+- Port registers, the registers that a host, line or fade port reaches, must
+  stay within 5% of the period (47 ps) of the mean arrival at every corner,
+  and the port budgets count from that mean. After the balancing, a group of
+  port registers on one leaf that arrives more than 20 ps from the mean at SS
+  or FF gets a leaf buffer of its own at its centre, fed from higher up the
+  chain above its old leaf, one level at a time, with a repeater halfway
+  where the feed is over 60 um away and, between two levels, delay buffers
+  behind the earlier one. Each choice is timed at both corners before it is
+  kept. On route-02's tree 41 port registers of the segmenter and the
+  deliver unit on the west strip arrived up to 115 ps late, because their
+  leaves hang on 70 um wires from the tree, and the step brought every group
+  within 17 ps at SS and FF.
+
 The timing repair after the tree reads the constraints again with the tree
-built, so that the port budgets count from its mean arrival, and repairs hold
-at both corners with ``scan_en`` and ``test_mode`` free, so that the chains'
-paths get their hold repair too.
+built, so that the port budgets count from its mean arrival. Before it
+repairs, the scan chains are stitched again by clock leaf
+(``flow/scan_reorder.tcl``). The chains were stitched by location before the
+tree, so that neighbours on one chain sat on branches up to 200 ps apart and
+the shift paths between them wanted hold buffers. The new order walks each
+domain's tree depth first, latest branch first, takes each leaf's flops as a
+short path, and cuts the walk into chains of equal length that start and end
+on the flops nearest their ports. The repair then works on setup at SS and on
+hold at both corners with ``scan_en`` and ``test_mode`` free, so that the
+chains' paths get their hold repair too. With the new order the repair
+inserted 9,541 hold buffers where route-02's had inserted 21,554 (run
+route-05).
 
-The routed block gets one more repair, because the wires of detailed routing
-add slew and hold misses that placement and global-route estimates do not
-show. That stage extracts the routed block, times it with the extracted
-parasitics, puts a buffer behind every input port and ahead of every output
-port, repairs slew, capacitance and setup with the test controls free and
-hold at both corners, and then routes the block again in detail from the
-updated global routes. With the test controls free the setup repair also sees
-the shift mode's reset bypass, whose paths from ``rst_n`` and ``presetn`` keep
-the 943 ps bound.
+Port budgets as sign-off sees them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second round then starts from the rerouted block and its own extraction,
-because the first round's estimate and sign-off parted by 50 ps on route-02.
-The cause was the resizer's own bookkeeping: it times the nets of every cell
-that it resizes on placement estimates, which read faster than their routed
-wires. The second round therefore reads the extraction of every net whose
-pins are unchanged again after each setup repair, up to three times, and
-repairs again on what it shows. Before the repairs it edits the clock:
+The constraints count the port budgets from the register nearest the mean
+clock arrival. Sign-off loads one corner at a time and takes the nearest
+register at each, while the flow's sessions load SS and FF together, and
+with both loaded the register nearest the mean at both is a third one. On
+route-04 that register's clock came 36 ps before sign-off's at SS and 27 ps
+before it at FF, so the old repair rounds saw the port paths with that much
+more setup and less hold than sign-off, and filled the inputs with hold
+buffers that then cost setup (ten of them ahead of
+``u_rx_checker/beat_low_copy[84]``). Every repair session therefore finds
+sign-off's register at each corner and shifts the maximum delays by the
+difference of the late arrivals at SS and the minimum delays by that of the
+early arrivals at FF (``align_port_references`` in ``flow/common.tcl``). With
+it the repair session read route-04 at exactly sign-off's figures: -38.4 ps
+and -1,688 ps of setup at SS, +6.1 ps of hold at FF.
 
-- A port register that arrives more than 40 ps from the clk mean (sign-off
-  allows 47) gets a leaf of its own, a buffer beside it and a repeater midway,
-  fed from the point of its buffer chain whose arrival brings it nearest the
-  mean. Each point is tried with the clock-wire estimate, which read within
-  3 ps of the extraction on route-02's long tree wires. The other registers of
-  the late leaves stay where they are: moving a whole late branch earlier took
-  125 ps from the setup of the registers below it in a trial.
-- A clock pin with more than 55 ps of slew at SS moves to a nearby leaf that
-  arrives within 40 ps of it, or else gets a buffer beside its driver.
-- After the setup repair, a register that still misses setup, whose own
-  outgoing paths and hold have room, gets its clock later by up to four delay
-  buffers beside it. Port registers keep their clock.
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
 
-The second round's figures were still off, for a reason that we found only
-afterwards: the timer keeps one set of parasitics a corner, and once the
-extraction has been read, a net that is estimated alone keeps none, so the
-wires of every net that an edit or a repair had changed read as free. Its
-port leaves came 40 to 60 ps later than it had judged. The third round
-therefore writes the placement estimate of every net to a SPEF and merges the
-changed nets of it into the extraction (``flow/spef_merge.py``), so that each
+The wires of detailed routing add slew and hold misses that placement and
+global-route estimates do not show, so the routed block gets repair rounds
+(``flow/post_route.sh``). Each round extracts the block, times it on that
+extraction and stops there if setup has 3 ps, hold 1 ps in both test control
+states and no pin misses slew or capacitance. Otherwise it repairs, in this
+order:
+
+- a net whose loads read over 85% of the 320 ps slew limit gets a strong
+  buffer beside its driver for those loads (a buffer halfway left the driver
+  a long stub of its own on route-04, 372 ps at its input),
+- slew and capacitance with a 15% margin, then setup to 10 ps,
+- hold buffers that sit on a path that misses setup come out where the hold
+  slack at their output covers their delay at FF with 4 ps to spare,
+- hold at both corners to 4 ps, in both test control states, and a delay
+  buffer beside any endpoint that the hold repair leaves,
+
+and routes in detail only the nets that it touched, so that every other net
+keeps the wires that it was timed on. The timer keeps one set of parasitics
+a corner, and once an extraction has been read, a net that is estimated
+alone keeps none, so its wires read as free. Each round therefore writes the
+placement estimate of every net to a SPEF and merges the changed nets of it
+into the extraction (``flow/spef_merge.py``) after every step, so that each
 changed net is timed on its estimate and every other net on its extraction.
-On route-03 the estimate of the late leaves' nets read 4 to 15 ps slower than
-their extraction. The round then:
-
-- moves the input of each late port leaf's repeater up its buffer chain, with
-  delay buffers beside the repeater where the higher point brings the
-  registers early, and times each try on the merged parasitics,
-- puts delay buffers between a clock gate and its tree where the registers
-  below the gate miss setup, as many as bring them to 25 ps of setup while
-  their outgoing paths keep 25 ps and their data inputs 15 ps of hold (the
-  window tracker's ``aligned`` registers arrive about 60 ps before the
-  registers that launch into them and have over 340 ps on their outgoing
-  paths; the hold of their scan inputs is left to the hold repair),
-- gives the loads of a net that read over 85% of the slew limit on the
-  extraction a buffer halfway between the driver and them,
-- repairs slew, capacitance, setup and hold as the earlier rounds did, and
-- routes in detail only the nets that it touched, so that every other net
-  keeps the wires that it was timed on.
-
-The constraints count the port budgets from the register that arrives
-nearest the mean when they are read, and sign-off makes that choice on its
-own database. The third round therefore leaves the clock gate above its own
-choice alone, and repairs hold at the ports as if that register came 12 ps
-later. A fourth round then times the third round's route on its extraction
-with the constraints read afresh and changes data paths only: long wires,
-setup to 15 ps and hold, each on the merged parasitics, and a delay buffer
-beside any endpoint that the hold repair leaves.
+The clock is never edited after routing. The same rounds serve the kit
+update's ECO on its frozen database.
 
 Crossings
 ~~~~~~~~~
@@ -1363,8 +1366,11 @@ reset are the only flops left out of scan.
 
 The ``pclk`` domain has too few flops for chain 15 to come within 10% of the
 ``clk`` chains, so only chains 0 to 14 are balanced. Every scan flop is an
-SDFHx1 with only a QN output, so the chain data is inverted once per cell. The
-flow writes the parity of each chain into ``scan_chains.txt``.
+SDFHx1 with only a QN output, so the chain data is inverted once per cell.
+The chains are first stitched by location after global placement, and
+stitched again by clock leaf once the tree is built (see the clock tree
+below). The repair stage after the tree writes the order and the parity of
+each chain into ``scan_chains.txt``, which the scan shift simulation reads.
 
 In the functional mode the scan ports get a port delay of 380 ps, and those of
 chain 15 get 4.5 ns. The shift mode uses the shift budgets. In shift, as in the

@@ -44,5 +44,11 @@ find their work by query of the database (port registers from the timing
 graph, clock leaves from the tree, changed nets by comparing each net's
 pins), never by a name, list or count from an earlier run.
 
-Not yet shown: two runs of the new repair stage from one database giving
-the same database. That run is the next check of this record.
+Check of the fix
+----------------
+
+The new repair stage (``flow/cts_repair.tcl`` with the chains reordered,
+then ``flow/mirror.tcl``; commit 210de73) ran twice more from run route-05's
+clock tree database, side by side at two threads each. Both wrote the same
+database byte for byte, both mirrored 55,503 cells, and that database is
+also byte for byte the one that route-05's own stage wrote at eight threads.
