@@ -242,33 +242,40 @@ for {set pass 1} {$pass <= $::env(POST_SETUP_ROUNDS)} {incr pass} {
 # still needs.
 set surplus {}
 set fast_fraction [expr {$::env(POST_HOLD_FAST_PCT) / 100.0}]
+
+# The hold buffers on each failing path with their delays at SS, all read
+# before any hold slack, since a hold query leaves the setup paths stale.
+set failing {}
 foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $::env(POST_SURPLUS_PATHS) \
     -endpoint_path_count 1 -slack_max 0] {
-  set spent 0.0
+  set buffers {}
   set input_arrival ""
   foreach point [get_property $end points] {
     set name [get_full_name [get_property $point pin]]
     if {![regexp {^(.*/)?hold\d+/([AY])$} $name -> - pin_name]} {
       set input_arrival ""
-      continue
-    }
-    if {$pin_name eq "A"} {
+    } elseif {$pin_name eq "A"} {
       set input_arrival [get_property $point arrival]
-      continue
+    } elseif {$input_arrival ne ""} {
+      lappend buffers [list [file dirname $name] [expr {[get_property $point arrival] - $input_arrival}]]
+      set input_arrival ""
     }
-    if {$input_arrival eq ""} {
-      continue
-    }
-    set inst [$block findInst [file dirname $name]]
+  }
+  lappend failing $buffers
+}
+foreach buffers $failing {
+  set spent 0.0
+  foreach entry $buffers {
+    lassign $entry name delay
+    set inst [$block findInst $name]
     set out [[$inst findITerm Y] getNet]
-    set delay [expr {$fast_fraction * ([get_property $point arrival] - $input_arrival)}]
-    set hold [get_property [get_pins $name] slack_min]
+    set delay [expr {$fast_fraction * $delay}]
+    set hold [get_property [get_pins $name/Y] slack_min]
     if {[llength [$out getITerms]] == 2 && ![llength [$out getBTerms]] && [lsearch -exact $surplus $inst] < 0
         && $spent + $delay + $::env(POST_HOLD_MARGIN_PS) <= $hold} {
       lappend surplus $inst
       set spent [expr {$spent + $delay}]
     }
-    set input_arrival ""
   }
 }
 foreach inst $surplus {
