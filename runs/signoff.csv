@@ -14,3 +14,18 @@ walpole_arq-base,setup_slack_ns,-0.03838
 walpole_arq-base,synth_cells,124652
 walpole_arq-base,timed_endpoints,87016
 walpole_arq-base,wire_length_um,1.84989e+06
+walpole_arq-r04b,bench_rx_cycles_per_block,4
+walpole_arq-r04b,bench_tx_cycles_per_block,4
+walpole_arq-r04b,cell_area_um2,22109.5
+walpole_arq-r04b,core_area_um2,121632
+walpole_arq-r04b,die_area_um2,124727
+walpole_arq-r04b,excepted_endpoints,854
+walpole_arq-r04b,exceptions,16
+walpole_arq-r04b,hold_slack_ns,0.003303
+walpole_arq-r04b,max_delays_ns,0.943
+walpole_arq-r04b,period_ns,0.943
+walpole_arq-r04b,power_mw,189.549
+walpole_arq-r04b,setup_slack_ns,0.005217
+walpole_arq-r04b,synth_cells,124652
+walpole_arq-r04b,timed_endpoints,87016
+walpole_arq-r04b,wire_length_um,1.84916e+06

@@ -194,3 +194,25 @@ no summary.
      - 22,549.6
      - 56.43%
      - flow 9d160fc on route-03's databases: third and fourth ECO rounds timed on the extraction with the changed nets' estimates merged in, routing only the touched nets
+   * - route-04b-post-route-round
+     - GDS and sign-off (SIGNOFF PASS)
+     - +5.2
+     - 0
+     - +3.3 ps at FF
+     - not reported by the incremental global route
+     - no router marker; none beyond a stock block's in the deck
+     - 163,823
+     - 22,523.9
+     - 56.41%
+     - flow 8fe6217 on route-04's databases: one post-route round with the port budgets as sign-off counts them, 417 surplus hold buffers out
+   * - route-05-new-flow
+     - post-route round 1 routed (stopped)
+     - -10.2
+     - -39
+     - +1.1 ps
+     - 0 at global route
+     - 0 router violations
+     - 148,193
+     - 21,377.5
+     - 55.47%
+     - flow 8fe6217 from route-02's placement: port leaves in the clock stage, chains reordered, one repair stage after routing; figures of round 1 on the merged parasitics, before its route
