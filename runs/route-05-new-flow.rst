@@ -1,5 +1,5 @@
 Route-05: the new flow from placement, stopped in its repair after routing
-=========================================================================
+==========================================================================
 
 Stage: the flow of commit 8fe6217 from the clock tree on (``make cts
 cts_repair grt drt post_route FLOW_VARIANT=r05 FLOW_UPSTREAM=``), on the
@@ -7,9 +7,9 @@ placement of route-02 (RTL 2486fa5; synthesis, floorplan, global placement
 and placement copied unchanged), eight threads for every stage. The
 post-route stage was stopped once before it began, so that it ran with the
 settings of its own commit, and started again by hand from the same routed
-database. The session ended during the routing of its first repair round,
-so route-05 has no GDS and no sign-off. It is a trial of the new stages,
-not the closing run.
+database. We stopped it in the repair of its second round, to free the
+machine for other runs, so route-05 has no GDS and no sign-off. It is a
+trial of the new stages, not the closing run.
 
 Clock tree
 ----------
@@ -87,6 +87,23 @@ enables (up to 731 ps) and long data wires: 811 nets got a buffer beside
 their driver. No hold buffer on a failing path was surplus. The "after"
 figures are on the merged parasitics, before the round's routing.
 
+Round 1 routed its 8,034 touched nets (3,891 cells new, resized or moved)
+with no router violation. Round 2 then read the extraction of that route::
+
+    before setup_ps -103.9
+    before setup_tns_ps -3445.5
+    before hold_ps -11.7
+    before slew_pins 33
+    before capacitance_pins 2
+
+so the first round's merged estimate (-10.2 ps) was 94 ps short of the
+routed block. The worst paths run from ``u_tx_buffer/g_queue[0].bank[7]``
+through twelve hold buffers into the enables of the queue's clock gate
+copies, whose clock pins arrive some 180 ps before the flops that launch
+into them: the gate copies are not balanced to the flops behind them, and
+the hold repair filled the enable paths instead. Route-04's third round had
+delayed such gate copies after routing; the new clock stage does not yet.
+
 What it shows, and what was not run
 -----------------------------------
 
@@ -99,5 +116,7 @@ What it shows, and what was not run
   large job. The clock tree, not the repair, is the next thing to change
   there (the trunk to the west strip on upper layers, or the late leaves
   fed higher up).
+- The clock gate copies must be balanced to the flops behind them in the
+  clock stage, as the clock edits of the old third round did after routing.
 - Not run: the rest of the repair rounds, GDS, sign-off and our own checks.
   The closing run is one ``make signoff`` of a clean checkout.

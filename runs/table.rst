@@ -206,13 +206,13 @@ no summary.
      - 56.41%
      - flow 8fe6217 on route-04's databases: one post-route round with the port budgets as sign-off counts them, 417 surplus hold buffers out
    * - route-05-new-flow
-     - post-route round 1 routed (stopped)
-     - -10.2
-     - -39
-     - +1.1 ps
+     - post-route round 2 (stopped)
+     - -103.9
+     - -3,446
+     - -11.7 ps
      - 0 at global route
      - 0 router violations
      - 148,193
      - 21,377.5
      - 55.47%
-     - flow 8fe6217 from route-02's placement: port leaves in the clock stage, chains reordered, one repair stage after routing; figures of round 1 on the merged parasitics, before its route
+     - flow 8fe6217 from route-02's placement: port leaves in the clock stage, chains reordered, one repair stage after routing; figures of the extraction after round 1's route

@@ -19,10 +19,10 @@ is route-04 with one round of the new post-route repair, which times the
 port budgets as sign-off does and took out 417 surplus hold buffers. The
 flow now runs one stage after another as the Makefile lists them, with the
 clock edits in the clock stage and one repair stage after routing; its
-first run from placement (route-05) stopped in that stage when the session
-ended. The RTL is frozen at commit 2486fa5. The tables below say what is
-closed and what is open, and every figure names the run and commit that
-made it.
+first run from placement (route-05) was stopped in that stage, with
+clock gate enables still missing setup. The RTL is frozen at commit
+2486fa5. The tables below say what is closed and what is open, and every
+figure names the run and commit that made it.
 
 <img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
 
@@ -172,13 +172,17 @@ nothing. Open are:
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. Route-05 ran the flow from route-02's
-  placement and stopped in its first post-route round when the session
-  ended (`runs/route-05-new-flow.rst`). Its first routed extraction read
+  placement, and we stopped it in its second post-route round
+  (`runs/route-05-new-flow.rst`). Its first routed extraction read
   -155.7 ps of setup and -141.5 ps of hold, far worse than the placement
   estimate, because the late leaves of the west strip hang on long,
   detoured clock wires (one branch net is routed over about 200 um for
   96 um of half perimeter); the round brought it to -10.2 ps and +1.1 ps on
-  the merged parasitics before its route.
+  the merged parasitics before its route, but the extraction of that route
+  read -103.9 ps again, on clock gate enables: the gate copies' clock pins
+  arrive about 180 ps before the flops that launch into them, and the clock
+  stage does not yet balance them to their flops, as the old third round did
+  after routing.
 - The clock tree: insertion 668 ps at SS for a 943 ps period, with eight
   delay buffers at the root of the register tree, and the west strip's late
   leaves. The trunk and upper levels on M6 and M7, gate clones at the centre
