@@ -47,7 +47,7 @@ transmit (red) and receive (green) on the east edge.
 | scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | route-04b, 8fe6217 |
 | SLVT share | at most 35% of cells | 20.47% (`make vt-share`) | route-04b, 8fe6217 |
 | cells banned by the kit update | known before the ECO | 0 of 163,823 (`make banned-count`) | route-04b, 8fe6217 |
-| kit update what-if | known before the ECO | route-04: -38.4 ps on 110 endpoints becomes -42.2 ps on 268 (128 port, 23 bitmap scan, 117 other); SRAM read paths keep +66 ps; 2,202 cells on the failing paths, 1.34% of the cells | whatif-02 on route-04, b0709f6 |
+| kit update what-if | known before the ECO | +5.2 ps becomes -25.8 ps on 137 endpoints (23 bitmap scan, 114 other, no port path); SRAM read paths keep +66 ps; hold still passes; 861 cells on the failing paths, 0.53% of the cells; no banned cell | whatif-03 on route-04b, 8fe6217 |
 | no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | route-04b, 8fe6217 |
 | coverage | 90% of lines and branches | pass (99.7% lines, 99.1% branches on route-04) | sign-off of route-04b, 8fe6217 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; survivors 93 and 107 proved equivalent (`make formal`) | sign-off of route-04b; formal-01, 2486fa5 |
@@ -187,7 +187,6 @@ nothing. Open are:
   delay buffers at the root of the register tree, and the west strip's late
   leaves. The trunk and upper levels on M6 and M7, gate clones at the centre
   of their flops and shorter leaves have not been tried.
-- The kit-update what-if has not been run on route-04b.
 - Size: 163,823 cells against about 50,000 planned (specification, planned
   size); the design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
