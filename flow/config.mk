@@ -124,3 +124,8 @@ export POST_HOLD_FAST_PCT   = 45
 export POST_SURPLUS_PATHS   = 1000
 export POST_HOLD_BUFFERS_MAX = 50
 export ECO_ROUTE_TRIES      = 2
+# New cells of round N are named POST_ROUTE_PREFIX followed by N.
+export POST_ROUTE_PREFIX    ?= post
+# A list of cells that the first round swaps out, one name a line: none for
+# the base, the update's banned cells for the kit-update ECO (mk/eco.mk).
+export POST_BANNED_CELLS    ?=

@@ -9,5 +9,5 @@ read_db $::env(EXTRACT_ODB)
 # patches.
 source $::env(SET_RC_TCL)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)

@@ -16,7 +16,7 @@ while [ "$round" -le "$POST_ROUTE_ROUNDS" ]; do
   echo "post_route: round $round on $input"
   EXTRACT_ODB=$input EXTRACT_SPEF=$dir/$DESIGN_NAME.spef $openroad_run flow/extract.tcl \
     > "$dir/extract.log" 2>&1 || { tail -n 20 "$dir/extract.log"; exit 1; }
-  ROUND_ODB=$input ROUND_SPEF=$dir/$DESIGN_NAME.spef ROUND_DIR=$dir ROUND_PREFIX=post$round \
+  ROUND_ODB=$input ROUND_SPEF=$dir/$DESIGN_NAME.spef ROUND_DIR=$dir ROUND_PREFIX=$POST_ROUTE_PREFIX$round \
     $openroad_run flow/post_route.tcl > "$dir/repair.log" 2>&1 || { tail -n 20 "$dir/repair.log"; exit 1; }
   rm -f "$dir"/estimate_*.spef "$dir"/merged_*.spef
   if [ -f "$dir/clean.txt" ]; then

@@ -61,6 +61,9 @@ proc center_um {inst} {
 # a buffer between a net and some of its loads
 proc insert_buffer_at {net loads master name x y} {
   global block
+  if {[$block findInst $name] ne "NULL"} {
+    error "instance $name exists already: give the rounds another prefix"
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
@@ -86,6 +89,79 @@ foreach net [$block getNets] {
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# banned cells
+# Each banned SLVT cell takes its LVT twin, or its RVT twin where the kit has
+# no LVT one; the don't-use list does not apply, since it also holds the scan
+# flops and clock gates that the design already has. A banned inverter (the
+# smallest of its Vt) takes the smallest inverter of the same Vt that is
+# neither banned nor on the don't-use list.
+proc allowed {name banned} {
+  if {[dict exists $banned $name]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc replacement_for {name banned} {
+  set db [ord::get_db]
+  if {![regexp {^([A-Z0-9]+?)(x[0-9p]\w*)_ASAP7_75t_([A-Z]+)$} $name -> function size vt]} {
+    error "banned cell $name is not an ASAP7 cell name"
+  }
+  if {$vt eq "SL"} {
+    foreach twin {L R} {
+      set master [$db findMaster ${function}${size}_ASAP7_75t_$twin]
+      if {$master ne "NULL" && ![dict exists $banned [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  set best "NULL"
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      if {[regexp "^${function}x\\w*_ASAP7_75t_${vt}\$" $candidate] && [allowed $candidate $banned]
+          && ($best eq "NULL" || [$master getWidth] < [$best getWidth])} {
+        set best $master
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no allowed replacement for banned cell $name"
+  }
+  return $best
+}
+
+set banned_swapped 0
+if {$::env(POST_BANNED_CELLS) ne ""} {
+  set banned [dict create]
+  set handle [open $::env(POST_BANNED_CELLS)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      dict set banned [string trim $line] 1
+    }
+  }
+  close $handle
+  if {![dict size $banned]} {
+    error "$::env(POST_BANNED_CELLS) names no cell"
+  }
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $banned $name]} {
+      set master [replacement_for $name $banned]
+      if {![$inst swapMaster $master]} {
+        error "[$inst getName]: $name could not be swapped for [$master getName]"
+      }
+      incr banned_swapped
+    }
+  }
+  puts "$banned_swapped banned cells swapped"
 }
 
 # extraction, with the changed nets' estimates merged in
@@ -176,7 +252,7 @@ report_checks -path_delay min -group_path_count 20 -corner fast -format full_clo
   -digits 1 > $out_dir/hold_before.txt
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.txt
 
-set clean [expr {[worst_slack -max -corner slow] >= $::env(POST_CLEAN_SETUP_PS)
+set clean [expr {$banned_swapped == 0 && [worst_slack -max -corner slow] >= $::env(POST_CLEAN_SETUP_PS)
   && [worst_slack -min] >= $::env(POST_CLEAN_HOLD_PS)
   && [lindex [lindex $report 3] 2] >= $::env(POST_CLEAN_HOLD_PS)
   && [lindex [lindex $report 4] 2] == 0 && [lindex [lindex $report 5] 2] == 0}]
@@ -384,7 +460,7 @@ foreach net [$block getNets] {
   }
 }
 write_summary $out_dir/touched_nets.txt [lsort [dict keys $touched]]
-lappend report "wires_split $wires_split" "surplus_hold_buffers_removed [llength $surplus]" \
+lappend report "banned_cells_swapped $banned_swapped" "wires_split $wires_split" "surplus_hold_buffers_removed [llength $surplus]" \
   "hold_delay_buffers $hold_buffers" \
   "cells_touched $touched_cells" "nets_touched [dict size $touched]"
 write_summary $out_dir/repair.txt $report

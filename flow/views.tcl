@@ -13,10 +13,10 @@ set out_dir $::env(VIEWS_DIR)
 
 # Each corner's view comes from a session of its own, since with several
 # corners loaded the fast view took the slow clock-to-output.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
-# The platform has one set of extraction rules, so one SPEF serves every corner.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$corner eq "SLOW"} {
   write_spef $out_dir/$design.spef
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef

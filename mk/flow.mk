@@ -39,7 +39,9 @@ export SYNTH_LIBS     = $(SLOW_LIB_FILES)
 export SYNTH_DFF_LIB  = $(lib_dir)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_SS_nldm_220123.lib
 export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS        = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
-export SET_RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+# Layer RC and extraction rules; the kit-update ECO names its own (mk/eco.mk).
+export SET_RC_TCL     ?= $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # stage folders and databases
@@ -63,6 +65,7 @@ CTS_REPAIR_ODB = $(CTS_REPAIR_DIR)/$(DESIGN_NAME).odb
 GRT_ODB        = $(GRT_DIR)/$(DESIGN_NAME).odb
 DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
 POST_ROUTE_ODB = $(POST_ROUTE_DIR)/$(DESIGN_NAME).odb
+POST_ROUTE_INPUT ?= $(DRT_ODB)
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -154,10 +157,10 @@ drt: $(if $(FLOW_UPSTREAM),grt)
 # extraction, repairs, and routes only the nets that it touched.
 post_route: $(if $(FLOW_UPSTREAM),drt)
 	@$(run_stage) --stage $(POST_ROUTE_DIR) \
-	  --inputs $(DRT_ODB) flow/common.tcl flow/extract.tcl flow/post_route.tcl flow/post_route.sh \
-	  flow/spef_merge.py flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) \
-	  --vars $(post_route_vars) --outputs $(POST_ROUTE_ODB) -- \
-	  sh flow/post_route.sh $(DRT_ODB) $(POST_ROUTE_DIR)
+	  --inputs $(POST_ROUTE_INPUT) flow/common.tcl flow/extract.tcl flow/post_route.tcl flow/post_route.sh \
+	  flow/spef_merge.py flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) $(SET_RC_TCL) $(RCX_RULES) \
+	  $(POST_BANNED_CELLS) --vars $(post_route_vars) --outputs $(POST_ROUTE_ODB) -- \
+	  sh flow/post_route.sh $(POST_ROUTE_INPUT) $(POST_ROUTE_DIR)
 
 # The GDS merges the routed DEF with the cells' layouts through the
 # platform's layer map; the SRAM models have no layout of their own.
@@ -171,8 +174,8 @@ final: $(if $(FLOW_UPSTREAM),post_route)
 # hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
 views: $(if $(FLOW_UPSTREAM),final)
 	@$(run_stage) --stage $(VIEWS_DIR) \
-	  --inputs $(FINAL_ODB) flow/common.tcl flow/views.tcl $(SDC_FILE) \
-	  --vars SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES --outputs $(VIEWS_DIR)/$(DESIGN_NAME).lef -- \
+	  --inputs $(FINAL_ODB) flow/common.tcl flow/views.tcl $(SDC_FILE) $(RCX_RULES) \
+	  --vars SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES --outputs $(VIEWS_DIR)/$(DESIGN_NAME).lef -- \
 	  sh -c 'for corner in SLOW TYPICAL FAST; do VIEW_CORNER=$$corner $(openroad_run) flow/views.tcl || exit 1; done'
 	@ls $(VIEWS_DIR)
 

@@ -1,10 +1,12 @@
-include = ["signoff/walpole_arq.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/walpole_arq.limits.toml", "signoff/power_sources.toml", "signoff/$variant.toml"]
 name = "walpole_arq-$variant"
 design = "design.json"
 patience = 4
 
+# The ECO's start is the base's final database (signoff/eco.toml).
 [vars]
 variant = "base"
+eco_start = "base"
 
 [files]
 synth = "build/$variant/synth/walpole_arq.v"
