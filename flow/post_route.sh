@@ -7,9 +7,28 @@ input=$1
 out=$2
 openroad_run="openroad -exit -no_init -threads $FLOW_THREADS"
 
+# A round whose input and settings are unchanged since it last finished is
+# kept, so that a stopped stage goes on from its first unfinished round.
+round_key() {
+  echo "${STAGE_DIGEST:-none} $1 $(sha256sum < "$2")" | sha256sum | cut -d' ' -f1
+}
+
 round=1
 while [ "$round" -le "$POST_ROUTE_ROUNDS" ]; do
   dir=$out/round_$round
+  key=$(round_key "$round" "$input")
+  if [ -n "${STAGE_DIGEST:-}" ] && [ "$(cat "$dir/round.sha256" 2>/dev/null)" = "$key" ]; then
+    if [ -f "$dir/clean.txt" ]; then
+      echo "post_route: round $round kept, clean"
+      break
+    fi
+    if [ -f "$dir/route/$DESIGN_NAME.odb" ]; then
+      echo "post_route: round $round kept"
+      input=$dir/route/$DESIGN_NAME.odb
+      round=$((round + 1))
+      continue
+    fi
+  fi
   rm -rf "$dir"
   mkdir -p "$dir/route"
 
@@ -22,6 +41,7 @@ while [ "$round" -le "$POST_ROUTE_ROUNDS" ]; do
   if [ -f "$dir/clean.txt" ]; then
     cat "$dir/clean.txt"
     rm -f "$dir/$DESIGN_NAME.spef"
+    echo "$key" > "$dir/round.sha256"
     break
   fi
   cat "$dir/repair.txt"
@@ -29,6 +49,7 @@ while [ "$round" -le "$POST_ROUTE_ROUNDS" ]; do
   ROUTE_ROUND_DIR=$dir ROUTE_DIR=$dir/route sh flow/eco_route.sh > "$dir/route.log" 2>&1 \
     || { tail -n 20 "$dir/route.log"; exit 1; }
   rm -f "$dir/$DESIGN_NAME.spef"
+  echo "$key" > "$dir/round.sha256"
   input=$dir/route/$DESIGN_NAME.odb
   round=$((round + 1))
 done

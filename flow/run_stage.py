@@ -49,7 +49,8 @@ def main():
     start = time.time()
     print(f"{args.stage}: running, log in {log_path}", flush=True)
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, STAGE_DIGEST=current))
     minutes = (time.time() - start) / 60
     if result.returncode != 0:
         subprocess.run(["tail", "-n", "30", log_path])
