@@ -216,3 +216,14 @@ no summary.
      - 21,377.5
      - 55.47%
      - flow 8fe6217 from route-02's placement: port leaves in the clock stage, chains reordered, one repair stage after routing; figures of the extraction after round 1's route
+   * - cts-02-gate-copies
+     - global route (trial)
+     - -184.6
+     - -6,684
+     - -145.1 ps at FF
+     - 0 at global route
+     - not routed
+     - 143,087
+     - 20,115.3
+     - 54.43%
+     - commit 52edd0a with a trial gate step in the clock stage: gate copies drive their flops; not adopted
