@@ -55,6 +55,12 @@ corner's clock-to-output delays. The models count the driving cell that the
 constraints set on every input, the clock port's included, so their arcs carry
 that cell's delay, which the chip level's own clock buffer replaces.
 
+After the kit update the chip takes the views of the ECO's database, which
+``make eco-views`` writes under ``build/eco/views/``. The ECO keeps the base's
+pins, pin order, outline and SRAMs, so the chip's floorplan and pin plan stay
+as they are. Its SPEF and timing models come from the update's extraction
+rules, and the chip's own timing must read them with the update's kit as well.
+
 Physical
 --------
 

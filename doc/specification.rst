@@ -1399,3 +1399,43 @@ register behind a clock gate, and the one-hot lookups in the window tracker
 and the checker. From this commit on the bench covers at least 90% of the
 RTL's lines and branches in CI with no exclusion, and a later change to the
 RTL goes in as an ECO with its own sign-off configuration.
+
+Kit-update ECO
+--------------
+
+After the base signs off, the kit owners' update bans every SLVT flip-flop,
+latch and clock gate and the smallest inverter of each Vt, and raises the
+capacitance per unit length of M1 to M5 by 12%. ``flow/kit_update.py`` makes
+the update at build time from the installed kit: a list of the 50 banned
+cells, and copies of the layer RC and of the extraction rules with the raised
+capacitance, all under ``build/kit_update``. It stops where a cell, layer or
+table that it expects is missing from the kit.
+
+The base mostly keeps the banned cells out already. Synthesis and the clock
+stage take flops, clock gates and clock buffers from LVT, the repairs may not
+size a scan flop into SLVT, and the platform's don't-use list has every
+``xp`` cell, the smallest inverters among them. Route-04b has no banned cell
+(``make banned-count``). The update then costs only timing:
+the what-if on route-04b (run whatif-03) read -25.8 ps of setup at SS on 137
+endpoints, in the bitmap scan and the receive deliver unit's paths, with the
+port paths at +3.3 ps and the SRAM reads at +66 ps.
+
+The ECO (``make eco``) is the post-route stage of the flow, run again on the
+base's final database in ``build/eco``. Its repair and routing sessions read
+the update's layer RC, its extractions read the update's rules, and the
+banned cells are on the don't-use list. Its first round also swaps any banned
+cell for its LVT twin (RVT where there is none), or a banned inverter for the
+smallest allowed one of the same Vt. The rounds repair by sizing, Vt swaps,
+buffering and hold buffers, and route in detail only the nets that they
+touched, so that macros, pins, the reserved M7 tracks and the clock tree stay
+as the base has them. New cells of the ECO are named ``kit1_*`` to
+``kit3_*`` by round, apart from the base's own ``post*`` cells.
+
+The ECO is signed off as the ``eco`` variant of the sign-off configuration.
+It times every corner on the update's extraction rules, holds the logic, the
+pins, their order and the outline to the base's final database, and bounds
+the changed standard cells (added, removed, resized and moved) at 5% of the
+base's count. Our own checks on the ECO's database add that no banned cell
+remains, that the SLVT share stays at or below 35%, and that the SRAMs, the
+reserved M7 blockages and tracks, and the die are exactly the base's
+(``flow/eco_frozen.py``).

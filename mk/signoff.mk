@@ -3,8 +3,13 @@
 
 .PHONY: signoff signoff-only own-checks
 
+# The base and then its kit-update ECO (mk/eco.mk). A failure of the base's
+# sign-off does not stop the ECO's; make still fails.
 signoff: final
-	$(MAKE) signoff-only
+	@status=0; \
+	$(MAKE) signoff-only || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 # A failing check of our own does not stop the others; make still fails.
 signoff-only:
