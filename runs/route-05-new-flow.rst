@@ -104,6 +104,25 @@ into them: the gate copies are not balanced to the flops behind them, and
 the hold repair filled the enable paths instead. Route-04's third round had
 delayed such gate copies after routing; the new clock stage does not yet.
 
+Round 2 was run to the end of its repair later, by hand with the scripts of
+commit bc5ef76 (the same repair for the base) on four threads, from round
+1's routed database. On the merged parasitics it ended at::
+
+    after setup_ps -4.8     after setup_tns_ps -14.3
+    after hold_ps 1.7       after slew_pins 2
+
+with 83 long wires buffered, no surplus hold buffer and one delay buffer
+(586 cells and 1,385 nets touched). We stopped its route after a minute,
+because a detailed route of the kit-update ECO needed the memory at the same
+time, so what round 2's route reads once extracted is not known.
+
+A clean rebuild of commit 52edd0a (``make signoff`` in a fresh clone, with
+``build/`` empty) was started on the same day and stopped by us in
+detailed routing, since it could not end within the session. Up to global
+routing it repeated route-05 figure for figure (cell area 20,936.3 um2 after
+the tree, global route -180.0 ps and -25,397.5 ps at SS, -192.0 ps of hold
+at FF, 144,852 cells).
+
 What it shows, and what was not run
 -----------------------------------
 

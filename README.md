@@ -172,8 +172,13 @@ one `make signoff` of a clean checkout of the flow passes.
 nothing. Open are:
 
 - `make signoff` of a clean checkout of the current flow, which alone can
-  sign off `walpole_arq-base`. Route-05 ran the flow from route-02's
-  placement, and we stopped it in its second post-route round
+  sign off `walpole_arq-base`. It takes longer than a working session (about
+  eight hours for the base, three post-route rounds of about 90 minutes
+  each among them), so a stopped run now goes on from the stage and the
+  repair round where it stopped. A clean rebuild of commit 52edd0a repeated
+  route-05 figure for figure up to global routing and was stopped in
+  detailed routing. Route-05 ran the flow from route-02's placement, and we
+  stopped it in its second post-route round
   (`runs/route-05-new-flow.rst`). Its first routed extraction read
   -155.7 ps of setup and -141.5 ps of hold, far worse than the placement
   estimate, because the late leaves of the west strip hang on long,
@@ -183,11 +188,19 @@ nothing. Open are:
   read -103.9 ps again, on clock gate enables: the gate copies' clock pins
   arrive about 180 ps before the flops that launch into them, and the clock
   stage does not yet balance them to their flops, as the old third round did
-  after routing.
+  after routing. Round 2's repair brought it to -4.8 ps and +1.7 ps of hold
+  on the merged parasitics; its route was not run.
 - The clock tree: insertion 668 ps at SS for a 943 ps period, with eight
   delay buffers at the root of the register tree, and the west strip's late
-  leaves. The trunk and upper levels on M6 and M7, gate clones at the centre
-  of their flops and shorter leaves have not been tried.
+  leaves. Run cts-02 tried gate copies that drive their flops with no buffer
+  below them: the gate enables at global route went from -124.3 to -28.5 ps
+  and setup in all from -25,397 to -6,684 ps, but global routing detoured the
+  tree builder's new branch to the transmit SRAMs (hold -145.1 ps at FF), and
+  210 port registers under gates sat 20 to 27 ps late at FF, so the step is
+  not in the flow (`runs/cts-02-gate-copies.rst`). Clock nets that global
+  routing takes to twice their half perimeter, seen in route-05 and cts-02,
+  are the next cause to fix. The trunk and upper levels on M6 and M7 have
+  not been tried.
 - Size: 163,823 cells against about 50,000 planned (specification, planned
   size); the design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
