@@ -227,3 +227,14 @@ no summary.
      - 20,115.3
      - 54.43%
      - commit 52edd0a with a trial gate step in the clock stage: gate copies drive their flops; not adopted
+   * - eco-01-kit-update-on-route-04b
+     - sign-off of the ECO (SIGNOFF FAIL, setup only)
+     - -11.1
+     - -33
+     - passes
+     - 
+     - 0 router violations
+     - 164,116
+     - 22,593.3
+     - 56.47%
+     - commit bc5ef76, the kit-update ECO on route-04b: three post-route rounds on the update's RC; figures of sign-off of round 3's database

@@ -24,6 +24,13 @@ clock gate enables still missing setup. The RTL is frozen at commit
 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
+The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
+Run on route-04b (eco-01), it passed every sign-off check of the `eco`
+variant but setup: -11.1 ps at SS on 4 endpoints, on route-04b's own worst
+path into a clock gate copy's enable, listed in `signoff/pending`. It
+touched 0.25% of the cells, left no banned cell, and kept the SRAMs, pins,
+outline and reserved M7 tracks.
+
 <img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
 
 Layout of run route-04b without its wiring: the 20 SRAM macros (blue, pins
@@ -59,7 +66,8 @@ transmit (red) and receive (green) on the east edge.
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
 | rebuild from a clean checkout | `make signoff` in one go | not run on the current flow (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
-| ECO onto the kit update | signoff of the `eco` variant | not started (open) | |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b every check passed but setup, -11.1 ps at SS on 4 of 42,897 endpoints (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.48%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
+| ECO size | at most 5% of standard-cell instances change | 410 cells touched by the three rounds, 0.25% | eco-01, bc5ef76 |
 
 ## Using it
 
@@ -146,6 +154,10 @@ one `make signoff` of a clean checkout of the flow passes.
   states, every changed net timed on its placement estimate merged into the
   extraction, and only the touched nets routed again. One round on route-04
   gave route-04b, which passed sign-off in full.
+- Resumable runs: each stage reruns only when its inputs' content changes,
+  and the post-route stage keeps every finished round whose input and
+  settings are unchanged, so a stopped `make signoff` goes on where it
+  stopped.
 - Repeatability of the repair after the tree: `optimize_mirroring` gave a
   different result on a database still in memory after the repairs, so it
   runs on the database read afresh (`flow/mirror.tcl`), and the stage now
@@ -168,8 +180,8 @@ one `make signoff` of a clean checkout of the flow passes.
 
 ## Open
 
-`signoff/pending` is empty: route-04b, the best routed database, misses
-nothing. Open are:
+`signoff/pending` lists the ECO's setup miss; route-04b, the best routed
+base, misses nothing. Open are:
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
@@ -212,5 +224,10 @@ nothing. Open are:
 - Known weaknesses: R19 in the design review (epoch after a reset of both
   domains), a 4-bit receive version that can wrap, and an acknowledge that
   commits in the decision cycle, which lets one block go out once more.
-- The ECO onto the kit update, its sign-off as `walpole_arq-eco`, the
-  hand-off notes for it and release 1.0 are not started.
+- The ECO onto the kit update: the stage, its sign-off configuration and
+  our own checks of it are in place, and on route-04b it misses setup by
+  11.1 ps on the path that the base's clock stage leaves closest (a clock
+  gate copy 240 ps earlier than its launching flop), so it waits for the
+  gate copies to be balanced in the base and for the closing base to start
+  from (`runs/eco-01-kit-update-on-route-04b.rst`). Its hand-off views were
+  not built, and release 1.0 waits for both sign-offs.
