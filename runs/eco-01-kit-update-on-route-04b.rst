@@ -86,6 +86,9 @@ that route-05 showed on the transmit queue's gates, so its fix belongs in
 the base's clock stage (cts-02), not in more ECO rounds. The miss is listed
 in ``signoff/pending`` under ``walpole_arq-eco``.
 
+Our own checks passed again on round 3's database (no banned cell, an SLVT
+share of 20.49%, ``make eco-frozen`` and the rest, ``EXIT=0``).
+
 The ECO touched 410 cells in its three rounds (320, 70 and 20, some of them
 twice), 0.25% of route-04b's cells, against the limit of 5% (8,191).
 

@@ -66,7 +66,7 @@ transmit (red) and receive (green) on the east edge.
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
 | rebuild from a clean checkout | `make signoff` in one go | not run on the current flow (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b every check passed but setup, -11.1 ps at SS on 4 of 42,897 endpoints (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.48%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b every check passed but setup, -11.1 ps at SS on 4 of 42,897 endpoints (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 410 cells touched by the three rounds, 0.25% | eco-01, bc5ef76 |
 
 ## Using it
