@@ -89,8 +89,36 @@ in ``signoff/pending`` under ``walpole_arq-eco``.
 Our own checks passed again on round 3's database (no banned cell, an SLVT
 share of 20.49%, ``make eco-frozen`` and the rest, ``EXIT=0``).
 
-The ECO touched 410 cells in its three rounds (320, 70 and 20, some of them
-twice), 0.25% of route-04b's cells, against the limit of 5% (8,191).
+The verdict was ``SIGNOFF FAIL walpole_arq-eco (not signed off): 28 passed;
+failed: slack``, with routing, ir, power and goals among the passes. The
+frozen check counted the change against route-04b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-04b
+     - eco-01
+   * - cells added, removed, resized, moved
+     -
+     - 293, 0, 114, 11 (0.26% of the base's cells, goal at most 5%)
+   * - nets routed again
+     -
+     - 999
+   * - setup at SS, hold at FF (sign-off)
+     - +5.2 ps, +3.3 ps (on the kit as installed)
+     - -11.1 ps, +4.1 ps (on the update)
+   * - setup at TT
+     - +118.6 ps
+     - +110.3 ps
+   * - power at the workload, of which clock
+     - 189.5 mW, 22.4 mW
+     - 191.1 mW, 22.7 mW
+   * - static IR drop
+     - 1.66% (route-04)
+     - 1.70%
+
+The run wrote its figures to ``runs/signoff.csv``.
 
 Not run: the ECO on a closing base (there is none yet), its hand-off views
 (``make eco-views``), and a fourth round.

@@ -14,6 +14,22 @@ walpole_arq-base,setup_slack_ns,-0.03838
 walpole_arq-base,synth_cells,124652
 walpole_arq-base,timed_endpoints,87016
 walpole_arq-base,wire_length_um,1.84989e+06
+walpole_arq-eco,bench_rx_cycles_per_block,4
+walpole_arq-eco,bench_tx_cycles_per_block,4
+walpole_arq-eco,cell_area_um2,22178.9
+walpole_arq-eco,core_area_um2,121632
+walpole_arq-eco,die_area_um2,124727
+walpole_arq-eco,eco_changed_pct,0.255153
+walpole_arq-eco,excepted_endpoints,854
+walpole_arq-eco,exceptions,16
+walpole_arq-eco,hold_slack_ns,0.004088
+walpole_arq-eco,max_delays_ns,0.943
+walpole_arq-eco,period_ns,0.943
+walpole_arq-eco,power_mw,191.126
+walpole_arq-eco,setup_slack_ns,-0.011059
+walpole_arq-eco,synth_cells,124652
+walpole_arq-eco,timed_endpoints,87016
+walpole_arq-eco,wire_length_um,1.85214e+06
 walpole_arq-r04b,bench_rx_cycles_per_block,4
 walpole_arq-r04b,bench_tx_cycles_per_block,4
 walpole_arq-r04b,cell_area_um2,22109.5

@@ -231,7 +231,7 @@ no summary.
      - sign-off of the ECO (SIGNOFF FAIL, setup only)
      - -11.1
      - -33
-     - passes
+     - +4.1 ps at FF
      - 
      - 0 router violations
      - 164,116

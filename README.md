@@ -27,9 +27,9 @@ figure names the run and commit that made it.
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
 Run on route-04b (eco-01), it passed every sign-off check of the `eco`
 variant but setup: -11.1 ps at SS on 4 endpoints, on route-04b's own worst
-path into a clock gate copy's enable, listed in `signoff/pending`. It
-touched 0.25% of the cells, left no banned cell, and kept the SRAMs, pins,
-outline and reserved M7 tracks.
+path into a clock gate copy's enable, listed in `signoff/pending` (28
+checks passed). It changed 0.26% of the cells, left no banned cell, and kept
+the SRAMs, pins, outline and reserved M7 tracks.
 
 <img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
 
@@ -66,8 +66,8 @@ transmit (red) and receive (green) on the east edge.
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
 | rebuild from a clean checkout | `make signoff` in one go | not run on the current flow (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b every check passed but setup, -11.1 ps at SS on 4 of 42,897 endpoints (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
-| ECO size | at most 5% of standard-cell instances change | 410 cells touched by the three rounds, 0.25% | eco-01, bc5ef76 |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
+| ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
 ## Using it
 
