@@ -46,14 +46,17 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block under
-``build/base/views/``: the GDS's abstract as ``walpole_arq.lef``, the netlist
-without fill, decap and tap cells, the constraints as the flow read them, one
-SPEF from the platform's extraction rules, and a Liberty timing model for each
-of SS, TT and FF. Each Liberty file is written in an OpenROAD session of its
-own, because with several corners loaded the fast model took the slow
-corner's clock-to-output delays. The models count the driving cell that the
-constraints set on every input, the clock port's included, so their arcs carry
-that cell's delay, which the chip level's own clock buffer replaces.
+``build/base/views/``: the GDS, its abstract as ``walpole_arq.lef``, the
+netlist without fill, decap and tap cells, the SDC of each mode as the flow
+read it (``walpole_arq_func.sdc``, ``walpole_arq_shift.sdc``), and for each of
+SS, TT and FF a Liberty timing model and a SPEF (``walpole_arq_SLOW.lib``,
+``walpole_arq_SLOW.spef`` and so on). The kit has one set of extraction rules,
+so the three SPEF files hold the same extraction. Each Liberty file is written
+in an OpenROAD session of its own, because with several corners loaded the
+fast model took the slow corner's clock-to-output delays. The models are
+timed from a copy of the functional constraints without their driving cell
+and output load (``walpole_arq_model.sdc``), so their arcs start at the
+block's pins and the chip's own drivers and loads apply on top.
 
 After the kit update the chip takes the views of the ECO's database, which
 ``make eco-views`` writes under ``build/eco/views/``. The ECO keeps the base's

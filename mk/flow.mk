@@ -171,12 +171,15 @@ final: $(if $(FLOW_UPSTREAM),post_route)
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
 	  sh flow/final.sh $(POST_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
 
-# hand-off views: Liberty and SPEF at each corner, LEF, netlist and SDC
+# hand-off views: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode
 views: $(if $(FLOW_UPSTREAM),final)
 	@$(run_stage) --stage $(VIEWS_DIR) \
-	  --inputs $(FINAL_ODB) flow/common.tcl flow/views.tcl $(SDC_FILE) $(RCX_RULES) \
+	  --inputs $(FINAL_ODB) $(FINAL_GDS) flow/common.tcl flow/views.tcl $(sdc_files) $(RCX_RULES) \
 	  --vars SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES --outputs $(VIEWS_DIR)/$(DESIGN_NAME).lef -- \
-	  sh -c 'for corner in SLOW TYPICAL FAST; do VIEW_CORNER=$$corner $(openroad_run) flow/views.tcl || exit 1; done'
+	  sh -c 'for corner in SLOW TYPICAL FAST; do VIEW_CORNER=$$corner $(openroad_run) flow/views.tcl || exit 1; done; \
+	    VIEW_CORNER=SLOW VIEW_MODE=func VIEW_SDC=$(SDC_FILE) $(openroad_run) flow/views.tcl || exit 1; \
+	    VIEW_CORNER=SLOW VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC_FILE) $(openroad_run) flow/views.tcl || exit 1; \
+	    cp $(FINAL_GDS) $(VIEWS_DIR)/'
 	@ls $(VIEWS_DIR)
 
 # CI: the flow through global placement, both modes' constraints in full,

@@ -120,5 +120,16 @@ frozen check counted the change against route-04b:
 
 The run wrote its figures to ``runs/signoff.csv``.
 
-Not run: the ECO on a closing base (there is none yet), its hand-off views
-(``make eco-views``), and a fourth round.
+Views
+-----
+
+The views stage ran alone on eco-01's final database with the ECO's
+extraction rules (``make views FLOW_VARIANT=eco FLOW_BUILD=build/eco
+FLOW_UPSTREAM= RCX_RULES=build/kit_update/rcx_patterns.rules
+FLOW_THREADS=2``, with the views script committed with this section), because ``make eco-views`` would
+first run the ECO again, whose rounds were run by hand here. It wrote in
+7.0 minutes the GDS, LEF, netlist, the SDC of both modes, and a Liberty model
+and SPEF for each of SS, TT and FF, the models timed from the functional
+constraints without their driving cell and load.
+
+Not run: the ECO on a closing base (there is none yet), and a fourth round.
