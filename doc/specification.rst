@@ -1222,7 +1222,18 @@ steps go beyond the stock tree builder.
   compact group of at most 48 flops, split by location. A gate above a
   thousand flops sat under a subtree of its own some 300 ps deep, so its clock
   pin, which times its enable, came that much before its flops. The copies
-  share the enable and test enable nets.
+  share the enable and test enable nets. A group spread wider than 40 um is
+  halved further, down to 12 flops.
+- A gate whose flops lie within 40 um (half perimeter) drives them itself.
+  The tree builder gives every gated net a tree of its own, two or three
+  buffer levels even for 30 flops in a 13 um box, so on route-05 each copy's
+  clock pin came 81 to 111 ps (SS) before its flops and its enable paths
+  lost that much. Once the tree is built, the buffers below such a gate are
+  removed and the gate becomes an ICGx5, which has the clock pin load of an
+  ICGx1. The balancing below then delays the gate's clock input instead,
+  which its enable paths do not see. On cts-03 491 of 504 gates drive their
+  flops, and the flops arrive 26 to 139 ps after the gate's clock pin at SS
+  (median 50 ps).
 - The tree builder treats clock gates and SRAMs as macros and clusters them
   apart from the flops. These clusters are held to 8 sinks within 40 um,
   because with the stock 168 um one leaf drove gates so far apart that its
@@ -1254,7 +1265,11 @@ steps go beyond the stock tree builder.
   kept. On route-02's tree 41 port registers of the segmenter and the
   deliver unit on the west strip arrived up to 115 ps late, because their
   leaves hang on 70 um wires from the tree, and the step brought every group
-  within 17 ps at SS and FF.
+  within 17 ps at SS and FF. Port registers on a gate that drives its flops
+  move with the gate, whose clock input is fed again in the same way. Those
+  groups sat on the mean at SS and 20 to 26 ps late at FF on cts-03, so the
+  direction, up the chain or behind delay buffers, is taken from the middle
+  of the two offsets.
 
 The timing repair after the tree reads the constraints again with the tree
 built, so that the port budgets count from its mean arrival. Before it

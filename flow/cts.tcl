@@ -13,9 +13,25 @@ set block [ord::get_db_block]
 # A gate above a thousand flops sits under a deep subtree of its own, so its
 # clock pin arrives some 300 ps before its flops' and its enable path loses
 # that much. We clone each large gate so that every copy drives one compact
-# group of at most CTS_GATE_SINKS flops, and the tree balances the copies.
-proc split_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# group of at most CTS_GATE_SINKS flops within CTS_GATE_DIRECT_UM, and the
+# tree balances the copies.
+proc half_perimeter {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# A group is halved while it holds more than limit flops, or more than a
+# quarter of that and spreads wider than reach, so that one gate can drive it.
+proc split_groups {sinks limit reach} {
+  if {[llength $sinks] <= $limit && ([llength $sinks] <= $limit / 4 || [half_perimeter $sinks] <= $reach)} {
     return [list $sinks]
   }
   set xs {}
@@ -42,7 +58,7 @@ proc split_groups {sinks limit} {
   foreach entry [lrange $keyed $half end] {
     lappend high [lindex $entry 1]
   }
-  return [concat [split_groups $low $limit] [split_groups $high $limit]]
+  return [concat [split_groups $low $limit $reach] [split_groups $high $limit $reach]]
 }
 
 proc group_centre {sinks} {
@@ -73,7 +89,7 @@ foreach gate $gates {
       }
     }
   }
-  set groups [split_groups $sinks $::env(CTS_GATE_SINKS)]
+  set groups [split_groups $sinks $::env(CTS_GATE_SINKS) [um $::env(CTS_GATE_DIRECT_UM)]]
   if {[llength $groups] == 1} {
     continue
   }
@@ -111,6 +127,97 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$::env(CTS_EXTRA_ARGS)
+
+# clock gates drive their flops
+# The builder gives every gated net a tree of its own, two or three buffer
+# levels even for 30 flops in a 13 um box, so on route-05 each gate copy's
+# clock pin arrived 81 to 111 ps (SS) before its flops and its enable paths
+# lost that much. Where a gate's flops lie within CTS_GATE_DIRECT_UM, we
+# remove those buffers and swap the gate for CTS_GATE_CELL, which drives the
+# flops alone. The flops then arrive early, and the balancing below delays
+# the gate's clock input instead, which the enable paths do not see.
+proc gate_subtree {gate} {
+  set buffers {}
+  set loads {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend buffers $inst
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[$master isBlock] || [string match ICG* [$master getName]]} {
+          return {}
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $buffers $loads]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  error "CTS_GATE_CELL $::env(CTS_GATE_CELL) is not in the libraries"
+}
+set direct_gates 0
+set removed_buffers 0
+set gate_report {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set subtree [gate_subtree $gate]
+  if {![llength $subtree]} {
+    lappend gate_report "  [$gate getName] keeps its tree: more than buffers below"
+    continue
+  }
+  lassign $subtree buffers loads
+  if {![llength $buffers] || ![llength $loads]} {
+    continue
+  }
+  set spread [half_perimeter $loads]
+  if {$spread > [um $::env(CTS_GATE_DIRECT_UM)]} {
+    lappend gate_report [format "  %s keeps its tree: %d loads over %.1f um" [$gate getName] \
+      [llength $loads] [dbu_um $spread]]
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $buffer
+    incr removed_buffers
+  }
+  $gate swapMaster $gate_master
+  incr direct_gates
+}
+set gate_report [linsert $gate_report 0 "$direct_gates of [llength $gates] clock gates drive their flops as\
+$::env(CTS_GATE_CELL), $removed_buffers tree buffers removed"]
+puts [join $gate_report "\n"]
 
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
@@ -186,7 +293,7 @@ proc depth {inst parent} {
 set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster $::env(CTS_DELAY_BUF)]
 set delays 0
-set report {}
+set report $gate_report
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   lassign [flop_arrivals] percentile earliest latest parent below
   if {$round == 0} {
@@ -268,6 +375,51 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
       [expr {[dict get $corners slow] * 1e12}] $mean]
   }
 }
+
+# gate clock pins against their flops, at SS
+proc gate_loads {pin} {
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend loads {*}[gate_loads [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e12}]
+}
+
+set depths {}
+foreach output [get_pins -hierarchical */GCLK] {
+  set gate_clock [slow_arrival [get_pins -of_objects [get_cells -of_objects $output] -filter "name == CLK"]]
+  set sum 0.0
+  set count 0
+  foreach load [gate_loads $output] {
+    set arrival [slow_arrival $load]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$gate_clock ne "" && $count} {
+    lappend depths [expr {$sum / $count - $gate_clock}]
+  }
+}
+if {![llength $depths]} {
+  error "no clock gate with timed loads on clk"
+}
+set depths [lsort -real $depths]
+lappend report [format "%d gates on clk: flops %.0f to %.0f ps after the gate's clock pin, median %.0f" \
+  [llength $depths] [lindex $depths 0] [lindex $depths end] [lindex $depths [expr {[llength $depths] / 2}]]]
 write_summary $out_dir/balance.txt $report
 
 estimate_parasitics -placement

@@ -89,41 +89,65 @@ proc remove_cells {cells} {
 
 # The leaf's input from a feed, through a repeater halfway where the feed is
 # farther than the tree's buffer distance and through delay buffers; returns
-# the cells added.
-proc feed_leaf {leaf feed delays} {
+# the cells added. A leaf is a new buffer or a clock gate that drives its
+# flops itself.
+proc feed_leaf {leaf prefix feed delays} {
   global leaf_master delay_master
   set added {}
+  set input [$leaf findITerm A]
+  if {$input eq "NULL"} {
+    set input [$leaf findITerm CLK]
+  }
   lassign [$leaf getLocation] x y
-  [$leaf findITerm A] disconnect
+  $input disconnect
   set source $feed
   lassign [[[clock_driver $feed] getInst] getLocation] feed_x feed_y
   if {abs($feed_x - $x) + abs($feed_y - $y) > [um $::env(CTS_BUF_DISTANCE)]} {
-    set repeater [new_clock_cell $leaf_master "[$leaf getName]_repeater" \
+    set repeater [new_clock_cell $leaf_master "${prefix}_repeater" \
       [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]]
     [$repeater findITerm A] connect $source
     set source [[$repeater findITerm Y] getNet]
     lappend added $repeater
   }
   for {set index 1} {$index <= $delays} {incr index} {
-    set delay [new_clock_cell $delay_master "[$leaf getName]_delay$index" $x $y]
+    set delay [new_clock_cell $delay_master "${prefix}_delay$index" $x $y]
     [$delay findITerm A] connect $source
     set source [[$delay findITerm Y] getNet]
     lappend added $delay
   }
-  [$leaf findITerm A] connect $source
+  $input connect $source
   estimate_parasitics -placement
   return $added
+}
+
+# Buffers left without loads above a gate that took another feed
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return
+    }
+    set above [[$buffer findITerm A] getNet]
+    remove_cells [list $buffer]
+    set net $above
+  }
 }
 
 # late or early groups, by present leaf
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] clock_name clock_pins means
 set groups [dict create]
+set port_pins [dict create]
 dict for {pin corners} $clock_pins {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![dict exists $port_registers $inst]} {
     continue
   }
+  dict lappend port_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   set slow_offset [expr {[dict get $corners slow] - [dict get $means slow]}]
   set fast_offset [expr {[dict get $corners fast] - [dict get $means fast]}]
   if {max(abs($slow_offset), abs($fast_offset)) > $port_limit} {
@@ -133,16 +157,28 @@ dict for {pin corners} $clock_pins {
 
 set port_report {}
 set leaves 0
+set gate_feeds 0
 dict for {leaf_name pins} $groups {
   set iterms {}
   foreach pin $pins {
     lappend iterms [sta::sta_to_db_pin $pin]
   }
+  # Flops on a gate that drives them all move with the gate's clock input.
+  set net [$block findNet $leaf_name]
+  set driver [clock_driver $net]
+  set gate ""
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set pins [dict get $port_pins $leaf_name]
+    set net [[$gate findITerm CLK] getNet]
+  }
   lassign [clock_offsets $pins $means] slow_before fast_before
 
   # feeds: the input nets of the buffers above the leaf, up to the gate
   set feeds {}
-  set net [$block findNet $leaf_name]
+  if {$gate ne "" && [clock_driver $net] ne ""} {
+    lappend feeds $net
+  }
   while {1} {
     set driver [clock_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -158,25 +194,35 @@ dict for {leaf_name pins} $groups {
     continue
   }
 
-  lassign [center_of $iterms] x y
-  set leaf [new_clock_cell $leaf_master clkport_leaf_[incr leaves] $x $y]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect [[$leaf findITerm Y] getNet]
+  if {$gate ne ""} {
+    set leaf $gate
+    set prefix clkport_gate_[incr gate_feeds]
+  } else {
+    lassign [center_of $iterms] x y
+    set leaf [new_clock_cell $leaf_master clkport_leaf_[incr leaves] $x $y]
+    set prefix [$leaf getName]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
   }
 
   # A late group climbs the chain one feed at a time; an early group stays on
   # its own feed behind delay buffers. A feed farther than the tree's buffer
   # distance gets a repeater halfway.
+  # Groups on a gate that drives its flops sat on the mean at SS and 20 to
+  # 26 ps late at FF (cts-03), so the direction is taken from the middle of
+  # the two offsets.
   set best ""
   set trials {}
-  if {$slow_before > 0} {
+  set late [expr {$slow_before + $fast_before > 0}]
+  if {$late} {
     set choices {}
     foreach feed $feeds {
       lappend choices [list $feed 0]
     }
   } else {
-    set count [expr {max(1, round(-$slow_before * 1e12 / $::env(CTS_DELAY_BUF_PS)))}]
+    set count [expr {max(1, round(-($slow_before + $fast_before) / 2 * 1e12 / $::env(CTS_DELAY_BUF_PS)))}]
     set choices [list [list [lindex $feeds 0] [expr {$count - 1}]] [list [lindex $feeds 0] $count] \
       [list [lindex $feeds 0] [expr {$count + 1}]]]
   }
@@ -184,7 +230,7 @@ dict for {leaf_name pins} $groups {
   foreach choice $choices {
     lassign $choice feed delays
     remove_cells $added
-    set added [feed_leaf $leaf $feed $delays]
+    set added [feed_leaf $leaf $prefix $feed $delays]
     lassign [clock_offsets $pins $means] slow_offset fast_offset
     set off [expr {max(abs($slow_offset), abs($fast_offset))}]
     lappend trials [format "%s+%d: %+.1f/%+.1f" [$feed getName] $delays [expr {$slow_offset * 1e12}] \
@@ -192,16 +238,16 @@ dict for {leaf_name pins} $groups {
     if {$best eq "" || $off < [lindex $best 0]} {
       set best [list $off $feed $delays]
     }
-    if {$slow_before > 0 && $slow_offset < -$port_limit} {
+    if {$late && $slow_offset < -$port_limit} {
       break
     }
   }
 
   # Between two feeds, the earlier one with delay buffers.
-  if {[lindex $best 0] > $port_limit && $slow_before > 0 && $slow_offset < -$port_limit} {
+  if {[lindex $best 0] > $port_limit && $late && $slow_offset < -$port_limit} {
     foreach delays {1 2 3} {
       remove_cells $added
-      set added [feed_leaf $leaf $feed $delays]
+      set added [feed_leaf $leaf $prefix $feed $delays]
       lassign [clock_offsets $pins $means] slow_offset fast_offset
       set off [expr {max(abs($slow_offset), abs($fast_offset))}]
       lappend trials [format "%s+%d: %+.1f/%+.1f" [$feed getName] $delays [expr {$slow_offset * 1e12}] \
@@ -218,7 +264,10 @@ dict for {leaf_name pins} $groups {
   lassign $best off feed delays
   if {$choice ne [list $feed $delays]} {
     remove_cells $added
-    feed_leaf $leaf $feed $delays
+    feed_leaf $leaf $prefix $feed $delays
+  }
+  if {$gate ne "" && $feed ne [lindex $feeds 0]} {
+    remove_unloaded [lindex $feeds 0]
   }
   lassign [clock_offsets $pins $means] slow_after fast_after
   lappend port_report [format "%s: %d port registers %+.1f/%+.1f ps at SS/FF, now %+.1f/%+.1f from %s (%s)" \
@@ -226,4 +275,4 @@ dict for {leaf_name pins} $groups {
     [expr {$slow_after * 1e12}] [expr {$fast_after * 1e12}] [$feed getName] [join $trials ", "]]
   puts [lindex $port_report end]
 }
-lappend port_report "$leaves port register leaves"
+lappend port_report "$leaves port register leaves, $gate_feeds clock gates fed again"
