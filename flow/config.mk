@@ -92,7 +92,9 @@ export CTS_REPAIR_PASSES = 10
 export HOLD_MARGIN_PS   = 10
 
 # routing
-export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.1
+# At 0.25 on M6 the overflow during global routing sat over the SRAMs, and the
+# router pushed the clock trunks that cross them out into the channels.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD  = 0
 export GRT_REPAIR_TNS_PCT = 100

@@ -10,7 +10,9 @@ apply_dont_use
 set out_dir $::env(GRT_DIR)
 
 # Every third M7 track is already an obstruction, so M7 keeps its stock
-# adjustment. The lower layers carry the cells' pins and the SRAMs' channels.
+# adjustment. M6 is the only horizontal layer over the SRAMs, whose
+# obstructions cover M1 to M4, so it keeps a light one too. The lower layers
+# carry the cells' pins and the SRAMs' channels.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {

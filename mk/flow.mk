@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_VARIANT ?= base
 export FLOW_BUILD   ?= build/$(FLOW_VARIANT)
-export FLOW_THREADS ?= 8
+export FLOW_THREADS ?= 12
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES

@@ -75,7 +75,7 @@ transmit (red) and receive (green) on the east edge.
 | --- | --- |
 | `make test` | the CI test command (about 27 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
 | `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
-| `make final`, `make views` | the flow up to the GDS, and the hand-off views (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, the Liberty models timed without the constraints' driving cell and load); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 8 (`FLOW_THREADS`) |
+| `make final`, `make views` | the flow up to the GDS, and the hand-off views (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, the Liberty models timed without the constraints' driving cell and load); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
 | `make gate-scan gate-reset gate-r6 gate-tests` | our scan shift through every chain of the final netlist, the four-state reset run on RTL and netlist, the core reset in mid-traffic on the netlist, and each of them failing on a bad input |
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
 | `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 93 and 107 change no output, and the same proofs failing on reachable variants |
