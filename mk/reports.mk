@@ -9,7 +9,7 @@ REPORT_DEF ?= $(firstword $(wildcard $(foreach stage,$(FINAL_DIR) $(DRT_DIR) $(G
   $(CTS_DIR) $(PLACE_DIR),$(stage)/$(DESIGN_NAME).def)))
 PIN_ORDER_RUN ?= $(REPORT_DEF) at commit $(shell git rev-parse --short HEAD)
 
-.PHONY: pin-order vt-share banned-count whatif-rc whatif-classes kit-update-tests report-tests report-def
+.PHONY: pin-order vt-share banned-count whatif-rc whatif-classes kit-update-tests report-tests report-def clock-detours
 
 report-def:
 	@test -n "$(REPORT_DEF)" || { echo "no placed DEF under $(FLOW_BUILD): run the flow or set REPORT_DEF"; exit 1; }
@@ -113,3 +113,12 @@ layout-picture:
 	  --db $(LAYOUT_PICTURE_DB) --png $(LAYOUT_PICTURE) > build/picture/layout_image.log 2>&1 \
 	  || { tail -n 20 build/picture/layout_image.log; exit 1; }
 	@grep " px, " build/picture/layout_image.log
+
+# clock nets against their spanning tree and the clock arrivals, on the
+# global-route database
+clock-detours:
+	@test -f $(GRT_ODB) || { echo "no global-route database $(GRT_ODB)"; exit 1; }
+	PROBE_ODB=$(GRT_ODB) PROBE_OUT=$(GRT_DIR)/clock_detours \
+	  openroad -exit -no_init -threads $(REPORTS_THREADS) flow/clock_detours.tcl > $(GRT_DIR)/clock_detours.log 2>&1 \
+	  || { tail -n 20 $(GRT_DIR)/clock_detours.log; exit 1; }
+	@head -n 5 $(GRT_DIR)/clock_detours.summary.txt

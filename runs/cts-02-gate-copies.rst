@@ -89,3 +89,7 @@ Not run: a trial with only the buffer removal (to separate it from the finer
 split), detailed routing, the repair after routing, GDS and sign-off. The
 gate enable figures and the hold breakdown come from scratch sessions with
 the stage's settings, whose hold totals lie within 7% of the stage summaries.
+
+The step went into the flow with a port rule for gated port registers at
+36b75c2 (``runs/cts-03-gates-drive-flops.rst``), and the detours of the
+SRAM branch were traced to M6 over the SRAMs (``runs/grt-01-m6-over-srams.rst``).

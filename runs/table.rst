@@ -227,6 +227,39 @@ no summary.
      - 20,115.3
      - 54.43%
      - commit 52edd0a with a trial gate step in the clock stage: gate copies drive their flops; not adopted
+   * - grt-01-m6-over-srams
+     - global route (trial)
+     - -56.3
+     - -2,636
+     - -27.3 ps at FF
+     - 0 at global route
+     - not routed
+     - 144,700
+     - 20,941.1
+     - 55.11%
+     - commit d355adc on route-05's database after the tree repair, M6 adjustment 0.1 instead of 0.25
+   * - cts-03-gates-drive-flops
+     - global route (trial)
+     - -225.5
+     - -12,160
+     - -68.5 ps at FF
+     - 0 at global route
+     - not routed
+     - 143,138
+     - 20,108.0
+     - 54.43%
+     - clock step of 36b75c2 with the port rule by SS offset, on route-05's placement: gates drive their flops, port registers move with their gate
+   * - cts-03b (in cts-03-gates-drive-flops)
+     - global route (trial)
+     - -71.6
+     - -1,185
+     - -28.4 ps at FF
+     - 0 at global route
+     - not routed
+     - 143,063
+     - 20,098.3
+     - 54.42%
+     - clock step of 36b75c2 and M6 adjustment 0.1 of 93f7ec5, on route-05's placement
    * - eco-01-kit-update-on-route-04b
      - sign-off of the ECO (SIGNOFF FAIL, setup only)
      - -11.1

@@ -20,8 +20,12 @@ port budgets as sign-off does and took out 417 surplus hold buffers. The
 flow now runs one stage after another as the Makefile lists them, with the
 clock edits in the clock stage and one repair stage after routing; its
 first run from placement (route-05) was stopped in that stage, with
-clock gate enables still missing setup. The RTL is frozen at commit
-2486fa5. The tables below say what is closed and what is open, and every
+clock gate enables still missing setup. Since then the clock stage lets
+the gate copies drive their flops and global routing keeps more of M6
+free over the SRAMs, which on route-05's placement took setup at global
+route from -180.0 to -71.6 ps and hold at FF from -192.0 to -28.4 ps
+(cts-03b). A `make signoff` of a clean checkout of that flow (93f7ec5)
+is running. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -65,7 +69,7 @@ transmit (red) and receive (green) on the east edge.
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | not run on the current flow (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
+| rebuild from a clean checkout | `make signoff` in one go | running on 93f7ec5, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -80,6 +84,7 @@ transmit (red) and receive (green) on the east edge.
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
 | `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 93 and 107 change no output, and the same proofs failing on reachable variants |
 | `make layout-picture` | the layout picture of the final database without wiring: macros, cell density and port register groups |
+| `make clock-detours` | each clock net's global route against the spanning tree of its pins, and the clock arrivals of flops, port registers and SRAMs against the flops' mean at SS and FF, on the global-route database |
 | `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO in `build/eco` on the base's final database (`ECO_START_VARIANT`, default `base`), its hand-off views, and `signoff run signoff/walpole_arq.toml -D variant=eco` with our own checks on it, among them `make eco-frozen` (SRAMs, reserved M7 tracks and die against the base) |
 | `make bench`, `make model` | every bench run in Verilator as sign-off runs them; the Murphi protocol and pipeline models (about 6 minutes) |
 | `python3 flow/kit_update.py` | the kit update under `build/kit_update/`: banned cells and M1 to M5 capacitance raised 12% |
@@ -186,33 +191,32 @@ base, misses nothing. Open are:
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
   eight hours for the base, three post-route rounds of about 90 minutes
-  each among them), so a stopped run now goes on from the stage and the
-  repair round where it stopped. A clean rebuild of commit 52edd0a repeated
-  route-05 figure for figure up to global routing and was stopped in
-  detailed routing. Route-05 ran the flow from route-02's placement, and we
-  stopped it in its second post-route round
-  (`runs/route-05-new-flow.rst`). Its first routed extraction read
-  -155.7 ps of setup and -141.5 ps of hold, far worse than the placement
-  estimate, because the late leaves of the west strip hang on long,
-  detoured clock wires (one branch net is routed over about 200 um for
-  96 um of half perimeter); the round brought it to -10.2 ps and +1.1 ps on
-  the merged parasitics before its route, but the extraction of that route
-  read -103.9 ps again, on clock gate enables: the gate copies' clock pins
-  arrive about 180 ps before the flops that launch into them, and the clock
-  stage does not yet balance them to their flops, as the old third round did
-  after routing. Round 2's repair brought it to -4.8 ps and +1.7 ps of hold
-  on the merged parasitics; its route was not run.
-- The clock tree: insertion 668 ps at SS for a 943 ps period, with eight
-  delay buffers at the root of the register tree, and the west strip's late
-  leaves. Run cts-02 tried gate copies that drive their flops with no buffer
-  below them: the gate enables at global route went from -124.3 to -28.5 ps
-  and setup in all from -25,397 to -6,684 ps, but global routing detoured the
-  tree builder's new branch to the transmit SRAMs (hold -145.1 ps at FF), and
-  210 port registers under gates sat 20 to 27 ps late at FF, so the step is
-  not in the flow (`runs/cts-02-gate-copies.rst`). Clock nets that global
-  routing takes to twice their half perimeter, seen in route-05 and cts-02,
-  are the next cause to fix. The trunk and upper levels on M6 and M7 have
-  not been tried.
+  each among them), so a stopped run goes on from the stage and the repair
+  round where it stopped. The run of 93f7ec5 started from an empty `build/`
+  and has not finished. A clean run of d355adc repeated route-05 through
+  global routing and was stopped after detailed routing when the clock and
+  routing changes below went in. Route-05 itself
+  (`runs/route-05-new-flow.rst`) read -155.7 ps of setup and -141.5 ps of
+  hold on its first routed extraction, because the west strip's late leaves
+  hang on detoured clock wires, and -103.9 ps on clock gate enables after
+  its first round, because the gate copies' clock pins came about 180 ps
+  before the flops that launch into them. Both causes are what the changes
+  below address.
+- The clock tree and global routing, changed after route-05 and judged
+  only up to global routing so far. Gate copies whose flops lie within
+  40 um now drive them as ICGx5 with no buffers below, and port registers
+  under such a gate move with its clock input
+  (`runs/cts-03-gates-drive-flops.rst`). Global routing had pushed the clock
+  trunks that cross the SRAMs into the channels, because M6 is the only
+  horizontal layer over them and its 0.25 adjustment left it congested; at
+  0.1 the long clock nets come within 1.3 times their spanning tree
+  (`runs/grt-01-m6-over-srams.rst`). Together they took setup at global
+  route from -180.0 to -71.6 ps (-25,397 to -1,185 ps in all), hold at FF
+  from -192.0 to -28.4 ps, and the flops' clock mean at SS from 803 to
+  678 ps (cts-03b). The SRAM clock pins still spread from -131 to +177 ps
+  around the flops' mean at SS, and detailed routing with the new M6
+  setting is first seen in the clean run. The trunk on M6 and M7 only was
+  tried at global route and crowded the congested layer further.
 - Size: 163,823 cells against about 50,000 planned (specification, planned
   size); the design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
