@@ -24,8 +24,9 @@ clock gate enables still missing setup. Since then the clock stage lets
 the gate copies drive their flops and global routing keeps more of M6
 free over the SRAMs, which on route-05's placement took setup at global
 route from -180.0 to -71.6 ps and hold at FF from -192.0 to -28.4 ps
-(cts-03b). A `make signoff` of a clean checkout of that flow (93f7ec5)
-is running. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
+(cts-03b). A `make signoff` of a clean checkout of that flow (93f7ec5,
+run rebuild-02) repeated cts-03b through global routing and is in its
+post-route repair. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -69,7 +70,7 @@ transmit (red) and receive (green) on the east edge.
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | running on 93f7ec5, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02 |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 of 93f7ec5 in its post-route stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -192,8 +193,13 @@ base, misses nothing. Open are:
   sign off `walpole_arq-base`. It takes longer than a working session (about
   eight hours for the base, three post-route rounds of about 90 minutes
   each among them), so a stopped run goes on from the stage and the repair
-  round where it stopped. The run of 93f7ec5 started from an empty `build/`
-  and has not finished. A clean run of d355adc repeated route-05 through
+  round where it stopped. Rebuild-02, the run of 93f7ec5 from an empty
+  `build/`, has not finished. Its global routing repeated cts-03b exactly
+  (-71.6 ps, hold -28.4 ps at FF), detailed routing ended with no
+  violation, and the first routed extraction read -155.5 ps of setup
+  (-25,061 ps in all, all of the worst paths inside the window tracker,
+  with 1,120 pins over the slew limit) and -34.2 ps of hold, against
+  route-05's -155.7 ps (-38,692 ps) and -141.5 ps. A clean run of d355adc repeated route-05 through
   global routing and was stopped after detailed routing when the clock and
   routing changes below went in. Route-05 itself
   (`runs/route-05-new-flow.rst`) read -155.7 ps of setup and -141.5 ps of
