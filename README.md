@@ -144,8 +144,8 @@ one `make signoff` of a clean checkout of the flow passes.
   -47 ps, in route-02's own placement.
 - The flow, stage after stage as the Makefile lists them: synthesis, fixed
   floorplan with grid and scan swap, placement, clock trees with cloned clock
-  gates, balanced flops and port registers on leaves of their own near the
-  mean at SS and FF (`flow/cts_ports.tcl`), the chains reordered by clock
+  gates that drive their flops, balanced flops and port registers near the
+  mean at SS and FF on leaves or gates fed again (`flow/cts_ports.tcl`), the chains reordered by clock
   leaf and repair after the tree (`flow/scan_reorder.tcl`), global and
   detailed routing on M2 to M7 with every third M7 track left empty, repair
   rounds after routing (`flow/post_route.sh`), GDS and the hand-off views.
