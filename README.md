@@ -199,7 +199,10 @@ base, misses nothing. Open are:
   violation, and the first routed extraction read -155.5 ps of setup
   (-25,061 ps in all, all of the worst paths inside the window tracker,
   with 1,120 pins over the slew limit) and -34.2 ps of hold, against
-  route-05's -155.7 ps (-38,692 ps) and -141.5 ps. A clean run of d355adc repeated route-05 through
+  route-05's -155.7 ps (-38,692 ps) and -141.5 ps. Its first repair round
+  reached -10.2 ps (-35.5 ps in all) and +4.0 ps of hold on the merged
+  parasitics with no pin over the slew limit, touching 1,898 cells and
+  4,414 nets, half of route-05's first round. A clean run of d355adc repeated route-05 through
   global routing and was stopped after detailed routing when the clock and
   routing changes below went in. Route-05 itself
   (`runs/route-05-new-flow.rst`) read -155.7 ps of setup and -141.5 ps of
