@@ -1329,8 +1329,17 @@ alone keeps none, so its wires read as free. Each round therefore writes the
 placement estimate of every net to a SPEF and merges the changed nets of it
 into the extraction (``flow/spef_merge.py``) after every step, so that each
 changed net is timed on its estimate and every other net on its extraction.
-The clock is never edited after routing. The same rounds serve the kit
-update's ECO on its frozen database.
+Those estimates take the wire resistance and capacitance scaled by 1.2 and
+1.3, since a changed net is routed around the wires that the round keeps:
+rebuild-02's second round routed its 1,044 nets with 1.22 times the
+resistance and 1.32 times the capacitance of their placement estimates, and
+its worst path read +0.5 ps on the merged parasitics and -49.4 ps extracted.
+Where the router stops on a pin without access point on a net that it was
+to keep (DRT-1231), the route runs again with that pin's net and the signal
+nets of the cells within a row and a micron of it unrouted too, up to six
+tries, and then with every signal net unrouted. There are at most four
+rounds. The clock is never edited after routing. The same rounds serve the
+kit update's ECO on its frozen database.
 
 Crossings
 ~~~~~~~~~

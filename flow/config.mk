@@ -113,7 +113,15 @@ export GDS_ALLOW_EMPTY  = fakeram.*
 # the 320 ps slew limit get a buffer beside their driver. Setup is repaired
 # to 10 ps and hold to 4 ps on the merged parasitics, since each round's
 # estimates of its own nets read 4 to 15 ps pessimistic on route-04.
-export POST_ROUTE_ROUNDS    = 3
+# The nets that a round changes are estimated with the wire resistance and
+# capacitance scaled by 1.2 and 1.3: routed among the kept wires, the 1,044
+# nets of rebuild-02's second round came out with 1.22 times the resistance
+# and 1.32 times the capacitance of their placement estimates (the nets that
+# the round kept: 1.11 times the capacitance), and its worst path went from
+# +0.5 ps on the merged parasitics to -49.4 ps extracted.
+export POST_ROUTE_ROUNDS    = 4
+export POST_ESTIMATE_R_SCALE = 1.2
+export POST_ESTIMATE_C_SCALE = 1.3
 export POST_CLEAN_SETUP_PS  = 3
 export POST_CLEAN_HOLD_PS   = 1
 export POST_SLEW_LIMIT_PS   = 320
@@ -130,7 +138,10 @@ export POST_HOLD_MARGIN_PS  = 4
 export POST_HOLD_FAST_PCT   = 45
 export POST_SURPLUS_PATHS   = 1000
 export POST_HOLD_BUFFERS_MAX = 50
-export ECO_ROUTE_TRIES      = 2
+# A try of the touched nets' route that stops on a pin without access point
+# is run again with the nets around that pin unrouted too (flow/eco_route.tcl);
+# rebuild-02's second round routed on its second try.
+export ECO_ROUTE_TRIES      = 6
 # New cells of round N are named POST_ROUTE_PREFIX followed by N.
 export POST_ROUTE_PREFIX    ?= post
 # A list of cells that the first round swaps out, one name a line: none for

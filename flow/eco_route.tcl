@@ -1,11 +1,14 @@
 # Walpole-ARQ routing of a repair round's touched nets
 #
 # Only the nets that the round touched lose their wires, so every other net
-# keeps the parasitics that the round timed it on. A detailed route that kept
-# the other wires once stopped on a pin without access on an untouched net
-# (route-01, DRT-1231). The nets and instances that the router's error names
-# are then written out, and flow/eco_route.sh runs this script again with
-# their wires destroyed too; after the last try it destroys every signal wire.
+# keeps the parasitics that the round timed it on. The installed detailed
+# router can stop on a pin without access point on a net that the round did
+# not touch, once it rips that net's kept wires (DRT-1231; rebuild-02 round 1
+# on a flop's scan input, round 2 on a clock gate's clock input). Its error
+# holds only the code, so flow/eco_route.sh takes the pin from the router's
+# log, and runs this script again with the wires of that pin's net and of
+# the signal nets of every cell within a row and a micron of it destroyed
+# too. After the last try it destroys every signal wire.
 source flow/common.tcl
 
 read_corner_libraries
@@ -33,7 +36,43 @@ proc read_names {path} {
   return $names
 }
 
-set reroute [concat [read_names $::env(ROUTE_ROUND_DIR)/touched_nets.txt] [read_names $out_dir/access_nets.txt]]
+set reroute [read_names $::env(ROUTE_ROUND_DIR)/touched_nets.txt]
+
+# pins without access, named by earlier tries
+# The pin's own net loses its wires whatever its kind, and so do the signal
+# nets of every cell within a row and a micron of the pin's cell.
+set margin_x [um 1.0]
+set margin_y [um 0.27]
+foreach pin [lsort -unique [read_names $out_dir/access_pins.txt]] {
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    error "cell of pin $pin without access does not exist"
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin_x}]
+  set x1 [expr {[$box xMax] + $margin_x}]
+  set y0 [expr {[$box yMin] - $margin_y}]
+  set y1 [expr {[$box yMax] + $margin_y}]
+  set own [[$inst findITerm [file tail $pin]] getNet]
+  if {$own ne "NULL"} {
+    lappend reroute [$own getName]
+  }
+  set near 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} {
+      continue
+    }
+    incr near
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend reroute [$net getName]
+      }
+    }
+  }
+  puts "ECO route: $pin without access, $near cells around it"
+}
 set rerouted 0
 if {$::env(ROUTE_ALL)} {
   foreach net [$block getNets] {
@@ -63,34 +102,8 @@ puts "ECO route: $rerouted nets lose their wires"
 
 if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITERATION)} message]} {
-  # nets of the objects that the error names
-  set nets {}
-  foreach word [regsub -all {[,;:()'"]} $message " "] {
-    set net [$block findNet $word]
-    if {$net ne "NULL"} {
-      lappend nets $word
-      continue
-    }
-    set inst [$block findInst [file dirname $word]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $word]
-    }
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets [$net getName]
-        }
-      }
-    }
-  }
+  # flow/eco_route.sh reads the pin from the router's own lines
   puts "ECO route: detailed route stopped: $message"
-  puts "ECO route: [llength $nets] nets named by the error"
-  set handle [open $out_dir/access_nets.txt a]
-  foreach name [lsort -unique $nets] {
-    puts $handle $name
-  }
-  close $handle
   exit 3
 }
 write_db $out_dir/${design}_routed.odb

@@ -3,7 +3,10 @@
 # The round times the routed block on its own extraction. Every net that the
 # round changes is timed on its placement estimate merged into that
 # extraction (flow/spef_merge.py), because a net estimated alone once a SPEF
-# has been read keeps no parasitics at all. The clock tree is not touched.
+# has been read keeps no parasitics at all. Those estimates, and the
+# resizer's own, take the wire resistance and capacitance scaled by
+# POST_ESTIMATE_R_SCALE and POST_ESTIMATE_C_SCALE, since such nets are routed
+# around the wires that the round keeps. The clock tree is not touched.
 # The round writes the repaired database and the nets to route again, or
 # only clean.txt where nothing misses.
 source flow/common.tcl
@@ -13,6 +16,12 @@ read_db $::env(ROUND_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_parasitic_model
+set scene [sta::cmd_scene]
+set_wire_rc -signal \
+  -resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * 1e-6 * $::env(POST_ESTIMATE_R_SCALE)}]] \
+  -capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $::env(POST_ESTIMATE_C_SCALE)}]]
+puts [format "estimates of changed nets: %.4g ohm/um, %.4g fF/um" \
+  [expr {[est::wire_signal_resistance $scene] * 1e-6}] [expr {[est::wire_signal_capacitance $scene] * 1e9}]]
 apply_dont_use
 set out_dir $::env(ROUND_DIR)
 set prefix $::env(ROUND_PREFIX)

@@ -271,3 +271,14 @@ no summary.
      - 22,593.3
      - 56.47%
      - commit bc5ef76, the kit-update ECO on route-04b: three post-route rounds on the update's RC; figures of sign-off of round 3's database
+   * - post-01-eco-route-and-estimates
+     - post-route round 2's route (trial)
+     - -49.4
+     - -3,560
+     - -3.5 ps
+     - 
+     - 0 router violations
+     - 144,489
+     - 20,366.4
+     - 54.64%
+     - the changed route scripts of the commit after b81aeb5, by hand, on rebuild-02's round-2 repaired database: route of the touched nets with the nets round the stopping pin unrouted on the second try; extraction read by round 3's repair; cells and area of round 2's repair summary

@@ -1,0 +1,113 @@
+POST-01: the post-route rounds' route and their estimates of changed nets
+========================================================================
+
+Stage: the post-route repair (``flow/post_route.sh``, ``post_route.tcl``,
+``eco_route.sh``, ``eco_route.tcl``) of commit 93f7ec5, read on the
+databases of rebuild-02 (the clean run of that commit), twelve threads.
+The trials ran 93f7ec5's repair script and the changed route scripts that
+this record comes with by hand on copies of rebuild-02's round databases,
+outside ``make``; rebuild-02 itself was stopped in its second round's
+route.
+
+Route of the touched nets
+-------------------------
+
+In rebuild-02, both tries of round 1's route stopped in the router's second
+iteration on ``u_window_tracker/acknowledge_update\[9\]$_SDFF_PP0_/SI``
+(DRT-1231, a pin without access point), and both tries of round 2's route
+stopped a fifth into the first iteration on
+``u_window_tracker/u_pending_gate.u_icg_split24/CLK``. Neither cell was
+moved or resized by its round's repair, and within a row and a micron of the
+clock gate only the fill had been taken out. The Tcl error that ``detailed_route`` raises holds
+only the code "DRT-1231", so the script, which looked for names in it,
+found none, ran the same second try, and then routed every signal net
+again (round 1: 144,015 nets, 10 iterations, 49 violations left).
+
+What was read:
+
+- Detailed routing's database before fill, read again and routed with
+  nothing changed: 0 violations through the whole first iteration (6.4
+  min). The router keeps and checks the wires that it reads; the stop comes
+  once it rips up the kept wires of such a pin's net.
+- ``pin_access`` on round 2's repaired database left the clock gate's
+  preferred access points where they were, and its clock net's wire ends on
+  that access point, so the stop is not a moved access point.
+- Round 1's full re-route against detailed routing's extraction: 5,559 of
+  the 144,104 nets that round 1 did not touch changed by more than 0.5 fF,
+  768 by more than 2 fF and 96 by more than 5 fF (at most 18.4 to 25.9 fF).
+  A full re-route therefore changes the parasitics of paths that the round
+  did not time as changed.
+
+The change: ``eco_route.sh`` keeps each try's log and takes the pin from
+the router's own line, and the next try also unroutes that pin's net
+(whatever its kind) and the signal nets of every cell within one row and
+one micron of it; up to six tries, and the full re-route only after them.
+On a copy of round 2's repaired database, try 1 stopped as before, and try
+2 (30 more nets unrouted, 11 cells around the pin) routed the 1,047 touched
+nets in 10 iterations to 0 violations: 13,236, 2,203, 1,518, 389, 160,
+105, 48, 27, 27, 0.
+
+Estimates of the changed nets
+-----------------------------
+
+That route's extraction, timed by round 3's repair script (stopped after
+its first figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round 2
+     - setup at SS
+     - all setup
+     - hold
+     - slew pins
+   * - before repair (extraction of round 1's route)
+     - -55.5 ps
+     - -2,014.1 ps
+     - -4.0 ps
+     - 23
+   * - after repair, merged parasitics
+     - +0.5 ps
+     - 0.0 ps
+     - +4.0 ps
+     - 0
+   * - routed with the kept wires, extracted
+     - -49.4 ps
+     - -3,559.5 ps
+     - -3.5 ps
+     - 8
+
+Its worst path, ``u_window_tracker/rotate_unit[0]`` to ``aligned[382]``,
+runs through round 2's ``post2_wire_54`` (34.9 fF), a clone and
+``wire16210``, each a net that the round had timed on its placement
+estimate. Against the placement estimate of the same routed database (the
+flow's signal wire RC, ``estimate_parasitics -placement``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - extracted / estimated capacitance
+     - extracted / estimated resistance
+   * - changed by round 2, routed among kept wires
+     - 1,044
+     - 1.316 (median 1.282, 90th percentile 1.524)
+     - 1.223 (median 1.588)
+   * - kept by round 2
+     - 142,085
+     - 1.107 (median 1.024)
+     - not read
+
+So the changed nets, which are routed around the wires that the round keeps,
+come out about 30% above their estimates, and the kept nets 11%. The rounds
+now estimate changed nets, and let the resizer estimate its own, with the
+signal wire resistance scaled by 1.2 and the capacitance by 1.3
+(``POST_ESTIMATE_R_SCALE``, ``POST_ESTIMATE_C_SCALE``), and the stage may run
+four rounds. Whether that closes is shown only by the next clean run; no
+round has been run with the scaled estimates yet.
+
+Worst path's clock: the launching flop's clock arrives at 621.5 ps at SS and
+the capturing flop's (behind ``u_aligned_gate.u_icg``, an ICGx5 that drives
+its 16 flops) at 535.7 ps, so the path loses 86 ps to skew before the 28 ps
+of uncertainty. That is not changed here.
