@@ -25,8 +25,13 @@ the gate copies drive their flops and global routing keeps more of M6
 free over the SRAMs, which on route-05's placement took setup at global
 route from -180.0 to -71.6 ps and hold at FF from -192.0 to -28.4 ps
 (cts-03b). A `make signoff` of a clean checkout of that flow (93f7ec5,
-run rebuild-02) repeated cts-03b through global routing and is in its
-post-route repair. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
+run rebuild-02) repeated cts-03b through global routing and routed with no
+violation. Its post-route rounds then showed two faults of that stage
+(`runs/post-01-eco-route-and-estimates.rst`): the route of the touched nets
+stopped on a pin without access point and fell back to routing every net,
+and the nets that a round changes came out about 30% above the estimates
+that the round timed them on. Both are changed in 6500ea6, and rebuild-02
+goes on from detailed routing's database on that commit. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -70,7 +75,7 @@ transmit (red) and receive (green) on the east edge.
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 of 93f7ec5 in its post-route stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and goes on from there on 6500ea6, in its post-route stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6 |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -191,26 +196,33 @@ base, misses nothing. Open are:
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
-  eight hours for the base, three post-route rounds of about 90 minutes
+  eight hours for the base, up to four post-route rounds of about an hour
   each among them), so a stopped run goes on from the stage and the repair
   round where it stopped. Rebuild-02, the run of 93f7ec5 from an empty
-  `build/`, has not finished. Its global routing repeated cts-03b exactly
-  (-71.6 ps, hold -28.4 ps at FF), detailed routing ended with no
-  violation, and the first routed extraction read -155.5 ps of setup
-  (-25,061 ps in all, all of the worst paths inside the window tracker,
-  with 1,120 pins over the slew limit) and -34.2 ps of hold, against
-  route-05's -155.7 ps (-38,692 ps) and -141.5 ps. Its first repair round
-  reached -10.2 ps (-35.5 ps in all) and +4.0 ps of hold on the merged
-  parasitics with no pin over the slew limit, touching 1,898 cells and
-  4,414 nets, half of route-05's first round. A clean run of d355adc repeated route-05 through
-  global routing and was stopped after detailed routing when the clock and
-  routing changes below went in. Route-05 itself
-  (`runs/route-05-new-flow.rst`) read -155.7 ps of setup and -141.5 ps of
-  hold on its first routed extraction, because the west strip's late leaves
-  hang on detoured clock wires, and -103.9 ps on clock gate enables after
-  its first round, because the gate copies' clock pins came about 180 ps
-  before the flops that launch into them. Both causes are what the changes
-  below address.
+  `build/`, repeated cts-03b through global routing (-71.6 ps, hold -28.4
+  ps at FF), and detailed routing ended with no violation. The first
+  routed extraction read -155.5 ps of setup (-25,061 ps in all, all of the
+  worst paths inside the window tracker, with 1,120 pins over the slew
+  limit) and -34.2 ps of hold, against route-05's -155.7 ps (-38,692 ps)
+  and -141.5 ps. Round 1's repair reached -10.2 ps and +4.0 ps of hold on
+  the merged parasitics, touching 1,898 cells and 4,414 nets; its route
+  stopped twice on a pin without access point (DRT-1231) and then routed
+  every net, and the next extraction read -55.5 ps (-2,014 ps in all).
+  Round 2 repaired that to +0.5 ps on the merged parasitics, and its route
+  stopped on another such pin when rebuild-02 was stopped. On a copy of that
+  round (post-01), the route of the touched nets with the nets around the
+  stopping pin unrouted on a second try ended with no violation and every
+  other wire kept, and read -49.4 ps (-3,560 ps in all) and -3.5 ps of
+  hold: the round's 1,044 changed nets came out with 1.32 times the
+  capacitance and 1.22 times the resistance of their placement estimates.
+  Commit 6500ea6 takes the pin from the router's log and unroutes its
+  neighbourhood on the next try, estimates changed nets with the wire RC
+  scaled by 1.2 and 1.3, and allows four rounds; rebuild-02 goes on from
+  detailed routing's database on it, and none of its rounds has ended yet.
+  The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
+  window tracker, also loses 86 ps to the clock: the two flops share only
+  the clock port and two buffers of a tree about 620 ps deep at SS, so the
+  5% OCV acts on almost all of both clock paths.
 - The clock tree and global routing, changed after route-05 and judged
   only up to global routing so far. Gate copies whose flops lie within
   40 um now drive them as ICGx5 with no buffers below, and port registers
