@@ -111,3 +111,59 @@ Worst path's clock: the launching flop's clock arrives at 621.5 ps at SS and
 the capturing flop's (behind ``u_aligned_gate.u_icg``, an ICGx5 that drives
 its 16 flops) at 535.7 ps, so the path loses 86 ps to skew before the 28 ps
 of uncertainty. That is not changed here.
+
+Rebuild-02's round 1 on 6500ea6
+-------------------------------
+
+Rebuild-02 went on from detailed routing's database on commit 6500ea6,
+which holds both changes above; its post-route rounds ran again from round
+1, through ``make signoff`` in the clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round 1
+     - 93f7ec5
+     - 6500ea6
+   * - setup after repair, merged parasitics
+     - -10.2 ps
+     - +5.2 ps
+   * - hold after repair, merged parasitics
+     - +4.0 ps
+     - +1.3 ps
+   * - cells and nets touched
+     - 1,898 and 4,414
+     - 3,071 and 7,154
+   * - route
+     - two tries stopped (DRT-1231), then every signal net
+     - try 1 stopped on ``u_window_tracker/take_low\[246\]$_SDFF_PP0_/SE``
+       in the third iteration; try 2 (24 more nets unrouted) ended after
+       10 iterations with 5 violations
+   * - round 2's extraction: setup at SS
+     - -55.5 ps (-2,014 ps in all)
+     - -62.5 ps (-5,622 ps in all)
+   * - round 2's extraction: hold, slew pins
+     - -4.0 ps, 23
+     - -16.0 ps, 16
+
+With the scaled wire RC, the 7,117 changed nets of round 1 that could be
+matched came out with 0.996 times the capacitance and 1.019 times the
+resistance of their estimates, so the scale is right on the whole; but the
+worst path still lost 68 ps between the merged parasitics and the
+extraction. On it, ``clone16405`` (an INVx6 that the repair cloned) took
+149.9 ps on the merged parasitics and 186.5 ps extracted, behind
+``u_window_tracker/_12309_``, the buffered ``rotate_unit[0]``: 36 fF and
+7.9 kohm extracted against 38.5 fF and 6.8 kohm estimated, with 11 loads.
+On a net of that resistance the delay to each load depends on where the
+route puts it, which no estimate of the whole net gives.
+
+Such nets are many. In that extraction (R and C of each net, R times C
+over two as the measure), 2,586 nets are over 25 ps, 449 over 50 ps, 67
+over 100 ps and 5 over 200 ps. Of the 60 highest, 27 are round 1's own wire
+buffers (``post1_wire_*``) and 4 are clock nets: the long-wire step puts its
+buffer beside the driver, which takes the load off the driver but leaves the
+whole wire, 200 to 300 um of it, behind one buffer. The 59 of those nets
+that the script found in round 1's routed database run 38% of their wire
+length on M2 and M3, 50% on M4 and M5 and 12% on M6 and M7. Not yet tried: repeaters along long
+wires (a maximum wire length) at placement, after the tree and in the
+post-route step, in place of the buffer beside the driver.

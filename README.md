@@ -30,8 +30,10 @@ violation. Its post-route rounds then showed two faults of that stage
 (`runs/post-01-eco-route-and-estimates.rst`): the route of the touched nets
 stopped on a pin without access point and fell back to routing every net,
 and the nets that a round changes came out about 30% above the estimates
-that the round timed them on. Both are changed in 6500ea6, and rebuild-02
-goes on from detailed routing's database on that commit. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
+that the round timed them on. Both are changed in 6500ea6, on which
+rebuild-02 went on from detailed routing's database; its first round then
+missed by 62.5 ps on the next extraction, on paths through long, highly
+resistive nets that the rounds cannot estimate load by load. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -217,8 +219,18 @@ base, misses nothing. Open are:
   capacitance and 1.22 times the resistance of their placement estimates.
   Commit 6500ea6 takes the pin from the router's log and unroutes its
   neighbourhood on the next try, estimates changed nets with the wire RC
-  scaled by 1.2 and 1.3, and allows four rounds; rebuild-02 goes on from
-  detailed routing's database on it, and none of its rounds has ended yet.
+  scaled by 1.2 and 1.3, and allows four rounds; rebuild-02 went on from
+  detailed routing's database on it. Its round 1 reached +5.2 ps on the
+  merged parasitics, routed on the second try with every other wire kept
+  (5 violations left for the next round's route), and the next extraction
+  read -62.5 ps (-5,622 ps in all) and -16.0 ps of hold. The changed nets
+  now match their estimates on the whole (0.996 of the capacitance, 1.019
+  of the resistance), but the worst paths run through nets of several
+  kilohms, where the delay to each load depends on the route: 449 nets
+  exceed 50 ps of R times C over two, and most of the worst are the
+  post-route step's own wire buffers, which sit beside the driver with the
+  whole wire of 200 to 300 um behind them. Repeaters along long wires, from
+  placement on, are the next change; they mean a new run from placement.
   The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
   window tracker, also loses 86 ps to the clock: the two flops share only
   the clock port and two buffers of a tree about 620 ps deep at SS, so the
