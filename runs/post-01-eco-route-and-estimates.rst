@@ -167,3 +167,46 @@ that the script found in round 1's routed database run 38% of their wire
 length on M2 and M3, 50% on M4 and M5 and 12% on M6 and M7. Not yet tried: repeaters along long
 wires (a maximum wire length) at placement, after the tree and in the
 post-route step, in place of the buffer beside the driver.
+
+Rebuild-02's round 2 and round 3's extraction on 6500ea6
+--------------------------------------------------------
+
+Round 2 repaired the -62.5 ps to +10.0 ps and hold to +1.7 ps on the merged
+parasitics, touching 194 cells and 450 nets (40 wires buffered beside their
+drivers, one hold delay buffer). Its route ran on the first try, with every
+other wire kept, and ended after 10 iterations with 1 violation. Round 3's
+extraction of that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction before round
+     - setup at SS
+     - all setup
+     - hold
+     - slew pins
+     - capacitance pins
+   * - 1 (detailed routing)
+     - -155.5 ps
+     - -25,061.4 ps
+     - -34.2 ps
+     - 1,120
+     - 19
+   * - 2
+     - -62.5 ps
+     - -5,622.4 ps
+     - -16.0 ps
+     - 16
+     - 0
+   * - 3
+     - -24.2 ps
+     - -39.6 ps
+     - -22.2 ps
+     - 0
+     - 1
+
+The worst hold path of round 3's extraction, ``u_tx_segmenter/head_data[202]``
+to ``prev_data[170]`` at FF, runs through ``post2_wire_28``, a BUFx12f that
+round 2 put beside the driver, and its capturing flop's clock comes 106 ps
+after the launching flop's. Round 3 was repairing when this record was
+written; the stage allows a fourth round, and its sign-off has not run.

@@ -229,8 +229,14 @@ base, misses nothing. Open are:
   kilohms, where the delay to each load depends on the route: 449 nets
   exceed 50 ps of R times C over two, and most of the worst are the
   post-route step's own wire buffers, which sit beside the driver with the
-  whole wire of 200 to 300 um behind them. Repeaters along long wires, from
-  placement on, are the next change; they mean a new run from placement.
+  whole wire of 200 to 300 um behind them. Round 2 then touched only 194
+  cells and 450 nets, routed on its first try, and round 3's extraction
+  read -24.2 ps of setup (-39.6 ps in all) and -22.2 ps of hold at FF (a
+  path sped up by round 2's buffer beside a driver), with no slew miss, so
+  the rounds are converging on setup; rounds 3 and 4 and the sign-off of
+  their database have not run to the end. Repeaters along long wires,
+  from placement on, are the change held in reserve; they mean a new run
+  from placement.
   The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
   window tracker, also loses 86 ps to the clock: the two flops share only
   the clock port and two buffers of a tree about 620 ps deep at SS, so the
