@@ -204,9 +204,23 @@ extraction of that database:
      - -22.2 ps
      - 0
      - 1
+   * - 4
+     - -16.5 ps
+     - -27.3 ps
+     - +1.4 ps
+     - 0
+     - 0
 
 The worst hold path of round 3's extraction, ``u_tx_segmenter/head_data[202]``
 to ``prev_data[170]`` at FF, runs through ``post2_wire_28``, a BUFx12f that
 round 2 put beside the driver, and its capturing flop's clock comes 106 ps
-after the launching flop's. Round 3 was repairing when this record was
-written; the stage allows a fourth round, and its sign-off has not run.
+after the launching flop's. Round 3 repaired to +6.2 ps and +0.6 ps on
+the merged parasitics with 35 cells and 103 nets touched, and its route ran
+on the first try to 0 violations. Round 4's extraction misses setup on 3
+endpoints, all from ``u_window_tracker/rotate_unit[0]`` into ``aligned[*]``:
+the worst path now runs through ``post2_wire_33`` and ``wire16958`` (a
+BUFx16f driving 47 fF to 11 loads), an AOI211x1 that takes 138 ps behind a
+127 ps slew, and its capturing flop's clock comes 65 ps before the
+launching flop's at SS. Round 4, the last that the stage allows, was
+repairing when this record was written, and the sign-off of its database
+has not run.

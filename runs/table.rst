@@ -283,13 +283,13 @@ no summary.
      - 54.64%
      - the changed route scripts of the commit after b81aeb5, by hand, on rebuild-02's round-2 repaired database: route of the touched nets with the nets round the stopping pin unrouted on the second try; extraction read by round 3's repair; cells and area of round 2's repair summary
    * - rebuild-02 (in post-01-eco-route-and-estimates)
-     - post-route round 3 (running)
-     - -24.2
-     - -40
-     - -22.2 ps at FF
+     - post-route round 4 (running)
+     - -16.5
+     - -27
+     - +1.4 ps
      - 0 at global route
-     - 1 router violation after round 2's route
-     - 144,619
-     - 20,391.7
+     - 0 router violations after round 3's route
+     - 144,640
+     - 20,394.0
      - 54.66%
-     - make signoff of a clean checkout: 93f7ec5 from an empty build/ through detailed routing, then 6500ea6 for the post-route stage; figures of round 3's extraction, cells and area of round 2's repair summary
+     - make signoff of a clean checkout: 93f7ec5 from an empty build/ through detailed routing, then 6500ea6 for the post-route stage; figures of round 4's extraction, cells and area of round 3's repair summary

@@ -232,9 +232,12 @@ base, misses nothing. Open are:
   whole wire of 200 to 300 um behind them. Round 2 then touched only 194
   cells and 450 nets, routed on its first try, and round 3's extraction
   read -24.2 ps of setup (-39.6 ps in all) and -22.2 ps of hold at FF (a
-  path sped up by round 2's buffer beside a driver), with no slew miss, so
-  the rounds are converging on setup; rounds 3 and 4 and the sign-off of
-  their database have not run to the end. Repeaters along long wires,
+  path sped up by round 2's buffer beside a driver), with no slew miss.
+  Round 3 touched 35 cells and routed to 0 violations, and round 4's
+  extraction read -16.5 ps (-27.3 ps in all, 3 endpoints, all from
+  `rotate_unit[0]` into `aligned[*]`) and +1.4 ps of hold. So the rounds
+  converge, slowly; round 4, the last, and the sign-off of its database
+  have not run to the end. Repeaters along long wires,
   from placement on, are the change held in reserve; they mean a new run
   from placement.
   The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
