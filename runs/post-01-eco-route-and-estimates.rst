@@ -1,5 +1,5 @@
 POST-01: the post-route rounds' route and their estimates of changed nets
-========================================================================
+=========================================================================
 
 Stage: the post-route repair (``flow/post_route.sh``, ``post_route.tcl``,
 ``eco_route.sh``, ``eco_route.tcl``) of commit 93f7ec5, read on the
