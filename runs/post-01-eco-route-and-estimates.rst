@@ -164,9 +164,8 @@ buffers (``post1_wire_*``) and 4 are clock nets: the long-wire step puts its
 buffer beside the driver, which takes the load off the driver but leaves the
 whole wire, 200 to 300 um of it, behind one buffer. The 59 of those nets
 that the script found in round 1's routed database run 38% of their wire
-length on M2 and M3, 50% on M4 and M5 and 12% on M6 and M7. Not yet tried: repeaters along long
-wires (a maximum wire length) at placement, after the tree and in the
-post-route step, in place of the buffer beside the driver.
+length on M2 and M3, 50% on M4 and M5 and 12% on M6 and M7. Repeaters along long wires were then
+tried up to global routing (next section).
 
 Rebuild-02's round 2 and round 3's extraction on 6500ea6
 --------------------------------------------------------
@@ -224,3 +223,45 @@ BUFx16f driving 47 fF to 11 loads), an AOI211x1 that takes 138 ps behind a
 launching flop's at SS. Round 4, the last that the stage allows, was
 repairing when this record was written, and the sign-off of its database
 has not run.
+
+Repeaters along long wires, judged at global route
+--------------------------------------------------
+
+Trials outside the repository, four threads, from rebuild-02's synthesis
+(floorplan and global placement again at four threads): ``repair_design
+-max_wire_length`` at placement and after the tree, with the rest of 6500ea6
+unchanged. At 100 um the placement repair inserted 6,666 buffers in 2,426
+nets, and the resizer warned that a limit under 151 um makes wires slower
+(RSZ-0065).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after placement
+     - after the tree's repair
+     - global route: setup at SS
+     - global route: hold at FF
+     - cells at global route
+   * - rebuild-02, no limit
+     - -7.8 ps (-16.1 ps)
+     - +0.2 ps
+     - -71.6 ps (-1,185.0 ps)
+     - -28.4 ps (-1,674.0 ps)
+     - 143,063
+   * - limit 100 um
+     - -35.3 ps (-1,767.4 ps)
+     - -29.4 ps (-156.7 ps)
+     - -73.7 ps (-1,204.1 ps)
+     - -32.0 ps (-4,912.6 ps)
+     - 144,328
+   * - limit 150 um
+     - -16.2 ps (-21.4 ps)
+     - -26.6 ps (-340.0 ps)
+     - -82.5 ps (-3,352.9 ps)
+     - -39.2 ps (-6,279.6 ps)
+     - 143,149
+
+Neither limit gains at global route, and both add hold misses, so the
+limit is not taken. Whether it would gain on the routed extraction, where
+the long nets' resistance shows, is not known.

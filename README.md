@@ -237,9 +237,10 @@ base, misses nothing. Open are:
   extraction read -16.5 ps (-27.3 ps in all, 3 endpoints, all from
   `rotate_unit[0]` into `aligned[*]`) and +1.4 ps of hold. So the rounds
   converge, slowly; round 4, the last, and the sign-off of its database
-  have not run to the end. Repeaters along long wires,
-  from placement on, are the change held in reserve; they mean a new run
-  from placement.
+  have not run to the end. Repeaters along long wires
+  (a maximum wire length of 100 or 150 um at placement and after the
+  tree) gave no gain at global route and more hold misses, so they are
+  not taken.
   The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
   window tracker, also loses 86 ps to the clock: the two flops share only
   the clock port and two buffers of a tree about 620 ps deep at SS, so the
