@@ -227,7 +227,7 @@ base, misses nothing. Open are:
   now match their estimates on the whole (0.996 of the capacitance, 1.019
   of the resistance), but the worst paths run through nets of several
   kilohms, where the delay to each load depends on the route: 449 nets
-  exceed 50 ps of R times C over two, and most of the worst are the
+  exceed 50 ps of R times C over two, and 27 of the worst 60 are the
   post-route step's own wire buffers, which sit beside the driver with the
   whole wire of 200 to 300 um behind them. Round 2 then touched only 194
   cells and 450 nets, routed on its first try, and round 3's extraction
