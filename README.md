@@ -235,9 +235,15 @@ base, misses nothing. Open are:
   path sped up by round 2's buffer beside a driver), with no slew miss.
   Round 3 touched 35 cells and routed to 0 violations, and round 4's
   extraction read -16.5 ps (-27.3 ps in all, 3 endpoints, all from
-  `rotate_unit[0]` into `aligned[*]`) and +1.4 ps of hold. So the rounds
-  converge, slowly; round 4, the last, and the sign-off of its database
-  have not run to the end. Repeaters along long wires
+  `rotate_unit[0]` into `aligned[*]`) and +1.4 ps of hold. Round 4 (8
+  cells) routed to 0 violations and ended the stage after 289.4 min. A
+  `signoff run --only timing` of that final database (no sign-off, its own
+  output folder) then passed slack (42 of 42 items), parasitics, corners
+  and power, and failed electrical on `port_buffers`: 52 input ports, from
+  `apb_paddr[2]` on, meet logic with no buffer between. Which stage took
+  those port buffers out is not yet read. The full sign-off of rebuild-02
+  was running at the end of the session, past lock, size, structure,
+  design, bench, coverage, equiv, placement, grid and lvs, all passed. Repeaters along long wires
   (a maximum wire length of 100 or 150 um at placement and after the
   tree) gave no gain at global route and more hold misses, so they are
   not taken.
