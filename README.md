@@ -240,8 +240,10 @@ base, misses nothing. Open are:
   `signoff run --only timing` of that final database (no sign-off, its own
   output folder) then passed slack (42 of 42 items), parasitics, corners
   and power, and failed electrical on `port_buffers`: 52 input ports, from
-  `apb_paddr[2]` on, meet logic with no buffer between. Which stage took
-  those port buffers out is not yet read. The full sign-off of rebuild-02
+  `apb_paddr[2]` on, meet logic with no buffer between. No stage of the flow
+  buffers the ports (`apb_paddr[2]` drives an AND2x2 directly from the
+  floorplan on), so the fix is port buffers at placement and a new run
+  from there. The full sign-off of rebuild-02
   was running at the end of the session, past lock, size, structure,
   design, bench, coverage, equiv, placement, grid and lvs, all passed. Repeaters along long wires
   (a maximum wire length of 100 or 150 um at placement and after the
