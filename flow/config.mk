@@ -87,6 +87,9 @@ export CTS_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 # Scan chains are reordered by clock leaf after the tree. Branches within
 # 1 ps of the latest one left count as equal and the nearest is taken.
 export SCAN_REORDER_TOLERANCE_PS = 1
+# Every switching port gets a buffer after the reorder, which stitches the
+# scan ports again.
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export CTS_REPAIR_TNS_PCT = 100
 export CTS_REPAIR_PASSES = 10
 export HOLD_MARGIN_PS   = 10

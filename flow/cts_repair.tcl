@@ -14,6 +14,42 @@ set out_dir $::env(CTS_REPAIR_DIR)
 set block [ord::get_db_block]
 source flow/scan_reorder.tcl
 
+# port buffers
+# Sign-off asks for a buffer or an inverter between each switching port and
+# the logic. Most outputs already come from a flop's inverter, so the new
+# buffer comes out again wherever its input net holds only buffers and
+# inverters. Note that remove_buffers with an empty list removes every buffer.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+set port_buffers {}
+set spare {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set plain 1
+  foreach iterm [$net getITerms] {
+    set view [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$iterm ne $input && ($view eq "" || !([$view is_buffer] || [$view is_inverter]))} {
+      set plain 0
+    }
+  }
+  if {$plain && ![llength [$net getBTerms]]} {
+    lappend spare [$inst getName]
+  } else {
+    lappend port_buffers [$inst getName]
+  }
+}
+if {[llength $spare]} {
+  remove_buffers {*}$spare
+}
+puts "port buffers: [llength $port_buffers] kept, [llength $spare] behind an inverter or buffer removed"
+
 estimate_parasitics -placement
 align_port_references
 report_tns -digits 1
