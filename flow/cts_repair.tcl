@@ -14,6 +14,9 @@ set out_dir $::env(CTS_REPAIR_DIR)
 set block [ord::get_db_block]
 source flow/scan_reorder.tcl
 
+estimate_parasitics -placement
+align_port_references
+
 # port buffers
 # Sign-off asks for a buffer or an inverter between each switching port and
 # the logic. Most outputs already come from a flop's inverter, so the new
@@ -51,7 +54,6 @@ if {[llength $spare]} {
 puts "port buffers: [llength $port_buffers] kept, [llength $spare] behind an inverter or buffer removed"
 
 estimate_parasitics -placement
-align_port_references
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
