@@ -1285,6 +1285,17 @@ chains' paths get their hold repair too. With the new order the repair
 inserted 9,541 hold buffers where route-02's had inserted 21,554 (run
 route-05).
 
+After the reorder every switching port gets a BUFx4 between it and the logic,
+which sign-off's electrical check asks for. Most outputs already come from a
+flop's inverter, so an output keeps its new buffer only where the net behind
+it comes from a flop or a gate. These are the 16 scan outputs, which the last
+flop of each chain drives, and six outputs behind gates (``apb_pready``, the
+valid and ready outputs with their reset gating, ``host_rx_tlast`` and
+``host_rx_tuser``). On rebuild-02's tree database the
+step kept 619 buffers, 597 on inputs and 22 on outputs, and no port then met
+a gate directly. Rebuild-02 itself had none and failed the check on 52
+ports.
+
 Port budgets as sign-off sees them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

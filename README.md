@@ -33,7 +33,11 @@ and the nets that a round changes came out about 30% above the estimates
 that the round timed them on. Both are changed in 6500ea6, on which
 rebuild-02 went on from detailed routing's database; its first round then
 missed by 62.5 ps on the next extraction, on paths through long, highly
-resistive nets that the rounds cannot estimate load by load. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
+resistive nets that the rounds cannot estimate load by load. Its four
+rounds reached slack PASS at sign-off, but electrical failed on 52 ports
+with no buffer, so the repair after the tree now buffers every switching
+port (b398a83, 853b0dc), and rebuild-03 runs `make signoff` of 853b0dc in
+the same clean checkout from that stage on. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -77,7 +81,7 @@ transmit (red) and receive (green) on the east edge.
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and goes on from there on 6500ea6, in its post-route stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6 |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical at sign-off on 52 unbuffered ports; rebuild-03 (853b0dc) keeps its stages up to the tree by their input digests and runs from the repair after the tree, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-03, 853b0dc |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -195,6 +199,16 @@ one `make signoff` of a clean checkout of the flow passes.
 
 `signoff/pending` lists the ECO's setup miss; route-04b, the best routed
 base, misses nothing. Open are:
+
+- Rebuild-03, `make signoff` of 853b0dc in the clean checkout of
+  rebuild-02, with synthesis to the clock tree kept by their input digests
+  (built from an empty `build/` on 93f7ec5). The repair after the tree kept
+  619 port buffers (597 inputs, 22 outputs) and left no port on a gate,
+  and ended at +0.2 ps of setup and +4.5 ps of hold at FF with 9,351 hold
+  buffers and 142,713 cells. Global routing had no overflow and read
+  -48.8 ps (-1,835 ps in all) and -28.7 ps of hold at FF, against
+  rebuild-02's -71.6 ps and -28.4 ps. Detailed routing and the post-route
+  rounds are running.
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
