@@ -66,12 +66,14 @@ export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 60
-export CTS_GATE_SINKS   = 48
 # Gate copies drive their flops with no buffer between where the flops lie
-# within 40 um (half perimeter). ICGx5 has ICGx1's clock pin load and drove
-# 30 to 40 flops in such a box with at most 100 ps of slew at SS.
+# within 40 um (half perimeter). Sign-off holds register clock pins to 60 ps
+# of slew at TT: ICGx5 copies of up to 48 flops reached 117 ps on
+# rebuild-02's routed block (2,362 pins over), and ICGx8DC copies of up to
+# 24 flops estimate at 28 ps before routing.
+export CTS_GATE_SINKS   = 24
 export CTS_GATE_DIRECT_UM = 40
-export CTS_GATE_CELL    = ICGx5_ASAP7_75t_L
+export CTS_GATE_CELL    = ICGx8DC_ASAP7_75t_L
 export CTS_GATE_CLUSTER_SIZE = 8
 export CTS_GATE_CLUSTER_DIAMETER = 40
 export CTS_EXTRA_ARGS   = -apply_ndr none -repair_clock_nets

@@ -219,6 +219,55 @@ set gate_report [linsert $gate_report 0 "$direct_gates of [llength $gates] clock
 $::env(CTS_GATE_CELL), $removed_buffers tree buffers removed"]
 puts [join $gate_report "\n"]
 
+# flops on branches
+# Now and then the builder leaves a flop on a net that also feeds its
+# buffers, where the slew is the branch's (rebuild-02:
+# u_tx_segmenter/done_return at 75 ps at TT). Such a flop gets a buffer of
+# its own beside it.
+set branch_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set feeds_buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set feeds_buffers 1
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {$feeds_buffers && [llength $flops]} {
+    lappend branches $net $flops
+  }
+}
+set branch_buffers 0
+foreach {net flops} $branches {
+  foreach iterm $flops {
+    set name "clkbranch_[incr branch_buffers]"
+    set buffer [odb::dbInst_create $block $branch_cell $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+lappend gate_report "$branch_buffers flops on branch nets get a buffer of their own"
+puts [lindex $gate_report end]
+
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
