@@ -1215,25 +1215,32 @@ Clock tree
 ~~~~~~~~~~
 
 Both trees are built by the flow's clock stage on LVT buffers, with the clock
-wires estimated on M5 and clusters of at most 20 flops within 30 um. Three
+wires estimated on M5 and clusters of at most 20 flops within 30 um. Four
 steps go beyond the stock tree builder.
 
-- Every clock gate above 48 flops is cloned, so that each copy drives one
-  compact group of at most 48 flops, split by location. A gate above a
+- Every clock gate above 24 flops is cloned, so that each copy drives one
+  compact group of at most 24 flops, split by location. A gate above a
   thousand flops sat under a subtree of its own some 300 ps deep, so its clock
   pin, which times its enable, came that much before its flops. The copies
   share the enable and test enable nets. A group spread wider than 40 um is
-  halved further, down to 12 flops.
+  halved further, down to 6 flops.
 - A gate whose flops lie within 40 um (half perimeter) drives them itself.
   The tree builder gives every gated net a tree of its own, two or three
   buffer levels even for 30 flops in a 13 um box, so on route-05 each copy's
   clock pin came 81 to 111 ps (SS) before its flops and its enable paths
   lost that much. Once the tree is built, the buffers below such a gate are
-  removed and the gate becomes an ICGx5, which has the clock pin load of an
-  ICGx1. The balancing below then delays the gate's clock input instead,
-  which its enable paths do not see. On cts-03 491 of 504 gates drive their
-  flops, and the flops arrive 26 to 139 ps after the gate's clock pin at SS
-  (median 50 ps).
+  removed and the gate becomes an ICGx8DC. The balancing below then delays
+  the gate's clock input instead, which its enable paths do not see.
+  Sign-off holds every register clock pin to 60 ps of slew at TT. The first
+  version drove up to 48 flops from an ICGx5, and on rebuild-02's routed
+  block 2,362 clock pins behind such copies read more than 60 ps, up to
+  117 ps. With at most 24 flops on an ICGx8DC, whose output drives 1.6
+  times as hard at 2.7 times the clock pin load, the placement estimate at
+  TT reads 28 ps at worst, against 71 ps for the first version, and 873 of
+  879 gates drive their flops (run cts-04).
+- A flop that the builder leaves on a net that also feeds its buffers gets a
+  buffer of its own beside it, since that net's slew is a branch's
+  (``u_tx_segmenter/done_return`` read 75 ps at TT on rebuild-02).
 - The tree builder treats clock gates and SRAMs as macros and clusters them
   apart from the flops. These clusters are held to 8 sinks within 40 um,
   because with the stock 168 um one leaf drove gates so far apart that its

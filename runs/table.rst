@@ -283,13 +283,24 @@ no summary.
      - 54.64%
      - the changed route scripts of the commit after b81aeb5, by hand, on rebuild-02's round-2 repaired database: route of the touched nets with the nets round the stopping pin unrouted on the second try; extraction read by round 3's repair; cells and area of round 2's repair summary
    * - rebuild-02 (in post-01-eco-route-and-estimates)
-     - post-route round 4 (running)
-     - -16.5
-     - -27
-     - +1.4 ps
+     - final; partial sign-off runs: slack passed, electrical and clocks failed
+     - +2.2
+     - 0
+     - +1.7 ps at FF
      - 0 at global route
-     - 0 router violations after round 3's route
+     - 0 router violations after round 4's route
      - 144,640
      - 20,394.0
      - 54.66%
-     - make signoff of a clean checkout: 93f7ec5 from an empty build/ through detailed routing, then 6500ea6 for the post-route stage; figures of round 4's extraction, cells and area of round 3's repair summary
+     - make signoff of a clean checkout: 93f7ec5 from an empty build/ through detailed routing, then 6500ea6 for the post-route stage; slack of sign-off's timing run (functional mode at SS and FF), cells and area of round 3's repair summary; electrical failed on 52 unbuffered ports, clocks on 117.29 ps of clock pin slew at TT (cts-04)
+   * - rebuild-03 (in cts-04-gate-slew)
+     - detailed route; stopped in post-route round 1
+     - -48.8
+     - -1,835
+     - -28.7 ps at FF
+     - 0 at global route
+     - 0 router violations
+     - 142,721
+     - 20,091.2
+     - 54.41%
+     - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)

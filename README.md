@@ -34,10 +34,13 @@ that the round timed them on. Both are changed in 6500ea6, on which
 rebuild-02 went on from detailed routing's database; its first round then
 missed by 62.5 ps on the next extraction, on paths through long, highly
 resistive nets that the rounds cannot estimate load by load. Its four
-rounds reached slack PASS at sign-off, but electrical failed on 52 ports
-with no buffer, so the repair after the tree now buffers every switching
-port (b398a83, 853b0dc), and rebuild-03 runs `make signoff` of 853b0dc in
-the same clean checkout from that stage on. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
+rounds passed slack at sign-off (+2.2 ps at SS, +1.7 ps of hold at FF),
+but electrical failed on 52 ports with no buffer and clocks on 117.29 ps
+of clock pin slew at TT, behind gate copies that drive up to 48 flops
+(`runs/cts-04-gate-slew.rst`). The repair after the tree now buffers
+every switching port (853b0dc), the clock stage builds copies of at most
+24 flops on ICGx8DC (0f8e57e), and rebuild-04 runs `make signoff` of
+0f8e57e in the same clean checkout from the clock stage on. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
 figure names the run and commit that made it.
 
 The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
@@ -77,11 +80,11 @@ transmit (red) and receive (green) on the east edge.
 | power | at the workload, typical corner | 189.5 mW, of which the clock network 22.4 mW | sign-off of route-04b, 8fe6217 |
 | static IR drop | 2.5% per rail | pass with each bump's 16 um pad feeding its strap (1.66% on route-04); 2.71% on VDD with one point per bump | sign-off of route-04b; route-02 before its ECO |
 | routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | pass | sign-off of route-04b, 8fe6217 |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: port skew 38.3 ps, clock slew 30.6 ps; insertion 668 ps at SS and 428 ps at FF, skew over all registers 146 ps | sign-off of route-04b, 8fe6217 |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: port skew 38.3 ps, clock slew 30.6 ps; insertion 668 ps at SS and 428 ps at FF, skew over all registers 146 ps; rebuild-02 **failed** on slew, 117.29 ps on 2,363 pins | sign-off of route-04b, 8fe6217; cts-04 on rebuild-02, 6500ea6 |
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical at sign-off on 52 unbuffered ports; rebuild-03 (853b0dc) keeps its stages up to the tree by their input digests and runs from the repair after the tree, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-03, 853b0dc |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical (52 unbuffered ports) and clocks (slew) at sign-off; rebuild-04 (0f8e57e) keeps its stages up to placement by their input digests and runs from the clock stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-04, 0f8e57e |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -200,15 +203,19 @@ one `make signoff` of a clean checkout of the flow passes.
 `signoff/pending` lists the ECO's setup miss; route-04b, the best routed
 base, misses nothing. Open are:
 
-- Rebuild-03, `make signoff` of 853b0dc in the clean checkout of
-  rebuild-02, with synthesis to the clock tree kept by their input digests
-  (built from an empty `build/` on 93f7ec5). The repair after the tree kept
-  619 port buffers (597 inputs, 22 outputs) and left no port on a gate,
-  and ended at +0.2 ps of setup and +4.5 ps of hold at FF with 9,351 hold
-  buffers and 142,713 cells. Global routing had no overflow and read
-  -48.8 ps (-1,835 ps in all) and -28.7 ps of hold at FF, against
-  rebuild-02's -71.6 ps and -28.4 ps. Detailed routing and the post-route
-  rounds are running.
+- Rebuild-04, `make signoff` of 0f8e57e in the clean checkout of
+  rebuild-02, with synthesis to placement kept by their input digests
+  (built from an empty `build/` on 93f7ec5). Rebuild-03, the run of
+  853b0dc from the repair after the tree, kept 619 port buffers (597
+  inputs, 22 outputs) and left no port on a gate, ended that stage at
+  +0.2 ps of setup and +4.5 ps of hold at FF with 9,351 hold buffers and
+  142,713 cells, and routed globally with no overflow at -48.8 ps (-1,835 ps
+  in all) and -28.7 ps of hold at FF, against rebuild-02's -71.6 ps and
+  -28.4 ps. It was stopped in its first post-route round once the clock
+  slew miss was found, since its tree was rebuild-02's. The new clock
+  stage gave 879 gates, 873 of them driving their flops, and two flops on
+  branch nets their own buffer; the run was in its later stages at the
+  end of the session.
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
