@@ -109,10 +109,48 @@ a net that also feeds tree buffers now gets a BUFx4 of its own beside it.
 In trial b's tree two flops matched that query, ``done_return`` and
 ``u_rx_deliver/fifo_read`` (34.6 ps, on a wire buffer's net).
 
-Not yet seen
-------------
+Rebuild-04
+----------
 
-The estimate read 71.1 ps where the routed block read 117.3 ps, so the
-trials show the direction, not the routed figure. Rebuild-04 builds the new
-tree in the clean checkout and goes through routing; its sign-off decides
-the item.
+Rebuild-04 runs ``make signoff`` of 0f8e57e in rebuild-02's clean checkout,
+with synthesis to placement kept by their input digests. Its clock stage
+(20.1 min at 12 threads) printed::
+
+    41 clock gates, 838 copies added
+    873 of 879 clock gates drive their flops as ICGx8DC_ASAP7_75t_L, 3185 tree buffers removed
+    2 flops on branch nets get a buffer of their own
+    879 gates on clk: flops 17 to 86 ps after the gate's clock pin, median 28
+
+On the placement estimate at TT its worst register clock pin reads 27.8 ps
+(``u_window_tracker/acked[325]``) and none is over 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rebuild-03 (rebuild-02's tree)
+     - rebuild-04
+   * - repair after the tree: setup at SS, hold at FF
+     - +0.2 ps, +4.5 ps
+     - 0.0 ps, +4.6 ps
+   * - hold buffers, cells, cell area
+     - 9,351; 142,713; 20,086.8 um2
+     - 9,174; 142,540; 20,504.0 um2
+   * - global route: setup at SS (in all)
+     - -48.8 ps (-1,835 ps)
+     - -64.1 ps (-4,677 ps)
+   * - global route: hold at FF (in all)
+     - -28.7 ps (-2,039 ps)
+     - -11.7 ps (-394 ps)
+   * - overflow
+     - 0
+     - 0
+
+The worst paths at global route are again ``rotate_unit[*]`` to
+``aligned[*]`` in the window tracker, the class that rebuild-02's post-route
+rounds closed. The cell area rises by 418 um2, most of it the ICGx8DC
+copies (0.70 um2 against 0.32 um2 each).
+
+The estimate read 71.1 ps where the routed block read 117.3 ps, so these
+figures show the direction, not the routed slew. Rebuild-04's sign-off
+decides the item.

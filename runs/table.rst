@@ -304,3 +304,14 @@ no summary.
      - 20,091.2
      - 54.41%
      - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)
+   * - rebuild-04 (in cts-04-gate-slew)
+     - detailed route (running)
+     - -64.1
+     - -4,677
+     - -11.7 ps at FF
+     - 0 at global route
+     - 
+     - 142,570
+     - 20,510.7
+     - 54.76%
+     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; figures of global route

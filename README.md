@@ -214,8 +214,11 @@ base, misses nothing. Open are:
   -28.4 ps. It was stopped in its first post-route round once the clock
   slew miss was found, since its tree was rebuild-02's. The new clock
   stage gave 879 gates, 873 of them driving their flops, and two flops on
-  branch nets their own buffer; the run was in its later stages at the
-  end of the session.
+  branch nets their own buffer; its worst clock pin slew at TT reads
+  27.8 ps on the placement estimate, where rebuild-02's tree read 71.1 ps.
+  Global routing had no overflow and read -64.1 ps (-4,677 ps in all,
+  worst paths again `rotate_unit[*]` to `aligned[*]`) and -11.7 ps of hold
+  at FF (cts-04). Detailed routing and the post-route rounds are running.
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
