@@ -305,13 +305,13 @@ no summary.
      - 54.41%
      - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)
    * - rebuild-04 (in cts-04-gate-slew)
-     - detailed route (running)
-     - -64.1
-     - -4,677
-     - -11.7 ps at FF
+     - post-route round 1's route (running)
+     - -156.6
+     - -59,372
+     - -15.0 ps
      - 0 at global route
-     - 
-     - 142,570
-     - 20,510.7
-     - 54.76%
-     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; figures of global route
+     - 0 router violations after detailed route
+     - 143,936
+     - 20,794.0
+     - 54.99%
+     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; global route -64.1 ps (-4,677), hold -11.7 ps at FF; slack of the first routed extraction, cells and area of round 1's repair summary (+5.9 ps, hold +1.3 ps on the merged parasitics)

@@ -218,7 +218,17 @@ base, misses nothing. Open are:
   27.8 ps on the placement estimate, where rebuild-02's tree read 71.1 ps.
   Global routing had no overflow and read -64.1 ps (-4,677 ps in all,
   worst paths again `rotate_unit[*]` to `aligned[*]`) and -11.7 ps of hold
-  at FF (cts-04). Detailed routing and the post-route rounds are running.
+  at FF (cts-04). Detailed routing ended with no violation. The first
+  routed extraction read -156.6 ps (-59,372 ps in all) and -15.0 ps of
+  hold, with 1,141 pins over the slew limit, against rebuild-02's
+  -155.5 ps (-25,061 ps) and -34.2 ps. Round 1 repaired that to +5.9 ps
+  and +1.3 ps of hold on the merged parasitics, touching 3,703 cells and
+  8,169 nets, and its route was running at the end of the session; the
+  later rounds and the sign-off are still to come. Once figures move,
+  sign-off's record check compares them with `runs/signoff.csv`, which
+  still holds route-04's (rebuild-02 read its wire length 2.8% lower), so
+  the closing run needs a `signoff run --record` of its database and a
+  second sign-off from the committed figures.
 
 - `make signoff` of a clean checkout of the current flow, which alone can
   sign off `walpole_arq-base`. It takes longer than a working session (about
