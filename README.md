@@ -9,46 +9,19 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The block is **not yet signed off as `walpole_arq-base`**: that needs one
-`make signoff` of a clean checkout, which has not been run on the current
-flow. Its best routed database, run route-04b (RTL 2486fa5, flow 8fe6217 on
-route-04's databases), gave **SIGNOFF PASS** as the variant
-`walpole_arq-r04b`: 28 checks passed, setup +5.2 ps at SS and hold +3.3 ps
-at FF, with `signoff/pending` empty, and our own checks all passed. Route-04b
-is route-04 with one round of the new post-route repair, which times the
-port budgets as sign-off does and took out 417 surplus hold buffers. The
-flow now runs one stage after another as the Makefile lists them, with the
-clock edits in the clock stage and one repair stage after routing; its
-first run from placement (route-05) was stopped in that stage, with
-clock gate enables still missing setup. Since then the clock stage lets
-the gate copies drive their flops and global routing keeps more of M6
-free over the SRAMs, which on route-05's placement took setup at global
-route from -180.0 to -71.6 ps and hold at FF from -192.0 to -28.4 ps
-(cts-03b). A `make signoff` of a clean checkout of that flow (93f7ec5,
-run rebuild-02) repeated cts-03b through global routing and routed with no
-violation. Its post-route rounds then showed two faults of that stage
-(`runs/post-01-eco-route-and-estimates.rst`): the route of the touched nets
-stopped on a pin without access point and fell back to routing every net,
-and the nets that a round changes came out about 30% above the estimates
-that the round timed them on. Both are changed in 6500ea6, on which
-rebuild-02 went on from detailed routing's database; its first round then
-missed by 62.5 ps on the next extraction, on paths through long, highly
-resistive nets that the rounds cannot estimate load by load. Its four
-rounds passed slack at sign-off (+2.2 ps at SS, +1.7 ps of hold at FF),
-but electrical failed on 52 ports with no buffer and clocks on 117.29 ps
-of clock pin slew at TT, behind gate copies that drive up to 48 flops
-(`runs/cts-04-gate-slew.rst`). The repair after the tree now buffers
-every switching port (853b0dc), the clock stage builds copies of at most
-24 flops on ICGx8DC (0f8e57e), and rebuild-04 runs `make signoff` of
-0f8e57e in the same clean checkout from the clock stage on. The RTL is frozen at commit 2486fa5. The tables below say what is closed and what is open, and every
-figure names the run and commit that made it.
-
-The kit-update ECO is a stage of the flow (`make eco`, `make eco-signoff`).
-Run on route-04b (eco-01), it passed every sign-off check of the `eco`
-variant but setup: -11.1 ps at SS on 4 endpoints, on route-04b's own worst
-path into a clock gate copy's enable, listed in `signoff/pending` (28
-checks passed). It changed 0.26% of the cells, left no banned cell, and kept
-the SRAMs, pins, outline and reserved M7 tracks.
+The block is **not yet signed off as `walpole_arq-base`**. That needs one
+`make signoff` of a clean checkout to pass, and none has yet on the current
+flow. The best routed database so far, route-04b (RTL 2486fa5, flow
+8fe6217, built by hand on route-04's databases), passed sign-off in full as
+the variant `walpole_arq-r04b` with setup +5.2 ps at SS and hold +3.3 ps at
+FF. Rebuild-02, a `make signoff` of a clean checkout of 93f7ec5 and
+6500ea6, passed slack but failed electrical on 52 ports without a buffer
+and clocks on 117.29 ps of clock pin slew at TT. The flow now buffers the
+ports after the tree and builds gate copies of at most 24 flops on ICGx8DC
+(`runs/cts-04-gate-slew.rst`), and rebuild-04 runs `make signoff` of that
+flow (0f8e57e). The RTL is frozen at 2486fa5. The kit-update ECO is a
+stage of the flow; on route-04b it passed every sign-off check but setup
+(-11.1 ps at SS on 4 endpoints, eco-01).
 
 <img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
 
@@ -200,108 +173,26 @@ one `make signoff` of a clean checkout of the flow passes.
 
 ## Open
 
-`signoff/pending` lists the ECO's setup miss; route-04b, the best routed
-base, misses nothing. Open are:
+`signoff/pending` lists the ECO's setup miss on route-04b. Open are:
 
-- Rebuild-04, `make signoff` of 0f8e57e in the clean checkout of
-  rebuild-02, with synthesis to placement kept by their input digests
-  (built from an empty `build/` on 93f7ec5). Rebuild-03, the run of
-  853b0dc from the repair after the tree, kept 619 port buffers (597
-  inputs, 22 outputs) and left no port on a gate, ended that stage at
-  +0.2 ps of setup and +4.5 ps of hold at FF with 9,351 hold buffers and
-  142,713 cells, and routed globally with no overflow at -48.8 ps (-1,835 ps
-  in all) and -28.7 ps of hold at FF, against rebuild-02's -71.6 ps and
-  -28.4 ps. It was stopped in its first post-route round once the clock
-  slew miss was found, since its tree was rebuild-02's. The new clock
-  stage gave 879 gates, 873 of them driving their flops, and two flops on
-  branch nets their own buffer; its worst clock pin slew at TT reads
-  27.8 ps on the placement estimate, where rebuild-02's tree read 71.1 ps.
-  Global routing had no overflow and read -64.1 ps (-4,677 ps in all,
-  worst paths again `rotate_unit[*]` to `aligned[*]`) and -11.7 ps of hold
-  at FF (cts-04). Detailed routing ended with no violation. The first
-  routed extraction read -156.6 ps (-59,372 ps in all) and -15.0 ps of
-  hold, with 1,141 pins over the slew limit, against rebuild-02's
-  -155.5 ps (-25,061 ps) and -34.2 ps. Round 1 repaired that to +5.9 ps
-  and +1.3 ps of hold on the merged parasitics, touching 3,703 cells and
-  8,169 nets, and its route was running at the end of the session; the
-  later rounds and the sign-off are still to come. Once figures move,
-  sign-off's record check compares them with `runs/signoff.csv`, which
-  still holds route-04's (rebuild-02 read its wire length 2.8% lower), so
-  the closing run needs a `signoff run --record` of its database and a
-  second sign-off from the committed figures.
-
-- `make signoff` of a clean checkout of the current flow, which alone can
-  sign off `walpole_arq-base`. It takes longer than a working session (about
-  eight hours for the base, up to four post-route rounds of about an hour
-  each among them), so a stopped run goes on from the stage and the repair
-  round where it stopped. Rebuild-02, the run of 93f7ec5 from an empty
-  `build/`, repeated cts-03b through global routing (-71.6 ps, hold -28.4
-  ps at FF), and detailed routing ended with no violation. The first
-  routed extraction read -155.5 ps of setup (-25,061 ps in all, all of the
-  worst paths inside the window tracker, with 1,120 pins over the slew
-  limit) and -34.2 ps of hold, against route-05's -155.7 ps (-38,692 ps)
-  and -141.5 ps. Round 1's repair reached -10.2 ps and +4.0 ps of hold on
-  the merged parasitics, touching 1,898 cells and 4,414 nets; its route
-  stopped twice on a pin without access point (DRT-1231) and then routed
-  every net, and the next extraction read -55.5 ps (-2,014 ps in all).
-  Round 2 repaired that to +0.5 ps on the merged parasitics, and its route
-  stopped on another such pin when rebuild-02 was stopped. On a copy of that
-  round (post-01), the route of the touched nets with the nets around the
-  stopping pin unrouted on a second try ended with no violation and every
-  other wire kept, and read -49.4 ps (-3,560 ps in all) and -3.5 ps of
-  hold: the round's 1,044 changed nets came out with 1.32 times the
-  capacitance and 1.22 times the resistance of their placement estimates.
-  Commit 6500ea6 takes the pin from the router's log and unroutes its
-  neighbourhood on the next try, estimates changed nets with the wire RC
-  scaled by 1.2 and 1.3, and allows four rounds; rebuild-02 went on from
-  detailed routing's database on it. Its round 1 reached +5.2 ps on the
-  merged parasitics, routed on the second try with every other wire kept
-  (5 violations left for the next round's route), and the next extraction
-  read -62.5 ps (-5,622 ps in all) and -16.0 ps of hold. The changed nets
-  now match their estimates on the whole (0.996 of the capacitance, 1.019
-  of the resistance), but the worst paths run through nets of several
-  kilohms, where the delay to each load depends on the route: 449 nets
-  exceed 50 ps of R times C over two, and 27 of the worst 60 are the
-  post-route step's own wire buffers, which sit beside the driver with the
-  whole wire of 200 to 300 um behind them. Round 2 then touched only 194
-  cells and 450 nets, routed on its first try, and round 3's extraction
-  read -24.2 ps of setup (-39.6 ps in all) and -22.2 ps of hold at FF (a
-  path sped up by round 2's buffer beside a driver), with no slew miss.
-  Round 3 touched 35 cells and routed to 0 violations, and round 4's
-  extraction read -16.5 ps (-27.3 ps in all, 3 endpoints, all from
-  `rotate_unit[0]` into `aligned[*]`) and +1.4 ps of hold. Round 4 (8
-  cells) routed to 0 violations and ended the stage after 289.4 min. A
-  `signoff run --only timing` of that final database (no sign-off, its own
-  output folder) then passed slack (42 of 42 items), parasitics, corners
-  and power, and failed electrical on `port_buffers`: 52 input ports, from
-  `apb_paddr[2]` on, meet logic with no buffer between. No stage of the flow
-  buffers the ports (`apb_paddr[2]` drives an AND2x2 directly from the
-  floorplan on), so the fix is port buffers at placement and a new run
-  from there. The full sign-off of rebuild-02
-  was running at the end of the session, past lock, size, structure,
-  design, bench, coverage, equiv, placement, grid and lvs, all passed. Repeaters along long wires
-  (a maximum wire length of 100 or 150 um at placement and after the
-  tree) gave no gain at global route and more hold misses, so they are
-  not taken.
-  The worst path of post-01, `rotate_unit[0]` to `aligned[382]` in the
-  window tracker, also loses 86 ps to the clock: the two flops share only
-  the clock port and two buffers of a tree about 620 ps deep at SS, so the
-  5% OCV acts on almost all of both clock paths.
-- The clock tree and global routing, changed after route-05 and judged
-  only up to global routing so far. Gate copies whose flops lie within
-  40 um now drive them as ICGx5 with no buffers below, and port registers
-  under such a gate move with its clock input
-  (`runs/cts-03-gates-drive-flops.rst`). Global routing had pushed the clock
-  trunks that cross the SRAMs into the channels, because M6 is the only
-  horizontal layer over them and its 0.25 adjustment left it congested; at
-  0.1 the long clock nets come within 1.3 times their spanning tree
-  (`runs/grt-01-m6-over-srams.rst`). Together they took setup at global
-  route from -180.0 to -71.6 ps (-25,397 to -1,185 ps in all), hold at FF
-  from -192.0 to -28.4 ps, and the flops' clock mean at SS from 803 to
-  678 ps (cts-03b). The SRAM clock pins still spread from -131 to +177 ps
-  around the flops' mean at SS, and detailed routing with the new M6
-  setting is first seen in the clean run. The trunk on M6 and M7 only was
-  tried at global route and crowded the congested layer further.
+- Sign-off of `walpole_arq-base` from one `make signoff` of a clean
+  checkout. Rebuild-04 (0f8e57e, synthesis to placement kept by their input
+  digests from an empty `build/` on 93f7ec5) reached the post-route rounds:
+  879 gate copies with a worst clock pin slew of 27.8 ps at TT on the
+  placement estimate, 619 port buffers, global route at -64.1 ps with no
+  overflow, detailed route with no violation, and a first routed extraction
+  of -156.6 ps that round 1 repaired to +5.9 ps on the merged parasitics
+  (cts-04). The run takes longer than a working session, and goes on from
+  the stage and round where it stopped. Its figures will move from the
+  route-04 figures in `runs/signoff.csv`, so its database needs a
+  `signoff run --record` and a second sign-off from the committed figures.
+- The worst setup paths after routing run through nets of several kilohms
+  and through clock paths that share little of a tree about 600 ps deep at
+  SS, so the rounds after routing take three or four tries
+  (`runs/post-01-eco-route-and-estimates.rst`).
+- The SRAM clock pins spread from -131 to +177 ps around the flops' mean at
+  SS (cts-03b), and the trunk on M6 and M7 only crowded M6 further at
+  global route.
 - Size: 163,823 cells against about 50,000 planned (specification, planned
   size); the design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD) is above the limit, so the pass
@@ -313,11 +204,7 @@ base, misses nothing. Open are:
 - Known weaknesses: R19 in the design review (epoch after a reset of both
   domains), a 4-bit receive version that can wrap, and an acknowledge that
   commits in the decision cycle, which lets one block go out once more.
-- The ECO onto the kit update: the stage, its sign-off configuration and
-  our own checks of it are in place, and on route-04b it misses setup by
-  11.1 ps on the path that the base's clock stage leaves closest (a clock
-  gate copy 240 ps earlier than its launching flop), so it waits for the
-  gate copies to be balanced in the base and for the closing base to start
-  from (`runs/eco-01-kit-update-on-route-04b.rst`). Its hand-off views were
-  built on eco-01's database by the views stage alone, and release 1.0 waits
-  for both sign-offs.
+- The ECO onto the kit update: on route-04b it misses setup by 11.1 ps into
+  a clock gate copy whose clock came 240 ps before its launching flop's
+  (`runs/eco-01-kit-update-on-route-04b.rst`). It waits for the closing
+  base to start from, and release 1.0 waits for both sign-offs.
