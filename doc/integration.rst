@@ -64,6 +64,21 @@ pins, pin order, outline and SRAMs, so the chip's floorplan and pin plan stay
 as they are. Its SPEF and timing models come from the update's extraction
 rules, and the chip's own timing must read them with the update's kit as well.
 
+Kit update
+----------
+
+The kit update bans 50 cells and raises the wire capacitance of M1 to M5 by
+12%, in the router's layer RC and in the extraction rules alike. The banned
+cells are every SLVT flip-flop, latch and clock gate (46 cells, four of them
+flip-flops with only a layout view) and the smallest inverter of each Vt
+(``INVxp33`` in L, R, SL and SRAM). ``flow/kit_update.py`` writes the list,
+the layer RC and the extraction rules under ``build/kit_update/`` from the
+installed kit. The base uses none of the banned cells, so the ECO is a
+timing repair on the new RC. It resizes cells, swaps the Vt of
+combinational cells and adds buffers, and routes only the nets that it
+touched. It changes at most 5% of the standard-cell instances and keeps the
+SRAMs, pins, pin order, outline and reserved M7 tracks.
+
 Physical
 --------
 
