@@ -40,7 +40,12 @@ after it:
      - -15.6 ps (-148.6 ps in all), -11.4 ps, 6 slew pins
      - +0.8 ps, +0.7 ps, no slew pin
      - 396, 1,077, 37
-     - running
+     - first try, 10 iterations, 292 violations left
+   * - 3
+     - -27.8 ps (-103.7 ps in all), -0.7 ps, no slew pin
+     - +4.2 ps, +0.6 ps, no slew pin
+     - 133, 380, 6
+     - running at the end of the session
 
 Round 2's extraction is much closer than rebuild-02's was after its first
 round (-62.5 ps, -5,622 ps in all). Its worst setup paths are again
@@ -61,8 +66,46 @@ beside the touched nets, and ran the 10 iterations that the stage allows in
 36 minutes, from 50,942 violations down to 189, which the next round's route
 takes up. The two stopped tries cost 46 minutes of the round.
 
+Violations left by the rounds' routes
+-------------------------------------
+
+Each round's route stops after the 10 iterations that ``DRT_END_ITERATION``
+allows, where detailed routing had reached 0 violations in its fifth. Round
+1's route left 189 violations and round 2's 292 (shorts, end-of-line
+keep-outs and cut spacing on M2 to M5), and nearly all of them lie in one
+spot of the window tracker, 240 to 260 um by 160 to 180 um::
+
+    106 240 160 M3
+     55 240 160 M4
+     40 240 160 M5
+     31 240 160 M2
+
+The next route takes them up again, but each round's repair adds cells
+there, so the count has grown. Detailed routing of round 2's routed
+database with nothing unrouted, as a cleanup, was started by hand outside
+``make`` on four threads, up to 40 iterations; it began with the same 292
+violations and had not finished its second iteration when the session
+ended.
+
+Round 3's worst path
+--------------------
+
+Round 3's extraction read worse than round 2's (-27.8 ps against -15.6 ps)
+after a repair that had read +0.8 ps on the merged parasitics. The worst
+path, ``rotate_unit[2]`` into ``aligned[327]``, runs through eight cells
+that zig-zag across the window tracker: from (268, 199) um down to
+(280, 112), up to (262, 196) and down to (235, 86). Three of its nets run
+66 to 97 um, and the cells at their ends show 77 to 125 ps of delay at SS,
+against 18 to 63 ps for the others. The worst is the net from round 2's
+wire buffer ``post2_wire_30`` to ``clone16566`` (97 um), where an INVx5 with
+6.7 fF of load shows 124.8 ps. The rounds time such nets on placement
+estimates, and one of the three crosses the congested spot. The select
+fan-out of the window tracker's rotator is therefore the likely place where
+the rounds lose what they gained, which the remaining rounds must confirm
+or not.
+
 Not yet run
 -----------
 
-Rounds 3 and 4, the GDS, the sign-off and our own checks, which the run
-reaches in the next working session from round 2's route.
+Round 3's route and round 4, the GDS, the sign-off and our own checks,
+which the run reaches in the next working session from round 2's route.

@@ -183,10 +183,14 @@ one `make signoff` of a clean checkout of the flow passes.
   overflow, detailed route with no violation, and a first routed extraction
   of -156.6 ps that round 1 repaired to +5.9 ps on the merged parasitics
   (cts-04). Round 2's extraction read -15.6 ps (-148.6 ps in all) and
-  -11.4 ps of hold, and its repair +0.8 ps and +0.7 ps; round 1's route
-  needed three tries on pins without access point
-  (`runs/rebuild-04-clean-checkout.rst`). The run takes longer than a
-  working session, and goes on from the stage and round where it stopped. Its figures will move from the
+  round 3's -27.8 ps (-103.7 ps), each after a repair that read a few ps
+  positive on the merged parasitics, and round 1's route needed three tries
+  on pins without access point (`runs/rebuild-04-clean-checkout.rst`). The
+  rounds' routes stop at 10 iterations and left 189, then 292 violations,
+  nearly all in one congested spot of the window tracker, so the run cannot
+  pass the routing check unless a later route clears them. The run takes
+  longer than a working session, and goes on from the stage and round
+  where it stopped. Its figures will move from the
   route-04 figures in `runs/signoff.csv`, so its database needs a
   `signoff run --record` and a second sign-off from the committed figures.
 - The worst setup paths after routing run through nets of several kilohms
