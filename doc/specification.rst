@@ -1359,6 +1359,13 @@ tries, and then with every signal net unrouted. There are at most four
 rounds. The clock is never edited after routing. The same rounds serve the
 kit update's ECO on its frozen database.
 
+Each round's route stops after 10 iterations, and the violations that it
+leaves are taken up by the next. Before the GDS, the final stage routes the
+last round's database once more with no net unrouted and up to 40
+iterations, so that the router works only on what the rounds left
+(rebuild-04's second round left 292 in one crowded spot of the window
+tracker, which took 21 iterations).
+
 Crossings
 ~~~~~~~~~
 

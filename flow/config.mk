@@ -106,6 +106,9 @@ export GRT_REPAIR_TNS_PCT = 100
 export GRT_REPAIR_PASSES = 10
 export GRT_CONGESTION_ITERATIONS = 20
 export DRT_END_ITERATION = 10
+# The cleanup route before the GDS took 21 iterations to clear the 292
+# violations that rebuild-04's second post-route round left.
+export FINAL_DRT_END_ITERATION = 40
 # Rows take the Vt of their cells, so each Vt needs its own fill.
 export FILL_CELLS       = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
                           DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

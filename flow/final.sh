@@ -5,6 +5,21 @@ routed=$1
 final=$2
 gds_files=$3
 
+# Cleanup route
+# Each post-route round's route stops after DRT_END_ITERATION iterations,
+# which in rebuild-04 left a few hundred violations in one crowded spot of
+# the window tracker. The routed database is routed once more with no net
+# unrouted, and the router then works only on the violations.
+cleanup=$final/cleanup
+rm -rf "$cleanup"
+mkdir -p "$cleanup/route"
+cp "$routed/$DESIGN_NAME.odb" "$cleanup/${DESIGN_NAME}_repaired.odb"
+: > "$cleanup/touched_nets.txt"
+ROUTE_ROUND_DIR=$cleanup ROUTE_DIR=$cleanup/route DRT_END_ITERATION=$FINAL_DRT_END_ITERATION \
+  sh flow/eco_route.sh > "$cleanup/route.log" 2>&1 || { tail -n 20 "$cleanup/route.log"; exit 1; }
+rm -f "$cleanup/${DESIGN_NAME}_repaired.odb" "$cleanup/route/${DESIGN_NAME}_routed.odb"
+routed=$cleanup/route
+
 cp "$routed/$DESIGN_NAME.odb" "$final/$DESIGN_NAME.odb"
 cp "$routed/$DESIGN_NAME.def" "$final/$DESIGN_NAME.def"
 cp "$TECH_LEF" "$final/klayout_tech.lef"

@@ -90,7 +90,7 @@ post_route_vars = POST_ROUTE_ROUNDS POST_ESTIMATE_R_SCALE POST_ESTIMATE_C_SCALE 
   POST_HOLD_BUFFERS_MAX POST_CLEAN_SETUP_PS POST_CLEAN_HOLD_PS CTS_DELAY_BUF ECO_ROUTE_TRIES \
   DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-final_vars = GDS_ALLOW_EMPTY
+final_vars = GDS_ALLOW_EMPTY FINAL_DRT_END_ITERATION ECO_ROUTE_TRIES FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 .PHONY: synth floorplan global_place place cts cts_repair grt drt post_route final views ci-flow check-flow check-flow-tests
@@ -168,6 +168,7 @@ gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_2
 final: $(if $(FLOW_UPSTREAM),post_route)
 	@$(run_stage) --stage $(FINAL_DIR) \
 	  --inputs $(POST_ROUTE_ODB) $(POST_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
+	  flow/common.tcl flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) $(SET_RC_TCL) \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
 	  sh flow/final.sh $(POST_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
 

@@ -45,7 +45,12 @@ after it:
      - -27.8 ps (-103.7 ps in all), -0.7 ps, no slew pin
      - +4.2 ps, +0.6 ps, no slew pin
      - 133, 380, 6
+     - first try, 10 iterations, 180 violations left
+   * - 4
+     - -8.9 ps (-8.9 ps in all), +0.6 ps, no slew pin
      - running at the end of the session
+     -
+     -
 
 Round 2's extraction is much closer than rebuild-02's was after its first
 round (-62.5 ps, -5,622 ps in all). Its worst setup paths are again
@@ -81,11 +86,19 @@ spot of the window tracker, 240 to 260 um by 160 to 180 um::
      31 240 160 M2
 
 The next route takes them up again, but each round's repair adds cells
-there, so the count has grown. Detailed routing of round 2's routed
-database with nothing unrouted, as a cleanup, was started by hand outside
-``make`` on four threads, up to 40 iterations; it began with the same 292
-violations and had not finished its second iteration when the session
-ended.
+there, so the count has grown. Round 3's route left 180.
+
+Detailed routing of round 2's routed database with nothing unrouted, run by
+hand outside ``make`` through ``flow/eco_route.sh`` with an empty list of
+touched nets, four threads and up to 40 iterations, started with every wire in place
+and cleared the 292 violations in 21 iterations, with no stop on a pin
+without access point::
+
+    292 292 292 262 244 231 223 223 202 192 177 167 113 112 48 19 9 9 9 3 3 0
+
+The final stage now runs that cleanup route on the post-route database
+before the GDS (``FINAL_DRT_END_ITERATION`` = 40). Its effect on timing is
+read by the sign-off of the run that uses it; it was not timed here.
 
 Round 3's worst path
 --------------------
@@ -107,5 +120,6 @@ or not.
 Not yet run
 -----------
 
-Round 3's route and round 4, the GDS, the sign-off and our own checks,
-which the run reaches in the next working session from round 2's route.
+Round 4's repair and route, the cleanup route and GDS, the sign-off and
+our own checks, which the run reaches in the next working session from
+round 3's route.
