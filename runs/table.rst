@@ -305,13 +305,13 @@ no summary.
      - 54.41%
      - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)
    * - rebuild-04 (in rebuild-04-clean-checkout)
-     - post-route round 3's route (running at the end of the session)
-     - -27.8
-     - -103.7
-     - -0.7 ps
+     - post-route round 4's repair (running at the end of the session)
+     - -8.9
+     - -8.9
+     - +0.6 ps
      - 0 at global route
-     - 292 router violations after round 2's route, in one spot of the window tracker
+     - 180 router violations after round 3's route, in one spot of the window tracker
      - 144,127
      - 20,824.4
      - 55.02%
-     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; global route -64.1 ps (-4,677), hold -11.7 ps at FF; first routed extraction -156.6 ps (-59,372), round 2's -15.6 ps (-148.6); slack of round 3's extraction, cells and area of round 3's repair summary (+4.2 ps, hold +0.6 ps on the merged parasitics)
+     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; global route -64.1 ps (-4,677), hold -11.7 ps at FF; extraction before rounds 1 to 3 -156.6, -15.6 and -27.8 ps; slack of round 4's extraction, cells and area of round 3's repair summary

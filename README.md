@@ -186,11 +186,13 @@ one `make signoff` of a clean checkout of the flow passes.
   round 3's -27.8 ps (-103.7 ps), each after a repair that read a few ps
   positive on the merged parasitics, and round 1's route needed three tries
   on pins without access point (`runs/rebuild-04-clean-checkout.rst`). The
-  rounds' routes stop at 10 iterations and left 189, then 292 violations,
-  nearly all in one congested spot of the window tracker, so the run cannot
-  pass the routing check unless a later route clears them. The run takes
-  longer than a working session, and goes on from the stage and round
-  where it stopped. Its figures will move from the
+  rounds' routes stop at 10 iterations and left 189, 292 and 180
+  violations, nearly all in one congested spot of the window tracker. A
+  route of round 2's database with nothing unrouted cleared its 292 in 21
+  iterations, so the final stage now runs such a cleanup route before the
+  GDS (ae11c94); its effect on timing is not yet read. Round 4's extraction
+  read -8.9 ps on one endpoint. The run takes longer than a working
+  session, and goes on from the stage and round where it stopped. Its figures will move from the
   route-04 figures in `runs/signoff.csv`, so its database needs a
   `signoff run --record` and a second sign-off from the committed figures.
 - The worst setup paths after routing run through nets of several kilohms
