@@ -48,9 +48,9 @@ after it:
      - first try, 10 iterations, 180 violations left
    * - 4
      - -8.9 ps (-8.9 ps in all), +0.6 ps, no slew pin
+     - +10.2 ps, +0.6 ps, no slew pin
+     - 7, 28, 0
      - running at the end of the session
-     -
-     -
 
 Round 2's extraction is much closer than rebuild-02's was after its first
 round (-62.5 ps, -5,622 ps in all). Its worst setup paths are again
@@ -120,6 +120,6 @@ or not.
 Not yet run
 -----------
 
-Round 4's repair and route, the cleanup route and GDS, the sign-off and
-our own checks, which the run reaches in the next working session from
-round 3's route.
+Round 4's route, the cleanup route and GDS, the sign-off and our own
+checks, which the run reaches in the next working session from round 3's
+route.

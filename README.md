@@ -191,7 +191,8 @@ one `make signoff` of a clean checkout of the flow passes.
   route of round 2's database with nothing unrouted cleared its 292 in 21
   iterations, so the final stage now runs such a cleanup route before the
   GDS (ae11c94); its effect on timing is not yet read. Round 4's extraction
-  read -8.9 ps on one endpoint. The run takes longer than a working
+  read -8.9 ps on one endpoint, which its repair took to +10.2 ps on the
+  merged parasitics (7 cells). The run takes longer than a working
   session, and goes on from the stage and round where it stopped. Its figures will move from the
   route-04 figures in `runs/signoff.csv`, so its database needs a
   `signoff run --record` and a second sign-off from the committed figures.
