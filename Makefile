@@ -5,7 +5,7 @@
 # (mk/flow.mk):
 #
 #   synth  floorplan  global_place  place  cts  cts_repair  grt  drt
-#   post_route  final  views
+#   post_route  route_clean  final  views
 #
 # make test      the CI test command (mk/ci.mk)
 # make signoff   every stage from a clean checkout, then the sign-off command

@@ -106,9 +106,18 @@ export GRT_REPAIR_TNS_PCT = 100
 export GRT_REPAIR_PASSES = 10
 export GRT_CONGESTION_ITERATIONS = 20
 export DRT_END_ITERATION = 10
-# The cleanup route before the GDS took 21 iterations to clear the 292
-# violations that rebuild-04's second post-route round left.
+# The last repair round's route (flow/route_clean.sh) and the final stage's
+# passes run up to 40 iterations: a route of rebuild-04 round 2's database
+# took 21 to clear the 292 violations that the round left, and one of round
+# 4's left 1 of 110 after 40. The last round repairs setup to 20 ps: after
+# rebuild-04 round 4's repair read +10.2 ps on its merged estimate, sign-off
+# of the routed result read -6.0 ps. The final stage makes at most two passes over what is left, and
+# blocks each V1 cut that sits too close to another grown by 5 nm a side, so
+# that the new cut is at least 23 nm off the old one.
 export FINAL_DRT_END_ITERATION = 40
+export FINAL_SETUP_MARGIN_PS = 20
+export FINAL_FIX_PASSES = 2
+export FINAL_FIX_GROW_UM = 0.005
 # Rows take the Vt of their cells, so each Vt needs its own fill.
 export FILL_CELLS       = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
                           DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

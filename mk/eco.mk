@@ -1,7 +1,7 @@
 # Kit-update ECO on the base's final database
 #
-# The ECO runs the post-route stage of the flow again on the base's final
-# database, with the update's layer RC and extraction rules and its banned
+# The ECO runs the post-route stages of the flow again (the rounds, the last
+# round and the final stage's passes) on the base's final database, with the update's layer RC and extraction rules and its banned
 # cells on the don't-use list, then writes its own GDS. Its build folder is
 # build/eco, and it takes the base's netlist, floorplan and scan chains as
 # they are, since the logic, the outline and the chains are frozen.
@@ -30,7 +30,7 @@ eco-start:
 	cp $(ECO_START_BUILD)/cts_repair/scan_chains.txt $(ECO_BUILD)/cts_repair/
 
 eco: eco-start
-	$(MAKE) post_route final $(eco_settings)
+	$(MAKE) post_route route_clean final $(eco_settings)
 
 eco-views: eco
 	$(MAKE) views $(eco_settings)

@@ -8,7 +8,8 @@
 #   grt           global routing with setup repair
 #   drt           detailed routing and fill
 #   post_route    repair rounds on the extraction, routing the touched nets
-#   final         GDS
+#   route_clean   a last repair round, its route run long enough to clear the router's violations
+#   final         what the route leaves, found by query and routed again; GDS
 #   views         hand-off views
 
 include flow/config.mk
@@ -54,6 +55,7 @@ export CTS_REPAIR_DIR = $(FLOW_BUILD)/cts_repair
 export GRT_DIR        = $(FLOW_BUILD)/grt
 export DRT_DIR        = $(FLOW_BUILD)/drt
 export POST_ROUTE_DIR = $(FLOW_BUILD)/post_route
+export ROUTE_CLEAN_DIR = $(FLOW_BUILD)/route_clean
 export FINAL_DIR      = $(FLOW_BUILD)/final
 export VIEWS_DIR      = $(FLOW_BUILD)/views
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -66,6 +68,7 @@ GRT_ODB        = $(GRT_DIR)/$(DESIGN_NAME).odb
 DRT_ODB        = $(DRT_DIR)/$(DESIGN_NAME).odb
 POST_ROUTE_ODB = $(POST_ROUTE_DIR)/$(DESIGN_NAME).odb
 POST_ROUTE_INPUT ?= $(DRT_ODB)
+ROUTE_CLEAN_ODB = $(ROUTE_CLEAN_DIR)/$(DESIGN_NAME).odb
 FINAL_ODB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -90,10 +93,12 @@ post_route_vars = POST_ROUTE_ROUNDS POST_ESTIMATE_R_SCALE POST_ESTIMATE_C_SCALE 
   POST_HOLD_BUFFERS_MAX POST_CLEAN_SETUP_PS POST_CLEAN_HOLD_PS CTS_DELAY_BUF ECO_ROUTE_TRIES \
   DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-final_vars = GDS_ALLOW_EMPTY FINAL_DRT_END_ITERATION ECO_ROUTE_TRIES FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+route_clean_vars = $(post_route_vars) FINAL_SETUP_MARGIN_PS FINAL_DRT_END_ITERATION POST_ROUTE_PREFIX
+final_vars = GDS_ALLOW_EMPTY FINAL_DRT_END_ITERATION FINAL_FIX_PASSES FINAL_FIX_GROW_UM ECO_ROUTE_TRIES FILL_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TECH_LEF SC_LEFS ADDITIONAL_LEFS
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt post_route final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt post_route route_clean final views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -162,15 +167,26 @@ post_route: $(if $(FLOW_UPSTREAM),drt)
 	  $(POST_BANNED_CELLS) --vars $(post_route_vars) --outputs $(POST_ROUTE_ODB) -- \
 	  sh flow/post_route.sh $(POST_ROUTE_INPUT) $(POST_ROUTE_DIR)
 
-# The GDS merges the routed DEF with the cells' layouts through the
-# platform's layer map; the SRAM models have no layout of their own.
+# A last repair round on the rounds' database, with a larger setup margin,
+# whose route runs up to FINAL_DRT_END_ITERATION iterations.
+route_clean: $(if $(FLOW_UPSTREAM),post_route)
+	@$(run_stage) --stage $(ROUTE_CLEAN_DIR) \
+	  --inputs $(POST_ROUTE_ODB) flow/common.tcl flow/extract.tcl flow/post_route.tcl flow/route_clean.sh \
+	  flow/spef_merge.py flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) $(SET_RC_TCL) $(RCX_RULES) \
+	  $(POST_BANNED_CELLS) --vars $(route_clean_vars) --outputs $(ROUTE_CLEAN_ODB) -- \
+	  sh flow/route_clean.sh $(POST_ROUTE_DIR) $(ROUTE_CLEAN_DIR)
+
+# The nets that the router's report names or that have a V1 cut too close to
+# another are routed again; then the GDS merges the routed DEF with the
+# cells' layouts through the platform's layer map; the SRAM models have no
+# layout of their own.
 gds_files = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-final: $(if $(FLOW_UPSTREAM),post_route)
+final: $(if $(FLOW_UPSTREAM),route_clean)
 	@$(run_stage) --stage $(FINAL_DIR) \
-	  --inputs $(POST_ROUTE_ODB) $(POST_ROUTE_DIR)/$(DESIGN_NAME).def flow/final.sh \
-	  flow/common.tcl flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) $(SET_RC_TCL) \
+	  --inputs $(ROUTE_CLEAN_ODB) $(ROUTE_CLEAN_DIR)/$(DESIGN_NAME).def $(ROUTE_CLEAN_DIR)/route_drc.rpt flow/final.sh \
+	  flow/via_corners.py flow/route_fix.tcl flow/common.tcl flow/eco_route.tcl flow/eco_route.sh $(SDC_FILE) $(SET_RC_TCL) \
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
-	  sh flow/final.sh $(POST_ROUTE_DIR) $(FINAL_DIR) "$(gds_files)"
+	  sh flow/final.sh $(ROUTE_CLEAN_DIR) $(FINAL_DIR) "$(gds_files)"
 
 # hand-off views: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode
 views: $(if $(FLOW_UPSTREAM),final)
