@@ -14,3 +14,4 @@ signoff-quick:
 test: test-model signoff-ci depth-test ci-flow
 	$(MAKE) check-flow-tests CHECK_STAGE_DIR=$(GLOBAL_DIR)
 	$(MAKE) check-sdc-tests
+	$(MAKE) via-corner-tests

@@ -101,6 +101,12 @@ report-tests: report-def $(KIT_UPDATE_DIR)/banned_cells.txt
 	python3 tests/flow/run_report_cases.py --def $(REPORT_DEF) --banned $(KIT_UPDATE_DIR)/banned_cells.txt \
 	  --macros $(MACRO_NAMES) --unrouted-odb $(FLOORPLAN_ODB)
 
+# the final stage's query of V1 cuts too close corner to corner, on cases
+# that must list a net, list none, or stop
+.PHONY: via-corner-tests
+via-corner-tests:
+	python3 tests/flow/via_corners_cases.py
+
 # layout picture: cell density, macros and port registers, without the wiring
 LAYOUT_PICTURE_DB ?= $(FINAL_ODB)
 LAYOUT_PICTURE ?= build/picture/$(DESIGN_NAME).png

@@ -19,7 +19,7 @@ signoff-only:
 	exit $$status
 
 own-checks: gate-scan gate-reset gate-r6 gate-tests vt-share banned-count report-tests kit-update-tests \
-  formal formal-tests
+  formal formal-tests via-corner-tests
 	$(MAKE) check-flow CHECK_STAGE_DIR=$(FINAL_DIR)
 
 # feed points of the supply nets for the drop check, written from the
