@@ -1360,11 +1360,19 @@ rounds. The clock is never edited after routing. The same rounds serve the
 kit update's ECO on its frozen database.
 
 Each round's route stops after 10 iterations, and the violations that it
-leaves are taken up by the next. Before the GDS, the final stage routes the
-last round's database once more with no net unrouted and up to 40
-iterations, so that the router works only on what the rounds left
-(rebuild-04's second round left 292 in one crowded spot of the window
-tracker, which took 21 iterations).
+leaves are taken up by the next. After the rounds, one more round
+(``route_clean``) repairs the extraction to 20 ps of setup margin, twice
+the rounds' 10 ps, since on rebuild-04 a path that round 4 read at
++10.2 ps on its merged parasitics came out at -6.0 ps after routing; its
+route runs up to 40 iterations (rebuild-04's second round left 292
+violations in one crowded spot of the window tracker, which took 21
+iterations to clear). The final stage then looks by query for what that
+route leaves: the signal nets that the router's report names, and the
+signal nets with a V1 cut within 23 nm, corner to corner, of another V1
+cut (the kit's rule for two V1 cuts with M2 end-caps, which the router's
+technology LEF does not carry; rebuild-04 had one, on a clock gate copy's
+clock pin beside the cell's own V1). Those nets are routed again, each such
+cut blocked on V1, at most twice, before the GDS.
 
 Crossings
 ~~~~~~~~~

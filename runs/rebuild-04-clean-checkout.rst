@@ -50,7 +50,7 @@ after it:
      - -8.9 ps (-8.9 ps in all), +0.6 ps, no slew pin
      - +10.2 ps, +0.6 ps, no slew pin
      - 7, 28, 0
-     - running at the end of the session
+     - first try, 10 iterations, 110 violations left
 
 Round 2's extraction is much closer than rebuild-02's was after its first
 round (-62.5 ps, -5,622 ps in all). Its worst setup paths are again
@@ -117,9 +117,80 @@ fan-out of the window tracker's rotator is therefore the likely place where
 the rounds lose what they gained, which the remaining rounds must confirm
 or not.
 
+Round 4, the cleanup route and the first sign-off
+-------------------------------------------------
+
+Round 4's route left 110 violations after its 10 iterations. The final stage
+of c0ba18a routed the round's database again with nothing unrouted, and 40
+iterations took the 110 down to 1::
+
+    110 110 110 110 110 108 107 106 104 104 91 91 24 24 17 17 16 16 16 9
+      8 7 7 7 7 7 7 5 5 3 3 3 1 1 1 1 1 1 1 1
+
+The base's sign-off then ran on that final database (``make signoff-only``
+in the clean checkout, side by side with our own checks). Its verdict::
+
+    SIGNOFF FAIL walpole_arq-base (not signed off): 25 passed; failed: routing, drc, slack, record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+- slack: setup -5.96 ps at SS in func on 1 of 43,355 endpoints,
+  ``u_window_tracker/rotate_unit[0]`` to ``aligned[399]``, the rotator path
+  of the rounds again. Hold +0.59 ps at FF.
+- routing: the one marker that the cleanup route left, M3 metal spacing
+  between ``u_window_tracker/_33639_`` and VSS at (244.579, 171.720) um,
+  in the crowded spot.
+- drc: one V1.S.2 marker, "corner-to-corner spacing between two V1
+  instances, both with a 5 nm M2 end-cap: 23 nm", at (243.00, 365.95) um,
+  in the 256 of 1,276 windows that the deck ran on.
+- record: cell area (20,410 against route-04's 22,135 um2), power (183.1
+  against 189.63 mW), setup and wire length (1.804 against 1.850 m) moved
+  out of the recorded figures' bands, as expected for a new database.
+
+Every one of our own checks passed on that database: the scan shift through
+all 16 chains, the four-state reset, the R6 core reset and their bad inputs,
+the SLVT share (22.34%), the banned cells (0 of 144,129), the report and
+kit-update cases, the proofs of mutants 93 and 107, and the floorplan and
+scan check (267 items).
+
+The DRC marker is a via that the router put on the clock pin of a clock
+gate copy, ``u_ctrl_builder/u_work_gate.u_icg_split23`` (ICGx8DC): the
+VIA12 of ``clkdelay_192_net`` at (243.009, 365.931) um sits 18.4 nm, corner
+to corner, from the V1 shape inside the cell's own clock pin. The router's
+technology LEF carries only the 18 nm cut spacing. ``flow/via_corners.py``
+measures every signal V1 cut of the routed DEF against the cuts of all nets,
+of the supply grid's V1 arrays and inside the placed cells, and found this
+one cut and no other in the whole die.
+
+What changed after it (55c52d7)
+-------------------------------
+
+- ``route_clean``, a stage after the rounds: one more repair on the
+  extraction of the rounds' database, to 20 ps of setup margin instead of
+  10, since round 4's repair read +10.2 ps on its merged estimate and the
+  routed result -6.0 ps, and a route of its touched nets with up to 40
+  iterations. The rounds' own inputs are unchanged, so they stayed kept.
+- The final stage finds what that route leaves by query, the signal nets
+  that the router's report names and those with a V1 cut too close to
+  another, blocks each such cut (grown by 5 nm a side) on V1, routes those
+  nets again, removes the blockages, and does so at most twice before the
+  GDS. ``make via-corner-tests`` runs the query on written cases.
+
+``route_clean`` ran in 97.8 minutes. Its extraction read -6.0 ps at SS on
+one endpoint, as sign-off had, and its repair read +12.5 ps on the merged
+parasitics (295 cells and 1,030 nets touched; the 20 ps margin was not
+reached). Its route reached 0 violations in its 30th iteration::
+
+    15647 4586 3460 1743 1194 771 597 522 481 448 309 151 115 106 40 29
+      27 27 21 17 17 4 4 4 4 4 4 1 1 0
+
+The final stage's query then found no router violation and the same one V1
+corner (``clkdelay_192_net``), and its first pass was routing that net again
+when this record was written.
+
 Not yet run
 -----------
 
-Round 4's route, the cleanup route and GDS, the sign-off and our own
-checks, which the run reaches in the next working session from round 3's
-route.
+The end of the final stage's pass, the GDS, the sign-off of that database
+with its figures recorded, and the sign-off again from the committed
+figures, which the run reaches in the next working session from the final
+stage.

@@ -14,14 +14,15 @@ The block is **not yet signed off as `walpole_arq-base`**. That needs one
 flow. The best routed database so far, route-04b (RTL 2486fa5, flow
 8fe6217, built by hand on route-04's databases), passed sign-off in full as
 the variant `walpole_arq-r04b` with setup +5.2 ps at SS and hold +3.3 ps at
-FF. Rebuild-02, a `make signoff` of a clean checkout of 93f7ec5 and
-6500ea6, passed slack but failed electrical on 52 ports without a buffer
-and clocks on 117.29 ps of clock pin slew at TT. The flow now buffers the
-ports after the tree and builds gate copies of at most 24 flops on ICGx8DC
-(`runs/cts-04-gate-slew.rst`), and rebuild-04 runs `make signoff` of that
-flow (0f8e57e). The RTL is frozen at 2486fa5. The kit-update ECO is a
-stage of the flow; on route-04b it passed every sign-off check but setup
-(-11.1 ps at SS on 4 endpoints, eco-01).
+FF. Rebuild-04, `make signoff` of the current flow in a clean checkout,
+reached sign-off on c0ba18a's final database and failed it on one setup
+endpoint (-5.96 ps), one router marker, one V1 corner-spacing marker and the
+recorded figures, with all 25 other checks and all our own checks passing
+(`runs/rebuild-04-clean-checkout.rst`). 55c52d7 adds a last repair round
+and query-driven passes over what the route leaves; the run goes on from
+them. The RTL is frozen at 2486fa5. The kit-update ECO is a stage of the
+flow; on route-04b it passed every sign-off check but setup (-11.1 ps at SS
+on 4 endpoints, eco-01).
 
 <img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
 
@@ -57,7 +58,7 @@ transmit (red) and receive (green) on the east edge.
 | slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
 | hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical (52 unbuffered ports) and clocks (slew) at sign-off; rebuild-04 (0f8e57e) keeps its stages up to placement by their input digests and runs from the clock stage, not finished (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-04, 0f8e57e |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical (52 unbuffered ports) and clocks (slew) at sign-off; rebuild-04 (0f8e57e, then c0ba18a and 55c52d7) kept its stages up to placement by their input digests, ran from the clock stage to sign-off, and failed slack (-5.96 ps, 1 endpoint), routing (1 marker), drc (1 V1.S.2 marker) and record, 25 checks passing; it goes on from 55c52d7's last repair round (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-04, c0ba18a |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
 | ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
@@ -66,7 +67,7 @@ transmit (red) and receive (green) on the east edge.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI test command (about 27 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
-| `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
+| `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, a last repair round with a long route, passes over the router's and V1 corner violations, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
 | `make final`, `make views` | the flow up to the GDS, and the hand-off views (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, the Liberty models timed without the constraints' driving cell and load); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
 | `make gate-scan gate-reset gate-r6 gate-tests` | our scan shift through every chain of the final netlist, the four-state reset run on RTL and netlist, the core reset in mid-traffic on the netlist, and each of them failing on a bad input |
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
@@ -169,32 +170,30 @@ one `make signoff` of a clean checkout of the flow passes.
   (`tests/cases/shift_without_reset_bound.sdc`).
 - Our own checks on the final netlist and database, each seen to fail on a
   bad input (`make gate-tests`, `make report-tests`, `make check-flow-tests`,
-  `make kit-update-tests`, `make formal-tests`).
+  `make kit-update-tests`, `make formal-tests`), and the final stage's V1
+  corner query on written cases (`make via-corner-tests`).
 
 ## Open
 
 `signoff/pending` lists the ECO's setup miss on route-04b. Open are:
 
 - Sign-off of `walpole_arq-base` from one `make signoff` of a clean
-  checkout. Rebuild-04 (0f8e57e, synthesis to placement kept by their input
-  digests from an empty `build/` on 93f7ec5) reached the post-route rounds:
-  879 gate copies with a worst clock pin slew of 27.8 ps at TT on the
-  placement estimate, 619 port buffers, global route at -64.1 ps with no
-  overflow, detailed route with no violation, and a first routed extraction
-  of -156.6 ps that round 1 repaired to +5.9 ps on the merged parasitics
-  (cts-04). Round 2's extraction read -15.6 ps (-148.6 ps in all) and
-  round 3's -27.8 ps (-103.7 ps), each after a repair that read a few ps
-  positive on the merged parasitics, and round 1's route needed three tries
-  on pins without access point (`runs/rebuild-04-clean-checkout.rst`). The
-  rounds' routes stop at 10 iterations and left 189, 292 and 180
-  violations, nearly all in one congested spot of the window tracker. A
-  route of round 2's database with nothing unrouted cleared its 292 in 21
-  iterations, so the final stage now runs such a cleanup route before the
-  GDS (ae11c94); its effect on timing is not yet read. Round 4's extraction
-  read -8.9 ps on one endpoint, which its repair took to +10.2 ps on the
-  merged parasitics (7 cells). The run takes longer than a working
-  session, and goes on from the stage and round where it stopped. Its figures will move from the
-  route-04 figures in `runs/signoff.csv`, so its database needs a
+  checkout. Rebuild-04 (synthesis to placement kept by their input digests
+  from an empty `build/` on 93f7ec5, the rest run on 0f8e57e and c0ba18a)
+  went through four post-route rounds (extraction before each: -156.6,
+  -15.6, -27.8 and -8.9 ps at SS) and a cleanup route that left 1 of 110
+  router violations. Sign-off of that final database failed slack (-5.96 ps
+  on `rotate_unit[0]` to `aligned[399]`, 1 of 43,355 endpoints), routing
+  (that 1 marker), drc (1 V1.S.2 marker: a via on a clock gate copy's clock
+  pin 18.4 nm from the cell's own V1, which the router's technology LEF
+  does not forbid) and record (new figures); 25 checks and all our own
+  checks passed (`runs/rebuild-04-clean-checkout.rst`). 55c52d7 adds
+  `route_clean`, a last repair round to 20 ps of margin whose route runs
+  up to 40 iterations (it read -6.0 ps, repaired to +12.5 ps on the merged
+  parasitics, and routed with 0 violations), and passes in the final stage
+  that route again the nets that the router's report names or that have a
+  V1 cut too close to another (`flow/via_corners.py`, one in the whole
+  die). The run goes on from the final stage; its database then needs a
   `signoff run --record` and a second sign-off from the committed figures.
 - The worst setup paths after routing run through nets of several kilohms
   and through clock paths that share little of a tree about 600 ps deep at
