@@ -184,13 +184,17 @@ reached). Its route reached 0 violations in its 30th iteration::
       27 27 21 17 17 4 4 4 4 4 4 1 1 0
 
 The final stage's query then found no router violation and the same one V1
-corner (``clkdelay_192_net``), and its first pass was routing that net again
-when this record was written.
+corner (``clkdelay_192_net``). Its first pass blocked that cut and routed the
+net again; the router reached 0 violations in its second iteration (about
+nine minutes an iteration, since each runs over the whole die), and the
+query after the pass found no router violation and no V1 corner
+(``fix.txt``: ``fix_passes 1``, ``router_violations 0``,
+``via_corner_nets 0``). The final stage took 28.1 minutes with the GDS.
 
 Not yet run
 -----------
 
-The end of the final stage's pass, the GDS, the sign-off of that database
-with its figures recorded, and the sign-off again from the committed
-figures, which the run reaches in the next working session from the final
-stage.
+The sign-off of that final database with its figures recorded
+(``signoff run --record``), side by side with our own checks and the
+kit-update ECO, was running when this record was written; then the sign-off
+again from the committed figures.

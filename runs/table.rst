@@ -305,12 +305,12 @@ no summary.
      - 54.41%
      - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)
    * - rebuild-04 (in rebuild-04-clean-checkout)
-     - final stage's violation pass of 55c52d7 (running); sign-off of c0ba18a's final database
+     - final stage of 55c52d7 (sign-off running); sign-off of c0ba18a's final database
      - -6.0
      - -6.0
      - +0.59 ps
      - 0 at global route
-     - sign-off of c0ba18a: 1 routing marker (M3 spacing), 1 V1.S.2 corner spacing; route_clean of 55c52d7: 0 router violations
+     - sign-off of c0ba18a: 1 routing marker (M3 spacing), 1 V1.S.2 corner spacing; route_clean of 55c52d7: 0 router violations; final stage: 0 router violations, 0 V1 corners after one pass
      - 144,147
      - 20,829.4
      - 55.02%

@@ -193,8 +193,10 @@ one `make signoff` of a clean checkout of the flow passes.
   parasitics, and routed with 0 violations), and passes in the final stage
   that route again the nets that the router's report names or that have a
   V1 cut too close to another (`flow/via_corners.py`, one in the whole
-  die). The run goes on from the final stage; its database then needs a
-  `signoff run --record` and a second sign-off from the committed figures.
+  die); one pass cleared that cut, leaving no router violation and no such
+  corner. The sign-off of that final database with `--record` was running
+  at the time of writing, and a second sign-off from the committed figures
+  follows it.
 - The worst setup paths after routing run through nets of several kilohms
   and through clock paths that share little of a tree about 600 ps deep at
   SS, so the rounds after routing take three or four tries
