@@ -191,10 +191,29 @@ query after the pass found no router violation and no V1 corner
 (``fix.txt``: ``fix_passes 1``, ``router_violations 0``,
 ``via_corner_nets 0``). The final stage took 28.1 minutes with the GDS.
 
+The sign-off of the final database
+----------------------------------
+
+``signoff run signoff/walpole_arq.toml --record`` started on the final
+database of 55c52d7 in the clean checkout, side by side with ``make -k
+own-checks`` and the kit-update ECO. When this record was written it had
+passed lock, design, size, structure, bench, coverage, equiv, gatesim, lvs,
+mutants, crossings, rtl, grid, power, placement, drc, electrical,
+parasitics, slack (42 of 42) and corners. Its worst paths:
+
+- setup at SS in func: +6.1 ps, ``u_window_tracker/rotate_unit[0]`` to
+  ``aligned[399]``, the endpoint that missed by 5.96 ps before
+  ``route_clean``; next +10.1 ps into ``aligned[350]``
+- hold at FF: +0.6 ps in func and in shift; hold at SS +23.2 ps
+- shift at SS: setup +66.6 ps
+
+Our own checks had passed their bad-input and report cases (15 of 15 in
+``report-tests``); the rest of them were running.
+
 Not yet run
 -----------
 
-The sign-off of that final database with its figures recorded
-(``signoff run --record``), side by side with our own checks and the
-kit-update ECO, was running when this record was written; then the sign-off
-again from the committed figures.
+The rest of that sign-off (routing, clocks, sdc, the timing audit, goals
+and record), the end of our own checks, and the sign-off again from the
+committed figures. The ECO had started its post-route rounds on this
+database.

@@ -194,8 +194,10 @@ one `make signoff` of a clean checkout of the flow passes.
   that route again the nets that the router's report names or that have a
   V1 cut too close to another (`flow/via_corners.py`, one in the whole
   die); one pass cleared that cut, leaving no router violation and no such
-  corner. The sign-off of that final database with `--record` was running
-  at the time of writing, and a second sign-off from the committed figures
+  corner. The sign-off of that final database with `--record` had passed
+  20 checks, among them slack (setup +6.1 ps at SS, hold +0.6 ps at FF),
+  drc and electrical, with routing, clocks, sdc and record still running at
+  the time of writing; a second sign-off from the committed figures
   follows it.
 - The worst setup paths after routing run through nets of several kilohms
   and through clock paths that share little of a tree about 600 ps deep at
