@@ -243,10 +243,12 @@ proc budget_ports {ports} {
   }
   return $names
 }
-array set port_registers {}
+# Keyed by the database's instance, since STA's names and the database's
+# differ in the escapes of bus indices.
+set port_registers [dict create]
 foreach pin [concat [get_fanout -from [budget_ports [all_inputs]] -endpoints_only -flat] \
     [get_fanin -to [budget_ports [all_outputs]] -startpoints_only -flat]] {
-  set port_registers([get_full_name [$pin instance]]) 1
+  dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
 }
 
 # Rising arrival at a clock pin, per corner: the latest of the max paths and
@@ -277,7 +279,7 @@ foreach pin [all_registers -clock_pins -clock clk] {
   set inst [$db_pin getInst]
   if {[[$inst getMaster] isBlock]} {
     set group sram
-  } elseif {[info exists port_registers([$inst getName])]} {
+  } elseif {[dict exists $port_registers $inst]} {
     set group port
   } else {
     set group flop

@@ -9,7 +9,8 @@ REPORT_DEF ?= $(firstword $(wildcard $(foreach stage,$(FINAL_DIR) $(DRT_DIR) $(G
   $(CTS_DIR) $(PLACE_DIR),$(stage)/$(DESIGN_NAME).def)))
 PIN_ORDER_RUN ?= $(REPORT_DEF) at commit $(shell git rev-parse --short HEAD)
 
-.PHONY: pin-order vt-share banned-count whatif-rc whatif-classes kit-update-tests report-tests report-def clock-detours
+.PHONY: pin-order vt-share banned-count whatif-rc whatif-classes kit-update-tests report-tests report-def clock-detours \
+  clock-report
 
 report-def:
 	@test -n "$(REPORT_DEF)" || { echo "no placed DEF under $(FLOW_BUILD): run the flow or set REPORT_DEF"; exit 1; }
@@ -128,3 +129,19 @@ clock-detours:
 	  openroad -exit -no_init -threads $(REPORTS_THREADS) flow/clock_detours.tcl > $(GRT_DIR)/clock_detours.log 2>&1 \
 	  || { tail -n 20 $(GRT_DIR)/clock_detours.log; exit 1; }
 	@head -n 5 $(GRT_DIR)/clock_detours.summary.txt
+
+# clock insertion and its spread over flops, port registers, SRAMs and all
+# registers on the final database, at SS, TT and FF, one corner a process
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+CLOCK_REPORT_DIR ?= $(FLOW_BUILD)/reports
+
+clock-report:
+	@test -f $(CLOCK_REPORT_ODB) || { echo "$(CLOCK_REPORT_ODB) is missing: run the flow or set CLOCK_REPORT_ODB"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/clock_*.txt
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_$$corner.txt \
+	    openroad -exit -no_init -threads $(REPORTS_THREADS) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_REPORT_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(CLOCK_REPORT_DIR)/clock_SS.txt $(CLOCK_REPORT_DIR)/clock_TT.txt $(CLOCK_REPORT_DIR)/clock_FF.txt
