@@ -50,8 +50,10 @@ def read_tables(paths):
                     flags = set() if fields[5] == "-" else set(fields[5].split(","))
                     if not flags <= {"sram_read", "scan_start", "scan_end", "input_port", "output_port"}:
                         raise TableError(f"{where} has unknown flags {fields[5]}")
-                    if slack >= 0:
-                        raise TableError(f"{where} lists a path with slack {slack}")
+                    # The table prints slacks to 0.01 ps, so a path that fails by
+                    # less than 0.005 ps reads -0.00: the sign decides.
+                    if slack > 0 or not fields[4].startswith("-"):
+                        raise TableError(f"{where} lists a path with slack {fields[4]}")
                     seen = endpoints[key].get(fields[7])
                     # An endpoint in two path groups is listed twice, and its worst path counts.
                     if seen is None or slack < seen["slack"]:
