@@ -4,8 +4,9 @@
 #
 # One corner a process, as sign-off loads them: with several corners in one
 # session a clock's latency can mix them. The database is extracted with
-# RCX_RULES, as the hand-off views are. It fails where a register's clock pin
-# has no arrival, rather than leaving the pin out.
+# RCX_RULES, as the hand-off views are, and timed without the constraints'
+# derates, so each pin has one arrival a corner. It fails where a register's
+# clock pin has no arrival, rather than leaving the pin out.
 source flow/common.tcl
 
 set corner $::env(CLOCK_CORNER)
@@ -16,7 +17,14 @@ foreach lib [concat $::env(${lib_key}_LIB_FILES) $::env(MACRO_LIBS)] {
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+unset_timing_derate
+# The timer reads no parasitics from the extraction itself: write them out and
+# read them back.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(CLOCK_REPORT).spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # the registers behind the budgeted ports (host, line and fade_active)
 proc budget_ports {ports} {
@@ -36,22 +44,28 @@ foreach pin [concat [get_fanout -from [budget_ports [all_inputs]] -endpoints_onl
   dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
 }
 
-# latest and earliest rising arrival at a clock pin
-proc rise_arrivals {pin} {
+# rising arrival at a clock pin; without derates the latest and the
+# earliest path agree
+proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set result [dict create]
-  foreach {side pick} {max max min min} {
+  array set result {}
+  foreach side {max min} {
     set iterator [$vertex path_iterator rise $side]
     while {[$iterator has_next]} {
       set path [$iterator next]
-      set time [expr {[$path arrival] * 1e12}]
-      if {![dict exists $result $side] || [tcl::mathfunc::$pick $time [dict get $result $side]] == $time} {
-        dict set result $side $time
-      }
+      lappend result($side) [expr {[$path arrival] * 1e12}]
     }
     $iterator finish
   }
-  return $result
+  if {![info exists result(max)] || ![info exists result(min)]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  set late [tcl::mathfunc::max {*}$result(max)]
+  set early [tcl::mathfunc::min {*}$result(min)]
+  if {abs($late - $early) > 0.05} {
+    error "[get_full_name $pin]: latest arrival $late ps, earliest $early ps"
+  }
+  return $late
 }
 
 proc stats {values} {
@@ -65,10 +79,10 @@ proc stats {values} {
 }
 
 worst_slack -max
-set lines [list "corner $corner, database $::env(CLOCK_ODB), extraction $::env(RCX_RULES)"]
-lappend lines "arrivals in ps from the clock port; late = latest (setup side), early = earliest (hold side)"
-lappend lines [format "%-5s %-5s %6s  %8s %8s %8s %8s  %8s %8s %8s %8s  %s" clock group count \
-  "late" min max spread "early" min max spread "port offset from the flop mean (late, early)"]
+set lines [list "corner $corner, database $::env(CLOCK_ODB), extraction $::env(RCX_RULES), no derates"]
+lappend lines "rising clock arrivals in ps from the clock port"
+lappend lines [format "%-5s %-5s %6s  %8s %8s %8s %8s  %s" clock group count mean min max spread \
+  "port registers from the flop mean"]
 foreach clock {clk pclk} {
   set groups [dict create]
   foreach pin [all_registers -clock_pins -clock $clock] {
@@ -81,34 +95,25 @@ foreach clock {clk pclk} {
     } else {
       set group flop
     }
-    set times [rise_arrivals $pin]
-    if {![dict exists $times max] || ![dict exists $times min]} {
-      error "no clock arrival at [get_full_name $pin]"
-    }
-    foreach name [list $group all] {
-      dict lappend groups $name,max [dict get $times max]
-      dict lappend groups $name,min [dict get $times min]
-    }
+    set arrival [rise_arrival $pin]
+    dict lappend groups $group $arrival
+    dict lappend groups all $arrival
   }
-  if {![dict exists $groups flop,max]} {
+  if {![dict exists $groups flop]} {
     error "no flop on clock $clock"
   }
-  lassign [stats [dict get $groups flop,max]] flop_late
-  lassign [stats [dict get $groups flop,min]] flop_early
+  set flop_mean [lindex [stats [dict get $groups flop]] 0]
   foreach group {flop port sram all} {
-    if {![dict exists $groups $group,max]} {
+    if {![dict exists $groups $group]} {
       continue
     }
-    set late [stats [dict get $groups $group,max]]
-    set early [stats [dict get $groups $group,min]]
+    set figures [stats [dict get $groups $group]]
     set offsets ""
     if {$group eq "port"} {
-      set offsets [format "%+.1f..%+.1f, %+.1f..%+.1f" \
-        [expr {[lindex $late 1] - $flop_late}] [expr {[lindex $late 2] - $flop_late}] \
-        [expr {[lindex $early 1] - $flop_early}] [expr {[lindex $early 2] - $flop_early}]]
+      set offsets [format "%+.1f to %+.1f" [expr {[lindex $figures 1] - $flop_mean}] [expr {[lindex $figures 2] - $flop_mean}]]
     }
-    lappend lines [format "%-5s %-5s %6d  %8.1f %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f %8.1f  %s" \
-      $clock $group [llength [dict get $groups $group,max]] {*}$late {*}$early $offsets]
+    lappend lines [format "%-5s %-5s %6d  %8.1f %8.1f %8.1f %8.1f  %s" \
+      $clock $group [llength [dict get $groups $group]] {*}$figures $offsets]
   }
 }
 write_summary $::env(CLOCK_REPORT) $lines

@@ -37,14 +37,17 @@ if {$dropped != 2} {
 }
 read_constraints $model_sdc
 
+# The kit has one set of extraction rules, so the SPEF of every corner is
+# the same extraction, written under each corner's name. The timer reads no
+# parasitics from the extraction itself, so the model is timed on the SPEF
+# read back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/${design}_$corner.spef
+read_spef $out_dir/${design}_$corner.spef
+
 # Each corner's model comes from a session of its own, since with several
 # corners loaded the fast view took the slow clock-to-output.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
-
-# The kit has one set of extraction rules, so the SPEF of every corner is
-# the same extraction, written under each corner's name.
-write_spef $out_dir/${design}_$corner.spef
 
 if {$corner eq "SLOW"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
