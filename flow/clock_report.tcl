@@ -5,7 +5,7 @@
 # One corner a process, as sign-off loads them: with several corners in one
 # session a clock's latency can mix them. The database is extracted with
 # RCX_RULES, as the hand-off views are, and timed without the constraints'
-# derates, so each pin has one arrival a corner. It fails where a register's
+# derates. It fails where a register's
 # clock pin has no arrival, rather than leaving the pin out.
 source flow/common.tcl
 
@@ -44,8 +44,8 @@ foreach pin [concat [get_fanout -from [budget_ports [all_inputs]] -endpoints_onl
   dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
 }
 
-# rising arrival at a clock pin; without derates the latest and the
-# earliest path agree
+# latest and earliest rising arrival at a clock pin; without derates they
+# part only where paths of different slews meet
 proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   array set result {}
@@ -60,12 +60,7 @@ proc rise_arrival {pin} {
   if {![info exists result(max)] || ![info exists result(min)]} {
     error "no clock arrival at [get_full_name $pin]"
   }
-  set late [tcl::mathfunc::max {*}$result(max)]
-  set early [tcl::mathfunc::min {*}$result(min)]
-  if {abs($late - $early) > 0.05} {
-    error "[get_full_name $pin]: latest arrival $late ps, earliest $early ps"
-  }
-  return $late
+  return [list [tcl::mathfunc::max {*}$result(max)] [tcl::mathfunc::min {*}$result(min)]]
 }
 
 proc stats {values} {
@@ -80,8 +75,8 @@ proc stats {values} {
 
 worst_slack -max
 set lines [list "corner $corner, database $::env(CLOCK_ODB), extraction $::env(RCX_RULES), no derates"]
-lappend lines "rising clock arrivals in ps from the clock port"
-lappend lines [format "%-5s %-5s %6s  %8s %8s %8s %8s  %s" clock group count mean min max spread \
+lappend lines "rising clock arrivals in ps from the clock port: latest (setup side) and earliest (hold side)"
+lappend lines [format "%-5s %-5s %6s  %-6s %8s %8s %8s %8s  %s" clock group count side mean min max spread \
   "port registers from the flop mean"]
 foreach clock {clk pclk} {
   set groups [dict create]
@@ -95,25 +90,30 @@ foreach clock {clk pclk} {
     } else {
       set group flop
     }
-    set arrival [rise_arrival $pin]
-    dict lappend groups $group $arrival
-    dict lappend groups all $arrival
+    lassign [rise_arrival $pin] late early
+    foreach name [list $group all] {
+      dict lappend groups $name,late $late
+      dict lappend groups $name,early $early
+    }
   }
-  if {![dict exists $groups flop]} {
+  if {![dict exists $groups flop,late]} {
     error "no flop on clock $clock"
   }
-  set flop_mean [lindex [stats [dict get $groups flop]] 0]
   foreach group {flop port sram all} {
-    if {![dict exists $groups $group]} {
-      continue
+    foreach side {late early} {
+      if {![dict exists $groups $group,$side]} {
+        continue
+      }
+      set figures [stats [dict get $groups $group,$side]]
+      set offsets ""
+      if {$group eq "port"} {
+        set flop_mean [lindex [stats [dict get $groups flop,$side]] 0]
+        set offsets [format "%+.1f to %+.1f" [expr {[lindex $figures 1] - $flop_mean}] \
+          [expr {[lindex $figures 2] - $flop_mean}]]
+      }
+      lappend lines [format "%-5s %-5s %6d  %-6s %8.1f %8.1f %8.1f %8.1f  %s" \
+        $clock $group [llength [dict get $groups $group,$side]] $side {*}$figures $offsets]
     }
-    set figures [stats [dict get $groups $group]]
-    set offsets ""
-    if {$group eq "port"} {
-      set offsets [format "%+.1f to %+.1f" [expr {[lindex $figures 1] - $flop_mean}] [expr {[lindex $figures 2] - $flop_mean}]]
-    }
-    lappend lines [format "%-5s %-5s %6d  %8.1f %8.1f %8.1f %8.1f  %s" \
-      $clock $group [llength [dict get $groups $group]] {*}$figures $offsets]
   }
 }
 write_summary $::env(CLOCK_REPORT) $lines
