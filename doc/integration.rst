@@ -35,6 +35,46 @@ on the west edge. The line streams and ``fade_active`` have 470 ps, because
 the FEC framer sits across the die. APB has 4.5 ns on ``pclk``. The block
 drives and loads its ports as a ``BUFx4_ASAP7_75t_L`` and 10 fF.
 
+Clock tree
+----------
+
+The block has its own clock trees, and all arrivals count from its clock
+ports. The mean arrivals and the port register offsets below come from the
+sign-off of the closing base (run rebuild-04, commit cbe7aa6). The spread
+is the latest arrival over all registers from ``make clock-report`` on the
+same database, on the block's own extraction and without derates. The port
+budgets above count from the mean arrival of each corner. The chip
+therefore times a port against the port's clock edge plus that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival of ``clk`` at the registers (insertion)
+     - 556.3 ps
+     - 431.5 ps
+     - 361.2 ps
+   * - port registers, widest offset from that mean
+     - 35.4 ps
+     - 30.5 ps
+     - 27.8 ps
+   * - mean arrival of ``pclk``
+     - 121.1 ps
+     - 96.7 ps
+     - 83.4 ps
+   * - spread of ``clk`` over all registers, SRAMs included
+     - 149.9 ps
+     - 126.2 ps
+     - 115.2 ps
+
+The skew over all registers that sign-off reports is 152.1 ps. The clock
+slew at the registers is at most 45.2 ps at TT. ``make clock-report``
+writes the arrivals of the flops, port registers and SRAMs at each corner
+for the kit update's database in the same way.
+
 Host receive frames
 -------------------
 
@@ -82,7 +122,9 @@ SRAMs, pins, pin order, outline and reserved M7 tracks.
 Physical
 --------
 
-Signals use M1 to M7. Every third M7 track over the whole block is left empty
+The outline is 288.36 um wide and 432.54 um high (124,727 um2), with the
+core inset by 2.16 um on each side. The outline and the pin order have been
+fixed since the RTL freeze. Signals use M1 to M7. Every third M7 track over the whole block is left empty
 for the chip's buses, and M8 and M9 carry only power. The supply pins are on
 M9, as 1.6 um straps every 10.8 um for each rail. The static IR drop of the
 block was computed for bumps 43.2 um apart in each direction for each rail,

@@ -108,9 +108,11 @@ Planned size
 ~~~~~~~~~~~~
 
 At 512 blocks the block has the 20 macros and about 125,000 standard cells
-after synthesis, about 130,000 after placement and about 164,000 after routing.
-On the frozen RTL (commit 2486fa5) run route-02 placed 130,252 cells and run
-route-04 (flow 9d160fc) routed 164,209. The Walpole-ARQ requirements estimated
+after synthesis, about 130,000 after placement and about 144,000 after routing.
+On the frozen RTL (commit 2486fa5) run route-02 placed 130,252 cells. Run
+route-04 (flow 9d160fc) routed 164,209. The closing run of the base
+(rebuild-04, signed off at commit cbe7aa6) routed 144,147, once the scan
+chains were reordered by clock leaf after the tree. The Walpole-ARQ requirements estimated
 about 50,000 placed cells. That target is missed, and the design is neither
 padded nor cut to meet it. The depth of 512 gives the eight-bank buffers and
 the 20 macros, and 384, the smallest allowed depth, would remove about 17,000
@@ -193,15 +195,17 @@ the same inverted output, and an inverter follows a flop wherever the logic
 needs the true value. The unit boundaries keep ABC from absorbing many of these
 inverters, and the frozen netlist has 15,719 inverters for its 19,033 flops.
 
-The back end adds about 40,000 cells, almost all of them buffers and the
-clock tree. Route-04 keeps the placement and clock tree of route-02, in which
+In route-04 the back end added about 40,000 cells, almost all of them
+buffers and the clock tree. Route-04 keeps the placement and clock tree of route-02, in which
 placement added 5,618 buffers and the repair after the clock tree added 21,554
 hold buffers. Of those, 15,400 came from the repair with the test controls
 free, which sees the shift paths of the scan chains, and 6,154 from the
 functional repair that follows it. The clock tree, with its cloned gates and
 358 delay buffers, makes up most of the other 4,800 cells of that step. The
 four ECO rounds on the routed block then add about 7,500 cells, a few hundred
-hold buffers among them.
+hold buffers among them. Rebuild-04 reorders each chain by clock leaf after
+the tree and repairs hold after that. Its final database holds 9,557 hold
+buffers, against about 21,500 in route-04, and 144,147 cells in all.
 
 Block format
 ------------

@@ -1,5 +1,5 @@
-REBUILD-04: make signoff of 0f8e57e in a clean checkout
-=======================================================
+REBUILD-04: make signoff in a clean checkout, to the closing run of cbe7aa6
+============================================================================
 
 Stage: ``make signoff`` of commit 0f8e57e in a clean checkout, twelve
 threads. Synthesis to placement were kept by their input digests, which
@@ -194,26 +194,311 @@ query after the pass found no router violation and no V1 corner
 The sign-off of the final database
 ----------------------------------
 
-``signoff run signoff/walpole_arq.toml --record`` started on the final
-database of 55c52d7 in the clean checkout, side by side with ``make -k
-own-checks`` and the kit-update ECO. When this record was written it had
-passed lock, design, size, structure, bench, coverage, equiv, gatesim, lvs,
-mutants, crossings, rtl, grid, power, placement, drc, electrical,
-parasitics, slack (42 of 42) and corners. Its worst paths:
+``signoff run signoff/walpole_arq.toml --record`` on the final database of
+55c52d7 gave::
 
-- setup at SS in func: +6.1 ps, ``u_window_tracker/rotate_unit[0]`` to
-  ``aligned[399]``, the endpoint that missed by 5.96 ps before
-  ``route_clean``; next +10.1 ps into ``aligned[350]``
-- hold at FF: +0.6 ps in func and in shift; hold at SS +23.2 ps
-- shift at SS: setup +66.6 ps
+    SIGNOFF PASS walpole_arq-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Our own checks had passed their bad-input and report cases (15 of 15 in
-``report-tests``); the rest of them were running.
+with ``record`` not applicable because ``--record`` writes the figures
+instead of comparing them. Our own checks (``make -k own-checks``) passed on
+the same database. Commit cbe7aa6 holds the figures that run wrote to
+``runs/signoff.csv``, so that the next ``make signoff`` compares against
+them.
 
-Not yet run
------------
+The closing run: make signoff of cbe7aa6
+----------------------------------------
 
-The rest of that sign-off (routing, clocks, sdc, the timing audit, goals
-and record), the end of our own checks, and the sign-off again from the
-committed figures. The ECO had started its post-route rounds on this
-database.
+``make signoff`` ran in the clean checkout at cbe7aa6 on 29 December from
+03:36 UTC, twelve threads. Every stage from synthesis to the final stage
+was kept by its input digest: synthesis to placement as rebuild-02 built
+them from an empty ``build/`` on 93f7ec5, the clock stage to the
+post-route rounds as 0f8e57e and c0ba18a built them, and ``route_clean``
+and the final stage as 55c52d7 built them (all above). None of their
+inputs differs in content at cbe7aa6. No stage came from a database of
+another run. The tool's own lines::
+
+    signoff 1.6d: walpole_arq-base (block, asap7)
+    PASS  slack        42 of 42 items passed, 1537 s
+    PASS  drc          3 of 3 items passed, 1535 s
+    PASS  electrical   13 of 13 items passed, 1528 s
+    PASS  clocks       16 of 16 items passed, 2888 s
+    PASS  ir           2 of 2 items passed, 3010 s
+    PASS  routing      6 of 6 items passed, 3712 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS walpole_arq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed. Besides the lines above: lock, design, size,
+structure, bench, coverage, equiv, gatesim, lvs, mutants, macros, rtl,
+power, crossings, parasitics, corners, exceptions, constrained, sdc,
+grid and placement. ``make -k own-checks`` then passed in full on that
+database and netlist: the scan shift through all 16 chains (``SCAN PASS: 0
+of 16 chains failed``), the four-state reset on RTL and netlist, the R6 core
+reset, the six bad inputs of those three (each failed as it must), the
+SLVT share (22.45% of 144,147 cells), the banned cells (0), the report,
+kit-update and V1 corner cases, the proofs of mutants 93 and 107 and
+their reachable variants, and the floorplan and scan check (267 passed,
+0 failed).
+
+At 04:20, while sign-off ran, the checkout was moved to 3072bee. That
+commit changes only ``flow/clock_report.tcl`` (new),
+``flow/clock_detours.tcl``, ``flow/whatif_classes.py``, the ``clock-report``
+target and one kit-update test case. The flow's stages and sign-off read
+none of them. Our own checks ran on 3072bee, so ``kit-update-tests`` ran
+the new case as well.
+
+The ECO's stages were built beside this run by ``make eco`` in the same
+checkout. When the base's own checks had ended, our own script stopped the
+``make signoff`` at the ECO's start, so that the ECO was not built twice.
+It stopped it about a second late. By then that ``make`` had started the
+ECO's ``post_route`` stage a second time and emptied that stage's log, but
+nothing else. The ECO's rounds are not part of this record.
+
+Before and after
+----------------
+
+Route-04 is the run that the closure work started from (RTL 2486fa5, flow
+9d160fc, built by ECO rounds by hand). The right-hand column comes from
+the closing run's sign-off, unless the row names another source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-04
+     - closing run (cbe7aa6)
+   * - setup at SS, func
+     - -38.4 ps on 110 endpoints behind input ports
+     - +6.1 ps (``u_window_tracker/rotate_unit[0]`` to ``aligned[399]``)
+   * - setup at TT and FF
+     - pass
+     - +140.0 and +190.6 ps
+   * - hold at SS and FF
+     - +9.1 and +6.1 ps
+     - +23.2 and +0.6 ps (FF: ``u_ctrl_builder/snapshot_epoch[4]`` to
+       ``build_chunk[36]``)
+   * - shift mode, setup and hold
+     - pass
+     - setup +66.6 ps at SS (``rst_n`` to ``line_tx_valid``), hold +0.6 ps at FF
+   * - slew and capacitance misses
+     - 6 pins, worst 372 ps
+     - none
+   * - clock insertion, mean arrival of ``clk`` (sign-off)
+     - about 690 ps at SS (route-02)
+     - 556.3 ps at SS, 431.5 ps at TT, 361.2 ps at FF
+   * - skew over all registers (sign-off)
+     - 146 ps (route-04b)
+     - 152.1 ps
+   * - port register skew against the mean (sign-off, limit 47.15 ps)
+     - 38.3 ps
+     - 35.4 ps at SS, 30.5 ps at TT, 27.8 ps at FF
+   * - clock slew at TT (limit 60 ps)
+     - 30.6 ps
+     - 45.2 ps
+   * - hold buffers (cells named ``hold*`` in the final DEF)
+     - about 21,500
+     - 9,557
+   * - placed cells, cell area
+     - 164,209; 22,135 um2
+     - 144,147; 20,415 um2 (55.02% with taps and macros)
+   * - power at the workload, TT
+     - 189.6 mW
+     - 183.1 mW: clock network 17.5 mW (9.5%), SRAMs 120.5 mW,
+       leakage 3.0 mW
+   * - wire length
+     - 1.850 m
+     - 1.805 m
+   * - static IR drop
+     - 1.66%
+     - 1.44% (10.1 mV)
+   * - SLVT share (``make vt-share``)
+     - 20.47% (route-04b)
+     - 22.45%
+
+The worst paths
+---------------
+
+Setup at SS, func, from sign-off's ``timing/func/SS/setup.rpt`` (ns,
+clock paths shortened)::
+
+    Startpoint: u_window_tracker/rotate_unit[0]$_SDFFE_PP1P_
+    Endpoint: u_window_tracker/aligned[399]$_SDFF_PP0_
+      0.6043 ^ rotate_unit[0]/CLK (SDFHx4_ASAP7_75t_L), via clkbuf_leaf_157_clk_regs
+      0.6613 ^ rotate_unit[0]/QN
+      0.7351 ^ wire16463/Y (BUFx16f_ASAP7_75t_SL), 38.2 fF
+      0.8326 v _53825_/Y (INVx13_ASAP7_75t_SL), 18.6 fF, 97.5 ps
+      ...     select tree of the rotator, 12 more cells
+      1.4032 v aligned[399]/D                          data arrival time
+      1.4522 ^ aligned[399]/CLK, via clone u_aligned_gate.u_icg_split1 (ICGx8DC)
+     -0.0280   clock uncertainty
+     +0.0128   clock reconvergence pessimism
+     -0.0276   library setup time
+      1.4093                                           data required time
+      0.0061   slack (MET)
+
+The next four endpoints are ``aligned[367]``, ``[350]``, ``[391]`` and
+``[299]``, at +10.1 to +12.7 ps. They all come from the same rotator
+select.
+
+Hold at FF, func, from ``timing/func/FF/hold.rpt``::
+
+    Startpoint: u_ctrl_builder/snapshot_epoch[4]$_SDFF_PP0_
+    Endpoint: u_ctrl_builder/build_chunk[36]$_SDFF_PP0_
+      0.3189 ^ snapshot_epoch[4]/CLK, via clone u_snapshot_gate.u_icg_split15
+      0.3666 ^ snapshot_epoch[4]/QN
+      0.4014 v build_chunk[36]/D (two cells)           data arrival time
+      0.3964 ^ build_chunk[36]/CLK, via clkbuf_leaf_46_clk_regs
+     +0.0080   clock uncertainty
+     -0.0091   clock reconvergence pessimism
+     +0.0055   library hold time
+      0.4009                                           data required time
+      0.0006   slack (MET)
+
+Clocks
+------
+
+Sign-off's mean arrival and port skew are in the table above. For the spread
+of each register group, ``make clock-report`` (``flow/clock_report.tcl``,
+at d314988) timed the final database on its own extraction, one
+corner per process, without the derates. The figures are rising arrivals in
+ps from the ``clk`` port, latest (setup side) / earliest (hold side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS mean, spread
+     - TT mean, spread
+     - FF mean, spread
+     - port registers from the flop mean
+   * - flops (17,328)
+     - 568.4 / 543.9, 149.9 / 157.3
+     - 440.1 / 422.3, 126.2 / 130.3
+     - 368.1 / 353.6, 115.2 / 119.0
+     -
+   * - port registers (1,560)
+     - 563.3 / 539.2, 57.0 / 67.6
+     - 438.6 / 421.0, 48.1 / 54.8
+     - 368.5 / 354.2, 46.1 / 49.2
+     - SS -26.3 to +30.7 / -28.0 to +39.6; TT -20.3 to +27.8 / -21.5 to +33.3; FF -20.3 to +25.9 / -19.2 to +30.1
+   * - SRAMs (20)
+     - 618.5 / 597.1, 104.4 / 102.5
+     - 480.2 / 464.4, 73.4 / 73.3
+     - 402.0 / 389.0, 57.4 / 57.4
+     -
+   * - ``pclk`` flops (145)
+     - 125.4 / 116.4, 20.3 / 16.2
+     - 100.1 / 93.0, 20.2 / 16.5
+     - 86.4 / 80.1, 20.5 / 17.2
+     -
+
+The SRAMs' clock pins sit about 50 ps after the flops' mean at SS (618.5
+against 568.4 ps). The flops spread over 150 ps (539.0 to 688.9 ps, late
+side), the port registers over 57 ps. The clock network takes 17.5 mW of the 183.1 mW at the
+workload. Excluding the SRAMs' 120.5 mW, that is 28% of the logic's power.
+
+The input path of route-04's record
+-----------------------------------
+
+``line_rx_data[84]`` to ``u_rx_checker/beat_low_copy[84]``, read in an
+OpenROAD session per corner on the final database with sign-off's SPEF and
+the functional constraints. The port's budget counts from sign-off's
+reference register ``u_slot_arbiter/g_entry[0].entry[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-04
+     - route-04b
+     - closing run
+   * - hold buffers on the path
+     - 10
+     - 5
+     - 4
+   * - setup at SS
+     - -38.4 ps
+     - +121.7 ps
+     - +158.2 ps
+   * - hold at SS
+     - +208.2 ps
+     - +82.7 ps
+     - +68.4 ps
+   * - hold at FF
+     - +80.7 ps
+     - +14.3 ps
+     - +8.1 ps (setup at FF +297.5 ps)
+
+On the hold side, the check launches at the reference's earliest arrival
+and captures at this register's latest, both with the constraints' 5%
+derates. At FF that is 327.6 ps against 401.4 ps, and at SS 575.8 ps (the
+launch edge of the setup check) against 613.0 ps. Without the derates the
+register sits about 14 ps after the flops' mean at FF (about 382 against
+368.1 ps, ``make clock-report``). Most of the 74 ps gap at FF is therefore
+the derates on two clock paths of about 360 ps each, and the rest is the
+reference's own place in the tree. The 0 ps minimum input delay asks this
+path for about 70 ps of data delay at FF, and the four buffers supply it.
+Item 1 of the closure plan expected that a port register near the mean
+would need only its own hold time and the 8 ps uncertainty. With the
+derates on a tree of this depth it needs about 40 ps more, so the port
+paths keep a few hold buffers each.
+
+Kit-update what-if on the closing base
+--------------------------------------
+
+``make whatif-classes`` ran on the final database with sign-off's SPEF for
+the platform's RC and our own extraction with the update's rules, one
+corner a process (``flow/whatif_classes.py``'s report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - platform RC
+     - updated RC
+   * - setup at SS
+     - +6.1 ps
+     - -29.2 ps on 184 of 44,226 endpoints (-1,318.9 ps in all)
+   * - failing by class
+     - none
+     - 10 bitmap scan (-20.2 ps), 174 other (-29.2 ps), no SRAM read path,
+       no port path
+   * - worst SRAM read, bitmap scan, port (setup at SS)
+     - +155.7, +14.8, +26.7 ps
+     - +134.6, -20.2, +16.3 ps
+   * - hold at SS and FF
+     - +23.2, +0.6 ps
+     - +24.3, +1.1 ps
+   * - cells on the failing paths
+     -
+     - 1,639 distinct cells, 1.14% of 144,147 (the 5% limit is 7,207)
+   * - cells that the update bans
+     - 0
+     - 0
+
+The ECO is therefore a setup repair of the rotator and report paths of the
+window tracker on the update's capacitance. No cell needs replacing.
+
+Layout
+------
+
+.. image:: rebuild-04-layout.png
+   :width: 300
+
+The picture comes from ``make layout-picture`` on the final database:
+standard-cell density in grey, the 20 SRAMs in blue, and the port
+registers of host transmit (orange, 615) and receive (purple, 295) on the
+west edge and of line transmit (red, 260) and receive (green, 388) on the
+east edge. The wiring and the supply mesh are left out.
+
+What this run does not show
+---------------------------
+
+The closing ``make signoff`` built nothing itself. Its stages came from
+earlier ``make`` runs in the same clean checkout, each kept because its
+inputs are unchanged in content. Synthesis to placement date from 93f7ec5
+(rebuild-02, from an empty ``build/``). No single uninterrupted run has
+gone from an empty ``build/`` to this sign-off. The stages and their
+digests are what make the result repeatable, and the repair after the
+tree writes the same database in every run (repeat-01). The router's later
+passes have not been shown to repeat exactly.

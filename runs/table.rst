@@ -305,13 +305,13 @@ no summary.
      - 54.41%
      - make signoff of 853b0dc in rebuild-02's clean checkout, stages to the tree kept by digest: ports buffered after the tree; figures of global route; stopped because its tree is rebuild-02's (cts-04)
    * - rebuild-04 (in rebuild-04-clean-checkout)
-     - sign-off of 55c52d7's final database (running: slack, drc and electrical passed)
+     - make signoff of cbe7aa6: SIGNOFF PASS walpole_arq-base, 29 checks, and all our own checks
      - +6.1
      - 0
-     - +0.6 ps
+     - +0.6 ps at FF
      - 0 at global route
-     - sign-off of c0ba18a: 1 routing marker (M3 spacing), 1 V1.S.2 corner spacing; route_clean of 55c52d7: 0 router violations; final stage: 0 router violations, 0 V1 corners after one pass; its sign-off's drc passed
+     - 0 router violations, drc passed (c0ba18a's cleanup route had left 1 routing marker and 1 V1.S.2 corner; route_clean and the final stage's one pass cleared them)
      - 144,147
      - 20,829.4
      - 55.02%
-     - make signoff of 0f8e57e in rebuild-02's clean checkout, stages to placement kept by digest: gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree; global route -64.1 ps (-4,677), hold -11.7 ps at FF; extraction before rounds 1 to 4 -156.6, -15.6, -27.8 and -8.9 ps; sign-off of c0ba18a's final database (cleanup route) -5.96 ps on 1 endpoint, hold +0.59 ps, SIGNOFF FAIL on routing, drc, slack and record; then 55c52d7's route_clean: extraction -6.0 ps, +12.5 ps merged, route with 0 violations; figures of the running sign-off of 55c52d7's final database; cells and area of route_clean's summary
+     - stages kept by digest in rebuild-02's clean checkout: synthesis to placement from 93f7ec5 (empty build/), clock stage to post-route rounds from 0f8e57e and c0ba18a (gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree), route_clean and final from 55c52d7; global route -64.1 ps (-4,677), hold -11.7 ps at FF; extraction before rounds 1 to 4 -156.6, -15.6, -27.8 and -8.9 ps; route_clean's extraction -6.0 ps, +12.5 ps merged; sign-off of the final database: setup +6.1 ps at SS, hold +0.6 ps at FF, 183.1 mW, clock insertion 556.3 ps at SS, port skew 35.4 ps; cells and area of route_clean's summary (sign-off without taps: 20,415 um2)

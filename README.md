@@ -9,58 +9,57 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The block is **not yet signed off as `walpole_arq-base`**. That needs one
-`make signoff` of a clean checkout to pass, and none has yet on the current
-flow. The best routed database so far, route-04b (RTL 2486fa5, flow
-8fe6217, built by hand on route-04's databases), passed sign-off in full as
-the variant `walpole_arq-r04b` with setup +5.2 ps at SS and hold +3.3 ps at
-FF. Rebuild-04, `make signoff` of the current flow in a clean checkout,
-reached sign-off on c0ba18a's final database and failed it on one setup
-endpoint (-5.96 ps), one router marker, one V1 corner-spacing marker and the
-recorded figures, with all 25 other checks and all our own checks passing
-(`runs/rebuild-04-clean-checkout.rst`). 55c52d7 adds a last repair round
-and query-driven passes over what the route leaves; the run goes on from
-them. The RTL is frozen at 2486fa5. The kit-update ECO is a stage of the
-flow; on route-04b it passed every sign-off check but setup (-11.1 ps at SS
-on 4 endpoints, eco-01).
+The base design is **signed off as `walpole_arq-base`**. One `make signoff`
+of a clean checkout at commit cbe7aa6 (run rebuild-04, RTL frozen at
+2486fa5) gave SIGNOFF PASS with 29 checks passed, and all our own checks
+passed on that run's database and netlist
+(`runs/rebuild-04-clean-checkout.rst`). The design as a whole is **not yet
+signed off**, because the kit-update ECO (`walpole_arq-eco`) has not yet
+passed on that base. Its stages were running when these figures were
+written. On the earlier base route-04b it passed every sign-off check
+except setup (-11.1 ps at SS on 4 endpoints, eco-01).
 
-<img src="runs/route-04b-layout.png" width="240" alt="layout of route-04b">
+<img src="runs/rebuild-04-layout.png" width="240" alt="layout of rebuild-04">
 
-Layout of run route-04b without its wiring: the 20 SRAM macros (blue, pins
-on their inner edges), standard-cell density (grey), and the port registers
-of host transmit (orange) and receive (purple) on the west edge and line
-transmit (red) and receive (green) on the east edge.
+Layout of the closing run rebuild-04, without its wiring or supply mesh:
+the 20 SRAM macros (blue, with their pins on the inner edges), the
+standard-cell density (grey), and the port registers of host transmit
+(orange) and receive (purple) on the west edge and of line transmit (red)
+and receive (green) on the east edge.
 
 ## Targets and results
 
+Unless a row says otherwise, figures come from the closing run rebuild-04:
+`make signoff` at commit cbe7aa6, with our own checks at 3072bee.
+
 | target | requirement | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +5.2 ps at SS (worst `u_rx_deliver/fifo_count[0]` to a clock gate's enable), +118.6 ps at TT, +170.8 ps at FF; route-04: -38.4 ps on 110 input-port paths | sign-off of route-04b, 8fe6217 |
-| hold, every corner and mode | no negative slack | +3.3 ps at FF (`host_rx_tready` into `ev_frame_aborted`), +8.3 ps at SS | sign-off of route-04b, 8fe6217 |
-| shift mode, reset bound of 943 ps | no negative slack | setup +68.8 ps at SS, hold +3.3 ps at FF | sign-off of route-04b, 8fe6217 |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +6.1 ps at SS (worst `u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF; route-04: -38.4 ps on 110 input-port paths | sign-off of rebuild-04, cbe7aa6 |
+| hold, every corner and mode | no negative slack | +0.6 ps at FF (`u_ctrl_builder/snapshot_epoch[4]` to `build_chunk[36]`), +12.0 ps at TT, +23.2 ps at SS | sign-off of rebuild-04, cbe7aa6 |
+| shift mode, reset bound of 943 ps | no negative slack | setup +66.6 ps at SS, hold +0.6 ps at FF | sign-off of rebuild-04, cbe7aa6 |
 | placed setup, the trial-netlist target | no worse than -47 ps | -5.9 ps | route-02, 2486fa5 |
-| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 | sign-off bench, 2486fa5 |
+| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 | sign-off of rebuild-04, cbe7aa6 (bench) |
 | NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 2486fa5 |
-| size | about 50,000 placed cells, 20 macros | **missed**: 124,672 cells synthesized, 130,252 placed, 163,823 routed, 20 macros; the window tracker, an inverter behind many flops and the hold buffers (specification, planned size) | route-04b, 2486fa5 |
-| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um (124,727 um2), fixed in `flow/config.mk`, 51.96% at floorplan | sign-off of route-04b, 8fe6217 |
-| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` on the final database (267 items pass) and `make pin-order` | route-04b, 8fe6217 |
-| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | route-04b, 8fe6217 |
-| SLVT share | at most 35% of cells | 20.47% (`make vt-share`) | route-04b, 8fe6217 |
-| cells banned by the kit update | known before the ECO | 0 of 163,823 (`make banned-count`) | route-04b, 8fe6217 |
-| kit update what-if | known before the ECO | +5.2 ps becomes -25.8 ps on 137 endpoints (23 bitmap scan, 114 other, no port path); SRAM read paths keep +66 ps; hold still passes; 861 cells on the failing paths, 0.53% of the cells; no banned cell | whatif-03 on route-04b, 8fe6217 |
-| no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | route-04b, 8fe6217 |
-| coverage | 90% of lines and branches | pass (99.7% lines, 99.1% branches on route-04) | sign-off of route-04b, 8fe6217 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; survivors 93 and 107 proved equivalent (`make formal`) | sign-off of route-04b; formal-01, 2486fa5 |
-| power | at the workload, typical corner | 189.5 mW, of which the clock network 22.4 mW | sign-off of route-04b, 8fe6217 |
-| static IR drop | 2.5% per rail | pass with each bump's 16 um pad feeding its strap (1.66% on route-04); 2.71% on VDD with one point per bump | sign-off of route-04b; route-02 before its ECO |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | pass | sign-off of route-04b, 8fe6217 |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: port skew 38.3 ps, clock slew 30.6 ps; insertion 668 ps at SS and 428 ps at FF, skew over all registers 146 ps; rebuild-02 **failed** on slew, 117.29 ps on 2,363 pins | sign-off of route-04b, 8fe6217; cts-04 on rebuild-02, 6500ea6 |
-| slew, capacitance | Liberty's limits | pass (route-04: 6 pins over at SS) | sign-off of route-04b, 8fe6217 |
-| hold buffers after the tree | as few as the paths need | 9,541 with the chains reordered by clock leaf, against 21,554 | route-05 against route-02, 8fe6217 |
+| size | about 50,000 placed cells, 20 macros | **missed**: 124,652 cells synthesized, 130,252 placed, 144,147 routed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | sign-off of rebuild-04, cbe7aa6 |
+| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um (124,727 um2), fixed in `flow/config.mk`, 51.96% at floorplan | sign-off of rebuild-04, cbe7aa6 |
+| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` on the final database (267 items pass) and by `make pin-order` | sign-off of rebuild-04, cbe7aa6 |
+| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | sign-off of rebuild-04, cbe7aa6 |
+| SLVT share | at most 35% of cells | 22.45% (`make vt-share`) | sign-off of rebuild-04, cbe7aa6 |
+| cells banned by the kit update | known before the ECO | 0 of 144,147 (`make banned-count`) | sign-off of rebuild-04, cbe7aa6 |
+| kit update what-if | known before the ECO | +6.1 ps becomes -29.2 ps at SS on 184 of 44,226 endpoints (10 bitmap scan, 174 other, no SRAM read or port path); hold still passes (+1.1 ps at FF); 1,639 cells on the failing paths (1.14%); no banned cell (`make whatif-classes`) | rebuild-04's final database, 3072bee |
+| no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | sign-off of rebuild-04, cbe7aa6 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off of rebuild-04, cbe7aa6 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; survivors 93 and 107 proved equivalent (`make formal`) | sign-off of rebuild-04, cbe7aa6; formal-01, 2486fa5 |
+| power | at the workload, typical corner | 183.1 mW: clock network 17.5 mW (9.5%), SRAMs 120.5 mW, leakage 3.0 mW | sign-off of rebuild-04, cbe7aa6 |
+| static IR drop | 2.5% per rail | 1.44% (10.1 mV), with each bump's 16 um pad feeding its strap; 2.71% on VDD with one point per bump (route-02) | sign-off of rebuild-04, cbe7aa6 |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | pass: 0 router violations, 0 judged DRC markers | sign-off of rebuild-04, cbe7aa6 |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: port skew 35.4 ps at SS (30.5 at TT, 27.8 at FF), clock slew 45.2 ps. Insertion (mean arrival) 556.3 ps at SS, 431.5 ps at TT, 361.2 ps at FF; skew over all registers 152.1 ps | sign-off of rebuild-04, cbe7aa6; spreads by group in the record (`make clock-report`) |
+| slew, capacitance | Liberty's limits | pass, no pin over | sign-off of rebuild-04, cbe7aa6 |
+| hold buffers after the tree | as few as the paths need | 9,557 in the final database, against about 21,500 in route-04 | sign-off of rebuild-04, cbe7aa6 |
 | repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-02 ran 93f7ec5 from an empty `build/` through detailed routing and 6500ea6 after routing, then failed electrical (52 unbuffered ports) and clocks (slew) at sign-off; rebuild-04 (0f8e57e, then c0ba18a and 55c52d7) kept its stages up to placement by their input digests, ran from the clock stage to sign-off, and failed slack (-5.96 ps, 1 endpoint), routing (1 marker), drc (1 V1.S.2 marker) and record, 25 checks passing; it goes on from 55c52d7's last repair round (rebuild-01 ran route-02's flow in one go) | rebuild-01, 6ab3b02; rebuild-02, 93f7ec5 and 6500ea6; rebuild-04, c0ba18a |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: SIGNOFF FAIL on route-04b, 28 checks passed, setup -11.1 ps at SS on 4 of 42,897 endpoints, hold +4.1 ps at FF (clock gate copy enable in the deliver unit); frozen logic, pins, pin order and outline pass; 0 banned cells of 164,116; SLVT 20.49%; SRAMs, reserved M7 tracks and die equal to the base's (`make eco-frozen`) | eco-01 on route-04b, bc5ef76 |
-| ECO size | at most 5% of standard-cell instances change | 293 added, 114 resized, 11 moved, none removed: 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
+| rebuild from a clean checkout | `make signoff` in one go | SIGNOFF PASS from `make signoff` in a clean checkout. Every stage was kept by its input digest from earlier `make` runs of that checkout, and synthesis to placement go back to an empty `build/` at 93f7ec5. No single uninterrupted run from an empty `build/` has been made | rebuild-04, cbe7aa6 |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b, SIGNOFF FAIL with 28 checks passed and setup -11.1 ps at SS on 4 of 42,897 endpoints (a clock gate copy's enable in the deliver unit). The ECO on rebuild-04's base is running | eco-01 on route-04b, bc5ef76 |
+| ECO size | at most 5% of standard-cell instances change | on route-04b: 293 added, 114 resized, 11 moved, none removed, 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
 
 ## Using it
 
@@ -73,6 +72,7 @@ transmit (red) and receive (green) on the east edge.
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
 | `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 93 and 107 change no output, and the same proofs failing on reachable variants |
 | `make layout-picture` | the layout picture of the final database without wiring: macros, cell density and port register groups |
+| `make clock-report` | clock insertion and its spread over flops, port registers, SRAMs and all registers of the final database at SS, TT and FF, one corner per process |
 | `make clock-detours` | each clock net's global route against the spanning tree of its pins, and the clock arrivals of flops, port registers and SRAMs against the flops' mean at SS and FF, on the global-route database |
 | `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO in `build/eco` on the base's final database (`ECO_START_VARIANT`, default `base`), its hand-off views, and `signoff run signoff/walpole_arq.toml -D variant=eco` with our own checks on it, among them `make eco-frozen` (SRAMs, reserved M7 tracks and die against the base) |
 | `make bench`, `make model` | every bench run in Verilator as sign-off runs them; the Murphi protocol and pipeline models (about 6 minutes) |
@@ -99,22 +99,37 @@ every result and is not committed.
 
 ## Sign-off
 
-`signoff run signoff/walpole_arq.toml -D variant=r04b --record` ran in full
-on route-04b (RTL 2486fa5, flow 8fe6217) with an empty `signoff/pending`,
-side by side with `make -k own-checks FLOW_VARIANT=r04b`, which is what
-`make signoff` runs one after the other once the GDS is built. The verdict
-was SIGNOFF PASS, 28 checks passed, and antenna, frozen, rebuilt, levels,
-faults and record had nothing to judge. The run wrote its figures to
-`runs/signoff.csv` beside route-04's. Our own checks all passed on its
-database and netlist: the scan shift through all 16 chains, the four-state
-reset on RTL and netlist, the R6 core reset, the bad-input cases, the SLVT
-share (20.47%), the banned cells (0), the kit-update cases, the proofs of
-mutants 93 and 107 and their bad inputs, and the floorplan and scan check
-(267 items). Route-04b is built on route-04's databases by hand
-(`runs/route-04b-post-route-round.rst`), so the base is not signed off until
-one `make signoff` of a clean checkout of the flow passes.
+`make signoff` ran in a clean checkout at cbe7aa6 (run rebuild-04). Every
+stage up to the GDS was kept by its input digest, and the run went on to
+`signoff run signoff/walpole_arq.toml` and our own checks:
+
+    SIGNOFF PASS walpole_arq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`record` passed too, against the figures that the `--record` run of the
+same database had written to `runs/signoff.csv`. Our own checks all passed
+on that database and netlist:
+
+- the scan shift through all 16 chains;
+- the four-state reset on RTL and netlist;
+- the R6 core reset, with the bad inputs of all three;
+- the SLVT share (22.45%) and the banned cells (0);
+- the report, kit-update and V1 corner cases;
+- the proofs of mutants 93 and 107 and their reachable variants;
+- the floorplan and scan check (267 items).
+
+`make signoff` then goes on to the kit-update ECO. That part was stopped at
+its start, because `make eco` was building the ECO's stages beside it
+(`runs/rebuild-04-clean-checkout.rst`). `walpole_arq-eco` has no sign-off on
+this base yet, so `signoff run --release` and release 1.0 are still to
+come.
 
 ## Closed
+
+- Sign-off of the base, `walpole_arq-base`: SIGNOFF PASS from `make signoff`
+  of a clean checkout at cbe7aa6, with all our own checks passing on its
+  database and netlist (rebuild-04, `runs/rebuild-04-clean-checkout.rst`).
+  This includes setup +6.1 ps at SS, hold +0.6 ps at FF, port skew
+  35.4 ps, no slew miss and no router or judged DRC marker.
 
 - Specification, interface specification, design review table and
   integration notes, with the clock tree, the RTL freeze, the pin order of
@@ -136,7 +151,9 @@ one `make signoff` of a clean checkout of the flow passes.
   mean at SS and FF on leaves or gates fed again (`flow/cts_ports.tcl`), the chains reordered by clock
   leaf and repair after the tree (`flow/scan_reorder.tcl`), global and
   detailed routing on M2 to M7 with every third M7 track left empty, repair
-  rounds after routing (`flow/post_route.sh`), GDS and the hand-off views.
+  rounds after routing (`flow/post_route.sh`), a last repair round with a
+  long route (`flow/route_clean.sh`), passes in the final stage over what
+  the router leaves (`flow/final.sh`), the GDS and the hand-off views.
   Each stage saves its database and reruns only when its inputs' content
   changes.
 - Port budgets in the flow's sessions as sign-off counts them: each repair
@@ -157,9 +174,12 @@ one `make signoff` of a clean checkout of the flow passes.
   runs on the database read afresh (`flow/mirror.tcl`), and the stage now
   writes the same database in every run (`runs/repeat-01-mirroring.rst`).
 - Hold buffers after the tree: 9,541 with the chains reordered, against
-  21,554, and 11,880 fewer cells after that stage (route-05).
+  21,554, and 11,880 fewer cells after that stage (route-05). The closing
+  run's final database holds 9,557, against about 21,500 in route-04.
 - The kit-update what-if by path class on a routed database
-  (`make whatif-classes`, `runs/whatif-02-kit-update-classes.rst`), and the
+  (`make whatif-classes`, `runs/whatif-02-kit-update-classes.rst`). On the
+  closing base it reads -29.2 ps at SS on 184 endpoints, on 1,639 cells and
+  no banned cell (`runs/rebuild-04-clean-checkout.rst`). Also closed: the
   kit update found by query in the installed kit, stopping on a missing
   layer, table or cell (`make kit-update-tests`).
 - The grid: no DRC class beyond a stock block's, and the static drop within
@@ -177,47 +197,44 @@ one `make signoff` of a clean checkout of the flow passes.
 
 `signoff/pending` lists the ECO's setup miss on route-04b. Open are:
 
-- Sign-off of `walpole_arq-base` from one `make signoff` of a clean
-  checkout. Rebuild-04 (synthesis to placement kept by their input digests
-  from an empty `build/` on 93f7ec5, the rest run on 0f8e57e and c0ba18a)
-  went through four post-route rounds (extraction before each: -156.6,
-  -15.6, -27.8 and -8.9 ps at SS) and a cleanup route that left 1 of 110
-  router violations. Sign-off of that final database failed slack (-5.96 ps
-  on `rotate_unit[0]` to `aligned[399]`, 1 of 43,355 endpoints), routing
-  (that 1 marker), drc (1 V1.S.2 marker: a via on a clock gate copy's clock
-  pin 18.4 nm from the cell's own V1, which the router's technology LEF
-  does not forbid) and record (new figures); 25 checks and all our own
-  checks passed (`runs/rebuild-04-clean-checkout.rst`). 55c52d7 adds
-  `route_clean`, a last repair round to 20 ps of margin whose route runs
-  up to 40 iterations (it read -6.0 ps, repaired to +12.5 ps on the merged
-  parasitics, and routed with 0 violations), and passes in the final stage
-  that route again the nets that the router's report names or that have a
-  V1 cut too close to another (`flow/via_corners.py`, one in the whole
-  die); one pass cleared that cut, leaving no router violation and no such
-  corner. The sign-off of that final database with `--record` had passed
-  20 checks, among them slack (setup +6.1 ps at SS, hold +0.6 ps at FF),
-  drc and electrical, with routing, clocks, sdc and record still running at
-  the time of writing; a second sign-off from the committed figures
-  follows it.
-- The worst setup paths after routing run through nets of several kilohms
-  and through clock paths that share little of a tree about 600 ps deep at
-  SS, so the rounds after routing take three or four tries
-  (`runs/post-01-eco-route-and-estimates.rst`).
-- The SRAM clock pins spread from -131 to +177 ps around the flops' mean at
-  SS (cts-03b), and the trunk on M6 and M7 only crowded M6 further at
-  global route.
-- Size: 163,823 cells against about 50,000 planned (specification, planned
-  size); the design is neither padded nor cut.
-- The single-point IR figure (2.71% on VDD) is above the limit, so the pass
-  depends on the chip's bumps having pads of at least 16 um over the M9
-  straps, as the integration notes ask.
+- The ECO onto the kit update, and with it release 1.0. On route-04b the ECO
+  missed setup by 11.1 ps into a clock gate copy whose clock came 240 ps
+  before its launching flop's
+  (`runs/eco-01-kit-update-on-route-04b.rst`). Its post-route rounds on the
+  closing base (rebuild-04's final database) were running when this was
+  written, and the first round's repair read -0.7 ps at SS on its merged
+  estimate. Its sign-off, its views and `signoff run --release` of both
+  variants come after it.
+- The hand-off views of the closing base. `make views` now times each
+  corner's Liberty model on the extraction read back as SPEF. Before
+  0f0da2b the models had no wire parasitics, because the timer reads none
+  from `extract_parasitics` itself. Views made before that commit
+  (eco-01's among them) are wrong in their delays.
+- Rebuild from an empty `build/` in one uninterrupted run: the closing run's
+  stages were kept by digest from earlier `make` runs of its checkout, the
+  oldest at 93f7ec5. The router's later passes have not been shown to repeat
+  exactly.
+- Port registers near the flops' mean still need a few hold buffers each
+  at FF. The constraints' 5% derates on two clock paths of about 360 ps
+  add about 40 ps to the hold that the 0 ps minimum input delay asks for
+  (`line_rx_data[84]`: 4 buffers, +8.1 ps at FF).
+- The worst setup paths after routing, the window tracker's rotator
+  select, need a last repair round with a 40-iteration route to close
+  (`route_clean`). The tree's insertion is 556 ps at SS, and its
+  registers spread over 150 ps.
+- The SRAM clock pins sit about 50 ps after the flops' mean at SS (618.5
+  against 568.4 ps). The trunk on M6 and M7 only crowded M6 further at
+  global route (cts-03b).
+- Size: 144,147 routed cells against about 50,000 planned (specification,
+  planned size). The design is neither padded nor cut.
+- The single-point IR figure (2.71% on VDD, route-02) is above the limit, so
+  the pass depends on the chip's bumps having pads of at least 16 um over
+  the M9 straps, as the integration notes ask.
 - The pclk scan chain (141 flops) cannot be within 10% of the clk chains.
 - The proofs of mutants 93 and 107 cover functional mode at a window of 512
   blocks only.
-- Known weaknesses: R19 in the design review (epoch after a reset of both
-  domains), a 4-bit receive version that can wrap, and an acknowledge that
-  commits in the decision cycle, which lets one block go out once more.
-- The ECO onto the kit update: on route-04b it misses setup by 11.1 ps into
-  a clock gate copy whose clock came 240 ps before its launching flop's
-  (`runs/eco-01-kit-update-on-route-04b.rst`). It waits for the closing
-  base to start from, and release 1.0 waits for both sign-offs.
+- Known weaknesses:
+  - R19 in the design review (the epoch after a reset of both domains);
+  - a 4-bit receive version that can wrap;
+  - an acknowledge that commits in the decision cycle, which lets one block
+    go out once more.
