@@ -16,4 +16,9 @@ export TMPDIR := /tmp
 .PHONY: all
 all: test
 
+# The installed OpenROAD-flow-scripts unless the environment names another.
+# Set before the includes, since mk/bench.mk's pattern rule reads it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include $(sort $(wildcard mk/*.mk))

@@ -14,8 +14,6 @@
 
 include flow/config.mk
 
-FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
 export FLOW_VARIANT ?= base
 export FLOW_BUILD   ?= build/$(FLOW_VARIANT)
 export FLOW_THREADS ?= 12
