@@ -85,8 +85,9 @@ delivered on ``host_rx`` stays unfinished, and the host must drop it as well.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block under
-``build/base/views/``: the GDS, its abstract as ``walpole_arq.lef``, the
+``make views`` writes the views of the base under ``build/base/views/`` and
+those of the kit-update ECO under ``build/eco/views/`` (``make variant-views``
+writes one variant's). Each set holds the GDS, its abstract as ``walpole_arq.lef``, the
 netlist without fill, decap and tap cells, the SDC of each mode as the flow
 read it (``walpole_arq_func.sdc``, ``walpole_arq_shift.sdc``), and for each of
 SS, TT and FF a Liberty timing model and a SPEF (``walpole_arq_SLOW.lib``,
@@ -96,10 +97,14 @@ in an OpenROAD session of its own, because with several corners loaded the
 fast model took the slow corner's clock-to-output delays. The models are
 timed from a copy of the functional constraints without their driving cell
 and output load (``walpole_arq_model.sdc``), so their arcs start at the
-block's pins and the chip's own drivers and loads apply on top.
+block's pins and the chip's own drivers and loads apply on top. Each model
+is timed on the extraction read back as SPEF. For the closing base (run
+rebuild-04, views written at commit 0f0da2b), the first entry of the
+``clk`` to ``host_rx_tvalid`` table reads 799 ps at SS, 614 ps at TT and
+508 ps at FF. That is the mean insertion of each corner plus the register's
+clock-to-output and the path to the pin.
 
-After the kit update the chip takes the views of the ECO's database, which
-``make eco-views`` writes under ``build/eco/views/``. The ECO keeps the base's
+After the kit update the chip takes the views of the ECO's database. The ECO keeps the base's
 pins, pin order, outline and SRAMs, so the chip's floorplan and pin plan stay
 as they are. Its SPEF and timing models come from the update's extraction
 rules, and the chip's own timing must read them with the update's kit as well.

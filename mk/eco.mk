@@ -16,7 +16,7 @@ eco_settings = FLOW_VARIANT=eco FLOW_BUILD=$(ECO_BUILD) FLOW_UPSTREAM= POST_ROUT
   SET_RC_TCL=$(KIT_UPDATE_DIR)/setRC.tcl RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
   POST_BANNED_CELLS=$(ECO_BANNED) POST_ROUTE_PREFIX=kit DONT_USE_CELLS="$(DONT_USE_CELLS) $$(tr '\n' ' ' < $(ECO_BANNED))"
 
-.PHONY: eco eco-start eco-views eco-signoff eco-own-checks
+.PHONY: eco eco-start views eco-views eco-signoff eco-own-checks
 
 # The base is built first unless FLOW_UPSTREAM is empty.
 eco-start:
@@ -32,8 +32,11 @@ eco-start:
 eco: eco-start
 	$(MAKE) post_route route_clean final $(eco_settings)
 
+# hand-off views of the base and of the ECO
+views: variant-views eco-views
+
 eco-views: eco
-	$(MAKE) views $(eco_settings)
+	$(MAKE) variant-views $(eco_settings)
 
 # sign-off of the ECO, and our own checks of what the command does not measure
 eco-signoff: eco

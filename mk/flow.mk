@@ -96,7 +96,7 @@ final_vars = GDS_ALLOW_EMPTY FINAL_DRT_END_ITERATION FINAL_FIX_PASSES FINAL_FIX_
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TECH_LEF SC_LEFS ADDITIONAL_LEFS
 sdc_files = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan global_place place cts cts_repair grt drt post_route route_clean final views ci-flow check-flow check-flow-tests
+.PHONY: synth floorplan global_place place cts cts_repair grt drt post_route route_clean final variant-views ci-flow check-flow check-flow-tests
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -186,8 +186,10 @@ final: $(if $(FLOW_UPSTREAM),route_clean)
 	  --vars $(final_vars) --outputs $(FINAL_ODB) $(FINAL_GDS) -- \
 	  sh flow/final.sh $(ROUTE_CLEAN_DIR) $(FINAL_DIR) "$(gds_files)"
 
-# hand-off views: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode
-views: $(if $(FLOW_UPSTREAM),final)
+# hand-off views of one variant's final database: GDS, LEF, netlist, Liberty
+# and SPEF at each corner, SDC of each mode (make views writes the base's and
+# the ECO's, mk/eco.mk)
+variant-views: $(if $(FLOW_UPSTREAM),final)
 	@$(run_stage) --stage $(VIEWS_DIR) \
 	  --inputs $(FINAL_ODB) $(FINAL_GDS) flow/common.tcl flow/views.tcl $(sdc_files) $(RCX_RULES) \
 	  --vars SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES --outputs $(VIEWS_DIR)/$(DESIGN_NAME).lef -- \

@@ -67,14 +67,14 @@ Unless a row says otherwise, figures come from the closing run rebuild-04:
 | --- | --- |
 | `make test` | the CI test command (about 27 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
 | `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, a last repair round with a long route, passes over the router's and V1 corner violations, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
-| `make final`, `make views` | the flow up to the GDS, and the hand-off views (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, the Liberty models timed without the constraints' driving cell and load); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
+| `make final`, `make views` | the flow up to the GDS, and the hand-off views of the base and of the kit-update ECO (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, each Liberty model in a session of its own, timed on the extraction and without the constraints' driving cell and load; `make variant-views` writes one variant's); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
 | `make gate-scan gate-reset gate-r6 gate-tests` | our scan shift through every chain of the final netlist, the four-state reset run on RTL and netlist, the core reset in mid-traffic on the netlist, and each of them failing on a bad input |
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
 | `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 93 and 107 change no output, and the same proofs failing on reachable variants |
 | `make layout-picture` | the layout picture of the final database without wiring: macros, cell density and port register groups |
 | `make clock-report` | clock insertion and its spread over flops, port registers, SRAMs and all registers of the final database at SS, TT and FF, one corner per process |
 | `make clock-detours` | each clock net's global route against the spanning tree of its pins, and the clock arrivals of flops, port registers and SRAMs against the flops' mean at SS and FF, on the global-route database |
-| `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO in `build/eco` on the base's final database (`ECO_START_VARIANT`, default `base`), its hand-off views, and `signoff run signoff/walpole_arq.toml -D variant=eco` with our own checks on it, among them `make eco-frozen` (SRAMs, reserved M7 tracks and die against the base) |
+| `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO in `build/eco` on the base's final database (`ECO_START_VARIANT`, default `base`), its hand-off views alone, and `signoff run signoff/walpole_arq.toml -D variant=eco` with our own checks on it, among them `make eco-frozen` (SRAMs, reserved M7 tracks and die against the base) |
 | `make bench`, `make model` | every bench run in Verilator as sign-off runs them; the Murphi protocol and pipeline models (about 6 minutes) |
 | `python3 flow/kit_update.py` | the kit update under `build/kit_update/`: banned cells and M1 to M5 capacitance raised 12% |
 
@@ -205,11 +205,12 @@ come.
   written, and the first round's repair read -0.7 ps at SS on its merged
   estimate. Its sign-off, its views and `signoff run --release` of both
   variants come after it.
-- The hand-off views of the closing base. `make views` now times each
-  corner's Liberty model on the extraction read back as SPEF. Before
-  0f0da2b the models had no wire parasitics, because the timer reads none
-  from `extract_parasitics` itself. Views made before that commit
-  (eco-01's among them) are wrong in their delays.
+- The hand-off views of the ECO. The base's views were written from the
+  closing run's final database at 0f0da2b, in 11.2 minutes. `make views`
+  now times each corner's Liberty model on the extraction read back as
+  SPEF. Before 0f0da2b the models had no wire parasitics, because the timer
+  reads none from `extract_parasitics` itself, so eco-01's views are wrong
+  in their delays.
 - Rebuild from an empty `build/` in one uninterrupted run: the closing run's
   stages were kept by digest from earlier `make` runs of its checkout, the
   oldest at 93f7ec5. The router's later passes have not been shown to repeat
