@@ -104,10 +104,11 @@ and a frame with no bytes at all is discarded without a block and without
 being counted. ``host_tx_tready`` is low while the window is full, while the
 engine waits for room in the retransmit buffer, and in reset.
 
-Every 480 bytes of a frame a block ends exactly where a host beat ends. The
-engine sends such a block only once the next host beat has arrived, because
-that beat tells whether the frame ends there. A host that pauses after such a
-beat therefore delays the block until it continues.
+Every 480 bytes of a frame a block ends exactly where a host beat ends. When
+that host beat has no ``tlast``, the engine sends the block only once the next
+host beat has arrived, because the next beat tells whether the frame ends
+there. A host that pauses after such a beat therefore delays the block until it
+continues.
 
 Host receive stream
 ~~~~~~~~~~~~~~~~~~~
@@ -126,13 +127,22 @@ outside ``tkeep`` are not zeroed and carry no meaning.
 Line streams
 ~~~~~~~~~~~~
 
-Each block is four beats with ``last`` on the fourth. The engine never sends a
-partial block. On ``line_rx`` a block whose ``last`` is not on its fourth beat is
-dropped, and counting restarts after that ``last``. ``line_rx_ready`` is high
-except in reset. While ``fade_active`` is high nothing is sent on ``line_tx``,
-apart from the blocks that were already committed when it rose. They go out
-whole, so a block can start on ``line_tx`` up to 6 cycles after
-``fade_active`` rises.
+Each block is four beats with ``last`` on the fourth. Blocks leave whole,
+except that a core reset cuts a block that is under way on ``line_tx``. The far
+end counts beats up to the next ``last`` and drops the cut block together with
+the block after it. On ``line_rx`` a block whose ``last`` is not on its fourth
+beat is dropped, and counting restarts after that ``last``. ``line_rx_ready``
+is high except in reset. While ``fade_active`` is high nothing is sent on
+``line_tx``, apart from the blocks that were already committed when it rose.
+They go out whole, so a block can start on ``line_tx`` up to 7 cycles after
+``fade_active`` rises, plus one cycle for each cycle in which
+``line_tx_ready`` is low.
+
+After a core reset, and at a restart of the far end, the receive side
+resynchronizes on one control block (specification, Restart after a core
+reset). A data block whose first beat follows the last beat of that control
+block with fewer than two idle cycles on ``line_rx`` is rejected (counter 8).
+A data block that follows it after two or more idle cycles is taken as usual.
 
 Reissues
 ~~~~~~~~
@@ -189,11 +199,14 @@ handshake return to idle.
        middle of a frame, so it drops ``host_tx`` beats up to and including
        the first end of frame. The restart epoch starts again.
 
-From the first edge of a reset no transfer completes on any port:
-``host_tx_tready``, ``host_rx_tvalid``, ``line_tx_valid``, ``line_rx_ready``
-and ``apb_pready`` are forced low by the asynchronously asserted reset. After
-a reset is released, ``host_tx_tready``, ``line_rx_ready`` and ``apb_pready``
-stay low for at least the first two whole cycles of their clock.
+From the first edge of a reset no transfer completes on the ports of its
+domain. ``rst_n`` forces the four stream handshakes (``host_tx_tready``,
+``host_rx_tvalid``, ``line_tx_valid`` and ``line_rx_ready``) low, and
+``presetn`` forces ``apb_pready`` low, in both cases by the asynchronously
+asserted reset. After ``rst_n`` is released, ``host_tx_tready`` and
+``line_rx_ready`` stay low for at least the first two whole ``clk`` cycles.
+After ``presetn`` is released, ``apb_pready`` stays low for at least the first
+two whole ``pclk`` cycles.
 
 Registers
 ---------
@@ -292,12 +305,22 @@ count ``pclk`` cycles from the setup phase up to and including the cycle with
      - ``pclk`` cycles
    * - any read
      - 3 (one wait state)
+   * - access that is refused with ``apb_pslverr``, such as a write of a value
+       out of range
+     - 3
    * - settings write, no transfer in flight
      - 6
    * - settings write during a core reset
      - 3
    * - SNAPSHOT write
      - 7
+   * - SNAPSHOT write whose wait is ended by a core reset (``apb_pslverr``)
+     - 4 to 7
+   * - access whose setup phase is the first ``pclk`` cycle after ``presetn``
+       is released
+     - 4 for a read, a refused access or a settings write during a core reset,
+       8 for a SNAPSHOT write, 12 for any other settings write, which waits
+       for the resend of every register
    * - resend of every register after a reset
      - done within 9 after the release
 

@@ -254,7 +254,8 @@ A control block carries the local receive state and the local transmit base:
    * - beat 0 bits
      - field
    * - 47:32
-     - ``ack``: the next sequence number that the receiver expects
+     - ``ack``: the next sequence number that the receiver expects, as last
+       published
    * - 63:48
      - ``limit``: delivery pointer plus ``WINDOW_BLOCKS``; the far end may send
        sequence numbers below it
@@ -273,7 +274,9 @@ A control block carries the local receive state and the local transmit base:
 The receive bitmap follows: bit ``i`` (for ``i`` below ``WINDOW_BLOCKS``) is
 block bit ``128 + i``, so it fills beat 0 bits 255:128 and beats 1 and 2.
 Bit ``i`` reports sequence number ``ack + i``: set when received, clear when
-missing. Every bit at or above ``count`` is zero. All other bits up to byte 123
+missing. The published ``ack`` lags the received bitmap by a few cycles (see
+Pipelines), so bits from bit 0 on can be set, and a set bit is an acknowledge.
+Every bit at or above ``count`` is zero. All other bits up to byte 123
 are zero. Every field sits in beats 0 to 2, so a receiver decodes and aligns
 it while beat 3 and the CRC verdict arrive.
 
@@ -327,9 +330,12 @@ in the macro. The buffer writes a descriptor only after the block's beat 3 has
 left its write queue, so every beat is in its bank before ``write`` steps past
 the block, and a block below ``write`` can be read from the next cycle. Blocks
 that are numbered but not yet written sit in the segmenter's pipeline or the
-buffer's queues. The segmenter's window check counts them, so ``write - base``
-never exceeds the ``WINDOW`` setting. A new block is sent only when ``send``
-is below the far end's credit ``limit``.
+buffer's queues. The segmenter's window check counts them and numbers a new
+block only while fewer than ``WINDOW`` blocks are numbered from ``base`` on.
+Lowering ``WINDOW`` therefore holds back only blocks not yet numbered. Blocks
+numbered under the larger setting stay in the buffer and are sent, and
+``write - base`` can exceed the new setting until ``base`` passes them. A new
+block is sent only when ``send`` is below the far end's credit ``limit``.
 
 A block's slot in either buffer is ``(base_slot + (seq - base_seq)) mod
 WINDOW_BLOCKS``, never ``seq mod WINDOW_BLOCKS``, so the depth need not be a
@@ -345,10 +351,11 @@ Frames into blocks
 The segmenter takes the bytes of a host beat up to its first clear ``tkeep``
 bit, and any beat that is not full ends the frame as if ``tlast`` were set. A
 frame with no bytes at all makes no block and raises no event. Every 480 bytes
-a block of a frame ends exactly on a host beat boundary. Such a block waits for
-the next host beat, because only that beat tells whether the frame has ended.
-When it is an empty closing beat (``tlast`` with no bytes), the frame ends on
-the waiting block.
+a block of a frame ends exactly on a host beat boundary. When the host beat at
+that boundary has no ``tlast``, the block waits for the next host beat, because
+only that beat tells whether the frame has ended. When the next beat is an
+empty closing beat (``tlast`` with no bytes), the frame ends on the waiting
+block.
 
 After a core reset alone the segmenter drops ``host_tx`` beats up to and
 including the next end of frame, but only when the reset cut a frame. It keeps
@@ -435,12 +442,12 @@ block sent before the reissue arrives still reports it missing. The hold-off
 bit of a slot is set when the arbiter takes the block. It is cleared when the
 slot is freed, when the slot is sent for the first time (so only reissues are
 held off), at fade end and at a far-end restart. Two hold-off maps alternate.
-Every ``HOLDOFF/2`` units the map that is not current is cleared and becomes
-the current one, which receives the new takes. The flip is found one cycle
-ahead of its tick. The hold-off of one block
-therefore lasts between one half and one whole setting. A reissue that is
-itself lost is reported again after its hold-off, and the timer is the last
-resort.
+Every ``HOLDOFF/2`` units, rounded down, the map that is not current is
+cleared and becomes the current one, which receives the new takes. The flip is
+found one cycle ahead of its tick. The hold-off of one block therefore lasts
+between one half and one whole setting, and for an odd setting from
+``(HOLDOFF-1)/2`` to ``HOLDOFF-1`` units. A reissue that is itself lost is
+reported again after its hold-off, and the timer is the last resort.
 
 Every 16 cycles the timer reads the descriptor of the block at ``base``, as
 long as ``send`` is beyond ``base``, so it never acts on an empty window. It
@@ -461,11 +468,14 @@ Fade
 
 The arbiter registers ``fade_active``, and while the registered fade is high it
 commits nothing, control blocks included. A block committed before the
-registered fade rose still goes out whole, so a block can start on ``line_tx``
-up to 6 cycles after ``fade_active`` rises. A decision is final once it is
-made, and a fade that starts later does not cancel it. At fade end every sent
-and unacknowledged block is marked pending, the blocks sent at the start of the
-fade included, every hold-off bit is cleared, and a control block goes first.
+registered fade rose still goes out whole. It starts on ``line_tx`` up to 7
+cycles after ``fade_active`` rises, plus one cycle for each cycle in which
+``line_tx_ready`` is low. On an idle line it starts after 6 cycles, and on a
+loaded line it waits one more cycle behind the block ahead of it. A decision is
+final once it is made, and a fade that starts later does not cancel it. At fade
+end every sent and unacknowledged block is marked pending, the blocks sent at
+the start of the fade included, every hold-off bit is cleared, and a control
+block goes first.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +504,9 @@ asserted together. After a core reset:
   waiting an acknowledge interval.
 
 Each engine records the ``epoch`` of every good control block that it receives
-and sends it back as ``echo``. A good control block whose restart flag is set
+and sends it back as ``echo``. A core reset clears the recorded epoch, so our
+control blocks with the restart flag echo 0 until the first good control block
+from the far end arrives. A good control block whose restart flag is set
 and whose ``epoch`` differs from the recorded one is a new restart of the far
 end. The receiver then takes the block's ``tx_base`` as its expected sequence
 number, drops what it holds, and ends a frame already begun on ``host_rx``
