@@ -1,8 +1,9 @@
-// Control block builder. We snapshot the receive state and the restart fields, then build the
-// block one 64-bit chunk a cycle, each bitmap chunk cut from two neighbouring chunks of the
-// slot-indexed received bitmap by a funnel shift and masked at count. Every chunk passes one CRC-32
-// step whose matrix already carries the zero tail of the block. A finished block is copied into the
-// held register unless the slot arbiter holds the current one, and the next build starts at once.
+// Control builder. We snapshot the receive state and the restart fields, then build the block one
+// 64-bit chunk a cycle, each bitmap chunk cut from two neighbouring chunks of the slot-indexed received
+// bitmap by a funnel shift and masked at count. Every chunk passes one CRC-32 step whose matrix already
+// carries the zero tail of the block. Builds follow each other without a pause, and a finished block
+// replaces the held one unless the slot arbiter is sending it, so a committed block's snapshot is never
+// more than two builds old. A NACK request stays until a block snapshotted after its gap is sent.
 module arq_ctrl_builder #(
   parameter int WINDOW_BLOCKS = 512
 ) (
@@ -15,17 +16,19 @@ module arq_ctrl_builder #(
   input  logic [15:0]                      rx_count,
   input  logic [15:0]                      rx_deliver_seq,
   input  logic [WINDOW_BLOCKS-1:0]         rx_received,
-  input  logic [3:0]                       rx_version,
+  input  logic                             rx_gap,
   input  logic [15:0]                      tx_base_seq,
   input  logic                             restart_pending,
   input  logic [7:0]                       local_epoch,
   input  logic [7:0]                       far_epoch_echo,
 
   output logic                             ctl_ready,
+  output logic                             ctl_nack,
+  output logic                             ctl_restart,
   input  logic                             ctl_hold,
+  input  logic                             ctl_sent,
   input  logic [1:0]                       ctl_beat_sel,
-  output logic [255:0]                     ctl_beat_data,
-  output logic [3:0]                       ctl_version
+  output logic [255:0]                     ctl_beat_data
 );
 
   // local copy of the core reset, one register per unit
@@ -98,8 +101,23 @@ module arq_ctrl_builder #(
   logic       crc_run;
   logic       work_shift;
 
+  // A build that finishes while the held block is being sent is dropped and a new one starts, and
+  // so does the build under way when the restart flag clears, so that the first block without the
+  // flag is one build away.
+  logic restart_q;
+  logic restart_cleared;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      restart_q <= 1'b0;
+    end else begin
+      restart_q <= restart_pending;
+    end
+  end
+
+  assign restart_cleared = restart_q & ~restart_pending;
   assign commit = (step == 4'(COMMIT_STEP)) & ~ctl_hold;
-  assign load = (step == 4'd0) | commit;
+  assign load = (step == 4'd0) | (step == 4'(COMMIT_STEP)) | restart_cleared;
   assign header_low = step == 4'd1;
   assign header_high = step == 4'd2;
   assign crc_first = step == 4'd3;
@@ -113,7 +131,7 @@ module arq_ctrl_builder #(
       step <= 4'hF;
     end else if (load) begin
       step <= 4'd1;
-    end else if (step != 4'(COMMIT_STEP)) begin
+    end else begin
       step <= step + 4'd1;
     end
   end
@@ -128,7 +146,6 @@ module arq_ctrl_builder #(
   logic                     snapshot_restart;
   logic [7:0]               snapshot_epoch;
   logic [7:0]               snapshot_echo;
-  logic [3:0]               snapshot_version;
   logic [5:0]               chunk_offset;
 
   arq_clock_gate u_snapshot_gate (
@@ -148,7 +165,6 @@ module arq_ctrl_builder #(
       snapshot_restart <= 1'b0;
       snapshot_epoch <= '0;
       snapshot_echo <= '0;
-      snapshot_version <= '0;
       chunk_offset <= '0;
     end else begin
       snapshot_received <= rx_received;
@@ -159,7 +175,6 @@ module arq_ctrl_builder #(
       snapshot_restart <= restart_pending;
       snapshot_epoch <= local_epoch;
       snapshot_echo <= far_epoch_echo;
-      snapshot_version <= rx_version;
       chunk_offset <= rx_ack_slot[5:0];
     end
   end
@@ -314,7 +329,6 @@ module arq_ctrl_builder #(
   logic [7:0]               held_epoch;
   logic [7:0]               held_echo;
   logic [31:0]              held_crc;
-  logic [3:0]               held_version;
 
   arq_clock_gate u_held_gate (
     .clk(clk),
@@ -334,7 +348,6 @@ module arq_ctrl_builder #(
       held_epoch <= '0;
       held_echo <= '0;
       held_crc <= '0;
-      held_version <= '0;
     end else begin
       held_bitmap <= work_bitmap;
       held_ack <= snapshot_ack;
@@ -345,19 +358,52 @@ module arq_ctrl_builder #(
       held_epoch <= snapshot_epoch;
       held_echo <= snapshot_echo;
       held_crc <= ~crc_state;
-      held_version <= snapshot_version;
     end
   end
 
+  // A sent block is not offered again, and the builder does not commit while the arbiter holds.
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       ctl_ready <= 1'b0;
     end else if (commit) begin
       ctl_ready <= 1'b1;
+    end else if (ctl_sent) begin
+      ctl_ready <= 1'b0;
     end
   end
 
-  assign ctl_version = held_version;
+  assign ctl_restart = held_restart;
+
+  // NACK request
+  // A gap counts as covered only by a snapshot taken in a later cycle, since the published count
+  // that reports it follows the bitmap by a cycle. gap_after_work and gap_after_held note a gap
+  // found after the snapshot of the block in build and of the held block. The held block cannot
+  // change in the cycle of ctl_sent, because the arbiter holds from the commit to the line on.
+  logic gap_after_work;
+  logic gap_after_held;
+  logic nack_pending;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      gap_after_work <= 1'b0;
+      gap_after_held <= 1'b0;
+      nack_pending <= 1'b0;
+    end else begin
+      gap_after_work <= rx_gap | (gap_after_work & ~load);
+      if (commit) begin
+        gap_after_held <= rx_gap | gap_after_work;
+      end else begin
+        gap_after_held <= rx_gap | gap_after_held;
+      end
+      if (ctl_sent) begin
+        nack_pending <= rx_gap | gap_after_held;
+      end else begin
+        nack_pending <= rx_gap | nack_pending;
+      end
+    end
+  end
+
+  assign ctl_nack = nack_pending & ~gap_after_held;
 
   // beat select
   logic [1023:0] held_block;

@@ -45,7 +45,6 @@ module arq_rx_checker
   output logic                     rx_done_valid,
   output logic [15:0]              rx_done_seq,
   output logic [SLOT_W-1:0]        rx_done_slot,
-  output logic                     rx_seen_data,
 
   output logic                     ev_block_accepted,
   output logic                     ev_crc_error,
@@ -92,8 +91,11 @@ module arq_rx_checker
   end
 
   // The ready gate has a reset synchronizer of its own, kept inside the unit
-  // so that Yosys cannot merge it with the top's and its flop stays at the pin.
+  // so that Yosys cannot merge it with the top's. The gate itself is a plain
+  // register, so that the handshake changes only at a clk edge and the far
+  // end and we agree on the last transfer before a reset.
   logic port_reset_n;
+  logic port_open;
 
   arq_reset_sync u_port_reset (
     .clk(clk),
@@ -102,7 +104,11 @@ module arq_rx_checker
     .reset_n_out(port_reset_n)
   );
 
-  assign line_rx_ready = ready_q & port_reset_n;
+  always_ff @(posedge clk) begin
+    port_open <= port_reset_n;
+  end
+
+  assign line_rx_ready = ready_q & port_open;
 
   // The window tracker takes the low half of each beat from a copy of its
   // own, because in_data also feeds the CRC trees and those wires delayed
@@ -366,7 +372,6 @@ module arq_rx_checker
       rx_done_slot <= '0;
       block_checked <= 1'b0;
       early_seen <= 1'b0;
-      rx_seen_data <= 1'b0;
       ev_block_accepted <= 1'b0;
       ev_crc_error <= 1'b0;
       ev_block_rejected <= 1'b0;
@@ -377,7 +382,6 @@ module arq_rx_checker
       rx_done_slot <= head_slot;
       block_checked <= block_end;
       early_seen <= early_last;
-      rx_seen_data <= good_data;
       ev_block_accepted <= rx_done_valid;
       ev_crc_error <= (block_checked & ~rx_block_good) | early_seen;
       ev_block_rejected <= good_data & ~rx_done_valid;

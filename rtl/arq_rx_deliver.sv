@@ -611,7 +611,15 @@ module arq_rx_deliver #(
     end
   end
 
-  assign host_rx_tvalid = out_valid & ~port_reset;
+  // The port reset reaches the handshake through a register, so that it
+  // changes only at a clk edge and the host and we agree on the last beat.
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    port_open <= ~port_reset;
+  end
+
+  assign host_rx_tvalid = out_valid & port_open;
 
   // frame events at the host handshake
   always_ff @(posedge clk) begin

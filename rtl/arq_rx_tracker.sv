@@ -1,8 +1,8 @@
-// Receive tracker: received bitmap, delivery pointer, ack, highest received and control requests.
+// Receive tracker: received bitmap, delivery pointer, ack, highest received and new gaps.
 // The bitmap is indexed by slot. The acknowledge runs a four-stage scan, one 64-bit group per pass, that
 // moves ack to the first unreceived sequence number and never past the delivery pointer plus the window.
 // The published ack, ack slot and count are registered together so that the control builder always
-// reads a consistent set, and rx_version steps in the cycle that this set changes.
+// reads a consistent set.
 module arq_rx_tracker #(
   parameter int WINDOW_BLOCKS = 512,
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS),
@@ -17,10 +17,7 @@ module arq_rx_tracker #(
   input  logic                     rx_done_valid,
   input  logic [15:0]              rx_done_seq,
   input  logic [SLOT_W-1:0]        rx_done_slot,
-  input  logic                     rx_seen_data,
   input  logic                     rx_free,
-  input  logic                     ctl_sent,
-  input  logic [3:0]               ctl_version,
 
   output logic                     rx_synced,
   output logic [15:0]              rx_ack_seq,
@@ -29,9 +26,7 @@ module arq_rx_tracker #(
   output logic [15:0]              rx_deliver_seq,
   output logic [BASE_W-1:0]        rx_slot_base,
   output logic [WINDOW_BLOCKS-1:0] rx_received,
-  output logic [3:0]               rx_version,
-  output logic                     nack_due,
-  output logic                     ctl_wanted
+  output logic                     rx_gap
 );
 
   // local copy of the core reset, one register per unit
@@ -272,49 +267,13 @@ module arq_rx_tracker #(
     end
   end
 
-  // version and control block requests
-  logic state_changed;
-  logic gap_found;
-  logic data_seen;
-  logic version_match;
-
+  // new gap
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      state_changed <= 1'b0;
-      gap_found <= 1'b0;
-      data_seen <= 1'b0;
-    end else begin
-      state_changed <= rx_resync | done_go | free_go | ack_moves;
-      gap_found <= new_gap;
-      data_seen <= rx_seen_data;
-    end
-  end
-
-  assign version_match = ctl_sent && (ctl_version == rx_version);
-
-  always_ff @(posedge clk) begin
-    if (unit_reset) begin
-      rx_version <= '0;
-      nack_due <= 1'b0;
-      ctl_wanted <= 1'b0;
+      rx_gap <= 1'b0;
       rx_synced <= 1'b0;
     end else begin
-      if (state_changed) begin
-        rx_version <= rx_version + 4'd1;
-      end
-
-      if (gap_found) begin
-        nack_due <= 1'b1;
-      end else if (version_match) begin
-        nack_due <= 1'b0;
-      end
-
-      if (state_changed || data_seen) begin
-        ctl_wanted <= 1'b1;
-      end else if (version_match) begin
-        ctl_wanted <= 1'b0;
-      end
-
+      rx_gap <= new_gap;
       if (rx_resync) begin
         rx_synced <= 1'b1;
       end

@@ -31,9 +31,9 @@ module arq_slot_arbiter #(
   output logic              pick_take,
   input  logic [15:0]       tx_time,
 
-  // control builder and receive tracker
-  input  logic              nack_due,
-  input  logic              ctl_wanted,
+  // control builder
+  input  logic              ctl_nack,
+  input  logic              ctl_restart,
   input  logic              ctl_ready,
   output logic              ctl_hold,
   output logic [1:0]        ctl_beat_sel,
@@ -105,11 +105,13 @@ module arq_slot_arbiter #(
   logic       control_done;
   logic       hold;
   logic       commit_data;
+  logic       restart_matches;
 
   assign room = (reserved - {3'b000, pop}) <= 4'(DEPTH - 4);
   assign decide = (~issue_active | (issue_beat == 2'd3)) & room & ~fade & ~fade_end;
   assign control_claim = control_due & ctl_ready & ~control_busy & ~fade;
-  assign control_go = decide & hold & control_claim;
+  assign control_go = decide & control_claim;
+  assign restart_matches = ctl_restart == restart_pending;
   assign pick_take = decide & ~control_go & ~fade_control;
   assign commit_data = pick_take & pick_valid;
   assign ctl_hold = hold;
@@ -128,19 +130,21 @@ module arq_slot_arbiter #(
       // The due flags are registered so that the decision and the take behind
       // it start from flops. They stay stale for a cycle or two after a
       // control block commits, while control_busy blocks a new claim anyway.
+      // A control block goes every acknowledge interval whatever the receive
+      // state, which makes good a control block lost on the line.
       interval_due <= slots_since_control >= cfg_ack_interval;
-      control_due <= first_control | fade_control | nack_due | (interval_due & (ctl_wanted | restart_pending));
+      control_due <= (first_control & restart_matches) | fade_control | ctl_nack | interval_due;
       if (control_go) begin
         slots_since_control <= '0;
       end else if ((slot_phase == 2'd3) && !interval_due) begin
         slots_since_control <= slots_since_control + 16'd1;
       end
       // The far end holds no acknowledge or credit from us until the restart
-      // flag clears, so that block goes at once as well.
+      // flag clears, so the first block built after the clear goes at once.
       restart_seen <= restart_pending;
       if (restart_seen & ~restart_pending) begin
         first_control <= 1'b1;
-      end else if (control_go) begin
+      end else if (ctl_sent & restart_matches) begin
         first_control <= 1'b0;
       end
       if (fade_end) begin
@@ -151,16 +155,15 @@ module arq_slot_arbiter #(
     end
   end
 
-  // The builder is frozen one cycle before the commit, so the block that is
-  // committed is the one that ctl_version describes. A control block that
-  // becomes due in a decision cycle goes in the next slot, and the data
-  // offer takes this one rather than leave it empty.
+  // The builder may replace the held block in the cycle of the commit, and
+  // the beats are read from the new one. From then on it is held until its
+  // last beat has been read.
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       hold <= 1'b0;
       control_busy <= 1'b0;
     end else begin
-      hold <= control_go | (control_busy & ~control_done) | control_claim;
+      hold <= control_go | (control_busy & ~control_done);
       if (control_go) begin
         control_busy <= 1'b1;
       end else if (control_done) begin
@@ -390,8 +393,11 @@ module arq_slot_arbiter #(
   end
 
   // The valid gate has a reset synchronizer of its own, kept inside the unit
-  // so that Yosys cannot merge it with the top's and its flop stays at the pin.
+  // so that Yosys cannot merge it with the top's. The gate itself is a plain
+  // register, so that the handshake changes only at a clk edge and the far
+  // end and we agree on the last transfer before a reset.
   logic port_reset_n;
+  logic port_open;
 
   arq_reset_sync u_port_reset (
     .clk(clk),
@@ -400,6 +406,10 @@ module arq_slot_arbiter #(
     .reset_n_out(port_reset_n)
   );
 
-  assign line_tx_valid = output_valid & port_reset_n;
+  always_ff @(posedge clk) begin
+    port_open <= port_reset_n;
+  end
+
+  assign line_tx_valid = output_valid & port_open;
 
 endmodule

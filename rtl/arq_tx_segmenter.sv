@@ -130,7 +130,16 @@ module arq_tx_segmenter #(
   logic         head_clk;
   logic         spare_clk;
 
-  assign host_tx_tready = ready_q & ~port_reset;
+  // The port reset reaches the handshake through a register, so that it
+  // changes only at a clk edge. The host and push then agree on every beat,
+  // and so does the frame record below, which takes push.
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    port_open <= ~port_reset;
+  end
+
+  assign host_tx_tready = ready_q & port_open;
   assign push = host_tx_tvalid & host_tx_tready;
   assign head_free = ~head_valid | pop;
   assign head_load = head_free & (spare_valid | ready_q);

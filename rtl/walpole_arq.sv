@@ -172,10 +172,9 @@ module walpole_arq #(
   logic [1:0]         ctl_beat_sel;
   logic [255:0]       ctl_beat_data;
   logic               ctl_sent;
-  logic [3:0]         ctl_version;
-  logic [3:0]         rx_version;
-  logic               nack_due;
-  logic               ctl_wanted;
+  logic               ctl_nack;
+  logic               ctl_restart;
+  logic               rx_gap;
 
   // receive stream towards the window tracker
   logic               rx_beat_valid;
@@ -214,7 +213,6 @@ module walpole_arq #(
   logic               rx_done_valid;
   logic [15:0]        rx_done_seq;
   logic [SLOT_W-1:0]  rx_done_slot;
-  logic               rx_seen_data;
   logic               rxr_valid;
   logic [RX_BANK_W-1:0] rxr_bank;
   logic [7:0]         rxr_row;
@@ -338,8 +336,8 @@ module walpole_arq #(
     .pick_slot(pick_slot),
     .pick_take(pick_take),
     .tx_time(tx_time),
-    .nack_due(nack_due),
-    .ctl_wanted(ctl_wanted),
+    .ctl_nack(ctl_nack),
+    .ctl_restart(ctl_restart),
     .ctl_ready(ctl_ready),
     .ctl_hold(ctl_hold),
     .ctl_beat_sel(ctl_beat_sel),
@@ -371,16 +369,18 @@ module walpole_arq #(
     .rx_count(rx_count),
     .rx_deliver_seq(rx_deliver_seq),
     .rx_received(rx_received),
-    .rx_version(rx_version),
+    .rx_gap(rx_gap),
     .tx_base_seq(tx_base_seq),
     .restart_pending(restart_pending),
     .local_epoch(local_epoch),
     .far_epoch_echo(far_epoch_echo),
     .ctl_ready(ctl_ready),
+    .ctl_nack(ctl_nack),
+    .ctl_restart(ctl_restart),
     .ctl_hold(ctl_hold),
+    .ctl_sent(ctl_sent),
     .ctl_beat_sel(ctl_beat_sel),
-    .ctl_beat_data(ctl_beat_data),
-    .ctl_version(ctl_version)
+    .ctl_beat_data(ctl_beat_data)
   );
 
   arq_rx_checker #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_checker (
@@ -413,7 +413,6 @@ module walpole_arq #(
     .rx_done_valid(rx_done_valid),
     .rx_done_seq(rx_done_seq),
     .rx_done_slot(rx_done_slot),
-    .rx_seen_data(rx_seen_data),
     .ev_block_accepted(events[6]),
     .ev_crc_error(events[7]),
     .ev_block_rejected(events[8]),
@@ -454,10 +453,7 @@ module walpole_arq #(
     .rx_done_valid(rx_done_valid),
     .rx_done_seq(rx_done_seq),
     .rx_done_slot(rx_done_slot),
-    .rx_seen_data(rx_seen_data),
     .rx_free(rx_free),
-    .ctl_sent(ctl_sent),
-    .ctl_version(ctl_version),
     .rx_synced(rx_synced),
     .rx_ack_seq(rx_ack_seq),
     .rx_ack_slot(rx_ack_slot),
@@ -465,9 +461,7 @@ module walpole_arq #(
     .rx_deliver_seq(rx_deliver_seq),
     .rx_slot_base(rx_slot_base),
     .rx_received(rx_received),
-    .rx_version(rx_version),
-    .nack_due(nack_due),
-    .ctl_wanted(ctl_wanted)
+    .rx_gap(rx_gap)
   );
 
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_rx_deliver (
