@@ -15,3 +15,5 @@ test: test-model signoff-ci depth-test ci-flow
 	$(MAKE) check-flow-tests CHECK_STAGE_DIR=$(GLOBAL_DIR)
 	$(MAKE) check-sdc-tests
 	$(MAKE) via-corner-tests
+	$(MAKE) handshake-check-tests
+	$(MAKE) handshake-check
