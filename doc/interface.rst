@@ -199,11 +199,14 @@ handshake return to idle.
        middle of a frame, so it drops ``host_tx`` beats up to and including
        the first end of frame. The restart epoch starts again.
 
-From the first edge of a reset no transfer completes on the ports of its
-domain. ``rst_n`` forces the four stream handshakes (``host_tx_tready``,
-``host_rx_tvalid``, ``line_tx_valid`` and ``line_rx_ready``) low, and
-``presetn`` forces ``apb_pready`` low, in both cases by the asynchronously
-asserted reset. After ``rst_n`` is released, ``host_tx_tready`` and
+``rst_n`` forces the four stream handshakes (``host_tx_tready``,
+``host_rx_tvalid``, ``line_tx_valid`` and ``line_rx_ready``) low. They come
+from registers, so they fall at the first ``clk`` edge after ``rst_n`` falls
+(or at the second, when ``rst_n`` falls too close before an edge for the
+gate registers to see it). A transfer at that edge still completes on both
+sides, and none completes after it. ``presetn`` forces ``apb_pready`` low at
+once, through the asynchronously asserted reset. After
+``rst_n`` is released, ``host_tx_tready`` and
 ``line_rx_ready`` stay low for at least the first two whole ``clk`` cycles.
 After ``presetn`` is released, ``apb_pready`` stays low for at least the first
 two whole ``pclk`` cycles.
@@ -258,7 +261,8 @@ core.
      - ACK_INTERVAL
      - RW
      - 64
-     - [15:0] slots between acknowledge control blocks, 1 or more
+     - [15:0] acknowledge interval: a control block is due this many slots
+       after the last one, 1 or more
    * - 0x020
      - STATUS
      - RO

@@ -399,18 +399,28 @@ read sequence of four beats. It picks, in this order:
 
 A control block is due when the receiver has found a new gap (a NACK), when
 the acknowledge interval (an APB setting, in slots) has passed since the last
-control block and the receive state has changed or a data block has arrived
-since then, at fade end, and every acknowledge interval while the local
-restart flag is set. After a core reset the first control block is due at
-once, and so is the first one after the local restart flag clears. A freed
-slot counts as a change of the receive state, so the far end learns each new
-credit limit. With nothing received and everything acknowledged, the engine
-sends nothing, so an idle link stays idle.
+control block, and at fade end. After a core reset the first control block is
+due at once, and so is the first one without the flag after the local restart
+flag clears. The acknowledge interval holds whatever the receive state, so an
+idle link carries one control block per acknowledge interval in each
+direction. This makes good any control block lost on the line, whether it
+carried a NACK, a new credit limit, the echo of a far-end restart or the
+first acknowledge after a restart, because the next one carries the current
+state.
 
-The control builder keeps a finished control block ready from its first build
-after reset on. When control is
-due, the arbiter raises ``ctl_hold`` one cycle before it commits, and from then
-on the control block goes first. When control becomes due in the decision cycle
+A NACK request stays set until a control block whose snapshot was taken after
+the gap was found has been committed to the line, whatever has changed since
+that snapshot. The first block without the restart flag is likewise one whose
+snapshot was taken after the flag cleared.
+
+The control builder runs its builds back to back and keeps the last finished
+block as the held block. A held block is offered to the arbiter once, and a
+sent block is not offered again. While the held block is being sent
+(``ctl_hold``, from its commit to the read of its last beat), a build that
+finishes is dropped and a new one starts. A committed control block therefore
+carries a snapshot taken N + 5 to 2(N + 5) cycles before its commit (13 to 26
+at 512 blocks, N being ``WINDOW_BLOCKS/64``). A control block that is due goes
+first at the next decision. When control becomes due in the decision cycle
 itself, the data block already chosen takes that slot and the control block
 takes the next one. This keeps the line at one block every 4.0 cycles under
 full load. The arbiter registers its acknowledge interval and due conditions,
@@ -497,11 +507,12 @@ asserted together. After a core reset:
   end can carry a ``tx_base`` for blocks that the acknowledges we sent before
   our reset have freed since, and taking it would deliver a frame twice. Only
   the block that echoes the new epoch is trusted for this reason.
-* When the flag clears, a control block is due at once. The blocks that clear
-  the restart flags of the two ends carry the flag themselves, so neither end
-  applies their acknowledge fields or credit limit. The first control block
-  without the flag gives the far end our acknowledge and credit without
-  waiting an acknowledge interval.
+* When the flag clears, the control builder starts a new build at once, and
+  that block, the first without the flag, is due as soon as it is finished.
+  The blocks that clear the restart flags of the two ends carry the flag
+  themselves, so neither end applies their acknowledge fields or credit limit.
+  The first control block without the flag gives the far end our acknowledge
+  and credit without waiting an acknowledge interval.
 
 Each engine records the ``epoch`` of every good control block that it receives
 and sends it back as ``echo``. A core reset clears the recorded epoch, so our
@@ -558,12 +569,10 @@ and a block with a CRC error or a misplaced ``last`` is counted once.
 ``count`` is the highest received sequence number plus 1, minus ``ack``. It is
 0 after a resync. It is also 0 when the whole window is received, because
 ``ack`` then stands at the delivery pointer plus ``WINDOW_BLOCKS``.
-``rx_version`` steps one cycle after each change of the published receive
-state, and ``ctl_wanted`` rises one cycle after such a change and at every
-freed slot. ``rx_version`` has 4 bits and wraps, so a control block whose
-snapshot is 16 changes old would clear ``nack_due`` and ``ctl_wanted`` as if it
-were current. A held block is rarely more than about 26 cycles old, so this is
-unlikely, but it is a known weakness.
+``rx_gap`` is high in the cycle after a good data block lands beyond the
+highest received one. The published ``count`` that reports the gap follows a
+cycle later, so the control builder counts a gap as covered only by a snapshot
+taken after the ``rx_gap`` cycle.
 
 Pipelines
 ---------
@@ -594,7 +603,7 @@ other units and the testbench depend on, counted in ``clk`` cycles.
      - 2
    * - last beat of a good block to the published ``ack``
      - 6 to 9
-   * - change of the receive state to ``rx_version`` and ``ctl_wanted``
+   * - accepted data block to ``rx_gap``
      - 1
    * - event pulse to its counter
      - 2
@@ -740,9 +749,9 @@ The control builder snapshots the receive state and the restart fields, then
 builds the block one 64-bit chunk a cycle, first two header chunks and then
 the bitmap chunks. Each chunk passes one CRC-32 step whose constants already
 include the zero tail of the block. A build takes N + 5 cycles and the next one
-starts at once. A finished block is copied into the held register only in a
-cycle when ``ctl_hold`` is low, so a held block is usually at most about 26
-cycles old.
+starts at once. A finished block is copied into the held register in a cycle
+when ``ctl_hold`` is low and is dropped otherwise. A build also starts afresh
+in the cycle in which the local restart flag clears.
 
 Receive write path
 ~~~~~~~~~~~~~~~~~~
@@ -758,8 +767,8 @@ input register, and the descriptor is written together with beat 0.
 The CRC verdict is formed in the beat 3 cycle and goes to the window tracker
 registered, so ``rx_block_good`` is high in the cycle after beat 3. The request
 to set the received bit is registered straight from the unregistered verdict,
-early enough for the lookup of the next block. ``rx_seen_data`` and the
-checker's four event pulses come one cycle after that request.
+early enough for the lookup of the next block. The checker's four event
+pulses come one cycle after that request.
 
 The reassembly buffer divides the opened slot by the bank count with two small
 tables (the slot split at 64) and writes through one gated register per
@@ -795,14 +804,17 @@ synchronizers and reset synchronizers sit behind the wrappers
 ``arq_reset_sync``. Every flop but those of the reset synchronizers has a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 
-The ports are gated by synchronizers of ``rst_n`` of their own, placed so that
-each gate's flop stays next to its pins. ``port_reset_west`` at the top gates
-``host_tx_tready`` and ``host_rx_tvalid``. The slot arbiter and the checker
-each hold their own synchronizer, ``u_port_reset``, which gates
-``line_tx_valid`` and ``line_rx_ready``. They sit inside the units because
-synthesis merges equal synchronizers at one level into a single flop, whose
-tree then reached every edge. Both assert asynchronously, so no
-transfer completes from the first edge of a reset. The unit flops take a
+The ports are gated by synchronizers of ``rst_n`` of their own.
+``port_reset_west`` at the top serves ``host_tx_tready`` and
+``host_rx_tvalid``. The slot arbiter and the checker each hold their own
+synchronizer, ``u_port_reset``, for ``line_tx_valid`` and ``line_rx_ready``.
+They sit inside the units because synthesis merges equal synchronizers at one
+level into a single flop, whose tree then reached every edge. Each of the four
+handshakes is gated by a plain register (``port_open``) of its unit that
+samples the synchronizer, so it changes only at a ``clk`` edge, and the host
+or far end sees the last transfer before a reset exactly as the unit does. The
+gate closes at the first edge after ``rst_n`` falls, and a transfer at that
+edge still completes. The unit flops take a
 registered copy of a third synchronizer's output, ``core_reset``, and every unit
 registers it once more as its own ``unit_reset``, which keeps the wide reset
 trees out of the paths into the unit logic. The units are therefore released
@@ -868,8 +880,8 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
      - meaning
    * - ``port_reset_west``
      - top, segmenter and deliver unit
-     - ``rst_n`` synchronizer output, asserted asynchronously, gating the
-       host valid and ready ports
+     - ``rst_n`` synchronizer output, asserted asynchronously, sampled by
+       the gate registers of the host valid and ready ports
    * - ``core_reset``
      - top, every unit
      - the ``u_core_reset_sync`` output registered once; each unit registers it
@@ -937,23 +949,23 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
        ``rx_received[WINDOW_BLOCKS-1:0]``
      - receive tracker, control builder (and checker, deliver unit)
      - receive state; ``rx_received`` is indexed by slot
-   * - ``rx_version[3:0]``
+   * - ``rx_gap``
      - receive tracker, control builder
-     - steps at every change of the receive state
+     - pulse: a new gap was found
    * - ``ctl_ready``, ``ctl_hold``, ``ctl_beat_sel[1:0]``,
-       ``ctl_beat_data[255:0]``, ``ctl_version[3:0]``
-     - control builder, slot arbiter and receive tracker
-     - a complete control block is held; ``ctl_hold`` freezes it while it is
-       sent; ``ctl_beat_sel`` selects a beat combinationally; ``ctl_version``
-       is the ``rx_version`` of its snapshot
+       ``ctl_beat_data[255:0]``, ``ctl_restart``
+     - control builder, slot arbiter
+     - a complete control block is held and not yet sent; ``ctl_hold``
+       freezes it from its commit until its last beat is read;
+       ``ctl_beat_sel`` selects a beat combinationally; ``ctl_restart`` is its
+       restart flag
+   * - ``ctl_nack``
+     - control builder, slot arbiter
+     - a NACK request is set and the held block's snapshot was taken after
+       every gap found so far
    * - ``ctl_sent``
-     - slot arbiter, receive tracker
-     - pulse when a control block is committed to the line; the tracker clears
-       ``nack_due`` and ``ctl_wanted`` if ``rx_version`` still equals
-       ``ctl_version``
-   * - ``nack_due``, ``ctl_wanted``
-     - receive tracker, slot arbiter
-     - a new gap was found; the state changed or a data block arrived
+     - slot arbiter, control builder
+     - pulse in the cycle after a control block is committed to the line
    * - ``pick_valid``, ``pick_reissue``, ``pick_slot``
      - window tracker, slot arbiter
      - the offer from the last scan stage, the oldest pending block
@@ -979,10 +991,6 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
      - checker, receive tracker
      - pulse in the cycle after beat 3, straight from the unregistered
        verdict: a good data block was accepted, set its received bit
-   * - ``rx_seen_data``
-     - checker, receive tracker
-     - pulse in the cycle after ``rx_block_good``: a good data block arrived,
-       accepted or not
    * - ``rx_free``
      - deliver unit, receive tracker
      - pulse: the slot at the delivery pointer is freed
