@@ -4,6 +4,7 @@
 // carries the zero tail of the block. Builds follow each other without a pause, and a finished block
 // replaces the held one unless the slot arbiter is sending it, so a committed block's snapshot is never
 // more than two builds old. A NACK request stays until a block snapshotted after its gap is sent.
+// A change of the restart fields starts a new build, so that no block mixes them with an old state.
 module arq_ctrl_builder #(
   parameter int WINDOW_BLOCKS = 512
 ) (
@@ -19,12 +20,13 @@ module arq_ctrl_builder #(
   input  logic                             rx_gap,
   input  logic [15:0]                      tx_base_seq,
   input  logic                             restart_pending,
+  input  logic                             restart_changed,
   input  logic [7:0]                       local_epoch,
   input  logic [7:0]                       far_epoch_echo,
 
   output logic                             ctl_ready,
   output logic                             ctl_nack,
-  output logic                             ctl_restart,
+  output logic                             ctl_current,
   input  logic                             ctl_hold,
   input  logic                             ctl_sent,
   input  logic [1:0]                       ctl_beat_sel,
@@ -101,23 +103,22 @@ module arq_ctrl_builder #(
   logic       crc_run;
   logic       work_shift;
 
-  // A build that finishes while the held block is being sent is dropped and a new one starts, and
-  // so does the build under way when the restart flag clears, so that the first block without the
-  // flag is one build away.
-  logic restart_q;
-  logic restart_cleared;
+  // A build that finishes while the held block is being sent is dropped and a new one starts.
+  // The build under way at a change of the restart fields starts again one cycle after the
+  // change, once the receive units have taken their resync, so that the block after the change
+  // is one build away and no block carries new restart fields with the old receive state.
+  logic refresh;
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      restart_q <= 1'b0;
+      refresh <= 1'b0;
     end else begin
-      restart_q <= restart_pending;
+      refresh <= restart_changed;
     end
   end
 
-  assign restart_cleared = restart_q & ~restart_pending;
   assign commit = (step == 4'(COMMIT_STEP)) & ~ctl_hold;
-  assign load = (step == 4'd0) | (step == 4'(COMMIT_STEP)) | restart_cleared;
+  assign load = (step == 4'd0) | (step == 4'(COMMIT_STEP)) | refresh;
   assign header_low = step == 4'd1;
   assign header_high = step == 4'd2;
   assign crc_first = step == 4'd3;
@@ -372,26 +373,36 @@ module arq_ctrl_builder #(
     end
   end
 
-  assign ctl_restart = held_restart;
+  assign ctl_current = (held_restart == restart_pending) & (held_echo == far_epoch_echo);
 
   // NACK request
   // A gap counts as covered only by a snapshot taken in a later cycle, since the published count
   // that reports it follows the bitmap by a cycle. gap_after_work and gap_after_held note a gap
-  // found after the snapshot of the block in build and of the held block. The held block cannot
-  // change in the cycle of ctl_sent, because the arbiter holds from the commit to the line on.
+  // found after the snapshot of the block in build and of the held block, and nack_in_work and
+  // nack_in_held a request already pending at that snapshot, which the block therefore reports.
+  // The held block cannot change in the cycle of ctl_sent, because the arbiter holds from the
+  // commit to the line on.
   logic gap_after_work;
   logic gap_after_held;
+  logic nack_in_work;
+  logic nack_in_held;
   logic nack_pending;
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       gap_after_work <= 1'b0;
       gap_after_held <= 1'b0;
+      nack_in_work <= 1'b0;
+      nack_in_held <= 1'b0;
       nack_pending <= 1'b0;
     end else begin
       gap_after_work <= rx_gap | (gap_after_work & ~load);
+      if (load) begin
+        nack_in_work <= nack_pending;
+      end
       if (commit) begin
         gap_after_held <= rx_gap | gap_after_work;
+        nack_in_held <= nack_in_work;
       end else begin
         gap_after_held <= rx_gap | gap_after_held;
       end
@@ -403,7 +414,7 @@ module arq_ctrl_builder #(
     end
   end
 
-  assign ctl_nack = nack_pending & ~gap_after_held;
+  assign ctl_nack = nack_pending & nack_in_held;
 
   // beat select
   logic [1023:0] held_block;

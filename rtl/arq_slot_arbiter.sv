@@ -25,6 +25,7 @@ module arq_slot_arbiter #(
 
   // window tracker
   input  logic              restart_pending,
+  input  logic              restart_heard,
   input  logic              pick_valid,
   input  logic              pick_reissue,
   input  logic [SLOT_W-1:0] pick_slot,
@@ -33,7 +34,7 @@ module arq_slot_arbiter #(
 
   // control builder
   input  logic              ctl_nack,
-  input  logic              ctl_restart,
+  input  logic              ctl_current,
   input  logic              ctl_ready,
   output logic              ctl_hold,
   output logic [1:0]        ctl_beat_sel,
@@ -105,13 +106,11 @@ module arq_slot_arbiter #(
   logic       control_done;
   logic       hold;
   logic       commit_data;
-  logic       restart_matches;
 
   assign room = (reserved - {3'b000, pop}) <= 4'(DEPTH - 4);
   assign decide = (~issue_active | (issue_beat == 2'd3)) & room & ~fade & ~fade_end;
   assign control_claim = control_due & ctl_ready & ~control_busy & ~fade;
   assign control_go = decide & control_claim;
-  assign restart_matches = ctl_restart == restart_pending;
   assign pick_take = decide & ~control_go & ~fade_control;
   assign commit_data = pick_take & pick_valid;
   assign ctl_hold = hold;
@@ -133,18 +132,19 @@ module arq_slot_arbiter #(
       // A control block goes every acknowledge interval whatever the receive
       // state, which makes good a control block lost on the line.
       interval_due <= slots_since_control >= cfg_ack_interval;
-      control_due <= (first_control & restart_matches) | fade_control | ctl_nack | interval_due;
+      control_due <= (first_control & ctl_current) | fade_control | ctl_nack | interval_due;
       if (control_go) begin
         slots_since_control <= '0;
       end else if ((slot_phase == 2'd3) && !interval_due) begin
         slots_since_control <= slots_since_control + 16'd1;
       end
       // The far end holds no acknowledge or credit from us until the restart
-      // flag clears, so the first block built after the clear goes at once.
+      // flag clears, and a far end in restart waits for our echo, so after
+      // either a block with the current restart fields goes at once.
       restart_seen <= restart_pending;
-      if (restart_seen & ~restart_pending) begin
+      if ((restart_seen & ~restart_pending) | restart_heard) begin
         first_control <= 1'b1;
-      end else if (ctl_sent & restart_matches) begin
+      end else if (ctl_sent & ctl_current) begin
         first_control <= 1'b0;
       end
       if (fade_end) begin

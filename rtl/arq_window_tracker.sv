@@ -59,6 +59,8 @@ module arq_window_tracker #(
   output logic [7:0]        far_epoch_echo,
   output logic              rx_resync_armed,
   output logic [15:0]       rx_resync_seq,
+  output logic              restart_changed,
+  output logic              restart_heard,
 
   // events
   output logic              ev_timer_expiry,
@@ -528,6 +530,19 @@ module arq_window_tracker #(
       rx_resync_armed <= 1'b0;
     end else begin
       rx_resync_armed <= beat_3 & (pre_restart_clear | (pre_far_restart & ~restart_pending));
+    end
+  end
+
+  // restart_changed marks a change of the restart fields together with the
+  // resync of the receive units, restart_heard any good restart block, which
+  // the far end repeats until it hears our echo.
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      restart_changed <= 1'b0;
+      restart_heard <= 1'b0;
+    end else begin
+      restart_changed <= control_good & (pre_restart_clear | pre_far_restart);
+      restart_heard <= control_good & field_restart;
     end
   end
 

@@ -173,7 +173,9 @@ module walpole_arq #(
   logic [255:0]       ctl_beat_data;
   logic               ctl_sent;
   logic               ctl_nack;
-  logic               ctl_restart;
+  logic               ctl_current;
+  logic               restart_changed;
+  logic               restart_heard;
   logic               rx_gap;
 
   // receive stream towards the window tracker
@@ -316,6 +318,8 @@ module walpole_arq #(
     .far_epoch_echo(far_epoch_echo),
     .rx_resync_armed(rx_resync_armed),
     .rx_resync_seq(rx_resync_seq),
+    .restart_changed(restart_changed),
+    .restart_heard(restart_heard),
     .ev_timer_expiry(events[5]),
     .ev_far_restart(events[12])
   );
@@ -331,13 +335,14 @@ module walpole_arq #(
     .fade(fade),
     .fade_end(fade_end),
     .restart_pending(restart_pending),
+    .restart_heard(restart_heard),
     .pick_valid(pick_valid),
     .pick_reissue(pick_reissue),
     .pick_slot(pick_slot),
     .pick_take(pick_take),
     .tx_time(tx_time),
     .ctl_nack(ctl_nack),
-    .ctl_restart(ctl_restart),
+    .ctl_current(ctl_current),
     .ctl_ready(ctl_ready),
     .ctl_hold(ctl_hold),
     .ctl_beat_sel(ctl_beat_sel),
@@ -372,11 +377,12 @@ module walpole_arq #(
     .rx_gap(rx_gap),
     .tx_base_seq(tx_base_seq),
     .restart_pending(restart_pending),
+    .restart_changed(restart_changed),
     .local_epoch(local_epoch),
     .far_epoch_echo(far_epoch_echo),
     .ctl_ready(ctl_ready),
     .ctl_nack(ctl_nack),
-    .ctl_restart(ctl_restart),
+    .ctl_current(ctl_current),
     .ctl_hold(ctl_hold),
     .ctl_sent(ctl_sent),
     .ctl_beat_sel(ctl_beat_sel),
