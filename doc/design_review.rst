@@ -242,6 +242,87 @@ Found by the models and the bench
        the reset cut one. After power-up the first frame end is still awaited.
      - ``reset_core``
 
+Control-block rules
+-------------------
+
+Bench runs of the first layout's RTL showed the first five rows. The rules
+that fixed them were then reviewed in the same way as the plan, by working
+loss, reset and load cases through them, which gave the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R22
+     - serious
+     - A 4-bit receive version cleared the NACK and acknowledge requests when
+       a committed control block's snapshot was 16 changes old. Under load the
+       held block was 30 to 40 cycles old, so gap reports, credit updates and
+       the echo of a far-end restart were dropped, and a far end in restart
+       never left it.
+     - A NACK request stays until a block snapshotted after the gap is
+       committed. Builds run back to back and a build that finishes while the
+       held block is sent is dropped, so a committed block is N + 5 to
+       2(N + 5) cycles old.
+     - TESTS_R22
+   * - R23
+     - serious
+     - After the restart flag cleared, the held block built before the clear
+       went out with the flag, and the first block without it waited an
+       acknowledge interval, so the far end held no credit for that long.
+     - The clear restarts the build, and the first block after it is one
+       whose restart fields are current.
+     - TESTS_R23
+   * - R24
+     - serious
+     - When the one block that echoed a far end's new epoch was lost, the far
+       end repeated its restart block but nothing made a control block due,
+       so it never left restart.
+     - A good restart block from the far end makes a block with the current
+       restart fields due at once.
+     - TESTS_R24
+   * - R25
+     - serious
+     - A credit update lost on the line was never sent again once the receive
+       state stopped changing, and a far end with no credit and nothing
+       unacknowledged waited for good.
+     - A control block is due every acknowledge interval whatever the
+       receive state, so an idle link carries one per interval each way.
+     - TESTS_R25
+   * - R26
+     - moderate
+     - The stream handshakes were gated straight by the asynchronously
+       asserted reset, so a core reset close to a clk edge could reach the
+       host's capture flop and the segmenter on different sides of the edge.
+       The far end then received a frame without its first beat, or the host's
+       next frame was dropped.
+     - Each handshake is gated by a register, so it changes only at a clk
+       edge, and the segmenter's frame record takes the same handshake.
+     - ``make handshake-check``
+   * - R27
+     - serious
+     - The build that the clear of the restart flag started sampled the
+       receive state in the resync cycle, before the published ack took the
+       far end's ``tx_base``. With the far end's window across the sequence
+       wrap, the first block without the flag acknowledged blocks that were
+       never delivered.
+     - The build restarts one cycle after a change of the restart fields,
+       once the receive units hold their resync.
+     - TESTS_R27
+   * - R28
+     - moderate
+     - With a new gap in every build (one block in three lost), no held block
+       was ever snapshotted after every gap, so NACKs waited for the
+       acknowledge interval.
+     - A NACK goes with any held block that was snapshotted while a request
+       was pending.
+     - TESTS_R28
+
 Open weakness
 -------------
 
@@ -264,4 +345,30 @@ Open weakness
        cannot differ from every earlier one without an outside source. A full
        reset of one end while the other runs should be followed by a core
        reset of the other end, which the integration notes ask for.
+     - not covered by a test
+   * - R29
+     - moderate
+     - Acknowledges travel only at the acknowledge interval. After a single
+       loss at the default interval, the acknowledge that passes the reissued
+       block reaches the sender about 600 slots after the loss, beyond the
+       512-block window, so new data stops for about 100 slots. At large
+       intervals the window limits throughput even without loss.
+     - A control block when the ack passes a reported gap, and a bound on
+       ACK_INTERVAL, are protocol changes beyond the fixes above.
+     - not covered by a test
+   * - R30
+     - moderate
+     - Blocks lost at the end of a burst with nothing sent after them are not
+       NACKed, and the timer reissues them one per timeout. After a far-end
+       restart the reissues can reach the far end before our echo, while its
+       flag is still set, and are dropped there with their hold-off armed.
+     - Needs a change of the timer or of the restart marking, beyond the
+       fixes above.
+     - not covered by a test
+   * - R31
+     - minor
+     - A core reset in mid-block cuts the block on ``line_tx``, and the far
+       end drops the block after it too, which is our first restart block, so
+       the restart waits one acknowledge interval.
+     - The periodic control block recovers it.
      - not covered by a test

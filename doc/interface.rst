@@ -262,7 +262,8 @@ core.
      - RW
      - 64
      - [15:0] acknowledge interval: a control block is due this many slots
-       after the last one, 1 or more
+       after the last one, 1 or more (at most one goes per build of N + 5
+       cycles, N being ``WINDOW_BLOCKS/64``)
    * - 0x020
      - STATUS
      - RO

@@ -41,16 +41,21 @@ One block slot of four cycles carries 128 bytes, so the line rate is
 payload. The design is drawn for a link round trip of about 265 slots, which is
 265 * 4 = 1060 cycles. A lost block is reported about one round trip after it
 was sent, and its reissue is acknowledged about one round trip later. The
-window of 512 blocks covers a round trip of new data and a round trip of
-reissues behind it, so the sender keeps sending new data while it recovers a
-loss.
+window of 512 blocks is drawn to cover a round trip of new data and a round
+trip of reissues behind it, so that the sender keeps sending new data while it
+recovers a loss. The acknowledge that passes a reissued block travels only at
+the next acknowledge interval, though, so at the default interval a single
+loss stops new data for about 100 slots (design review, R29).
 
 The settings in 16-cycle units are sized against that round trip. Two
 hold-off maps alternate, so a block's hold-off lasts from half the setting to
 the whole of it. The default of 144 units (2304 cycles) therefore holds a
-reissued block off for at least 1152 cycles, one round trip with 9% of margin,
-so that no control block that left the far end before the reissue arrived can
-cause a second reissue. The default timeout of 256
+reissued block off for at least 1152 cycles, one round trip with 9% of margin.
+A control block committed at the far end up to 2(N + 5) + 4 cycles after the
+reissue arrived can still report it missing, because its snapshot is that old,
+so 1060 + 30 cycles must pass before such a report can no longer arrive, and
+the margin left is about 60 cycles. No stale report then causes a second
+reissue. The default timeout of 256
 units is 4096 cycles, nearly four round trips, which keeps the timer clear of
 every block whose NACK and reissue are still on their way.
 
@@ -410,16 +415,22 @@ state.
 
 A NACK request stays set until a control block whose snapshot was taken after
 the gap was found has been committed to the line, whatever has changed since
-that snapshot. The first block without the restart flag is likewise one whose
-snapshot was taken after the flag cleared.
+that snapshot. Any held block snapshotted while the request was set reports a
+gap and goes at once. The first block without the restart flag is likewise
+one whose snapshot was taken after the flag cleared and after the receive
+units took their resync. A good control block with the restart flag from the
+far end makes a control block due at once too, with our echo of its epoch, so
+that a far end in restart hears us again after a lost echo.
 
 The control builder runs its builds back to back and keeps the last finished
 block as the held block. A held block is offered to the arbiter once, and a
 sent block is not offered again. While the held block is being sent
-(``ctl_hold``, from its commit to the read of its last beat), a build that
-finishes is dropped and a new one starts. A committed control block therefore
-carries a snapshot taken N + 5 to 2(N + 5) cycles before its commit (13 to 26
-at 512 blocks, N being ``WINDOW_BLOCKS/64``). A control block that is due goes
+(``ctl_hold``, from the cycle after its commit to the line until its last beat
+is read), a build that finishes is dropped and a new one starts. A committed
+control block therefore carries a snapshot taken N + 5 to 2(N + 5) cycles
+before its commit (13 to 26 at 512 blocks, N being ``WINDOW_BLOCKS/64``),
+except that a change of the restart fields restarts the build under way,
+which can leave the held block up to one build older. A control block that is due goes
 first at the next decision. When control becomes due in the decision cycle
 itself, the data block already chosen takes that slot and the control block
 takes the next one. This keeps the line at one block every 4.0 cycles under
@@ -507,8 +518,9 @@ asserted together. After a core reset:
   end can carry a ``tx_base`` for blocks that the acknowledges we sent before
   our reset have freed since, and taking it would deliver a frame twice. Only
   the block that echoes the new epoch is trusted for this reason.
-* When the flag clears, the control builder starts a new build at once, and
-  that block, the first without the flag, is due as soon as it is finished.
+* When the flag clears, the control builder starts a new build once the
+  receive units hold their resync, and that block, the first without the
+  flag, is due as soon as it is finished.
   The blocks that clear the restart flags of the two ends carry the flag
   themselves, so neither end applies their acknowledge fields or credit limit.
   The first control block without the flag gives the far end our acknowledge
@@ -751,7 +763,9 @@ the bitmap chunks. Each chunk passes one CRC-32 step whose constants already
 include the zero tail of the block. A build takes N + 5 cycles and the next one
 starts at once. A finished block is copied into the held register in a cycle
 when ``ctl_hold`` is low and is dropped otherwise. A build also starts afresh
-in the cycle in which the local restart flag clears.
+two cycles after the verdict of a control block that clears the local restart
+flag or is a new far-end restart, which is the cycle after the receive units'
+resync pulse.
 
 Receive write path
 ~~~~~~~~~~~~~~~~~~
@@ -953,16 +967,21 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
      - receive tracker, control builder
      - pulse: a new gap was found
    * - ``ctl_ready``, ``ctl_hold``, ``ctl_beat_sel[1:0]``,
-       ``ctl_beat_data[255:0]``, ``ctl_restart``
+       ``ctl_beat_data[255:0]``, ``ctl_current``
      - control builder, slot arbiter
      - a complete control block is held and not yet sent; ``ctl_hold``
-       freezes it from its commit until its last beat is read;
-       ``ctl_beat_sel`` selects a beat combinationally; ``ctl_restart`` is its
-       restart flag
+       freezes it from the cycle after its commit until its last beat is
+       read; ``ctl_beat_sel`` selects a beat combinationally; ``ctl_current``
+       is high while its restart flag and echo equal the current ones
    * - ``ctl_nack``
      - control builder, slot arbiter
-     - a NACK request is set and the held block's snapshot was taken after
-       every gap found so far
+     - a NACK request is set and the held block's snapshot was taken while a
+       request was pending, so the block reports a gap
+   * - ``restart_changed``, ``restart_heard``
+     - window tracker, control builder and slot arbiter
+     - pulses in the cycle after a good control block: the restart flag
+       cleared or a new far-end restart was taken (together with the receive
+       resync), and the block carried the restart flag
    * - ``ctl_sent``
      - slot arbiter, control builder
      - pulse in the cycle after a control block is committed to the line
