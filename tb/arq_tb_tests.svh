@@ -232,12 +232,14 @@
     logic [15:0] first;
     block_t nack;
     int worst;
+    int behind;
     apb_write(REG_TIMEOUT, 32'hFFFF);
     send_a(300);
     drain(20000, "latency: warm-up");
     settle(500, 20000);
     u_far.quiet = 1;
     worst = 0;
+    behind = 0;
     for (int trial = 0; trial < 8; trial++) begin
       first = next_new_seq;
       send_a(200);
@@ -257,11 +259,14 @@
       for (int i = 0; i < 300 && latency_result < 0; i++) begin
         wait_cycles(1);
       end
-      assert (latency_result >= 0 && latency_result <= 14)
-        else $error("NACK to reissue latency %0d cycles in trial %0d", latency_result, trial);
-      note($sformatf("latency: trial %0d, NACK landed %0d cycles after the last send, reissue after %0d cycles",
-                     trial, 60 + trial, latency_result));
-      if (latency_result > worst) begin
+      // a control block due every acknowledge interval can take the slot ahead of the reissue
+      assert (latency_result >= 0 && latency_result <= 14 + 4 * latency_ahead)
+        else $error("NACK to reissue latency %0d cycles with %0d blocks ahead in trial %0d", latency_result, latency_ahead, trial);
+      note($sformatf("latency: trial %0d, NACK landed %0d cycles after the last send, reissue after %0d cycles, %0d blocks ahead",
+                     trial, 60 + trial, latency_result, latency_ahead));
+      if (latency_ahead > 0) begin
+        behind++;
+      end else if (latency_result > worst) begin
         worst = latency_result;
       end
       latency_armed = 0;
@@ -269,7 +274,7 @@
       u_line_in.inject(nack);
       wait_cycles(50 + 3 * trial);
     end
-    note($sformatf("latency: worst %0d cycles", worst));
+    note($sformatf("latency: worst %0d cycles with nothing ahead, %0d of 8 trials behind another block", worst, behind));
     u_far.quiet = 0;
     drain(20000, "latency");
     test_nack_order();
@@ -703,8 +708,11 @@
   endtask
 
   // core reset right after a given number of beats of a frame or block have moved on one stream
+  // The reset takes effect at the first edge after rst_n falls, and a beat that moves at that
+  // edge still counts. rst_n therefore falls in the cycle of the beat that makes the number up.
   task automatic reset_at_beat(int stream, int position);
     int beat;
+    int next;
     bit done;
     bit aligned;
     bit moving;
@@ -737,10 +745,13 @@
         end
       endcase
       if (moving) begin
-        @(posedge clk);
-        beat = last ? 0 : beat + 1;
-        done = aligned && beat == position && (position > 0 || last);
-        aligned = aligned || last;
+        next = last ? 0 : beat + 1;
+        done = aligned && next == position && (position > 0 || last);
+        if (!done) begin
+          @(posedge clk);
+          beat = next;
+          aligned = aligned || last;
+        end
       end
     end
     if (!done) begin
@@ -749,7 +760,6 @@
     end
     #(0.25);
     rst_n = 1'b0;
-    core_reset_begin();
     #(40.0 + 5.0 * real'(position));
     rst_n = 1'b1;
   endtask
@@ -780,7 +790,7 @@
     while (u_src_a.pending() != 0 || u_src_b.pending() != 0) begin
       wait_cycles(1);
     end
-    settle(40, 4000);
+    settle(40, 4000, 1);
     core_reset(40.0);
     wait_restart(4000, "reset_core: idle enables");
     send_a(600);
@@ -1026,6 +1036,11 @@
     int delivered;
     int dropped_host;
     int frames_in;
+    int waited;
+    int tx_controls_before;
+    int tx_controls_after;
+    int rx_controls_before;
+    int rx_controls_after;
 
     settings_check(window_blocks, 256, 144, 64, "apb: defaults");
     apb_check(REG_STATUS, 0, "apb: STATUS");
@@ -1079,12 +1094,32 @@
     u_line_in.inject(blk);
     u_line_in.inject(blk, 3);
     settle(500, 20000);
+
+    // snapshot right after a control block on line_tx
+    // A control block goes every acknowledge interval, and the design counts it a few cycles
+    // away from the monitors. Right after one has left, none is due for the length of the
+    // write. Counters 4 and 9 must lie between the monitors' counts before and after it.
+    tx_controls_before = tx_controls;
+    waited = 0;
+    while (tx_controls == tx_controls_before && waited < 8 * 64) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (tx_controls == tx_controls_before) begin
+      fail("apb: no control block on line_tx for two acknowledge intervals");
+    end
+    tx_controls_before = tx_controls;
+    rx_controls_before = rx_good_controls;
     apb_write(REG_SNAPSHOT, 1);
+    tx_controls_after = tx_controls;
+    rx_controls_after = rx_good_controls;
     for (int n = 0; n < 13; n++) begin
       apb_read(REG_COUNTER + 12'(4 * n), data);
       counter_value[n] = int'(data);
     end
     note($sformatf("apb: counters %p", counter_value));
+    note($sformatf("apb: control blocks around the snapshot: %0d to %0d on line_tx, %0d to %0d on line_rx",
+                   tx_controls_before, tx_controls_after, rx_controls_before, rx_controls_after));
     if (counter_value[0] + counter_value[1] != u_src_a.frames_sent) begin
       fail($sformatf("apb: counters 0 and 1 sum to %0d, host_tx took %0d frames", counter_value[0] + counter_value[1], u_src_a.frames_sent));
     end
@@ -1094,8 +1129,9 @@
     if (counter_value[3] != tx_reissues) begin
       fail($sformatf("apb: counter 3 is %0d, %0d reissues", counter_value[3], tx_reissues));
     end
-    if (counter_value[4] != tx_controls) begin
-      fail($sformatf("apb: counter 4 is %0d, %0d control blocks", counter_value[4], tx_controls));
+    if (counter_value[4] < tx_controls_before || counter_value[4] > tx_controls_after) begin
+      fail($sformatf("apb: counter 4 is %0d, %0d control blocks before the snapshot and %0d after",
+                     counter_value[4], tx_controls_before, tx_controls_after));
     end
     if (counter_value[5] != 0) begin
       fail($sformatf("apb: counter 5 is %0d timer expiries without loss", counter_value[5]));
@@ -1109,8 +1145,9 @@
     if (counter_value[8] != 1) begin
       fail($sformatf("apb: counter 8 is %0d, expected 1 duplicate", counter_value[8]));
     end
-    if (counter_value[9] != rx_good_controls) begin
-      fail($sformatf("apb: counter 9 is %0d, %0d good control blocks", counter_value[9], rx_good_controls));
+    if (counter_value[9] < rx_controls_before || counter_value[9] > rx_controls_after) begin
+      fail($sformatf("apb: counter 9 is %0d, %0d good control blocks before the snapshot and %0d after",
+                     counter_value[9], rx_controls_before, rx_controls_after));
     end
     if (counter_value[10] != u_chk_b.frames_good) begin
       fail($sformatf("apb: counter 10 is %0d, %0d frames delivered", counter_value[10], u_chk_b.frames_good));

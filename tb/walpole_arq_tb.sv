@@ -285,13 +285,29 @@ module walpole_arq_tb;
     end
   end
 
-  // no transfer from the first edge of a reset
+  // no transfer from the second edge of a core reset
+  // The stream handshakes are registered, so a transfer can still complete at the first edge after
+  // rst_n falls.
+  int core_reset_edges = 0;
+  int core_resets = 0;
+  int first_edge_transfers = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (host_tx_tready || host_rx_tvalid || line_tx_valid || line_rx_ready) begin
-        fail($sformatf("handshake signal high in core reset: host_tx_tready %0b host_rx_tvalid %0b line_tx_valid %0b line_rx_ready %0b",
-                       host_tx_tready, host_rx_tvalid, line_tx_valid, line_rx_ready));
+      core_reset_edges++;
+      if (core_reset_edges == 1) begin
+        core_resets++;
+        if ((host_tx_tvalid && host_tx_tready) || (host_rx_tvalid && host_rx_tready) ||
+            (line_tx_valid && line_tx_ready) || (line_rx_valid && line_rx_ready)) begin
+          first_edge_transfers++;
+        end
       end
+      if (core_reset_edges > 1 && (host_tx_tready || host_rx_tvalid || line_tx_valid || line_rx_ready)) begin
+        fail($sformatf("handshake signal high at edge %0d of a core reset: host_tx_tready %0b host_rx_tvalid %0b line_tx_valid %0b line_rx_ready %0b",
+                       core_reset_edges, host_tx_tready, host_rx_tvalid, line_tx_valid, line_rx_ready));
+      end
+    end else begin
+      core_reset_edges = 0;
     end
   end
 
@@ -330,28 +346,26 @@ module walpole_arq_tb;
   end
 
   // valid held until the transfer
+  // The first edge after rst_n falls still transfers, so a waiting beat must be held up to it. Only
+  // from the second edge on may the reset withdraw it.
   logic         line_tx_stalled = 0;
   logic [256:0] line_tx_stalled_beat;
   logic         host_rx_stalled = 0;
   logic [289:0] host_rx_stalled_beat;
-  bit           core_reset_since = 0;
-
-  always @(negedge rst_n) begin
-    core_reset_since = 1;
-  end
+  bit           core_reset_before = 0;
 
   always @(posedge clk) begin
-    if (line_tx_stalled && !core_reset_since && (!line_tx_valid || {line_tx_last, line_tx_data} != line_tx_stalled_beat)) begin
+    if (line_tx_stalled && !core_reset_before && (!line_tx_valid || {line_tx_last, line_tx_data} != line_tx_stalled_beat)) begin
       fail("line_tx beat changed or withdrawn before line_tx_ready");
     end
-    if (host_rx_stalled && !core_reset_since && (!host_rx_tvalid || {host_rx_tlast, host_rx_tuser, host_rx_tkeep, host_rx_tdata} != host_rx_stalled_beat)) begin
+    if (host_rx_stalled && !core_reset_before && (!host_rx_tvalid || {host_rx_tlast, host_rx_tuser, host_rx_tkeep, host_rx_tdata} != host_rx_stalled_beat)) begin
       fail("host_rx beat changed or withdrawn before host_rx_tready");
     end
     line_tx_stalled <= line_tx_valid && !line_tx_ready;
     line_tx_stalled_beat <= {line_tx_last, line_tx_data};
     host_rx_stalled <= host_rx_tvalid && !host_rx_tready;
     host_rx_stalled_beat <= {host_rx_tlast, host_rx_tuser, host_rx_tkeep, host_rx_tdata};
-    core_reset_since = !rst_n;
+    core_reset_before = !rst_n;
   end
 
   // line transmit monitor
@@ -384,6 +398,7 @@ module walpole_arq_tb;
   int          fade_start_limit = 8;
   bit          fade_end_check = 0;
   longint      last_line_tx_time = 0;
+  longint      last_line_tx_data_time = 0;
 
   // measurement window for the throughput figures
   longint      measure_from = -1;
@@ -398,6 +413,7 @@ module walpole_arq_tb;
   logic [15:0] latency_seq;
   longint      latency_nack_time = -1;
   int          latency_result = -1;
+  int          latency_ahead = 0;
 
   // timer probe: cycles from the last send of one block to its reissue
   bit          timer_armed = 0;
@@ -446,6 +462,9 @@ module walpole_arq_tb;
     bit first;
     tx_blocks++;
     last_line_tx_time = cycle;
+    if (!hdr_control(blk) || !block_crc_good(blk)) begin
+      last_line_tx_data_time = cycle;
+    end
     if (measure_from >= 0 && start >= measure_from && start < measure_to) begin
       measure_tx_blocks++;
     end
@@ -569,6 +588,7 @@ module walpole_arq_tb;
       if (latency_armed && seq == latency_seq) begin
         latency_armed = 0;
         latency_result = int'(start - latency_nack_time);
+        latency_ahead = int'(tx_blocks - 1 - nack_tx_blocks);
       end
     end
   endtask
@@ -607,6 +627,7 @@ module walpole_arq_tb;
   int     rx_good_data = 0;
   int     rx_bad_blocks = 0;
   longint rx_last_time = 0;
+  longint rx_last_data_time = 0;
   block_t probe_block;
   bit     probe_armed = 0;
 
@@ -627,6 +648,9 @@ module walpole_arq_tb;
           if (!hdr_control(rx_block)) begin
             measure_rx_data++;
           end
+        end
+        if (rx_beats != 4 || !block_crc_good(rx_block) || !hdr_control(rx_block)) begin
+          rx_last_data_time = cycle;
         end
         if (rx_beats != 4 || !block_crc_good(rx_block)) begin
           rx_bad_blocks++;
@@ -756,10 +780,21 @@ module walpole_arq_tb;
   endtask
 
   // both lines quiet for a while
-  task automatic settle(int quiet_cycles, int limit);
+  // An idle link still carries a control block every acknowledge interval, so by default only data
+  // blocks and bad blocks count. With any_block every block counts, which suits only quiet times
+  // well below 4 * ACK_INTERVAL cycles.
+  function automatic bit lines_quiet(int quiet_cycles, bit any_block);
+    longint tx_time;
+    longint rx_time;
+    tx_time = any_block ? last_line_tx_time : last_line_tx_data_time;
+    rx_time = any_block ? rx_last_time : rx_last_data_time;
+    return cycle - tx_time >= quiet_cycles && cycle - rx_time >= quiet_cycles;
+  endfunction
+
+  task automatic settle(int quiet_cycles, int limit, bit any_block = 0);
     int waited;
     waited = 0;
-    while ((cycle - last_line_tx_time < quiet_cycles || cycle - rx_last_time < quiet_cycles) && waited < limit) begin
+    while (!lines_quiet(quiet_cycles, any_block) && waited < limit) begin
       wait_cycles(8);
       waited += 8;
     end
@@ -770,7 +805,7 @@ module walpole_arq_tb;
   // reset alone drops only the rest of a frame that it cuts, so the next frame must arrive. With
   // both resets the segmenter drops up to the first end of frame, which is the next frame when
   // the reset fell between frames.
-  task automatic core_reset_begin(bit with_apb = 0);
+  task automatic core_reset_begin(bit with_apb);
     int next;
     u_chk_a.allow_loss_upto(u_src_a.begun_id);
     if (with_apb && !u_src_a.in_frame) begin
@@ -781,7 +816,7 @@ module walpole_arq_tb;
     dut_restarting = 1;
     dut_epoch_before = dut_epoch;
     dut_epoch_known = 0;
-    epoch_may_repeat = 0;
+    epoch_may_repeat = with_apb;
     next_new_seq = '0;
     for (int i = 0; i < 65536; i++) begin
       seq_known[i] = 0;
@@ -789,11 +824,19 @@ module walpole_arq_tb;
     tx_beats = 0;
   endtask
 
+  // A core reset takes effect at the first edge after rst_n falls. Beats that move at that edge
+  // still belong to the time before it, so we book the reset at the falling edge after it, once
+  // every monitor has seen them. Both resets are asserted together when presetn is low by then.
+  always @(negedge rst_n) begin
+    @(posedge clk);
+    @(negedge clk);
+    core_reset_begin(!presetn);
+  end
+
   task automatic core_reset(real length_ns, real phase_ns = 0.2);
     @(posedge clk);
     #(phase_ns);
     rst_n = 1'b0;
-    core_reset_begin();
     #(length_ns);
     rst_n = 1'b1;
   endtask
@@ -811,8 +854,6 @@ module walpole_arq_tb;
     #(0.3);
     rst_n = 1'b0;
     presetn = 1'b0;
-    core_reset_begin(1);
-    epoch_may_repeat = 1;
     #(length_ns);
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -990,6 +1031,7 @@ module walpole_arq_tb;
                    u_line_in.blocks_injected));
     note($sformatf("payload bytes checked: %0d on the far host, %0d on host_rx; partial frames dropped after resets: %0d and %0d",
                    u_chk_a.bytes_good, u_chk_b.bytes_good, u_chk_a.partial_dropped, u_chk_b.partial_dropped));
+    note($sformatf("core resets %0d, of which %0d with a transfer at the first edge", core_resets, first_edge_transfers));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
