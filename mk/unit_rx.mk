@@ -40,6 +40,7 @@ unit-rx-timing: unit-rx-synth
 	done
 
 unit-rx-sim:
+	mkdir -p $(UNIT_RX_DIR)
 	for depth in $(UNIT_RX_DEPTHS); do \
 	  verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
 	    -GWINDOW_BLOCKS=$$depth --top-module rx_path_tb -Mdir $(UNIT_RX_DIR)/obj_$$depth \

@@ -15,7 +15,7 @@ unit-txc-lint:
 	for depth in $(UNIT_TXC_DEPTHS); do \
 	  for top in $(UNIT_TXC_TOPS); do \
 	    verilator --lint-only -Wall -Wno-UNUSEDPARAM -GWINDOW_BLOCKS=$$depth --top-module $$top \
-	      rtl/arq_pkg.sv rtl/arq_clock_gate.sv tests/unit/txc/icg_model.sv rtl/$$top.sv || exit 1; \
+	      rtl/arq_pkg.sv rtl/arq_clock_gate.sv rtl/arq_reset_sync.sv tests/unit/txc/icg_model.sv rtl/$$top.sv || exit 1; \
 	  done; \
 	done
 

@@ -35,11 +35,7 @@ module rx_path_tb #(
   logic [15:0]              rx_deliver_seq;
   logic [SLOT_W:0]          rx_slot_base;
   logic [WINDOW_BLOCKS-1:0] rx_received;
-  logic [3:0]               rx_version;
-  logic                     nack_due;
-  logic                     ctl_wanted;
-  logic                     ctl_sent = 1'b0;
-  logic [3:0]               ctl_version = '0;
+  logic                     rx_gap;
   logic                     rxw_open;
   logic [SLOT_W:0]          rxw_slot;
   logic                     rxw_valid;
@@ -51,7 +47,6 @@ module rx_path_tb #(
   logic                     rx_done_valid;
   logic [15:0]              rx_done_seq;
   logic [SLOT_W-1:0]        rx_done_slot;
-  logic                     rx_seen_data;
   logic                     rx_free;
   logic                     rxr_valid;
   logic [BANK_W-1:0]        rxr_bank;
@@ -83,7 +78,6 @@ module rx_path_tb #(
     .rxw_open(rxw_open), .rxw_slot(rxw_slot), .rxw_valid(rxw_valid), .rxw_beat(rxw_beat),
     .rxw_data(rxw_data), .rxdw_valid(rxdw_valid), .rxdw_slot(rxdw_slot), .rxdw_data(rxdw_data),
     .rx_done_valid(rx_done_valid), .rx_done_seq(rx_done_seq), .rx_done_slot(rx_done_slot),
-    .rx_seen_data(rx_seen_data),
     .ev_block_accepted(events[0]), .ev_crc_error(events[1]), .ev_block_rejected(events[2]),
     .ev_control_accepted(events[3])
   );
@@ -102,10 +96,10 @@ module rx_path_tb #(
     .clk(clk), .core_reset(core_reset),
     .rx_resync_armed(rx_resync), .rx_resync_good(rx_resync), .rx_resync_base(rx_resync_seq),
     .rx_done_valid(rx_done_valid), .rx_done_seq(rx_done_seq), .rx_done_slot(rx_done_slot),
-    .rx_seen_data(rx_seen_data), .rx_free(rx_free), .ctl_sent(ctl_sent), .ctl_version(ctl_version),
+    .rx_free(rx_free),
     .rx_synced(rx_synced), .rx_ack_seq(rx_ack_seq), .rx_ack_slot(rx_ack_slot), .rx_count(rx_count),
     .rx_deliver_seq(rx_deliver_seq), .rx_slot_base(rx_slot_base), .rx_received(rx_received),
-    .rx_version(rx_version), .nack_due(nack_due), .ctl_wanted(ctl_wanted)
+    .rx_gap(rx_gap)
   );
 
   arq_rx_deliver #(.WINDOW_BLOCKS(WINDOW_BLOCKS)) u_deliver (
@@ -216,13 +210,16 @@ module rx_path_tb #(
   int     tready_percent = 100;
   longint last_beat_cycle = 0;
   longint cycle = 0;
+  int     reset_edges = 0;
 
+  // The valid gate is a register, so a transfer at the first edge of a reset still completes.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_edges = core_reset ? reset_edges + 1 : 0;
     if (core_reset) begin
       collected.delete();
       frame_begun = 1'b0;
-      if (host_rx_tvalid) begin
+      if (host_rx_tvalid && reset_edges > 1) begin
         $display("ERROR: host_rx_tvalid high in reset");
         errors++;
       end
@@ -271,16 +268,12 @@ module rx_path_tb #(
     host_rx_tready <= ($urandom % 100) < tready_percent;
   end
 
-  // control block acknowledgements and checks on the receive state
+  // checks on the receive state
   int  event_count [6];
   bit  sender_done;
-  bit  nack_seen = 1'b0;
 
   always @(posedge clk) begin
     for (int e = 0; e < 6; e++) event_count[e] += int'(events[e]);
-    if (nack_due) nack_seen = 1'b1;
-    ctl_sent <= (cycle % 37) == 0;
-    ctl_version <= rx_version;
     if (!core_reset && rx_synced) begin
       if (16'(rx_ack_seq - rx_deliver_seq) > 16'(WINDOW_BLOCKS)) begin
         $display("ERROR: ack %0d beyond the window from %0d", rx_ack_seq, rx_deliver_seq);
@@ -296,6 +289,53 @@ module rx_path_tb #(
         end
       end
     end
+  end
+
+  // New gaps: rx_gap follows a good data block accepted beyond the highest one received, and in
+  // the cycle after it the published ack and count reach that block.
+  logic [15:0] gap_top = '0;
+  logic [15:0] gap_block = '0;
+  logic [15:0] gap_reported = '0;
+  bit          gap_expected = 1'b0;
+  bit          gap_cover_check = 1'b0;
+  bit          gap_unit_reset = 1'b0;
+  bit          gap_resync = 1'b0;
+  logic [15:0] gap_resync_seq = '0;
+  int          gap_count = 0;
+
+  always @(posedge clk) begin
+    logic [15:0] ahead;
+    if (!gap_unit_reset) begin
+      if (rx_gap !== gap_expected) begin
+        $display("ERROR: rx_gap %b, expected %b", rx_gap, gap_expected);
+        errors++;
+      end
+      if (gap_cover_check && !gap_resync && 16'(gap_reported - rx_ack_seq) >= rx_count) begin
+        $display("ERROR: ack %0d and count %0d in the cycle after rx_gap do not reach block %0d",
+                 rx_ack_seq, rx_count, gap_reported);
+        errors++;
+      end
+    end
+    gap_cover_check = rx_gap && !gap_resync;
+    gap_reported = gap_block;
+    if (rx_gap) gap_count++;
+
+    gap_expected = 1'b0;
+    if (gap_unit_reset) begin
+      gap_top = '0;
+    end else if (gap_resync) begin
+      gap_top = gap_resync_seq;
+    end else if (rx_done_valid) begin
+      ahead = rx_done_seq - gap_top;
+      if (!ahead[15]) begin
+        gap_expected = ahead != 16'd0;
+        gap_block = rx_done_seq;
+        gap_top = rx_done_seq + 16'd1;
+      end
+    end
+    gap_resync = rx_resync && !gap_unit_reset;
+    gap_resync_seq = rx_resync_seq;
+    gap_unit_reset = core_reset;
   end
 
   task automatic wait_delivered(int timeout);
@@ -333,6 +373,7 @@ module rx_path_tb #(
   longint start_cycle;
   int throughput_blocks;
   real cycles_per_block;
+  int gaps_before;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -399,8 +440,8 @@ module rx_path_tb #(
     send_beats(spare, 4);
     expect_rejected++;
     wait_delivered(40000);
-    if (!nack_seen) begin
-      $display("ERROR: no NACK request after reordered blocks");
+    if (gap_count == 0) begin
+      $display("ERROR: no gap reported after reordered blocks");
       errors++;
     end
 
@@ -414,8 +455,13 @@ module rx_path_tb #(
     for (int i = 0; i < 20; i++) add_frame(1500);
     throughput_blocks = blocks.size();
     start_cycle = cycle;
+    gaps_before = gap_count;
     for (int i = 0; i < blocks.size(); i++) send_block(i);
     wait_delivered(20000);
+    if (gap_count != gaps_before) begin
+      $display("ERROR: %0d gaps reported for blocks sent in order", gap_count - gaps_before);
+      errors++;
+    end
     cycles_per_block = real'(last_beat_cycle - start_cycle) / real'(throughput_blocks);
     $display("FIGURE cycles_per_block %0.3f over %0d blocks", cycles_per_block, throughput_blocks);
     if (cycles_per_block > 4.1) begin
@@ -481,6 +527,7 @@ module rx_path_tb #(
     for (int i = 0; i < 8; i++) add_frame(1500);
     add_frame(3);
     add_frame(121);
+    gaps_before = gap_count;
     for (int i = blocks.size() - 1; i > 0; i--) send_block(i);
     repeat (20) @(posedge clk);
     if (rx_count != 16'(blocks.size()) || rx_ack_seq != block_seq[0]) begin
@@ -491,6 +538,10 @@ module rx_path_tb #(
     wait_delivered(4000);
     if (rx_count != 16'd0 || rx_ack_seq != next_seq) begin
       $display("ERROR: count %0d and ack %0d after the run completed", rx_count, rx_ack_seq);
+      errors++;
+    end
+    if (gap_count != gaps_before + 1) begin
+      $display("ERROR: %0d gaps reported for a run in reverse order, expected 1", gap_count - gaps_before);
       errors++;
     end
 
@@ -506,6 +557,7 @@ module rx_path_tb #(
     while (!frame_begun) @(posedge clk);
     core_reset <= 1'b1;
     @(posedge clk);
+    #0.1;
     if (line_rx_ready) begin
       $display("ERROR: line_rx_ready high in reset");
       errors++;
@@ -523,8 +575,9 @@ module rx_path_tb #(
     add_frame(240);
     for (int i = 0; i < blocks.size(); i++) send_block(i);
     wait_delivered(4000);
-    if (rx_version == 4'd0 && !ctl_wanted) begin
-      $display("ERROR: receive state did not change after reset");
+    repeat (12) @(posedge clk);
+    if (rx_ack_seq != next_seq || rx_count != 16'd0) begin
+      $display("ERROR: published ack %0d and count %0d after the reset, expected %0d and 0", rx_ack_seq, rx_count, next_seq);
       errors++;
     end
 
@@ -546,8 +599,8 @@ module rx_path_tb #(
       $display("ERROR: frame events %0d/%0d, delivered %0d aborted %0d", event_count[4], event_count[5], delivered, aborted);
       errors++;
     end
-    $display("frames %0d, aborted %0d, blocks accepted %0d, crc errors %0d, rejected %0d",
-             delivered, aborted, event_count[0], event_count[1], event_count[2]);
+    $display("frames %0d, aborted %0d, blocks accepted %0d, crc errors %0d, rejected %0d, gaps %0d",
+             delivered, aborted, event_count[0], event_count[1], event_count[2], gap_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -4,6 +4,10 @@ module txc_tb;
 
   parameter int WINDOW_BLOCKS = 512;
   localparam int SLOT_W = $clog2(WINDOW_BLOCKS);
+  localparam int BUILD_CYCLES = WINDOW_BLOCKS / 64 + 5;
+  // A control block due at once starts on the line within a build after the restart change, one
+  // slot, the read latency and two blocks ahead of it in the beat buffer.
+  localparam int CONTROL_LATENCY = BUILD_CYCLES + 24;
 
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -31,8 +35,7 @@ module txc_tb;
   logic         rx_block_good = 1'b0;
   logic         fade_active = 1'b0;
   logic         line_tx_ready = 1'b1;
-  logic         nack_due = 1'b0;
-  logic         ctl_wanted = 1'b0;
+  logic         nack_request = 1'b0;
   int           write_target = 0;
   bit           random_ready = 0;
 
@@ -66,9 +69,13 @@ module txc_tb;
   logic [15:0]        rx_resync_base;
   logic               rx_resync = 1'b0;
   logic [15:0]        rx_resync_seq = '0;
+  logic               restart_changed;
+  logic               restart_heard;
   logic               ev_timer_expiry;
   logic               ev_far_restart;
-  logic               ctl_ready = 1'b1;
+  logic               ctl_ready = 1'b0;
+  logic               ctl_nack;
+  logic               ctl_current;
   logic               ctl_hold;
   logic [1:0]         ctl_beat_sel;
   logic [255:0]       ctl_beat_data;
@@ -111,6 +118,8 @@ module txc_tb;
     .far_epoch_echo(far_epoch_echo),
     .rx_resync_armed(rx_resync_armed),
     .rx_resync_seq(rx_resync_base),
+    .restart_changed(restart_changed),
+    .restart_heard(restart_heard),
     .ev_timer_expiry(ev_timer_expiry),
     .ev_far_restart(ev_far_restart)
   );
@@ -126,13 +135,14 @@ module txc_tb;
     .fade(fade),
     .fade_end(fade_end),
     .restart_pending(restart_pending),
+    .restart_heard(restart_heard),
     .pick_valid(pick_valid),
     .pick_reissue(pick_reissue),
     .pick_slot(pick_slot),
     .pick_take(pick_take),
     .tx_time(tx_time),
-    .nack_due(nack_due),
-    .ctl_wanted(ctl_wanted),
+    .ctl_nack(ctl_nack),
+    .ctl_current(ctl_current),
     .ctl_ready(ctl_ready),
     .ctl_hold(ctl_hold),
     .ctl_beat_sel(ctl_beat_sel),
@@ -204,25 +214,85 @@ module txc_tb;
   assign txtr_data_valid = timer_read[1];
   assign txtr_data = descriptor[timer_read_slot[1]];
 
-  // control builder and receive tracker model
+  // Control builder model. Builds of BUILD_CYCLES follow each other, a build that finishes under
+  // ctl_hold is dropped, and restart_changed restarts the build one cycle later. Each block carries
+  // a tag that numbers its build, with the restart flag and echo of its snapshot.
   logic [15:0] ctl_snapshot = 16'h0;
-  logic        ctl_hold_seen = 1'b0;
+  logic        held_restart = 1'b0;
+  logic [7:0]  held_echo = '0;
+  logic [15:0] work_tag = 16'h0;
+  logic        work_restart = 1'b0;
+  logic [7:0]  work_echo = '0;
+  int          build_age = 0;
+  bit          build_refresh = 1'b0;
+  logic [255:0] control_beat_0;
 
-  assign ctl_beat_data = (ctl_beat_sel == 2'd0) ? {224'(ctl_snapshot), 32'h1} : {8{ctl_snapshot, 14'b0, ctl_beat_sel}};
+  always_comb begin
+    control_beat_0 = '0;
+    control_beat_0[0] = 1'b1;
+    control_beat_0[1] = held_restart;
+    control_beat_0[47:32] = ctl_snapshot;
+    control_beat_0[111:104] = held_echo;
+  end
+
+  assign ctl_beat_data = (ctl_beat_sel == 2'd0) ? control_beat_0 : {8{ctl_snapshot, 14'b0, ctl_beat_sel}};
+  assign ctl_current = (held_restart == restart_pending) && (held_echo == far_epoch_echo);
+  assign ctl_nack = nack_request;
 
   always @(posedge clk) begin
-    ctl_hold_seen <= ctl_hold;
     if (ctl_sent) begin
-      nack_due <= 1'b0;
-      ctl_wanted <= 1'b0;
+      nack_request <= 1'b0;
     end
-    // rebuild the snapshot for two cycles after each release of the hold
-    if (!ctl_hold && ctl_hold_seen) begin
+    if (core_reset) begin
       ctl_ready <= 1'b0;
-      ctl_snapshot <= ctl_snapshot + 16'd1;
-    end else if (!ctl_hold) begin
-      ctl_ready <= 1'b1;
+      held_restart <= 1'b0;
+      held_echo <= '0;
+      build_age <= 0;
+      build_refresh <= 1'b1;
+    end else begin
+      build_refresh <= restart_changed;
+      if (build_age == BUILD_CYCLES && !ctl_hold) begin
+        ctl_ready <= 1'b1;
+        ctl_snapshot <= work_tag;
+        held_restart <= work_restart;
+        held_echo <= work_echo;
+      end else if (ctl_sent) begin
+        ctl_ready <= 1'b0;
+      end
+      if (build_age == BUILD_CYCLES || build_refresh) begin
+        build_age <= 1;
+        work_tag <= work_tag + 16'd1;
+        work_restart <= restart_pending;
+        work_echo <= far_epoch_echo;
+      end else begin
+        build_age <= build_age + 1;
+      end
     end
+  end
+
+  // The arbiter holds the builder from the cycle after the commit to the line until the last
+  // beat is read, which is seven cycles with four reads and the three-cycle read latency.
+  bit hold_seen = 1'b0;
+  int hold_length = 0;
+
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      if (ctl_hold && !hold_seen && !ctl_sent) fail("ctl_hold rose without a control block committed");
+      if (ctl_sent && !ctl_hold) fail("ctl_hold low in the cycle of ctl_sent");
+      if (!ctl_hold && hold_seen && hold_length != 7) fail($sformatf("ctl_hold high for %0d cycles, expected 7", hold_length));
+    end
+    hold_length = ctl_hold ? hold_length + 1 : 0;
+    hold_seen = ctl_hold;
+  end
+
+  // restart pulses of the window tracker
+  int changed_pulses = 0;
+  int heard_pulses = 0;
+
+  always @(posedge clk) begin
+    if (restart_changed) changed_pulses++;
+    if (restart_heard) heard_pulses++;
+    if (rx_resync && !restart_changed) fail("receive resync without restart_changed");
   end
 
   // line monitor
@@ -230,6 +300,8 @@ module txc_tb;
     int          first_cycle;
     bit          control;
     logic [15:0] seq;
+    bit          restart;
+    logic [7:0]  echo;
   } sent_t;
 
   sent_t       sent_log [$];
@@ -249,6 +321,8 @@ module txc_tb;
         current.first_cycle = cycle;
         current.control = line_tx_data[0];
         current.seq = line_tx_data[31:16];
+        current.restart = line_tx_data[1];
+        current.echo = line_tx_data[111:104];
         current_tag = line_tx_data[0] ? line_tx_data[47:32] : line_tx_data[31:16];
         sent_log.push_back(current);
       end else if (current.control) begin
@@ -319,6 +393,33 @@ module txc_tb;
     #0.1;
   endtask
 
+  // start cycle of the first control block after cycle from_cycle with the given restart fields
+  function automatic int first_control_after(input int from_cycle, input bit restart, input logic [7:0] echo);
+    for (int k = 0; k < sent_log.size(); k++) begin
+      if (sent_log[k].control && sent_log[k].first_cycle > from_cycle && sent_log[k].restart == restart && sent_log[k].echo == echo) begin
+        return sent_log[k].first_cycle;
+      end
+    end
+    return 1000000;
+  endfunction
+
+  // Control blocks go every acknowledge interval, so the data checks below skip them.
+  function automatic int nth_data(input int from_index, input int n);
+    int seen = 0;
+    for (int k = from_index; k < sent_log.size(); k++) begin
+      if (!sent_log[k].control) begin
+        if (seen == n) return k;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [15:0] data_seq(input int from_index, input int n);
+    int k = nth_data(from_index, n);
+    return (k < 0) ? 16'hFFFF : sent_log[k].seq;
+  endfunction
+
   function automatic int count_sent(input bit control, input int from_index);
     int n = 0;
     for (int k = from_index; k < sent_log.size(); k++) begin
@@ -376,6 +477,7 @@ module txc_tb;
     int last;
     int blocks;
     int wrap_ack;
+    int mark_cycle;
 
     // reset: the first control block is due at once, data waits for the echo
     write_target = 20;
@@ -393,16 +495,27 @@ module txc_tb;
     send_control(16'd0, 16'd0, 16'd40, 16'd90, 8'd9, 8'd0, 1'b0, '0);
     wait_cycles(2);
     if (resyncs != 0 || !restart_pending) fail("block without the echo resynchronized the receiver");
+    if (changed_pulses != 0 || heard_pulses != 0) fail("restart pulses for a block without the echo or the restart flag");
     mark = sent_log.size();
     send_control(16'd0, 16'd0, 16'd40, 16'd100, 8'd9, 8'd1, 1'b0, '0);
     wait_cycles(2);
     if (resyncs != 1 || rx_resync_seq != 16'd100) fail("echo did not resynchronize the receiver");
     if (restart_pending) fail("restart flag not cleared by the echo");
+    if (changed_pulses != 1 || heard_pulses != 0) fail($sformatf("%0d restart_changed and %0d restart_heard pulses at the clear, expected 1 and 0", changed_pulses, heard_pulses));
+    mark_cycle = beat_3_cycle;
     wait_cycles(120);
-    if (!sent_log[mark].control && !sent_log[mark + 1].control) fail("no control block at once after the restart flag cleared");
+    latency = first_control_after(mark_cycle, 1'b0, 8'd9) - mark_cycle;
+    $display("first block without the restart flag %0d cycles after the echo", latency);
+    if (latency > CONTROL_LATENCY) fail("no control block at once after the restart flag cleared");
+    for (int k = mark; k < sent_log.size(); k++) begin
+      if (sent_log[k].control && sent_log[k].first_cycle > mark_cycle) begin
+        if (sent_log[k].restart) fail("first control block after the clear still carries the restart flag");
+        break;
+      end
+    end
     if (new_sent != 20) fail($sformatf("%0d new blocks sent, expected 20", new_sent));
     for (int k = 0; k < 20; k++) begin
-      if (sent_log[sent_log.size() - 20 + k].seq != 16'(k)) fail("new blocks out of order");
+      if (data_seq(mark, k) != 16'(k)) fail("new blocks out of order");
     end
 
     // NACK-to-reissue latency, the NACK landing at four offsets
@@ -414,10 +527,11 @@ module txc_tb;
       mark = sent_log.size();
       report(16'(5 + 2 * phase), 16'(6 + 2 * phase), bitmap);
       wait_cycles(30);
-      if (sent_log.size() != mark + 1 || sent_log[mark].seq != 16'(5 + 2 * phase) || sent_log[mark].control) begin
+      if (count_sent(1'b0, mark) != 1 || data_seq(mark, 0) != 16'(5 + 2 * phase)) begin
         fail($sformatf("NACK of %0d not reissued exactly once", 5 + 2 * phase));
       end else begin
-        latency = sent_log[mark].first_cycle - (beat_3_cycle - 1);
+        // a control block ahead on the line adds one slot
+        latency = sent_log[nth_data(mark, 0)].first_cycle - (beat_3_cycle - 1) - 4 * (nth_data(mark, 0) - mark);
         $display("NACK latency, offset %0d: %0d cycles", phase, latency);
         if (latency > worst_latency) worst_latency = latency;
       end
@@ -434,7 +548,7 @@ module txc_tb;
     report(16'd12, 16'd13, bitmap);
     corrupt = 0;
     wait_cycles(30);
-    if (sent_log.size() != mark || tx_base_seq != 16'd11) fail("control block with a CRC error was applied");
+    if (count_sent(1'b0, mark) != 0 || tx_base_seq != 16'd11) fail("control block with a CRC error was applied");
 
     // hold-off: the same NACK again right after the reissue is ignored
     mark = sent_log.size();
@@ -442,13 +556,13 @@ module txc_tb;
     bitmap[1] = 1'b1;
     report(16'd11, 16'd12, bitmap);
     wait_cycles(40);
-    if (sent_log.size() != mark) fail("NACK within the hold-off caused a reissue");
+    if (count_sent(1'b0, mark) != 0) fail("NACK within the hold-off caused a reissue");
 
     // after one whole hold-off setting (80 units of 16 cycles) the NACK counts again
     wait_cycles(1300);
     report(16'd11, 16'd12, bitmap);
     wait_cycles(30);
-    if (sent_log.size() != mark + 1 || sent_log[mark].seq != 16'd11) fail("NACK after the hold-off did not cause a reissue");
+    if (count_sent(1'b0, mark) != 1 || data_seq(mark, 0) != 16'd11) fail("NACK after the hold-off did not cause a reissue");
 
     // order: with the line stalled, a control block, two pending and two new blocks
     // become due together behind two blocks already in the beat buffer
@@ -459,7 +573,7 @@ module txc_tb;
     bitmap = '0;
     bitmap[2] = 1'b1;
     report(16'd13, 16'd15, bitmap);
-    nack_due = 1'b1;
+    nack_request = 1'b1;
     write_target = 24;
     wait_cycles(20);
     line_tx_ready = 1'b1;
@@ -497,19 +611,17 @@ module txc_tb;
     report(16'd27, 16'd29, bitmap);
     wait_cycles(40);
     if (tx_base_seq != 16'd27) fail("back-to-back acknowledge did not move base to 27");
-    if (sent_log.size() != mark + 1 || sent_log[mark].seq != 16'd27 || sent_log[mark].control) fail("back-to-back NACK of 27 not reissued exactly once");
+    if (count_sent(1'b0, mark) != 1 || data_seq(mark, 0) != 16'd27) fail("back-to-back NACK of 27 not reissued exactly once");
     report(16'd30, 16'd0, '0);
     wait_cycles(20);
     if (tx_base_seq != 16'd30) fail("acknowledge after the back-to-back pair did not move base");
 
     // throughput: full-rate new data with control blocks both ways
     write_target = 24 + 400;
-    ctl_wanted = 1'b1;
     cfg_ack_interval = 16'd16;
     mark = sent_log.size();
     for (int k = 0; k < 30; k++) begin
       report(16'd24 + 16'(8 * k), 16'd0, '0);
-      ctl_wanted = 1'b1;
       wait_cycles(40);
     end
     wait_cycles(600);
@@ -530,14 +642,34 @@ module txc_tb;
     fade_active = 1'b0;
     wait_cycles(150);
     if (!sent_log[mark].control) fail("control block did not go first after the fade");
-    if (count_sent(1'b0, mark) != 16 || sent_log[mark + 1].seq != 16'd424) fail("fade end did not resend the unacked blocks from base");
+    if (count_sent(1'b0, mark) != 16 || data_seq(mark, 0) != 16'd424) fail("fade end did not resend the unacked blocks from base");
 
-    // far-end restart: every held block is resent and the receiver resynchronizes
+    // far-end restart: every held block is resent, the receiver resynchronizes and our echo of the
+    // new epoch goes at once (a long acknowledge interval keeps interval blocks out of the way)
+    cfg_ack_interval = 16'd200;
     mark = sent_log.size();
     send_control(16'd0, 16'd0, 16'd0, 16'd777, 8'd5, 8'd0, 1'b1, '0);
+    mark_cycle = beat_3_cycle;
     wait_cycles(150);
     if (far_restarts != 1 || resyncs != 2 || rx_resync_seq != 16'd777) fail("far restart not detected");
     if (count_sent(1'b0, mark) != 16) fail("far restart did not resend the held blocks");
+    if (changed_pulses != 2 || heard_pulses != 1) fail($sformatf("%0d restart_changed and %0d restart_heard pulses after the far restart, expected 2 and 1", changed_pulses, heard_pulses));
+    latency = first_control_after(mark_cycle, 1'b0, 8'd5) - mark_cycle;
+    $display("echo of the far restart %0d cycles after its block", latency);
+    if (latency > CONTROL_LATENCY) fail("echo of a far-end restart not sent at once");
+
+    // the far end repeats its restart block: no resync, but our echo goes again at once
+    wait_cycles(10);
+    mark = sent_log.size();
+    send_control(16'd0, 16'd0, 16'd0, 16'd777, 8'd5, 8'd0, 1'b1, '0);
+    mark_cycle = beat_3_cycle;
+    wait_cycles(60);
+    if (far_restarts != 1 || resyncs != 2) fail("repeated restart block taken as a new restart");
+    if (changed_pulses != 2 || heard_pulses != 2) fail($sformatf("%0d restart_changed and %0d restart_heard pulses after the repeated restart, expected 2 and 2", changed_pulses, heard_pulses));
+    latency = first_control_after(mark_cycle, 1'b0, 8'd5) - mark_cycle;
+    $display("echo of the repeated restart %0d cycles after its block", latency);
+    if (latency > CONTROL_LATENCY) fail("echo of a repeated far-end restart not sent at once");
+    cfg_ack_interval = 16'd16;
 
     // line back-pressure with random ready
     report(16'd440, 16'd0, '0);
@@ -560,7 +692,7 @@ module txc_tb;
       mark = sent_log.size();
       report(16'(wrap_ack), 16'(wrap_ack + 19), bitmap);
       wait_cycles(40);
-      if (sent_log.size() != mark + 3 || sent_log[mark].seq != 16'(wrap_ack) || sent_log[mark + 1].seq != 16'(wrap_ack + 5) || sent_log[mark + 2].seq != 16'(wrap_ack + 15)) begin
+      if (count_sent(1'b0, mark) != 3 || data_seq(mark, 0) != 16'(wrap_ack) || data_seq(mark, 1) != 16'(wrap_ack + 5) || data_seq(mark, 2) != 16'(wrap_ack + 15)) begin
         fail("NACKs across the slot wrap not reissued in order");
       end
     end
@@ -568,10 +700,32 @@ module txc_tb;
     wait_cycles(20);
     if (tx_base_seq != 16'd640) fail("acknowledge across the slot wrap did not move base");
 
+    // idle link: with nothing else due a control block still goes every acknowledge interval
+    cfg_ack_interval = 16'd8;
+    wait_cycles(100);
+    mark = sent_log.size();
+    wait_cycles(800);
+    if (count_sent(1'b0, mark) != 0) fail("data block sent on the idle link");
+    blocks = count_sent(1'b1, mark);
+    $display("idle link: %0d control blocks in 800 cycles", blocks);
+    if (blocks < 800 / (4 * 8 + 8) - 1) fail($sformatf("%0d control blocks on the idle link in 800 cycles", blocks));
+    for (int k = mark + 1; k < sent_log.size(); k++) begin
+      latency = sent_log[k].first_cycle - sent_log[k - 1].first_cycle;
+      if (latency < 4 * 8 || latency > 4 * 8 + 8) fail($sformatf("idle control blocks %0d cycles apart, interval 8 slots", latency));
+    end
+    cfg_ack_interval = 16'd64;
+
     // core reset alone: valid drops at once, the epoch steps, the restart runs again
+    // A control block waits on the stalled line when the reset comes. The valid gate is a
+    // register, so valid falls at the first edge of the reset.
+    line_tx_ready = 1'b0;
+    nack_request = 1'b1;
+    wait_cycles(30);
+    if (!line_tx_valid) fail("no block waiting on the stalled line before the reset");
     core_reset = 1'b1;
-    #0.1;
+    wait_cycles(1);
     if (line_tx_valid) fail("line_tx_valid high in reset");
+    line_tx_ready = 1'b1;
     wait_cycles(5);
     core_reset = 1'b0;
     write_target = 0;
@@ -586,6 +740,7 @@ module txc_tb;
     send_control(16'd0, 16'd0, 16'd40, 16'd56, 8'd5, 8'd2, 1'b0, '0);
     wait_cycles(4);
     if (restart_pending || resyncs != 3 || rx_resync_seq != 16'd56) fail("echo of the new epoch did not clear the restart flag");
+    if (changed_pulses != 3 || heard_pulses != 2) fail($sformatf("%0d restart_changed and %0d restart_heard pulses after the second clear, expected 3 and 2", changed_pulses, heard_pulses));
 
     if (errors == 0) begin
       $display("BENCH PASS");
