@@ -1,4 +1,4 @@
-// Miter of mutant 93: slot arbiter with transmit buffer, original against mutated
+// Miter of mutant 92: slot arbiter with transmit buffer, original against mutated
 
 // One side: the arbiter, the transmit buffer behind it and the control builder's beat select.
 // The builder is reduced to its beat select because ctl_beat_sel drives nothing

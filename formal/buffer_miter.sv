@@ -1,4 +1,4 @@
-// Miter of mutant 107: one transmit segmenter feeding the original and the mutated transmit buffer
+// Miter of mutant 110: one transmit segmenter feeding the original and the mutated transmit buffer
 //
 // The bound on tags_queued holds only for the beat stream that the segmenter
 // writes, so the segmenter is part of the design under proof. Both buffers

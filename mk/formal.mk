@@ -1,9 +1,9 @@
-# Formal proofs that no input reaches an output through mutants 93 and 107
+# Formal proofs that no input reaches an output through mutants 92 and 110
 
 # The SBY files read the mutated copies from this folder.
 FORMAL_DIR := build/formal
-FORMAL_PROOFS := mutant_93 mutant_107
-FORMAL_BAD := mutant_93:formal_issue_beat_active mutant_107:formal_tags_queued_bit0
+FORMAL_PROOFS := mutant_92 mutant_110
+FORMAL_BAD := mutant_92:formal_issue_beat_active mutant_110:formal_tags_queued_bit0
 
 .PHONY: formal formal-tests formal-clean
 
