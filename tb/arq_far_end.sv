@@ -104,7 +104,6 @@ module arq_far_end #(
 
   // control block scheduling
   bit          nack_due;
-  bit          ctl_wanted;
   bit          ctl_now;
   longint      last_ctl_time;
   bit          fade_seen;
@@ -169,7 +168,6 @@ module arq_far_end #(
     out_bytes.delete();
     out_queue.delete();
     nack_due = 0;
-    ctl_wanted = 0;
     ctl_now = 1;
     last_ctl_time = now;
     fade_seen = 0;
@@ -294,7 +292,6 @@ module arq_far_end #(
     rx_synced = 1;
     resync_seq = seq;
     resync_count++;
-    ctl_wanted = 1;
   endtask
 
   task automatic take_data(block_t blk);
@@ -305,7 +302,6 @@ module arq_far_end #(
       rx_rejected++;
       return;
     end
-    ctl_wanted = 1;
     offset = seq_diff(seq, rx_expected);
     if (offset >= WINDOW_BLOCKS || rx_got[ring(seq)]) begin
       rx_rejected++;
@@ -452,8 +448,11 @@ module arq_far_end #(
     if (fade) begin
       return;
     end
-    if (!quiet && (ctl_now || nack_due ||
-        (now - last_ctl_time >= 4 * ack_interval_slots && (ctl_wanted || restart_flag)))) begin
+    // A control block is due at once after a reset, a far-end restart, the clear of our restart flag
+    // and a fade end, when the receiver has found a new gap, and every acknowledge interval since
+    // the last control block whatever the receive state. So an idle link carries one control block
+    // per interval in each direction, which makes good a control block lost on the line.
+    if (!quiet && (ctl_now || nack_due || now - last_ctl_time >= 4 * ack_interval_slots)) begin
       out_block = control_block(restart_flag, rx_expected, rx_expected + 16'(WINDOW_BLOCKS), rx_count(),
                                 tx_base, epoch, far_epoch);
       for (int i = 0; i < rx_count() && i < BITMAP_BITS; i++) begin
@@ -462,7 +461,6 @@ module arq_far_end #(
       out_block = block_seal(out_block);
       ctl_now = 0;
       nack_due = 0;
-      ctl_wanted = 0;
       last_ctl_time = now;
       sent_control++;
       out_beat = 0;

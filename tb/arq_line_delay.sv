@@ -35,6 +35,14 @@ module arq_line_delay (
   int misplace_permille = 0;
   int ready_permille = 1000;
   logic [15:0] drop_seq [$];
+  // Control blocks to damage, for the bench's loss cases: every control block while
+  // damage_controls is set, and the next damage_match_left control blocks whose beat 0 bits
+  // 111:0 match damage_match_value under damage_match_mask. A damaged block has one bitmap bit
+  // of beat 1 flipped, so it arrives whole with a CRC error.
+  bit damage_controls = 0;
+  int damage_match_left = 0;
+  logic [111:0] damage_match_mask = '0;
+  logic [111:0] damage_match_value = '0;
 
   // counters
   int blocks_in = 0;
@@ -43,6 +51,7 @@ module arq_line_delay (
   int blocks_misplaced = 0;
   int blocks_faded = 0;
   int blocks_injected = 0;
+  int controls_damaged = 0;
 
   item_t queue [$];
   longint now = 0;
@@ -73,6 +82,15 @@ module arq_line_delay (
     if (fade) begin
       dropping = 1;
       blocks_faded++;
+    end else if (control && (damage_controls ||
+                             (damage_match_left > 0 && (data[111:0] & damage_match_mask) == damage_match_value))) begin
+      if (!damage_controls) begin
+        damage_match_left--;
+      end
+      damage_beat = 1;
+      damage_bit = 77;
+      blocks_damaged++;
+      controls_damaged++;
     end else if (!control && listed(data[31:16])) begin
       dropping = 1;
       blocks_lost++;

@@ -1180,19 +1180,60 @@
     drain(20000, "apb");
   endtask
 
-  // idle with everything acknowledged
+  // Idle with everything acknowledged: no data block on line_tx, and one control block every
+  // acknowledge interval. The spacing of their first beats lies from 4*ACK_INTERVAL - 4 to
+  // 4*ACK_INTERVAL + 2*(N+5) + 12 cycles. The interval is counted in slots of 4 cycles, and the
+  // slot count may start in the slot of the commit, hence the 4 below. Above, the due flag is
+  // registered, the decision waits for a read sequence or the slot phase (up to 4 cycles) and a
+  // design may wait up to two builds for a snapshot that meets the age rule. Every such block
+  // reports the same state: count 0, ack at the far end's next block, no restart flag.
   task automatic test_idle();
+    int interval;
+    int low;
+    int high;
+    int controls;
+    int window;
+    longint prev;
+    longint spacing;
+    longint data_before;
     apb_write(REG_TIMEOUT, 16);
     queue_traffic(300, 300, 3000);
     drain(40000, "idle: traffic");
     settle(1500, 30000);
-    for (int i = 0; i < 16 * 16 * 12; i++) begin
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    low = 4 * interval - 4;
+    high = 4 * interval + 2 * build_cycles() + 12;
+    window = 16 * 16 * 12;
+    prev = last_ctl_start;
+    data_before = tx_data_blocks;
+    controls = 0;
+    for (int i = 0; i < window; i++) begin
       @(posedge clk);
-      if (line_tx_valid) begin
-        fail("idle: line_tx_valid with everything acknowledged");
+      if (tx_data_blocks != data_before) begin
+        fail("idle: data block on line_tx with everything acknowledged");
+        break;
+      end
+      if (last_ctl_start != prev) begin
+        spacing = last_ctl_start - prev;
+        controls++;
+        if (prev >= 0 && (spacing < low || spacing > high)) begin
+          fail($sformatf("idle: control blocks started on line_tx %0d cycles apart (cycles %0d and %0d), expected %0d to %0d",
+                         spacing, prev, last_ctl_start, low, high));
+        end
+        if (ctl_count(last_dut_control) != 0 || hdr_restart(last_dut_control) || ctl_ack(last_dut_control) != u_far.tx_send) begin
+          fail($sformatf("idle: control block with ack %0d count %0d restart %0b, expected ack %0d count 0 without the flag",
+                         ctl_ack(last_dut_control), ctl_count(last_dut_control), hdr_restart(last_dut_control), u_far.tx_send));
+        end
+        prev = last_ctl_start;
+      end
+      if (prev < 0 || cycle - prev > longint'(high + 4)) begin
+        fail($sformatf("idle: no control block on line_tx from cycle %0d to cycle %0d, expected one every %0d to %0d cycles (ACK_INTERVAL %0d)",
+                       prev, cycle, low, high, interval));
         break;
       end
     end
+    note($sformatf("idle: %0d control blocks and %0d data blocks on line_tx in %0d idle cycles", controls, tx_data_blocks - data_before, window));
     send_a(3000);
     send_b(3000);
     drain(20000, "idle: after");
@@ -1207,4 +1248,485 @@
     end
     drain(40000, "depth: frames");
     check_window(window_blocks, "depth");
+    // the first control block without the restart flag, at every depth
+    settle(400, 20000);
+    restart_clear_check("depth: restart");
+    send_a(1500);
+    send_b(1500);
+    drain(20000, "depth: after the restart");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Control blocks: stale snapshots, the clear of the restart flag, and control blocks lost on the
+  // line. N = WINDOW_BLOCKS/64 and a build takes N + 5 cycles (build_cycles()). ACK_INTERVAL is
+  // in slots of 4 cycles.
+
+  int ack_interval_read;
+
+  task automatic read_ack_interval_task();
+    logic [31:0] data;
+    apb_read(REG_ACK_INTERVAL, data);
+    ack_interval_read = int'(data[15:0]);
+  endtask
+
+  // far host frames of exactly `blocks` blocks in all
+  task automatic send_b_blocks(int blocks);
+    while (blocks > 0) begin
+      send_b((blocks > 80 ? 80 : blocks) * PAYLOAD_BYTES);
+      blocks -= blocks > 80 ? 80 : blocks;
+    end
+  endtask
+
+  task automatic send_a_blocks(int blocks);
+    while (blocks > 0) begin
+      send_a((blocks > 80 ? 80 : blocks) * PAYLOAD_BYTES);
+      blocks -= blocks > 80 ? 80 : blocks;
+    end
+  endtask
+
+  task automatic wait_for_far_send(logic [15:0] seq, int limit);
+    int waited;
+    waited = 0;
+    while (u_far.tx_send != seq && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic age_note(string what);
+    note($sformatf("%s: age rule checked on %0d control blocks, largest distance of its ack behind the in-order blocks at line_rx %0d; %0d new gaps, %0d reported (latest %0d cycles after the revealing block, bound %0d), %0d filled before a report",
+                   what, age_checked, age_worst_lag, gaps_found, gaps_reported, gap_worst, gap_bound(), gaps_void));
+    if (age_stalled) begin
+      fail($sformatf("%s: line_tx_ready fell during the age check", what));
+    end
+  endtask
+
+  // Case B: line_tx_ready low while block q arrives, q+1 is lost and q+2 to q+2+k arrive. After
+  // line_tx_ready rises, a control block that reports q+1 missing starts on line_tx within
+  // 2*(N+5)+40 cycles: the blocks committed during the stall go first (at most two fit in the
+  // beat buffer), then one build at most before a control block with a snapshot after the gap.
+  task automatic gap_during_stall(int k);
+    logic [15:0] q;
+    longint stall_start;
+    longint rise;
+    int bound;
+    bound = gap_bound();
+    settle(400, 20000);
+    q = u_far.tx_write;
+    if (u_far.tx_write != u_far.tx_send || u_src_b.pending() != 0) begin
+      fail($sformatf("ctl_stale: far end not idle before the stall with k %0d", k));
+    end
+    u_line_in.drop_seq.push_back(q + 16'd1);
+    u_line_out.ready_permille = 0;
+    wait_cycles(2);
+    stall_start = cycle;
+    report_probe_seq = q + 16'd1;
+    report_probe_start = -1;
+    report_probe_on = 1;
+    send_b_blocks(k + 3);
+    wait_for_far_send(q + 16'(k + 3), 2000);
+    wait_cycles(line_delay + 40);
+    while (cycle < stall_start + 300) begin
+      wait_cycles(1);
+    end
+    u_line_out.ready_permille = 1000;
+    while (!line_tx_ready) begin
+      wait_cycles(1);
+    end
+    rise = cycle;
+    wait_cycles(bound + 20);
+    report_probe_on = 0;
+    if (report_probe_start < 0) begin
+      fail($sformatf("ctl_stale: gap during a line_tx stall, k %0d: no control block reported block %0d missing within %0d cycles of the rise of line_tx_ready (cycle %0d); last design control block started in cycle %0d with ack %0d count %0d",
+                     k, q + 16'd1, bound + 20, rise, last_ctl_start, ctl_ack(last_dut_control), ctl_count(last_dut_control)));
+    end else if (report_probe_start - rise > bound) begin
+      fail($sformatf("ctl_stale: gap during a line_tx stall, k %0d: block %0d first reported missing by a control block started %0d cycles after the rise of line_tx_ready, bound %0d",
+                     k, q + 16'd1, report_probe_start - rise, bound));
+    end else begin
+      note($sformatf("ctl_stale: gap during a line_tx stall, k %0d: block %0d reported missing %0d cycles after the rise of line_tx_ready",
+                     k, q + 16'd1, report_probe_start - rise));
+    end
+    drain(20000, $sformatf("ctl_stale: gap during a stall, k %0d", k));
+  endtask
+
+  // Case A: far-end restart while the design receives at full rate, lossless. The far end is
+  // reset at a block boundary of its line output, so that its restart block follows its last data
+  // blocks on the line. The age rule is checked on the way. The design echoes the new epoch
+  // within one acknowledge interval plus 2*(N+5)+20 cycles of the restart block's last beat at
+  // line_rx: a control block commits at least once an interval, the first one committed 2*(N+5)
+  // cycles after the echo was recorded carries it, and 6 cycles take it to line_tx. Then the far
+  // end leaves restart and data moves again. Returns 0 when the link is left stuck.
+  task automatic far_restart_in_traffic(string what, output bit alive);
+    int interval;
+    int bound;
+    int sent;
+    longint reset_time;
+    longint c;
+    logic [7:0] epoch_before;
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    bound = 4 * interval + 2 * build_cycles() + 20;
+    alive = 0;
+    settle(400, 20000);
+    rxm_start(u_far.tx_send);
+    age_check_on = 1;
+    sent = u_far.sent_first;
+    send_a_blocks(400);
+    send_b_blocks(400);
+    for (int i = 0; i < 4000 && u_far.sent_first < sent + 150; i++) begin
+      wait_cycles(1);
+    end
+    // right after a design control block starts on line_tx
+    reset_time = last_ctl_start;
+    for (int i = 0; i < 4 * interval + 100 && last_ctl_start == reset_time; i++) begin
+      wait_cycles(1);
+    end
+    // the far end's last beat of a block moves at the next edge
+    @(negedge clk);
+    for (int i = 0; i < 100 && !(far_tx_valid && far_tx_ready && far_tx_last); i++) begin
+      @(negedge clk);
+    end
+    age_note($sformatf("%s: before the far-end restart", what));
+    rxm_stop();
+    epoch_before = u_far.epoch;
+    reset_time = cycle;
+    far_reset_pulse(12);
+    while (far_restart_time <= reset_time && cycle < reset_time + 2000) begin
+      wait_cycles(1);
+    end
+    if (far_restart_time <= reset_time || far_restart_epoch == epoch_before) begin
+      fail($sformatf("%s: no restart block from the far end at line_rx", what));
+      return;
+    end
+    c = far_restart_time;
+    echo_probe_epoch = far_restart_epoch;
+    echo_probe_start = -1;
+    echo_probe_on = 1;
+    while (echo_probe_start < 0 && cycle < c + bound + 8) begin
+      wait_cycles(1);
+    end
+    echo_probe_on = 0;
+    if (echo_probe_start < 0 || echo_probe_start - c > bound) begin
+      while (echo_probe_start < 0 && cycle < c + 4000) begin
+        wait_cycles(8);
+      end
+      fail($sformatf("%s, ACK_INTERVAL %0d: no control block with echo %0d started on line_tx within %0d cycles of the far end's restart block at line_rx (last beat in cycle %0d); %s; last design control block started in cycle %0d with echo %0d",
+                     what, interval, far_restart_epoch, bound, c,
+                     echo_probe_start < 0 ? "none within 4000 cycles" : $sformatf("the first started %0d cycles after", echo_probe_start - c),
+                     last_ctl_start, ctl_echo(last_dut_control)));
+      if (echo_probe_start < 0) begin
+        far_state_note();
+        return;
+      end
+    end else begin
+      note($sformatf("%s, ACK_INTERVAL %0d: echo %0d on line_tx %0d cycles after the far end's restart block, bound %0d",
+                     what, interval, far_restart_epoch, echo_probe_start - c, bound));
+    end
+    while (u_far.restart_flag && cycle < echo_probe_start + 4 * interval + 200) begin
+      wait_cycles(1);
+    end
+    if (u_far.restart_flag) begin
+      fail($sformatf("%s: the far end did not leave restart after the design echoed its epoch", what));
+      far_state_note();
+      return;
+    end
+    drain(40000, what);
+    alive = 1;
+  endtask
+
+  // Defect 1: control blocks built from stale receive state.
+  task automatic test_ctl_stale();
+    bit alive;
+    int ks [6] = '{12, 13, 17, 28, 29, 33};
+    u_src_a.gap_permille = 0;
+    u_src_b.gap_permille = 0;
+    host_rx_ready_permille = 1000;
+
+    // (1) a gap that arrives while line_tx is stalled, k blocks behind the gap
+    foreach (ks[i]) begin
+      gap_during_stall(ks[i]);
+    end
+
+    // (2) random traffic at full rate with 2% loss both ways: every new gap reported in time,
+    // and the age rule on every control block
+    settle(400, 20000);
+    rxm_start(u_far.tx_send);
+    age_check_on = 1;
+    gap_check_on = 1;
+    u_line_in.loss_permille = 20;
+    u_line_out.loss_permille = 20;
+    queue_traffic(1000, 1000, 9600);
+    drain(40000, "ctl_stale: 2% loss");
+    u_line_in.loss_permille = 0;
+    u_line_out.loss_permille = 0;
+    age_note("ctl_stale: 2% loss");
+    if (gaps_found < 5) begin
+      fail($sformatf("ctl_stale: only %0d gaps with 2%% loss, case not reached", gaps_found));
+    end
+    rxm_stop();
+
+    // (3) Case A: far-end restarts in traffic, with control blocks every 4 slots, where they
+    // follow each other closely, and at the default interval
+    apb_write(REG_ACK_INTERVAL, 4);
+    far_restart_in_traffic("ctl_stale: far-end restart 1", alive);
+    apb_write(REG_ACK_INTERVAL, 64);
+    if (!alive) begin
+      return;
+    end
+    far_restart_in_traffic("ctl_stale: far-end restart 2", alive);
+  endtask
+
+  // Defect 2: the first control block without the restart flag. After a core reset of the
+  // design, the far end answers its restart block with a block that echoes the epoch, whose last
+  // beat is at line_rx in cycle c. The first control block without the flag is built after the
+  // clear and starts on line_tx within (N+5)+20 cycles of c: one build, the registered due flag,
+  // the decision and 6 cycles to line_tx. When another control block is on its way at c (one
+  // starts on line_tx from c-3 to c+8, so it was committed by c+2 or is still going out), it
+  // goes first and the builder may be one build further behind: 2*(N+5)+20.
+  task automatic restart_clear_check(string what);
+    longint c;
+    int bound;
+    bit on_way;
+    int interval;
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    dut_clear_time = -1;
+    plain_probe_start = -1;
+    plain_probe_on = 0;
+    core_reset(40.0);
+    plain_probe_on = 1;
+    wait_restart(4000, what);
+    if (dut_restarting) begin
+      plain_probe_on = 0;
+      return;
+    end
+    c = dut_clear_time;
+    while (plain_probe_start < 0 && cycle < c + 4 * interval + 300) begin
+      wait_cycles(1);
+    end
+    plain_probe_on = 0;
+    on_way = 0;
+    foreach (ctl_starts[i]) begin
+      if (ctl_starts[i] >= c - 3 && ctl_starts[i] <= c + 8) begin
+        on_way = 1;
+      end
+    end
+    bound = (on_way ? 2 : 1) * build_cycles() + 20;
+    if (plain_probe_start < 0) begin
+      fail($sformatf("%s: no control block without the restart flag within %0d cycles of the block that cleared the flag (last beat at line_rx in cycle %0d)",
+                     what, 4 * interval + 300, c));
+    end else if (plain_probe_start - c > bound) begin
+      fail($sformatf("%s: ACK_INTERVAL %0d: the first control block without the restart flag started on line_tx %0d cycles after the block that cleared the flag reached line_rx (cycle %0d), bound %0d%s",
+                     what, interval, plain_probe_start - c, c, bound, on_way ? " with a control block on its way" : ""));
+    end else begin
+      note($sformatf("%s: ACK_INTERVAL %0d: first control block without the restart flag %0d cycles after the clear, bound %0d",
+                     what, interval, plain_probe_start - c, bound));
+    end
+  endtask
+
+  task automatic test_restart_clear();
+    int intervals [3] = '{74, 152, 260};
+    foreach (intervals[i]) begin
+      apb_write(REG_ACK_INTERVAL, intervals[i]);
+      queue_traffic(100, 100, 1500);
+      drain(20000, "restart_clear: traffic");
+      // long enough for the last acknowledge of that traffic, so that the far end holds nothing
+      settle(4 * intervals[i] + 400, 20000);
+      restart_clear_check($sformatf("restart_clear %0d", intervals[i]));
+      send_a(1500);
+      send_b(1500);
+      drain(20000, $sformatf("restart_clear %0d: after", intervals[i]));
+    end
+    apb_write(REG_ACK_INTERVAL, 64);
+  endtask
+
+  // Defect 3: the only block that echoes a far end's new epoch is lost. The far end leaves
+  // restart within two acknowledge intervals plus 2*(N+5)+40 cycles of the loss (the last beat of
+  // the damaged block on line_tx): the next control block is due one interval after the lost one,
+  // a build and the pipeline, and the line delay; the second interval is the margin for a design
+  // that counts the interval from a later block.
+  task automatic echo_loss_case(string what, bit traffic);
+    int interval;
+    int bound;
+    int damaged;
+    logic [7:0] e;
+    longint loss;
+    longint wait_end;
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    bound = 8 * interval + 2 * build_cycles() + 40;
+    settle(400, 20000);
+    if (traffic) begin
+      queue_traffic(400, 400, 3000);
+      wait_cycles(700);
+    end
+    far_reset_pulse(12);
+    wait_cycles(2);
+    e = u_far.epoch;
+    damaged = u_line_out.controls_damaged;
+    u_line_out.damage_match_mask = 112'hFF << 104 | 112'h1;
+    u_line_out.damage_match_value = 112'(e) << 104 | 112'h1;
+    u_line_out.damage_match_left = 1;
+    echo_probe_epoch = e;
+    echo_probe_start = -1;
+    echo_probe_on = 1;
+    wait_end = cycle + 4 * interval + 2 * build_cycles() + 400;
+    while (u_line_out.controls_damaged == damaged && cycle < wait_end) begin
+      wait_cycles(1);
+    end
+    echo_probe_on = 0;
+    u_line_out.damage_match_left = 0;
+    if (u_line_out.controls_damaged == damaged) begin
+      fail($sformatf("%s: the design sent no control block with echo %0d within %0d cycles of the far end's reset", what, e, 4 * interval + 2 * build_cycles() + 400));
+      far_state_note();
+      return;
+    end
+    loss = cycle + 3;
+    while (u_far.restart_flag && cycle < loss + bound + 1) begin
+      wait_cycles(1);
+    end
+    if (u_far.restart_flag) begin
+      fail($sformatf("%s: the far end is still in restart %0d cycles after the loss of the only control block with echo %0d (last beat on line_tx in cycle %0d), bound %0d; last design control block started in cycle %0d with echo %0d",
+                     what, cycle - loss, e, loss, bound, last_ctl_start, ctl_echo(last_dut_control)));
+      far_state_note();
+      return;
+    end
+    note($sformatf("%s: the far end left restart %0d cycles after the loss of the block with echo %0d, bound %0d", what, cycle - loss, e, bound));
+    queue_traffic(200, 200, 3000);
+    drain(40000, what);
+  endtask
+
+  task automatic test_echo_loss();
+    u_src_a.gap_permille = 0;
+    u_src_b.gap_permille = 0;
+    apb_write(REG_ACK_INTERVAL, 24);
+    u_far.ack_interval_slots = 24;
+    echo_loss_case("echo_loss: idle, ACK_INTERVAL 24", 0);
+    apb_write(REG_ACK_INTERVAL, 64);
+    u_far.ack_interval_slots = 64;
+    echo_loss_case("echo_loss: in traffic", 1);
+  endtask
+
+  // Defect 4: a credit update lost on the line. The new limit reaches the far end within one
+  // acknowledge interval plus 2*(N+5)+40 cycles after the line delivers again: the last damaged
+  // control block was committed before that, the next one is due one interval after it, and the
+  // rest is the due flags, the decision, 9 cycles to its last beat on line_tx and the line delay
+  // of 40 cycles.
+
+  // the far end blocked by the limit with everything acknowledged and more to send
+  task automatic wait_far_blocked(string what, output bit blocked);
+    int steady;
+    int waited;
+    steady = 0;
+    waited = 0;
+    while (steady < 200 && waited < 12000) begin
+      wait_cycles(1);
+      waited++;
+      if (u_far.tx_base == u_far.tx_send && u_far.tx_limit == u_far.tx_send && u_far.tx_write != u_far.tx_send) begin
+        steady++;
+      end else begin
+        steady = 0;
+      end
+    end
+    blocked = steady >= 200;
+    if (!blocked) begin
+      fail($sformatf("%s: the far end was not blocked by the limit with every block acknowledged", what));
+      far_state_note();
+    end
+  endtask
+
+  task automatic limit_check(string what, longint from, logic [15:0] old_limit, output bit good);
+    int interval;
+    int bound;
+    logic [15:0] expected;
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    bound = 4 * interval + 2 * build_cycles() + 40;
+    expected = u_far.tx_send + 16'(window_blocks);
+    while (u_far.tx_limit == old_limit && cycle < from + bound + 1) begin
+      wait_cycles(1);
+    end
+    good = 0;
+    if (u_far.tx_limit == old_limit) begin
+      fail($sformatf("%s: the far end still holds limit %0d %0d cycles after the line delivers again (cycle %0d), new limit %0d expected within %0d",
+                     what, old_limit, cycle - from, from, expected, bound));
+      far_state_note();
+    end else if (u_far.tx_limit != expected) begin
+      fail($sformatf("%s: the far end took limit %0d, expected %0d", what, u_far.tx_limit, expected));
+    end else begin
+      good = 1;
+      note($sformatf("%s: new limit %0d at the far end %0d cycles after the line delivers again, bound %0d", what, expected, cycle - from, bound));
+    end
+  endtask
+
+  task automatic test_credit_loss();
+    int interval;
+    int quiet;
+    int damaged;
+    bit ok;
+    longint from;
+    logic [15:0] old_limit;
+    read_ack_interval_task();
+    interval = ack_interval_read;
+    u_src_b.gap_permille = 0;
+
+    // (1) credit updates lost while the design drains a full window to its host
+    settle(400, 20000);
+    host_rx_hold = 1;
+    send_b_blocks(window_blocks + 160);
+    wait_far_blocked("credit_loss: drain", ok);
+    if (ok) begin
+      old_limit = u_far.tx_limit;
+      u_line_out.damage_controls = 1;
+      host_rx_hold = 0;
+      quiet = 0;
+      for (int i = 0; i < 20000 && quiet < 200; i++) begin
+        wait_cycles(1);
+        quiet = host_rx_tvalid ? 0 : quiet + 1;
+      end
+      wait_cycles(4 * interval);
+      u_line_out.damage_controls = 0;
+      from = cycle;
+      note($sformatf("credit_loss: drain: %0d control blocks damaged", u_line_out.controls_damaged));
+      limit_check("credit_loss: drain", from, old_limit, ok);
+    end
+    host_rx_hold = 0;
+    u_line_out.damage_controls = 0;
+    if (!ok) begin
+      // a core reset of the design brings the limit back, so that the second case can run
+      core_reset(40.0);
+      wait_restart(4000, "credit_loss: recovery");
+    end
+    drain(40000, "credit_loss: drain");
+
+    // (2) the first credit after a restart of the design is lost
+    settle(400, 20000);
+    host_rx_hold = 1;
+    send_b_blocks(window_blocks + 160);
+    wait_far_blocked("credit_loss: restart", ok);
+    if (!ok) begin
+      return;
+    end
+    old_limit = u_far.tx_limit;
+    core_reset(40.0);
+    damaged = u_line_out.controls_damaged;
+    u_line_out.damage_match_mask = 112'h3;
+    u_line_out.damage_match_value = 112'h1;
+    u_line_out.damage_match_left = 1;
+    host_rx_hold = 0;
+    wait_restart(4000, "credit_loss: restart");
+    for (int i = 0; i < 4 * interval + 400 && u_line_out.controls_damaged == damaged; i++) begin
+      wait_cycles(1);
+    end
+    u_line_out.damage_match_left = 0;
+    if (u_line_out.controls_damaged == damaged) begin
+      fail("credit_loss: restart: no control block without the restart flag after the clear");
+      return;
+    end
+    from = cycle + 3;
+    limit_check("credit_loss: first credit after a restart", from, old_limit, ok);
+    if (!ok) begin
+      return;
+    end
+    drain(40000, "credit_loss: restart");
   endtask

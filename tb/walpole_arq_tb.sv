@@ -440,6 +440,247 @@ module walpole_arq_tb;
   longint      gap_bits;
   int          gap_result = -1;
 
+  // Control block checks of the runs ctl_stale, restart_clear, echo_loss and credit_loss. A
+  // control block build takes N + 5 cycles, N = WINDOW_BLOCKS/64.
+  function automatic int build_cycles();
+    return window_blocks / 64 + 5;
+  endfunction
+
+  // A new gap is reported within 2*(N+5)+40 cycles of the last beat of the block that reveals it:
+  // the build that follows the gap and the one running when it was found, the registered due
+  // flags, the decision and the 6 cycles from the commit to line_tx, with room for a block ahead.
+  function automatic int gap_bound();
+    return 2 * build_cycles() + 40;
+  endfunction
+
+  // Blocks that may be committed ahead of a control block in the age rule. With line_tx_ready
+  // high throughout, a decision comes every 4 cycles and the beat buffer drains as fast as it
+  // fills, so at most one block already committed can delay the control block.
+  localparam int AGE_AHEAD = 1;
+
+  // Receive model of the design at line_rx: the next expected sequence number (the ack that the
+  // design should publish), the highest received beyond it, and the history of the expected
+  // number by the cycle of the last beat that moved it. It holds only on a run without resyncs.
+  bit          ctl_trace = 0;
+  bit          rxm_on = 0;
+  logic [15:0] rxm_expected = '0;
+  logic [15:0] rxm_highest = '0;
+  bit          rxm_beyond = 0;
+  bit          rxm_got [65536];
+  longint      rxm_hist_time [$];
+  logic [15:0] rxm_hist_expected [$];
+  logic [15:0] rxm_aged = '0;
+
+  // new gaps still to be reported: the lowest missing sequence number and the cycle of the last
+  // beat of the block that revealed the gap
+  bit          gap_check_on = 0;
+  logic [15:0] gap_open_seq [$];
+  longint      gap_open_time [$];
+  int          gaps_found = 0;
+  int          gaps_reported = 0;
+  int          gaps_void = 0;
+  longint      gap_worst = 0;
+
+  // age rule: every control block's ack covers the blocks that were in order at line_rx
+  // 2*(N+5) + 19 + 4*AGE_AHEAD cycles before its first beat
+  bit          age_check_on = 0;
+  bit          age_stalled = 0;
+  int          age_checked = 0;
+  int          age_worst_lag = 0;
+
+  // one sequence number that a control block must report missing (the gap during a stall)
+  bit          report_probe_on = 0;
+  logic [15:0] report_probe_seq;
+  longint      report_probe_start = -1;
+
+  // the far end's restarts as seen at line_rx, and the design's echo of them
+  logic [7:0]  far_epoch_seen = '0;
+  longint      far_restart_time = -1;
+  logic [7:0]  far_restart_epoch = '0;
+  bit          echo_probe_on = 0;
+  logic [7:0]  echo_probe_epoch;
+  longint      echo_probe_start = -1;
+  block_t      echo_probe_block;
+
+  // the clear of the design's restart flag and the first control block without the flag
+  longint      dut_clear_time = -1;
+  bit          plain_probe_on = 0;
+  longint      plain_probe_start = -1;
+
+  // first beats of the latest design control blocks and the latest data blocks on each line
+  longint      ctl_starts [$];
+  longint      last_ctl_start = -1;
+
+  function automatic bit ctl_reports_missing(block_t blk, logic [15:0] seq);
+    int d;
+    d = seq_diff(seq, ctl_ack(blk));
+    return d < ctl_count(blk) && !ctl_bit(blk, d);
+  endfunction
+
+  function automatic bit rxm_received(logic [15:0] seq);
+    return rxm_got[seq] || seq_diff(seq, rxm_expected) >= 32768;
+  endfunction
+
+  task automatic rxm_start(logic [15:0] expected);
+    for (int i = 0; i < 65536; i++) begin
+      rxm_got[i] = 0;
+    end
+    rxm_expected = expected;
+    rxm_highest = expected;
+    rxm_beyond = 0;
+    rxm_hist_time.delete();
+    rxm_hist_expected.delete();
+    rxm_aged = expected;
+    gap_open_seq.delete();
+    gap_open_time.delete();
+    gaps_found = 0;
+    gaps_reported = 0;
+    gaps_void = 0;
+    gap_worst = 0;
+    age_checked = 0;
+    age_worst_lag = 0;
+    age_stalled = 0;
+    rxm_on = 1;
+  endtask
+
+  task automatic rxm_stop();
+    rxm_on = 0;
+    gap_check_on = 0;
+    age_check_on = 0;
+    gap_open_seq.delete();
+    gap_open_time.delete();
+    rxm_hist_time.delete();
+    rxm_hist_expected.delete();
+  endtask
+
+  // a good data block at line_rx, the same acceptance and gap rules as the far-end model
+  task automatic rxm_data(logic [15:0] seq, longint at);
+    int offset;
+    bit gap;
+    logic [15:0] missing;
+    offset = seq_diff(seq, rxm_expected);
+    if (offset >= window_blocks || rxm_got[seq]) begin
+      return;
+    end
+    rxm_got[seq] = 1;
+    gap = 0;
+    missing = rxm_expected;
+    if (offset > 0) begin
+      if (!rxm_beyond) begin
+        gap = 1;
+        rxm_beyond = 1;
+        rxm_highest = seq;
+      end else if (seq_diff(seq, rxm_highest) > 0 && seq_diff(seq, rxm_highest) < 32768) begin
+        if (seq_diff(seq, rxm_highest) > 1) begin
+          gap = 1;
+          missing = rxm_highest + 16'd1;
+        end
+        rxm_highest = seq;
+      end
+    end
+    while (rxm_got[rxm_expected]) begin
+      rxm_got[rxm_expected] = 0;
+      if (rxm_beyond && rxm_expected == rxm_highest) begin
+        rxm_beyond = 0;
+      end
+      rxm_expected = rxm_expected + 16'd1;
+    end
+    rxm_hist_time.push_back(at);
+    rxm_hist_expected.push_back(rxm_expected);
+    if (gap && gap_check_on) begin
+      gap_open_seq.push_back(missing);
+      gap_open_time.push_back(at);
+      gaps_found++;
+    end
+  endtask
+
+  // checks on each design control block, by the cycle of its first beat on line_tx
+  task automatic control_checks(block_t blk, longint start);
+    longint threshold;
+    longint late;
+    int i;
+    if (ctl_trace) begin
+      $display("TRACE cycle %0d control block started %0d: restart %0b ack %0d limit %0d count %0d tx_base %0d epoch %0d echo %0d",
+               cycle, start, hdr_restart(blk), ctl_ack(blk), ctl_limit(blk), ctl_count(blk), ctl_tx_base(blk), ctl_epoch(blk), ctl_echo(blk));
+    end
+    ctl_starts.push_back(start);
+    if (ctl_starts.size() > 16) begin
+      void'(ctl_starts.pop_front());
+    end
+    last_ctl_start = start;
+    if (gap_check_on) begin
+      i = 0;
+      while (i < gap_open_seq.size()) begin
+        if (ctl_reports_missing(blk, gap_open_seq[i])) begin
+          late = start - gap_open_time[i];
+          if (late > gap_bound()) begin
+            fail($sformatf("gap report: block %0d, missing since the block whose last beat was at line_rx in cycle %0d, first reported by the control block started on line_tx %0d cycles later, bound %0d",
+                           gap_open_seq[i], gap_open_time[i], late, gap_bound()));
+          end
+          if (late > gap_worst) begin
+            gap_worst = late;
+          end
+          gaps_reported++;
+          gap_open_seq.delete(i);
+          gap_open_time.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+    if (age_check_on && rxm_on && !hdr_restart(blk)) begin
+      threshold = start - 2 * build_cycles() - 19 - 4 * AGE_AHEAD;
+      while (rxm_hist_time.size() > 0 && rxm_hist_time[0] < threshold) begin
+        rxm_aged = rxm_hist_expected.pop_front();
+        void'(rxm_hist_time.pop_front());
+      end
+      age_checked++;
+      if (seq_diff(ctl_ack(blk), rxm_aged) >= 32768) begin
+        fail($sformatf("age rule: control block started on line_tx in cycle %0d has ack %0d, but every block below %0d had its last beat at line_rx before cycle %0d (%0d blocks behind)",
+                       start, ctl_ack(blk), rxm_aged, threshold, seq_diff(rxm_aged, ctl_ack(blk))));
+      end
+      if (seq_diff(rxm_expected, ctl_ack(blk)) < 32768 && seq_diff(rxm_expected, ctl_ack(blk)) > age_worst_lag) begin
+        age_worst_lag = seq_diff(rxm_expected, ctl_ack(blk));
+      end
+    end
+    if (report_probe_on && report_probe_start < 0 && ctl_reports_missing(blk, report_probe_seq)) begin
+      report_probe_start = start;
+    end
+    if (echo_probe_on && echo_probe_start < 0 && ctl_echo(blk) == echo_probe_epoch) begin
+      echo_probe_start = start;
+      echo_probe_block = blk;
+    end
+    if (plain_probe_on && plain_probe_start < 0 && !hdr_restart(blk)) begin
+      plain_probe_start = start;
+    end
+  endtask
+
+  // gaps past their deadline, and line_tx stalls during the age check
+  always @(posedge clk) begin
+    int i;
+    if (age_check_on && line_tx_valid && !line_tx_ready) begin
+      age_stalled = 1;
+    end
+    if (gap_check_on) begin
+      i = 0;
+      while (i < gap_open_seq.size()) begin
+        if (rxm_received(gap_open_seq[i])) begin
+          // the missing block arrived before any control block reported it
+          gaps_void++;
+          gap_open_seq.delete(i);
+          gap_open_time.delete(i);
+        end else if (cycle - gap_open_time[i] > longint'(gap_bound() + 4)) begin
+          fail($sformatf("gap report: block %0d, missing since the block whose last beat was at line_rx in cycle %0d, not reported by any control block started on line_tx within %0d cycles; last design control block started in cycle %0d with ack %0d count %0d",
+                         gap_open_seq[i], gap_open_time[i], gap_bound(), last_ctl_start, ctl_ack(last_dut_control), ctl_count(last_dut_control)));
+          gap_open_seq.delete(i);
+          gap_open_time.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+  end
+
   function automatic int decode_id(block_t blk);
     int low;
     int id;
@@ -510,6 +751,7 @@ module walpole_arq_tb;
       end
       last_dut_control = blk;
       last_dut_control_time = cycle;
+      control_checks(blk, start);
       if (gap_probe && ctl_ack(blk) == gap_ack && count >= gap_count) begin
         gap_probe = 0;
         gap_result = 1;
@@ -529,6 +771,7 @@ module walpole_arq_tb;
       end
     end else begin
       tx_data_blocks++;
+      last_line_tx_data_time = cycle;
       seq = hdr_seq(blk);
       if (measure_from >= 0 && start >= measure_from && start < measure_to) begin
         measure_tx_data++;
@@ -643,6 +886,9 @@ module walpole_arq_tb;
       if (line_rx_last) begin
         rx_blocks++;
         rx_last_time = cycle;
+        if (rx_beats != 4 || !block_crc_good(rx_block) || !hdr_control(rx_block)) begin
+          rx_last_data_time = cycle;
+        end
         if (measure_from >= 0 && rx_start >= measure_from && rx_start < measure_to) begin
           measure_rx_blocks++;
           if (!hdr_control(rx_block)) begin
@@ -656,6 +902,11 @@ module walpole_arq_tb;
           rx_bad_blocks++;
         end else if (hdr_control(rx_block)) begin
           rx_good_controls++;
+          if (hdr_restart(rx_block) && ctl_epoch(rx_block) != far_epoch_seen) begin
+            far_restart_time = cycle;
+            far_restart_epoch = ctl_epoch(rx_block);
+          end
+          far_epoch_seen = ctl_epoch(rx_block);
           if (ack_watch) begin
             for (int i = 0; i < ctl_count(rx_block) && i < BITMAP_BITS; i++) begin
               if (ctl_bit(rx_block, i) && !acked_at.exists(ctl_ack(rx_block) + 16'(i))) begin
@@ -665,9 +916,13 @@ module walpole_arq_tb;
           end
           if (dut_restarting && dut_epoch_known && ctl_echo(rx_block) == dut_epoch) begin
             dut_restarting = 0;
+            dut_clear_time = cycle;
           end
         end else begin
           rx_good_data++;
+          if (rxm_on) begin
+            rxm_data(hdr_seq(rx_block), cycle);
+          end
           if (hdr_seq(rx_block) == 16'hFFFF) begin
             rx_wraps++;
           end
@@ -797,6 +1052,9 @@ module walpole_arq_tb;
     while (!lines_quiet(quiet_cycles, any_block) && waited < limit) begin
       wait_cycles(8);
       waited += 8;
+    end
+    for (int i = 0; i < 64 && (line_tx_valid || line_rx_valid || tx_beats != 0 || rx_beats != 0); i++) begin
+      wait_cycles(1);
     end
   endtask
 
@@ -982,6 +1240,7 @@ module walpole_arq_tb;
   initial begin
         void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    ctl_trace = $test$plusargs("ctl_trace");
     random_state = random_start(seed, 0);
     ready_state = random_start(seed, 1);
     u_src_a.random_state = random_start(seed, 2);
@@ -993,6 +1252,10 @@ module walpole_arq_tb;
       "reset_core": watchdog_cycles = 140000;
       "reset_apb": watchdog_cycles = 120000;
       "restart": watchdog_cycles = 90000;
+      "loss": watchdog_cycles = 150000;
+      "idle": watchdog_cycles = 140000;
+      "frames": watchdog_cycles = 120000;
+      "window": watchdog_cycles = 120000;
       default: watchdog_cycles = 60000;
     endcase
     u_line_out.delay_cycles = line_delay;
@@ -1001,17 +1264,29 @@ module walpole_arq_tb;
     read_params();
     case (test)
       "workload": test_workload();
-      "frames": test_frames();
-      "loss": test_loss();
+      "frames": begin
+        test_frames();
+        test_restart_clear();
+      end
+      "loss": begin
+        test_loss();
+        test_ctl_stale();
+      end
       "latency": test_latency();
       "backpressure": test_backpressure();
       "fade": test_fade();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "restart": test_restart();
-      "window": test_window();
+      "window": begin
+        test_window();
+        test_echo_loss();
+      end
       "apb": test_apb();
-      "idle": test_idle();
+      "idle": begin
+        test_idle();
+        test_credit_loss();
+      end
       "depth": test_depth();
       default: fail($sformatf("unknown test %s", test));
     endcase
