@@ -317,19 +317,32 @@ module walpole_arq_tb;
     end
   end
 
-  // Both resets leave through a two-stage synchronizer, so no transfer can complete at the
-  // first three edges after a release, which close the two whole cycles that follow it.
-  int core_release_edges = 0;
+  // ports closed after a release
+  // The release of rst_n passes the two-stage synchronizer, the registered core reset and the
+  // unit copy of it, so the ready registers set at the fifth edge at the earliest. The port gates
+  // open two edges sooner, so we check every edge up to the fifth, which closes the fourth whole
+  // cycle after the release. The APB side has only the synchronizer and is checked to the third.
+  localparam int CORE_RELEASE_EDGES = 5;
+  int core_release_edges = CORE_RELEASE_EDGES;
+  int core_resets_begun = 0;
+  int core_releases_checked = 0;
   int apb_release_edges = 0;
+
+  always @(negedge rst_n) begin
+    core_resets_begun++;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       core_release_edges = 0;
-    end else if (core_release_edges < 3) begin
+    end else if (core_release_edges < CORE_RELEASE_EDGES) begin
       core_release_edges++;
       if (host_tx_tready || line_rx_ready) begin
         fail($sformatf("host_tx_tready %0b line_rx_ready %0b at edge %0d after the release of rst_n",
                        host_tx_tready, line_rx_ready, core_release_edges));
+      end
+      if (core_release_edges == CORE_RELEASE_EDGES) begin
+        core_releases_checked++;
       end
     end
   end
@@ -1306,7 +1319,12 @@ module walpole_arq_tb;
                    u_line_in.blocks_injected));
     note($sformatf("payload bytes checked: %0d on the far host, %0d on host_rx; partial frames dropped after resets: %0d and %0d",
                    u_chk_a.bytes_good, u_chk_b.bytes_good, u_chk_a.partial_dropped, u_chk_b.partial_dropped));
-    note($sformatf("core resets %0d, of which %0d with a transfer at the first edge", core_resets, first_edge_transfers));
+    note($sformatf("core resets %0d, of which %0d with a transfer at the first edge; releases checked %0d",
+                   core_resets, first_edge_transfers, core_releases_checked));
+    // A reset that no clk edge saw, or a release that the test ended inside, was never checked.
+    if (core_releases_checked != core_resets_begun) begin
+      fail($sformatf("%0d of %0d core resets had their release checked", core_releases_checked, core_resets_begun));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
