@@ -206,8 +206,9 @@ from registers, so they fall at the first ``clk`` edge after ``rst_n`` falls
 gate registers to see it). A transfer at that edge still completes on both
 sides, and none completes after it. ``presetn`` forces ``apb_pready`` low at
 once, through the asynchronously asserted reset. After
-``rst_n`` is released, ``host_tx_tready`` and
-``line_rx_ready`` stay low for at least the first two whole ``clk`` cycles.
+``rst_n`` is released, ``host_tx_tready`` and ``line_rx_ready`` stay low
+for at least the first four whole ``clk`` cycles, until the units behind them
+have left reset.
 After ``presetn`` is released, ``apb_pready`` stays low for at least the first
 two whole ``pclk`` cycles.
 

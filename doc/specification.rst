@@ -835,9 +835,11 @@ registers it once more as its own ``unit_reset``, which keeps the wide reset
 trees out of the paths into the unit logic. The units are therefore released
 two cycles after the ports, while every ready and valid register is still
 clear. Whatever a unit does in the first cycles of a reset, before its own
-reset has risen, is cleared by the reset in the next cycle. Every
-port's ready, ``apb_pready`` included, stays low for the first two whole cycles
-of its clock after a reset is released.
+reset has risen, is cleared by the reset in the next cycle. After ``rst_n``
+is released the gate registers open at the third ``clk`` edge and the units
+leave reset at the fifth, so ``host_tx_tready`` and ``line_rx_ready`` stay low
+for the first four whole cycles. ``apb_pready`` stays low for the first two
+whole ``pclk`` cycles after ``presetn`` is released.
 
 .. list-table::
    :header-rows: 1
