@@ -269,7 +269,11 @@ loss, reset and load cases through them, which gave the rest.
        committed. Builds run back to back and a build that finishes while the
        held block is sent is dropped, so a committed block is N + 5 to
        2(N + 5) cycles old.
-     - TESTS_R22
+     - ``loss``: a gap while ``line_tx`` is stalled with 12 to 33 blocks
+       behind it, 2% loss both ways with every gap reported in time and the
+       age of every committed block checked, and far-end restarts in
+       traffic; the control builder's unit bench (``make unit_cb``) for the
+       NACK request rules
    * - R23
      - serious
      - After the restart flag cleared, the held block built before the clear
@@ -277,7 +281,8 @@ loss, reset and load cases through them, which gave the rest.
        acknowledge interval, so the far end held no credit for that long.
      - The clear restarts the build, and the first block after it is one
        whose restart fields are current.
-     - TESTS_R23
+     - ``frames``: the first block without the flag after a core reset, at
+       ACK_INTERVAL 74, 152 and 260; ``make depth-test`` at each depth
    * - R24
      - serious
      - When the one block that echoed a far end's new epoch was lost, the far
@@ -285,7 +290,8 @@ loss, reset and load cases through them, which gave the rest.
        so it never left restart.
      - A good restart block from the far end makes a block with the current
        restart fields due at once.
-     - TESTS_R24
+     - ``window``: the one block that echoes the far end's new epoch is lost,
+       on an idle and on a loaded link
    * - R25
      - serious
      - A credit update lost on the line was never sent again once the receive
@@ -293,7 +299,9 @@ loss, reset and load cases through them, which gave the rest.
        unacknowledged waited for good.
      - A control block is due every acknowledge interval whatever the
        receive state, so an idle link carries one per interval each way.
-     - TESTS_R25
+     - ``idle``: a control block every acknowledge interval on an idle link,
+       credit updates lost while the host drains a full window, and the
+       first credit after a core reset lost
    * - R26
      - moderate
      - The stream handshakes were gated straight by the asynchronously
@@ -313,7 +321,9 @@ loss, reset and load cases through them, which gave the rest.
        never delivered.
      - The build restarts one cycle after a change of the restart fields,
        once the receive units hold their resync.
-     - TESTS_R27
+     - the control builder's unit bench (``make unit_cb``): the first block
+       after a change of the restart fields carries the receive state of
+       the cycle after the change
    * - R28
      - moderate
      - With a new gap in every build (one block in three lost), no held block
@@ -321,7 +331,10 @@ loss, reset and load cases through them, which gave the rest.
        acknowledge interval.
      - A NACK goes with any held block that was snapshotted while a request
        was pending.
-     - TESTS_R28
+     - the control builder's unit bench (``make unit_cb``): a held block
+       snapshotted before a new gap still goes as a NACK, and the request
+       stays until a block snapshotted after the last gap is sent;
+       ``loss`` at 2% loss
 
 Open weakness
 -------------
