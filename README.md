@@ -9,72 +9,69 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The base design is **signed off as `walpole_arq-base`**. One `make signoff`
-of a clean checkout at commit cbe7aa6 (run rebuild-04, RTL frozen at
-2486fa5) gave SIGNOFF PASS with 29 checks passed, and all our own checks
-passed on that run's database and netlist
-(`runs/rebuild-04-clean-checkout.rst`). The design as a whole is **not yet
-signed off**, because the kit-update ECO (`walpole_arq-eco`) has not yet
-passed on that base. Its stages were running when these figures were
-written. On the earlier base route-04b it passed every sign-off check
-except setup (-11.1 ps at SS on 4 endpoints, eco-01).
+The current RTL (commit 212ddd4, unchanged up to this commit) is **not yet
+signed off**. It fixes five control-block and port-handshake defects that
+bench runs found in the RTL frozen at 2486fa5 (design review, R22 to R28),
+and changes the ports of four units, so the block is being laid out again
+from an empty `build/` (run rebuild-05, `runs/rebuild-05-relaid-rtl.rst`).
+The last sign-off, SIGNOFF PASS of `walpole_arq-base` from `make signoff` at
+cbe7aa6 (rebuild-04), was of the layout of 2486fa5 and no longer describes
+the design. The kit-update ECO (`walpole_arq-eco`) has not been run on any
+layout of the current RTL. `signoff/pending` holds no rows.
 
 <img src="runs/rebuild-04-layout.png" width="240" alt="layout of rebuild-04">
 
-Layout of the closing run rebuild-04, without its wiring or supply mesh:
-the 20 SRAM macros (blue, with their pins on the inner edges), the
-standard-cell density (grey), and the port registers of host transmit
-(orange) and receive (purple) on the west edge and of line transmit (red)
-and receive (green) on the east edge.
+Layout of rebuild-04 (RTL 2486fa5), without its wiring or supply mesh: the
+20 SRAM macros (blue, with their pins on the inner edges), the standard-cell
+density (grey), and the port registers of host transmit (orange) and receive
+(purple) on the west edge and of line transmit (red) and receive (green) on
+the east edge. Rebuild-05 keeps its outline, macro places and pin order.
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from the closing run rebuild-04:
-`make signoff` at commit cbe7aa6, with our own checks at 3072bee.
+Figures of the current RTL come from `signoff run --only
+lock,design,bench,coverage,mutants` at commit 5a6c362 (the RTL of 212ddd4)
+and from the stages of rebuild-05 finished so far, which are the flow's own
+timing, not sign-off's. Figures of the layout come from rebuild-04, the
+signed-off layout of the previous RTL, until rebuild-05 is signed off.
 
-| target | requirement | measured | run, commit |
+| target | requirement | current RTL (212ddd4) | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +6.1 ps at SS (worst `u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF; route-04: -38.4 ps on 110 input-port paths | sign-off of rebuild-04, cbe7aa6 |
-| hold, every corner and mode | no negative slack | +0.6 ps at FF (`u_ctrl_builder/snapshot_epoch[4]` to `build_chunk[36]`), +12.0 ps at TT, +23.2 ps at SS | sign-off of rebuild-04, cbe7aa6 |
-| shift mode, reset bound of 943 ps | no negative slack | setup +66.6 ps at SS, hold +0.6 ps at FF | sign-off of rebuild-04, cbe7aa6 |
-| placed setup, the trial-netlist target | no worse than -47 ps | -5.9 ps | route-02, 2486fa5 |
-| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 | sign-off of rebuild-04, cbe7aa6 (bench) |
-| NACK to reissue | at most 14 cycles | 12 in every phase | bench latency run, 2486fa5 |
-| size | about 50,000 placed cells, 20 macros | **missed**: 124,652 cells synthesized, 130,252 placed, 144,147 routed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | sign-off of rebuild-04, cbe7aa6 |
-| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um (124,727 um2), fixed in `flow/config.mk`, 51.96% at floorplan | sign-off of rebuild-04, cbe7aa6 |
-| pin edges, reserved M7 tracks, layers | host west, line east, rest south; every third M7 track | held by `make check-flow` on the final database (267 items pass) and by `make pin-order` | sign-off of rebuild-04, cbe7aa6 |
-| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141); all 16 shift through the final netlist (`make gate-scan`) | sign-off of rebuild-04, cbe7aa6 |
-| SLVT share | at most 35% of cells | 22.45% (`make vt-share`) | sign-off of rebuild-04, cbe7aa6 |
-| cells banned by the kit update | known before the ECO | 0 of 144,147 (`make banned-count`) | sign-off of rebuild-04, cbe7aa6 |
-| kit update what-if | known before the ECO | +6.1 ps becomes -29.2 ps at SS on 184 of 44,226 endpoints (10 bitmap scan, 174 other, no SRAM read or port path); hold still passes (+1.1 ps at FF); 1,639 cells on the failing paths (1.14%); no banned cell (`make whatif-classes`) | rebuild-04's final database, 3072bee |
-| no unknown control output after reset | four-state run | passes on RTL and final netlist (`make gate-reset`) | sign-off of rebuild-04, cbe7aa6 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off of rebuild-04, cbe7aa6 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; survivors 93 and 107 proved equivalent (`make formal`) | sign-off of rebuild-04, cbe7aa6; formal-01, 2486fa5 |
-| power | at the workload, typical corner | 183.1 mW: clock network 17.5 mW (9.5%), SRAMs 120.5 mW, leakage 3.0 mW | sign-off of rebuild-04, cbe7aa6 |
-| static IR drop | 2.5% per rail | 1.44% (10.1 mV), with each bump's 16 um pad feeding its strap; 2.71% on VDD with one point per bump (route-02) | sign-off of rebuild-04, cbe7aa6 |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | pass: 0 router violations, 0 judged DRC markers | sign-off of rebuild-04, cbe7aa6 |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | pass: port skew 35.4 ps at SS (30.5 at TT, 27.8 at FF), clock slew 45.2 ps. Insertion (mean arrival) 556.3 ps at SS, 431.5 ps at TT, 361.2 ps at FF; skew over all registers 152.1 ps | sign-off of rebuild-04, cbe7aa6; spreads by group in the record (`make clock-report`) |
-| slew, capacitance | Liberty's limits | pass, no pin over | sign-off of rebuild-04, cbe7aa6 |
-| hold buffers after the tree | as few as the paths need | 9,557 in the final database, against about 21,500 in route-04 | sign-off of rebuild-04, cbe7aa6 |
-| repeatability | one database for one input | the repair after the tree writes the same database byte for byte in three runs at two and eight threads | repeat-01, 8fe6217 |
-| rebuild from a clean checkout | `make signoff` in one go | SIGNOFF PASS from `make signoff` in a clean checkout. Every stage was kept by its input digest from earlier `make` runs of that checkout, and synthesis to placement go back to an empty `build/` at 93f7ec5. No single uninterrupted run from an empty `build/` has been made | rebuild-04, cbe7aa6 |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco` | **open**: on route-04b, SIGNOFF FAIL with 28 checks passed and setup -11.1 ps at SS on 4 of 42,897 endpoints (a clock gate copy's enable in the deliver unit). The ECO on rebuild-04's base is running | eco-01 on route-04b, bc5ef76 |
-| ECO size | at most 5% of standard-cell instances change | on route-04b: 293 added, 114 resized, 11 moved, none removed, 0.26% (sign-off's goal) | sign-off of eco-01, bc5ef76 |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | rebuild-05 so far: +9.3 ps at SS on the extraction before post-route round 4; not yet signed off | +6.1 ps at SS (`u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF |
+| hold, every corner and mode | no negative slack | rebuild-05 so far: +0.6 ps at FF before round 4 | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
+| shift mode, reset bound of 943 ps | no negative slack | not yet measured | setup +66.6 ps at SS, hold +0.6 ps at FF |
+| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) |
+| NACK to reissue | at most 14 cycles | 12 in each of 8 phases (bench `latency`) | 12 (bench `latency` of 2486fa5) |
+| control blocks | due rules of the specification, Slot decisions | bench runs `frames`, `loss`, `window` and `idle` pass; each fails on 2486fa5 | not met (R22 to R25) |
+| stream handshakes in a core reset | no port takes a transfer while the logic behind it is in reset | `make handshake-check` passes (each handshake output from clk registers only); fails on 2486fa5 | not met (R26) |
+| size | about 50,000 placed cells, 20 macros | **missed**: 124,172 cells synthesized, 129,816 placed, 143,212 after post-route round 3, 20 macros (rebuild-05). Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,652, 130,252 and 144,147 |
+| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um, 51.92% at floorplan (rebuild-05) | the same outline, 51.96% |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7%, 99.1% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control; survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | 30 of 30, 18 of 20 |
+| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141) at placement (rebuild-05) | the same, all 16 shift through the final netlist (`make gate-scan`) |
+| SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet measured | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
+| power, static IR drop | at the workload, typical corner; 2.5% per rail | not yet measured | 183.1 mW (clock 17.5 mW, SRAMs 120.5 mW, leakage 3.0 mW); 1.44% (10.1 mV) with 16 um bump pads |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | rebuild-05 so far: 0 router violations after the route of post-route round 3 | 0 router violations, 0 judged DRC markers |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | not yet measured | port skew 35.4 ps at SS, clock slew 45.2 ps, insertion 556.3 ps at SS |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | **open**: not run on the current RTL | not run on rebuild-04; on the earlier base route-04b, setup -11.1 ps at SS on 4 endpoints, 0.26% of cells changed (eco-01, bc5ef76) |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-05 started from an empty `build/`; it was stopped once by the end of a session and went on from its first unfinished post-route round | stages kept by digest from earlier runs of its checkout |
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test command (about 27 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, and the checks' bad-input cases |
+| `make test` | the CI test command (about 29 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, the stream handshake check, and the checks' bad-input cases |
 | `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, a last repair round with a long route, passes over the router's and V1 corner violations, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
 | `make final`, `make views` | the flow up to the GDS, and the hand-off views of the base and of the kit-update ECO (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, each Liberty model in a session of its own, timed on the extraction and without the constraints' driving cell and load; `make variant-views` writes one variant's); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
 | `make gate-scan gate-reset gate-r6 gate-tests` | our scan shift through every chain of the final netlist, the four-state reset run on RTL and netlist, the core reset in mid-traffic on the netlist, and each of them failing on a bad input |
 | `make pin-order vt-share banned-count whatif-classes report-tests kit-update-tests` | the pin order of the long edges into the integration notes, the SLVT share, the cells that the kit update bans, timing with the kit update's RC by path class, and the bad-input cases |
-| `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 93 and 107 change no output, and the same proofs failing on reachable variants |
+| `make formal`, `make formal-tests` | the SymbiYosys proofs that mutants 92 and 110 change no output, and the same proofs failing on reachable variants |
 | `make layout-picture` | the layout picture of the final database without wiring: macros, cell density and port register groups |
 | `make clock-report` | clock insertion and its spread over flops, port registers, SRAMs and all registers of the final database at SS, TT and FF, one corner per process |
 | `make clock-detours` | each clock net's global route against the spanning tree of its pins, and the clock arrivals of flops, port registers and SRAMs against the flops' mean at SS and FF, on the global-route database |
 | `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO in `build/eco` on the base's final database (`ECO_START_VARIANT`, default `base`), its hand-off views alone, and `signoff run signoff/walpole_arq.toml -D variant=eco` with our own checks on it, among them `make eco-frozen` (SRAMs, reserved M7 tracks and die against the base) |
+| `make handshake-check`, `make handshake-check-tests` | each stream handshake output (`host_tx_tready`, `host_rx_tvalid`, `line_tx_valid`, `line_rx_ready`) traced in the synthesized netlist to clk registers without an asynchronous reset and to no input port, and the same check failing on a bad design |
+| `make unit_cb`, `make unit-rx`, `make unit-txc`, `make unit_txd` | the unit benches of the control builder and registers, the receive path, the transmit control and the transmit data path |
 | `make bench`, `make model` | every bench run in Verilator as sign-off runs them; the Murphi protocol and pipeline models (about 6 minutes) |
 | `python3 flow/kit_update.py` | the kit update under `build/kit_update/`: banned cells and M1 to M5 capacitance raised 12% |
 
@@ -90,7 +87,7 @@ every result and is not committed.
 - `doc/specification.rst`: the specification, with block format, protocol,
   pipelines, floorplan, clock tree and clocking, sizes and margins
 - `doc/interface.rst`: ports, registers, resets and where requests meet
-- `doc/design_review.rst`: the review table, R1 to R21
+- `doc/design_review.rst`: the review tables, R1 to R31, with the open weaknesses
 - `doc/integration.rst`: integration notes, with the pin order of the long
   edges and the hand-off views
 - `runs/`: the run table and the records of deciding runs
@@ -99,49 +96,47 @@ every result and is not committed.
 
 ## Sign-off
 
-`make signoff` ran in a clean checkout at cbe7aa6 (run rebuild-04). Every
-stage up to the GDS was kept by its input digest, and the run went on to
-`signoff run signoff/walpole_arq.toml` and our own checks:
+Nothing of the current RTL's layout is signed off yet. Its functional part
+passes: `signoff run signoff/walpole_arq.toml --only
+lock,design,bench,coverage,mutants` at 5a6c362 gave
+
+    PASS  lock, design (14 items), bench (16), coverage (3), mutants (2)
+    SIGNOFF PARTIAL walpole_arq-base (not signed off): 5 passed
+
+Rebuild-05 is in its post-route rounds. Its full `signoff run` follows the
+final stage, with `--record`, since `runs/signoff.csv` still holds
+rebuild-04's figures and `record` fails against them until then.
+
+The last full sign-off, of the previous RTL (2486fa5), was `make signoff`
+in a clean checkout at cbe7aa6 (rebuild-04):
 
     SIGNOFF PASS walpole_arq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-`record` passed too, against the figures that the `--record` run of the
-same database had written to `runs/signoff.csv`. Our own checks all passed
-on that database and netlist:
-
-- the scan shift through all 16 chains;
-- the four-state reset on RTL and netlist;
-- the R6 core reset, with the bad inputs of all three;
-- the SLVT share (22.45%) and the banned cells (0);
-- the report, kit-update and V1 corner cases;
-- the proofs of mutants 93 and 107 and their reachable variants;
-- the floorplan and scan check (267 items).
-
-`make signoff` then goes on to the kit-update ECO. That part was stopped at
-its start, because `make eco` was building the ECO's stages beside it
-(`runs/rebuild-04-clean-checkout.rst`). `walpole_arq-eco` has no sign-off on
-this base yet, so `signoff run --release` and release 1.0 are still to
-come.
+Our own checks all passed on that database and netlist
+(`runs/rebuild-04-clean-checkout.rst`). It stands for the flow and the
+floorplan that rebuild-05 reuses, not for the current design.
 
 ## Closed
 
-- Sign-off of the base, `walpole_arq-base`: SIGNOFF PASS from `make signoff`
-  of a clean checkout at cbe7aa6, with all our own checks passing on its
-  database and netlist (rebuild-04, `runs/rebuild-04-clean-checkout.rst`).
-  This includes setup +6.1 ps at SS, hold +0.6 ps at FF, port skew
-  35.4 ps, no slew miss and no router or judged DRC marker.
-
-- Specification, interface specification, design review table and
+- The control-block and handshake defects of the frozen RTL (design review,
+  R22 to R28), at 212ddd4: a NACK or acknowledge request clears only on a
+  block snapshotted after it, builds run back to back, the first block
+  without the restart flag is built after the clear, a far end's restart
+  block is answered at once, a control block goes every acknowledge
+  interval whatever the receive state, and the four stream handshakes are
+  gated by registers. The bench runs `frames`, `loss`, `window` and `idle`,
+  `make depth-test` and `make handshake-check` test them, and each fails on
+  2486fa5.
+- Specification, interface specification, design review tables and
   integration notes, with the clock tree, the RTL freeze, the pin order of
   both long edges (generated by `flow/pin_order.py` from the routed design)
   and the bumps that the IR figure assumes.
-- RTL frozen at commit 2486fa5; the outline and pin order fixed with it, the
-  die and core taken from `flow/config.mk`.
 - The bench, coverage and mutants in CI; the protocol and pipeline models;
-  mutant survivors 93 and 107 proved equivalent to the design by SymbiYosys
+  mutant survivors 92 and 110 proved equivalent to the design by SymbiYosys
   (smtbmc on Z3, k-induction) at the outputs of the units that decide them,
   for every input after a reset in functional mode at 512 blocks
-  (`make formal`, `runs/formal-01-mutant-survivors.rst`), and shown failing
+  (`make formal`, `runs/formal-01-mutant-survivors.rst`, where the same
+  mutations carry the frozen RTL's numbers 93 and 107), and shown failing
   on reachable variants (`make formal-tests`).
 - The placed timing target of the trial netlist: -5.9 ps at SS against
   -47 ps, in route-02's own placement.
@@ -174,11 +169,11 @@ come.
   runs on the database read afresh (`flow/mirror.tcl`), and the stage now
   writes the same database in every run (`runs/repeat-01-mirroring.rst`).
 - Hold buffers after the tree: 9,541 with the chains reordered, against
-  21,554, and 11,880 fewer cells after that stage (route-05). The closing
-  run's final database holds 9,557, against about 21,500 in route-04.
+  21,554, and 11,880 fewer cells after that stage (route-05). Rebuild-04's
+  final database holds 9,557, against about 21,500 in route-04.
 - The kit-update what-if by path class on a routed database
   (`make whatif-classes`, `runs/whatif-02-kit-update-classes.rst`). On the
-  closing base it reads -29.2 ps at SS on 184 endpoints, on 1,639 cells and
+  base of rebuild-04 it reads -29.2 ps at SS on 184 endpoints, on 1,639 cells and
   no banned cell (`runs/rebuild-04-clean-checkout.rst`). Also closed: the
   kit update found by query in the installed kit, stopping on a missing
   layer, table or cell (`make kit-update-tests`).
@@ -195,47 +190,54 @@ come.
 
 ## Open
 
-`signoff/pending` lists the ECO's setup miss on route-04b. Open are:
+`signoff/pending` holds no rows. Open are:
 
-- The ECO onto the kit update, and with it release 1.0. On route-04b the ECO
-  missed setup by 11.1 ps into a clock gate copy whose clock came 240 ps
-  before its launching flop's
-  (`runs/eco-01-kit-update-on-route-04b.rst`). Its post-route rounds on the
-  closing base (rebuild-04's final database) were running when this was
-  written, and the first round's repair read -0.7 ps at SS on its merged
-  estimate. Its sign-off, its views and `signoff run --release` of both
-  variants come after it.
-- The hand-off views of the ECO. The base's views were written from the
-  closing run's final database at 0f0da2b, in 11.2 minutes. `make views`
-  now times each corner's Liberty model on the extraction read back as
-  SPEF. Before 0f0da2b the models had no wire parasitics, because the timer
-  reads none from `extract_parasitics` itself, so eco-01's views are wrong
-  in their delays.
-- Rebuild from an empty `build/` in one uninterrupted run: the closing run's
-  stages were kept by digest from earlier `make` runs of its checkout, the
-  oldest at 93f7ec5. The router's later passes have not been shown to repeat
-  exactly.
+- The layout of the current RTL (rebuild-05): its last post-route round,
+  the long cleanup route, the final stage and the GDS, then `signoff run`
+  in full with `--record`, our own checks on its database and netlist
+  (scan shift, four-state reset, R6 core reset, SLVT share, banned cells,
+  floorplan and scan check), its layout picture and its hand-off views.
+- The ECO onto the kit update on that layout, its sign-off and views, and
+  `signoff run --release` of both variants, which is release 1.0. The ECO
+  has passed on no base so far. On route-04b (RTL 2486fa5) it missed setup
+  by 11.1 ps into a clock gate copy whose clock came 240 ps before its
+  launching flop's (`runs/eco-01-kit-update-on-route-04b.rst`).
+- Control mutants 95 and 107 (the control builder's `ctl_ready` held high
+  after a sent block, and set out of a unit reset) and 105 (`nack_in_held`
+  kept through a unit reset) survive the bench. They still need a better
+  test or, where no port can show them, a proof.
+- Rebuild from an empty `build/` in one uninterrupted run: rebuild-05 began
+  from an empty `build/` but was stopped once and went on from its first
+  unfinished post-route round. The router's later passes have not been
+  shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
   at FF. The constraints' 5% derates on two clock paths of about 360 ps
   add about 40 ps to the hold that the 0 ps minimum input delay asks for
-  (`line_rx_data[84]`: 4 buffers, +8.1 ps at FF).
+  (rebuild-04, `line_rx_data[84]`: 4 buffers, +8.1 ps at FF).
 - The worst setup paths after routing, the window tracker's rotator
-  select, need a last repair round with a 40-iteration route to close
-  (`route_clean`). The tree's insertion is 556 ps at SS, and its
-  registers spread over 150 ps.
-- The SRAM clock pins sit about 50 ps after the flops' mean at SS (618.5
-  against 568.4 ps). The trunk on M6 and M7 only crowded M6 further at
-  global route (cts-03b).
-- Size: 144,147 routed cells against about 50,000 planned (specification,
-  planned size). The design is neither padded nor cut.
+  select, need repair rounds after routing and a last round with a
+  40-iteration route to close (rebuild-04 and rebuild-05). The tree's
+  insertion is 556 ps at SS in rebuild-04, and its registers spread over
+  150 ps.
+- The SRAM clock pins sat about 50 ps after the flops' mean at SS in
+  rebuild-04 (618.5 against 568.4 ps). The trunk on M6 and M7 only crowded
+  M6 further at global route (cts-03b).
+- Size: about 143,000 routed cells against about 50,000 planned
+  (specification, planned size). The design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD, route-02) is above the limit, so
   the pass depends on the chip's bumps having pads of at least 16 um over
   the M9 straps, as the integration notes ask.
 - The pclk scan chain (141 flops) cannot be within 10% of the clk chains.
-- The proofs of mutants 93 and 107 cover functional mode at a window of 512
+- The proofs of mutants 92 and 110 cover functional mode at a window of 512
   blocks only.
-- Known weaknesses:
-  - R19 in the design review (the epoch after a reset of both domains);
-  - a 4-bit receive version that can wrap;
+- Known weaknesses (design review, open weaknesses, and the specification):
+  - R19, the epoch after a reset of both domains;
+  - R29, acknowledges only at the acknowledge interval, so a single loss
+    stops new data for about 100 slots at the default interval;
+  - R30, blocks lost at the end of a burst are recovered by the timer, and
+    after a far-end restart such reissues can be dropped with their hold-off
+    armed;
+  - R31, a core reset in mid-block makes the far end drop our first restart
+    block, so the restart waits one acknowledge interval;
   - an acknowledge that commits in the decision cycle, which lets one block
     go out once more.
