@@ -72,13 +72,13 @@ Stages so far
      - 52.1
      - 9 violations left after its last iteration
      - 0 violations
-   * - post-route round 1, repair
-     -
-     - extraction -135.9 ps (-61,065 ps in all), hold -49.5 ps, 1,061 slew
-       pins; merged estimate after the repair -5.2 ps, hold +0.8 ps, 143,061
-       cells, 2,541 cells and 5,919 nets touched
-     - extraction -156.6 ps (-59,372), hold -15.0 ps, 1,141 slew pins;
-       merged +5.9 ps, +1.3 ps
+   * - post-route rounds 1 to 4
+     - 42.1 for round 4 after the stop
+     - extraction before each round: -135.9, -38.9, +2.1 and +9.3 ps at SS,
+       hold -49.5, -22.5, -5.8 and +0.6 ps at FF; round 1 fixed 1,061 slew
+       pins and touched 2,541 cells, round 4 touched 4; routes left 66, 4, 0
+       and 0 violations; 143,216 cells, 20,738.7 um2, 54.95%
+     - extraction before rounds 1 to 4: -156.6, -15.6, -27.8 and -8.9 ps
 
 The placed worst path is not the one that the new RTL touched: it runs from
 the window tracker's registered control verdict through the far-end restart
@@ -90,10 +90,11 @@ rebuild-04.
 What this run does not show yet
 -------------------------------
 
-The run was still in the route of post-route round 1 when this was written.
-Rounds 2 to 4, the long cleanup route, the final stage, the sign-off of the
-new base, its record in ``runs/signoff.csv`` (which still holds rebuild-04's
-figures, so ``record`` fails until a ``--record`` run of the new database),
-the ECO on it and the hand-off views are still to come. The detailed route
-left 9 violations where rebuild-04's left none; the rounds' routes and the
-cleanup route take them up, which has not been seen yet.
+The run was stopped once by the end of a session in the route of round 4,
+and ``make final`` went on from there: rounds 1 to 3 were kept by their
+input digests and round 4 ran again. The long cleanup route, the final
+stage, the sign-off of the new base, its record in ``runs/signoff.csv``
+(which still holds rebuild-04's figures, so ``record`` fails until a
+``--record`` run of the new database), the ECO on it and the hand-off views
+are still to come. The figures above are the flow's own timing on its own
+extraction, not sign-off's.
