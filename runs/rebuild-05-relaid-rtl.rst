@@ -87,14 +87,54 @@ and the repair after the tree brings it in. From global route on the worst
 paths are again the rotator selects of the window tracker, as in
 rebuild-04.
 
+Cleanup route, final stage and sign-off
+---------------------------------------
+
+The long cleanup route (64.4 minutes) read +9.6 ps at SS before its repair
+and left 0 router violations. The final stage and the GDS took 22.8
+minutes. ``signoff run signoff/walpole_arq.toml --record`` of the final
+database, at a894fa8 in the clean checkout (no lock beside it, so ``lock``
+was not applicable), gave::
+
+    FAIL  gatesim      0 of 24 items passed
+          synth/test=workload,seed=1: fails from seed2, ones: ERROR t=471 cycle 0 line_tx block of 1 beats
+          final/test=workload,seed=1: fails from seed1, seed3, ones: ERROR host_rx t=471 tkeep a239246e on tlast
+    FAIL  clocks       13 of 16 items passed
+          port_skew/func/SS/clk: 0.099149 ns (at most 0.04715), u_counters/count[289]$_SDFFE_PP0P_/CLK at 0.6403, mean 0.5412; 9 of 1584 port registers over
+    SIGNOFF FAIL walpole_arq-base (not signed off): 25 passed; failed: gatesim, clocks
+
+Every other check passed. Setup is +12.0 ps at SS (``rotate_unit[2]`` into
+``aligned[370]``), hold +0.6 ps at FF, 0 router violations, 0 slew or
+capacitance pins over, static drop 1.73% on VDD and 1.71% on VSS, power
+183.8 mW at TT on the workload. The record's figures went into
+``runs/signoff.csv``.
+
+The gate-level failure is a design fault of the registered port gates.
+The ``port_open`` registers that gate the four stream handshakes have no
+reset, so they close only at the first ``clk`` edge with ``rst_n`` low. A
+netlist whose flops power up at 1, or at random, then shows a handshake
+high at the first edge after power-up while the logic behind it is in
+reset: a one-beat block on ``line_tx`` and a beat with ``tlast`` on
+``host_rx``. The RTL simulation starts its flops at 0 and the handshake
+check traces only structure, so neither showed it. It needs an RTL change
+and a new layout.
+
+The port skew failure is 9 registers that sign-off counts as port
+registers and the clock stage did not balance, ``u_counters/count[289]``
+the worst at 99 ps from the mean. Rebuild-04 passed this check at 35.4 ps;
+the cause has not been found yet. Both failures are listed in
+``signoff/pending``.
+
+.. image:: rebuild-05-layout.png
+   :width: 240
+
 What this run does not show yet
 -------------------------------
 
 The run was stopped once by the end of a session in the route of round 4,
 and ``make final`` went on from there: rounds 1 to 3 were kept by their
-input digests and round 4 ran again. The long cleanup route, the final
-stage, the sign-off of the new base, its record in ``runs/signoff.csv``
-(which still holds rebuild-04's figures, so ``record`` fails until a
-``--record`` run of the new database), the ECO on it and the hand-off views
-are still to come. The figures above are the flow's own timing on its own
-extraction, not sign-off's.
+input digests and round 4 ran again. Our own checks on the final database
+and netlist (scan shift, four-state reset, R6 core reset, SLVT share,
+banned cells, floorplan and scan check) have not run on it. The ECO on it
+was started and stopped in its post-route rounds. Its sign-off and the
+hand-off views are still to come.

@@ -1,19 +1,19 @@
 name,figure,value
 walpole_arq-base,bench_rx_cycles_per_block,4
 walpole_arq-base,bench_tx_cycles_per_block,4
-walpole_arq-base,cell_area_um2,20415.1
+walpole_arq-base,cell_area_um2,20325.3
 walpole_arq-base,core_area_um2,121632
 walpole_arq-base,die_area_um2,124727
-walpole_arq-base,excepted_endpoints,854
+walpole_arq-base,excepted_endpoints,848
 walpole_arq-base,exceptions,16
-walpole_arq-base,hold_slack_ns,0.000586
+walpole_arq-base,hold_slack_ns,0.000646
 walpole_arq-base,max_delays_ns,0.943
 walpole_arq-base,period_ns,0.943
-walpole_arq-base,power_mw,183.111
-walpole_arq-base,setup_slack_ns,0.006121
-walpole_arq-base,synth_cells,124652
-walpole_arq-base,timed_endpoints,87932
-walpole_arq-base,wire_length_um,1.80481e+06
+walpole_arq-base,power_mw,183.758
+walpole_arq-base,setup_slack_ns,0.012
+walpole_arq-base,synth_cells,124152
+walpole_arq-base,timed_endpoints,87906
+walpole_arq-base,wire_length_um,1.79176e+06
 walpole_arq-eco,bench_rx_cycles_per_block,4
 walpole_arq-eco,bench_tx_cycles_per_block,4
 walpole_arq-eco,cell_area_um2,22178.9

@@ -316,13 +316,13 @@ no summary.
      - 55.02%
      - stages kept by digest in rebuild-02's clean checkout: synthesis to placement from 93f7ec5 (empty build/), clock stage to post-route rounds from 0f8e57e and c0ba18a (gate copies of at most 24 flops on ICGx8DC, ports buffered after the tree), route_clean and final from 55c52d7; global route -64.1 ps (-4,677), hold -11.7 ps at FF; extraction before rounds 1 to 4 -156.6, -15.6, -27.8 and -8.9 ps; route_clean's extraction -6.0 ps, +12.5 ps merged; sign-off of the final database: setup +6.1 ps at SS, hold +0.6 ps at FF, 183.1 mW, clock insertion 556.3 ps at SS, port skew 35.4 ps; cells and area of route_clean's summary (sign-off without taps: 20,415 um2)
    * - rebuild-05 (in rebuild-05-relaid-rtl)
-     - post-route rounds 1 to 4 done, cleanup route running
-     - +9.3
+     - signoff run --record of the final database: SIGNOFF FAIL walpole_arq-base, 25 passed, failed gatesim (power-up transfer at the first edge) and clocks (port skew 99.1 ps at SS)
+     - +12.0
      - 0
      - +0.6 ps at FF
      - 0 at global route
-     - 0 violations after round 4's route
+     - 0 router violations
      - 143,216
      - 20,738.7
      - 54.95%
-     - RTL 212ddd4 (control-block requests, periodic control block, registered port gates) from an empty build/ with the flow of rebuild-04; figures of the extraction before round 4, cells and area of its repair summary; extraction before rounds 1 to 3: -135.9, -38.9 and +2.1 ps
+     - RTL 212ddd4 (control-block requests, periodic control block, registered port gates) from an empty build/ with the flow of rebuild-04, stopped once in post-route round 4; extraction before rounds 1 to 4: -135.9, -38.9, +2.1 and +9.3 ps, cleanup route +9.6 ps before its repair; cells and area of round 4's repair summary (sign-off without taps: 20,325 um2); IR 1.73%, 183.8 mW
