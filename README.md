@@ -9,52 +9,63 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The current RTL (commit 212ddd4, unchanged up to this commit) is **not yet
-signed off**. It fixes five control-block and port-handshake defects that
-bench runs found in the RTL frozen at 2486fa5 (design review, R22 to R28),
-and changes the ports of four units, so the block is being laid out again
-from an empty `build/` (run rebuild-05, `runs/rebuild-05-relaid-rtl.rst`).
-The last sign-off, SIGNOFF PASS of `walpole_arq-base` from `make signoff` at
-cbe7aa6 (rebuild-04), was of the layout of 2486fa5 and no longer describes
-the design. The kit-update ECO (`walpole_arq-eco`) has not been run on any
-layout of the current RTL. `signoff/pending` holds no rows.
+The current RTL (commit 212ddd4, unchanged up to this commit) is **not signed
+off**. It fixes five control-block and port-handshake defects that bench
+runs found in the RTL frozen at 2486fa5 (design review, R22 to R28), and
+changes the ports of four units, so the block was laid out again from an
+empty `build/` (run rebuild-05, `runs/rebuild-05-relaid-rtl.rst`). Its
+`signoff run` gave **SIGNOFF FAIL** with 25 checks passed and two failed:
 
-<img src="runs/rebuild-04-layout.png" width="240" alt="layout of rebuild-04">
+- `gatesim`: with flops powered up at 1 or at random, a stream handshake is
+  high at the first `clk` edge after power-up, because the registers that
+  gate the four stream handshakes have no reset. This is a design fault of
+  the R26 fix and needs an RTL change and another layout;
+- `clocks`: port skew 99.1 ps at SS against 47.15 ps, on 9 of 1,584 port
+  registers that the clock stage did not balance.
 
-Layout of rebuild-04 (RTL 2486fa5), without its wiring or supply mesh: the
-20 SRAM macros (blue, with their pins on the inner edges), the standard-cell
-density (grey), and the port registers of host transmit (orange) and receive
-(purple) on the west edge and of line transmit (red) and receive (green) on
-the east edge. Rebuild-05 keeps its outline, macro places and pin order.
+Both are rows of `signoff/pending`. The last sign-off that passed,
+`walpole_arq-base` from `make signoff` at cbe7aa6 (rebuild-04), was of the
+layout of 2486fa5 and no longer describes the design. The kit-update ECO
+(`walpole_arq-eco`) has not passed on any layout of the current RTL.
+
+<img src="runs/rebuild-05-layout.png" width="240" alt="layout of rebuild-05">
+
+Layout of rebuild-05, without its wiring or supply mesh: the 20 SRAM
+macros (blue, with their pins on the inner edges), the standard-cell
+density (grey), and the port registers of host transmit (orange) and
+receive (purple) on the west edge and of line transmit (red) and receive
+(green) on the east edge. It keeps rebuild-04's outline, macro places and
+pin order.
 
 ## Targets and results
 
-Figures of the current RTL come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit 5a6c362 (the RTL of 212ddd4)
-and from the stages of rebuild-05 finished so far, which are the flow's own
-timing, not sign-off's. Figures of the layout come from rebuild-04, the
-signed-off layout of the previous RTL, until rebuild-05 is signed off.
+Figures of the current RTL come from `signoff run --record` of
+rebuild-05's final database at a894fa8 (SIGNOFF FAIL, see above), except
+where a row names `signoff run --only lock,design,bench,coverage,mutants`
+at 5a6c362 or a flow stage. Rebuild-04's figures are those of the previous
+RTL's signed-off layout, for comparison.
 
 | target | requirement | current RTL (212ddd4) | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | rebuild-05 so far: +9.3 ps at SS on the extraction before post-route round 4; not yet signed off | +6.1 ps at SS (`u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF |
-| hold, every corner and mode | no negative slack | rebuild-05 so far: +0.6 ps at FF before round 4 | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
-| shift mode, reset bound of 943 ps | no negative slack | not yet measured | setup +66.6 ps at SS, hold +0.6 ps at FF |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS (`u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF |
+| hold, every corner and mode | no negative slack | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
+| shift mode, reset bound of 943 ps | no negative slack | setup +359.0 ps at SS, hold +0.6 ps at FF | setup +66.6 ps at SS, hold +0.6 ps at FF |
 | throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) |
+| gate-level runs | every bench run on the synthesized and final netlists, flops powered up at 0, 1 and random | **fails**: every run, at the first clk edge after power-up (`line_tx` on the synthesized netlist, `host_rx` on the final one) | pass |
 | NACK to reissue | at most 14 cycles | 12 in each of 8 phases (bench `latency`) | 12 (bench `latency` of 2486fa5) |
 | control blocks | due rules of the specification, Slot decisions | bench runs `frames`, `loss`, `window` and `idle` pass; each fails on 2486fa5 | not met (R22 to R25) |
 | stream handshakes in a core reset | no port takes a transfer while the logic behind it is in reset | `make handshake-check` passes (each handshake output from clk registers only); fails on 2486fa5 | not met (R26) |
-| size | about 50,000 placed cells, 20 macros | **missed**: 124,172 cells synthesized, 129,816 placed, 143,212 after post-route round 3, 20 macros (rebuild-05). Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,652, 130,252 and 144,147 |
+| size | about 50,000 placed cells, 20 macros | **missed**: 124,172 cells synthesized, 129,816 placed, 143,216 routed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,652, 130,252 and 144,147 |
 | outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um, 51.92% at floorplan (rebuild-05) | the same outline, 51.96% |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control; survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | 30 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control (`--only` run at 5a6c362 and the full run); survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | 30 of 30, 18 of 20 |
 | scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141) at placement (rebuild-05) | the same, all 16 shift through the final netlist (`make gate-scan`) |
-| SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet measured | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
-| power, static IR drop | at the workload, typical corner; 2.5% per rail | not yet measured | 183.1 mW (clock 17.5 mW, SRAMs 120.5 mW, leakage 3.0 mW); 1.44% (10.1 mV) with 16 um bump pads |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | rebuild-05 so far: 0 router violations after the route of post-route round 3 | 0 router violations, 0 judged DRC markers |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | not yet measured | port skew 35.4 ps at SS, clock slew 45.2 ps, insertion 556.3 ps at SS |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | **open**: not run on the current RTL | not run on rebuild-04; on the earlier base route-04b, setup -11.1 ps at SS on 4 endpoints, 0.26% of cells changed (eco-01, bc5ef76) |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-05 started from an empty `build/`; it was stopped once by the end of a session and went on from its first unfinished post-route round | stages kept by digest from earlier runs of its checkout |
+| SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet measured (our own checks) | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
+| power, static IR drop | at the workload, typical corner; 2.5% per rail | 183.8 mW at TT; 1.73% on VDD (12.1 mV), 1.71% on VSS | 183.1 mW (clock 17.5 mW, SRAMs 120.5 mW, leakage 3.0 mW); 1.44% (10.1 mV) with 16 um bump pads |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | **fails**: port skew 99.1 ps at SS (9 of 1,584 port registers over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps, insertion 556.3 ps at SS |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | **open**: started on rebuild-05 and stopped in its post-route rounds | not run on rebuild-04; on the earlier base route-04b, setup -11.1 ps at SS on 4 endpoints, 0.26% of cells changed (eco-01, bc5ef76) |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-05 started from an empty `build/`; it was stopped once by the end of a session and went on from its first unfinished post-route round; `signoff run` followed by hand, not by `make signoff` | stages kept by digest from earlier runs of its checkout |
 
 ## Using it
 
@@ -96,16 +107,22 @@ every result and is not committed.
 
 ## Sign-off
 
-Nothing of the current RTL's layout is signed off yet. Its functional part
-passes: `signoff run signoff/walpole_arq.toml --only
-lock,design,bench,coverage,mutants` at 5a6c362 gave
+The current RTL's layout is not signed off. `signoff run
+signoff/walpole_arq.toml --record` of rebuild-05's final database, at
+a894fa8 in a clean checkout, gave
+
+    FAIL  gatesim      0 of 24 items passed
+    FAIL  clocks       13 of 16 items passed
+    SIGNOFF FAIL walpole_arq-base (not signed off): 25 passed; failed: gatesim, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+`lock` was not applicable because no lock lay beside that checkout; the
+functional run at 5a6c362 in this checkout passed it:
 
     PASS  lock, design (14 items), bench (16), coverage (3), mutants (2)
     SIGNOFF PARTIAL walpole_arq-base (not signed off): 5 passed
 
-Rebuild-05 is in its post-route rounds. Its full `signoff run` follows the
-final stage, with `--record`, since `runs/signoff.csv` still holds
-rebuild-04's figures and `record` fails against them until then.
+The record's figures are in `runs/signoff.csv`. Our own checks have not
+run on rebuild-05's database and netlist.
 
 The last full sign-off, of the previous RTL (2486fa5), was `make signoff`
 in a clean checkout at cbe7aa6 (rebuild-04):
@@ -124,7 +141,7 @@ floorplan that rebuild-05 reuses, not for the current design.
   without the restart flag is built after the clear, a far end's restart
   block is answered at once, a control block goes every acknowledge
   interval whatever the receive state, and the four stream handshakes are
-  gated by registers. The bench runs `frames`, `loss`, `window` and `idle`,
+  gated by registers (whose state at power-up is still open, see Open). The bench runs `frames`, `loss`, `window` and `idle`,
   `make depth-test` and `make handshake-check` test them, and each fails on
   2486fa5.
 - Specification, interface specification, design review tables and
@@ -190,13 +207,23 @@ floorplan that rebuild-05 reuses, not for the current design.
 
 ## Open
 
-`signoff/pending` holds no rows. Open are:
+`signoff/pending` lists the two failed sign-off checks of rebuild-05. Open
+are:
 
-- The layout of the current RTL (rebuild-05): its last post-route round,
-  the long cleanup route, the final stage and the GDS, then `signoff run`
-  in full with `--record`, our own checks on its database and netlist
-  (scan shift, four-state reset, R6 core reset, SLVT share, banned cells,
-  floorplan and scan check), its layout picture and its hand-off views.
+- The power-up state of the stream handshakes (`gatesim`). The `port_open`
+  registers that gate `host_tx_tready`, `host_rx_tvalid`, `line_tx_valid`
+  and `line_rx_ready` have no reset and close only at the first `clk` edge
+  with `rst_n` low, so from an unknown power-up state a handshake can be high
+  at that edge while the logic behind it is in reset. Every gate-level run
+  shows it at cycle 0. The RTL bench starts its flops at 0 and `make
+  handshake-check` traces only structure, so neither caught it. It needs an
+  RTL change, a test that fails on the current RTL, and another layout.
+- Port skew (`clocks`): 99.1 ps at SS on 9 of 1,584 port registers, the
+  worst `u_counters/count[289]`; rebuild-04 passed at 35.4 ps. The cause
+  has not been found yet.
+- Our own checks on rebuild-05's database and netlist (scan shift,
+  four-state reset, R6 core reset, SLVT share, banned cells, floorplan and
+  scan check), and its hand-off views.
 - The ECO onto the kit update on that layout, its sign-off and views, and
   `signoff run --release` of both variants, which is release 1.0. The ECO
   has passed on no base so far. On route-04b (RTL 2486fa5) it missed setup
