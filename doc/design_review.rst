@@ -385,3 +385,16 @@ Open weakness
        the restart waits one acknowledge interval.
      - The periodic control block recovers it.
      - not covered by a test
+   * - R32
+     - serious
+     - The registers that gate the four stream handshakes (R26) have no
+       reset and close only at the first ``clk`` edge with ``rst_n`` low.
+       From an unknown power-up state a handshake can be high at that edge
+       while the logic behind it is in reset, so a one-beat block leaves on
+       ``line_tx`` or a beat with ``tlast`` reaches ``host_rx``.
+     - Not fixed yet. The gate needs a known state before the first edge
+       without letting an asynchronous reset in operation split a transfer
+       again, which takes an RTL change and another layout.
+     - sign-off's gate-level runs on the synthesized and final netlists
+       fail at cycle 0 (rebuild-05); the RTL bench starts its flops at 0
+       and cannot show it

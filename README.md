@@ -98,7 +98,7 @@ every result and is not committed.
 - `doc/specification.rst`: the specification, with block format, protocol,
   pipelines, floorplan, clock tree and clocking, sizes and margins
 - `doc/interface.rst`: ports, registers, resets and where requests meet
-- `doc/design_review.rst`: the review tables, R1 to R31, with the open weaknesses
+- `doc/design_review.rst`: the review tables, R1 to R32, with the open weaknesses
 - `doc/integration.rst`: integration notes, with the pin order of the long
   edges and the hand-off views
 - `runs/`: the run table and the records of deciding runs
