@@ -392,9 +392,11 @@ Open weakness
        From an unknown power-up state a handshake can be high at that edge
        while the logic behind it is in reset, so a one-beat block leaves on
        ``line_tx`` or a beat with ``tlast`` reaches ``host_rx``.
-     - Not fixed yet. The gate needs a known state before the first edge
-       without letting an asynchronous reset in operation split a transfer
-       again, which takes an RTL change and another layout.
-     - sign-off's gate-level runs on the synthesized and final netlists
-       fail at cycle 0 (rebuild-05); the RTL bench starts its flops at 0
-       and cannot show it
+     - Each handshake is also gated by a power-on synchronizer of
+       ``rst_n | presetn``, which clears at once while both resets are low
+       and is left alone by either reset in operation. The interface asks
+       for both resets together at power-up.
+     - ``make powerup-test`` runs the idle bench run from all ones and from
+       eight random starts and checks every handshake at each edge with both
+       resets low; on 212ddd4 six of the nine starts fail at cycle 0.
+       sign-off's gate-level runs fail the same way on rebuild-05

@@ -204,7 +204,15 @@ handshake return to idle.
 from registers, so they fall at the first ``clk`` edge after ``rst_n`` falls
 (or at the second, when ``rst_n`` falls too close before an edge for the
 gate registers to see it). A transfer at that edge still completes on both
-sides, and none completes after it. ``presetn`` forces ``apb_pready`` low at
+sides, and none completes after it. While both resets are low the four
+handshakes are held low at once, without waiting for a ``clk`` edge. At
+power-up both resets must therefore be asserted together before the first
+``clk`` edge, and no transfer completes at any edge until the units have
+left reset. In operation they also fall at once when ``presetn`` falls
+before the first ``clk`` edge after ``rst_n`` falls, so the host or far end
+and the engine can then disagree on a transfer at the next edge. A system that resets both domains while its host or
+far end keeps running should lower ``rst_n`` at least one ``clk`` cycle
+before ``presetn``. ``presetn`` forces ``apb_pready`` low at
 once, through the asynchronously asserted reset. After
 ``rst_n`` is released, ``host_tx_tready`` and ``line_rx_ready`` stay low
 for at least the first four whole ``clk`` cycles, until the units behind them

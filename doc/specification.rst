@@ -829,7 +829,12 @@ handshakes is gated by a plain register (``port_open``) of its unit that
 samples the synchronizer, so it changes only at a ``clk`` edge, and the host
 or far end sees the last transfer before a reset exactly as the unit does. The
 gate closes at the first edge after ``rst_n`` falls, and a transfer at that
-edge still completes. The unit flops take a
+edge still completes. Until the first ``clk`` edge after power-up the gate
+registers hold random values, so each handshake is also gated by a power-on
+synchronizer (``u_port_power_west`` at the top for the host ports,
+``u_port_power`` in the arbiter and the checker) whose input is
+``rst_n | presetn``. It clears at once while both resets are low, as at
+power-up, and a reset of either domain alone leaves it set. The unit flops take a
 registered copy of a third synchronizer's output, ``core_reset``, and every unit
 registers it once more as its own ``unit_reset``, which keeps the wide reset
 trees out of the paths into the unit logic. The units are therefore released
@@ -899,6 +904,10 @@ cycle. Widths use ``SLOT_W = clog2(WINDOW_BLOCKS)``.
      - top, segmenter and deliver unit
      - ``rst_n`` synchronizer output, asserted asynchronously, sampled by
        the gate registers of the host valid and ready ports
+   * - ``port_powered_west``
+     - top, segmenter and deliver unit
+     - power-on synchronizer output, low while both resets are low, gating
+       the host valid and ready ports directly
    * - ``core_reset``
      - top, every unit
      - the ``u_core_reset_sync`` output registered once; each unit registers it
@@ -1241,6 +1250,11 @@ flop has a synchronous reset.
      - ``rst_n``
      - ``clk``
      - gating of the host and line handshakes
+   * - ``u_port_power_west``, ``u_slot_arbiter/u_port_power``,
+       ``u_rx_checker/u_port_power``
+     - ``rst_n | presetn``
+     - ``clk``
+     - power-on gating of the host and line handshakes
    * - ``u_apb_reset_sync``
      - ``presetn``
      - ``pclk``

@@ -14,7 +14,7 @@ VERILATOR_BENCH := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -
   --cc --main --exe --prefix Vbench -o bench --x-initial unique --x-assign unique \
   --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -Itb -Irtl -I.
 
-.PHONY: bench bench-build far-end-pair depth-test
+.PHONY: bench bench-build far-end-pair depth-test powerup-test
 
 # kit SRAM models with a plain write in place of the OR into the old word
 $(BENCH_DIR)/models/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
@@ -62,3 +62,19 @@ depth-test: $(BENCH_MODELS)
 	  echo "WINDOW_BLOCKS $$depth: $$(grep -v -e '^- ' $(BENCH_DIR)/depth_$$depth.run.log | tail -n 1)"; \
 	done | tee $(BENCH_DIR)/depth_summary.txt
 	! grep -q -v 'BENCH PASS$$' $(BENCH_DIR)/depth_summary.txt
+
+# Power-up from a random start: the idle run with every flop and variable at
+# 1 and at eight random states. With both resets low the handshakes must be
+# low at every clk edge, the first one included.
+POWERUP_STARTS := 1 2 3 4 5 6 7 8
+
+powerup-test: $(BENCH_DIR)/obj/bench
+	mkdir -p $(BENCH_DIR)/powerup
+	for start in ones $(POWERUP_STARTS); do \
+	  if [ $$start = ones ]; then init="+verilator+rand+reset+1"; else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  log=$(BENCH_DIR)/powerup/$$start.log; \
+	  prlimit --stack=1000000000 $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=idle +seed=12 +period_ns=0.943 $$init > $$log 2>&1; \
+	  echo "start $$start: $$(grep -v -e '^- ' $$log | tail -n 1)"; \
+	  grep -m 1 -e 'ERROR' $$log || true; \
+	done | tee $(BENCH_DIR)/powerup/summary.txt
+	! grep '^start' $(BENCH_DIR)/powerup/summary.txt | grep -q -v ': BENCH PASS$$'

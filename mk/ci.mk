@@ -11,7 +11,7 @@ signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # the CI test command; CI places only globally, so the check cases start there
-test: test-model signoff-ci depth-test ci-flow
+test: test-model signoff-ci depth-test powerup-test ci-flow
 	$(MAKE) check-flow-tests CHECK_STAGE_DIR=$(GLOBAL_DIR)
 	$(MAKE) check-sdc-tests
 	$(MAKE) via-corner-tests

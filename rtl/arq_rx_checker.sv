@@ -14,6 +14,7 @@ module arq_rx_checker
   input  logic                     clk,
   input  logic                     core_reset,
   input  logic                     rst_n,
+  input  logic                     presetn,
   input  logic                     test_mode,
 
   input  logic [255:0]             line_rx_data,
@@ -108,7 +109,19 @@ module arq_rx_checker
     port_open <= port_reset_n;
   end
 
-  assign line_rx_ready = ready_q & port_open;
+  // power-on gate
+  // Both resets low together, as at power-up, close the handshake at once.
+  // Until the first clk edge port_open holds a random value.
+  logic port_powered;
+
+  arq_reset_sync u_port_power (
+    .clk(clk),
+    .reset_n_in(rst_n | presetn),
+    .test_mode(test_mode),
+    .reset_n_out(port_powered)
+  );
+
+  assign line_rx_ready = ready_q & port_open & port_powered;
 
   // The window tracker takes the low half of each beat from a copy of its
   // own, because in_data also feeds the CRC trees and those wires delayed

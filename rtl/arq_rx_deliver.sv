@@ -12,6 +12,7 @@ module arq_rx_deliver #(
   input  logic              clk,
   input  logic              core_reset,
   input  logic              port_reset,
+  input  logic              port_powered,
   input  logic              scan_en,
 
   input  logic              rx_resync_armed,
@@ -613,13 +614,14 @@ module arq_rx_deliver #(
 
   // The port reset reaches the handshake through a register, so that it
   // changes only at a clk edge and the host and we agree on the last beat.
+  // Only the power-on gate, cleared while both resets are low, acts at once.
   logic port_open;
 
   always_ff @(posedge clk) begin
     port_open <= ~port_reset;
   end
 
-  assign host_rx_tvalid = out_valid & port_open;
+  assign host_rx_tvalid = out_valid & port_open & port_powered;
 
   // frame events at the host handshake
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module arq_slot_arbiter #(
   input  logic              clk,
   input  logic              core_reset,
   input  logic              rst_n,
+  input  logic              presetn,
   input  logic              test_mode,
   input  logic              scan_en,
   input  logic [15:0]       cfg_ack_interval,
@@ -410,6 +411,18 @@ module arq_slot_arbiter #(
     port_open <= port_reset_n;
   end
 
-  assign line_tx_valid = output_valid & port_open;
+  // power-on gate
+  // Both resets low together, as at power-up, close the handshake at once.
+  // Until the first clk edge port_open holds a random value.
+  logic port_powered;
+
+  arq_reset_sync u_port_power (
+    .clk(clk),
+    .reset_n_in(rst_n | presetn),
+    .test_mode(test_mode),
+    .reset_n_out(port_powered)
+  );
+
+  assign line_tx_valid = output_valid & port_open & port_powered;
 
 endmodule

@@ -12,6 +12,7 @@ module arq_tx_segmenter #(
   input  logic                             clk,
   input  logic                             core_reset,
   input  logic                             port_reset,
+  input  logic                             port_powered,
   input  logic                             power_on_reset,
   input  logic                             scan_en,
 
@@ -132,14 +133,15 @@ module arq_tx_segmenter #(
 
   // The port reset reaches the handshake through a register, so that it
   // changes only at a clk edge. The host and push then agree on every beat,
-  // and so does the frame record below, which takes push.
+  // and so does the frame record below, which takes push. Only the power-on
+  // gate, cleared while both resets are low, acts at once.
   logic port_open;
 
   always_ff @(posedge clk) begin
     port_open <= ~port_reset;
   end
 
-  assign host_tx_tready = ready_q & port_open;
+  assign host_tx_tready = ready_q & port_open & port_powered;
   assign push = host_tx_tvalid & host_tx_tready;
   assign head_free = ~head_valid | pop;
   assign head_load = head_free & (spare_valid | ready_q);

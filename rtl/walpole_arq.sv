@@ -87,6 +87,20 @@ module walpole_arq #(
     .reset_n_out(port_reset_west_n)
   );
 
+  // Both resets low together, as at power-up, close the host handshakes at
+  // once. Until the first clk edge the registered gates hold random values.
+  logic power_reset_n;
+  logic port_powered_west;
+
+  assign power_reset_n = rst_n | presetn;
+
+  arq_reset_sync u_port_power_west (
+    .clk(clk),
+    .reset_n_in(power_reset_n),
+    .test_mode(test_mode),
+    .reset_n_out(port_powered_west)
+  );
+
   arq_reset_sync u_apb_reset_sync (
     .clk(pclk),
     .reset_n_in(presetn),
@@ -236,6 +250,7 @@ module walpole_arq #(
     .clk(clk),
     .core_reset(core_reset),
     .port_reset(port_reset_west),
+    .port_powered(port_powered_west),
     .power_on_reset(power_on_reset),
     .scan_en(scan_en),
     .host_tx_tdata(host_tx_tdata),
@@ -328,6 +343,7 @@ module walpole_arq #(
     .clk(clk),
     .core_reset(core_reset),
     .rst_n(rst_n),
+    .presetn(presetn),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .cfg_ack_interval(cfg_ack_interval),
@@ -393,6 +409,7 @@ module walpole_arq #(
     .clk(clk),
     .core_reset(core_reset),
     .rst_n(rst_n),
+    .presetn(presetn),
     .test_mode(test_mode),
     .line_rx_data(line_rx_data),
     .line_rx_last(line_rx_last),
@@ -474,6 +491,7 @@ module walpole_arq #(
     .clk(clk),
     .core_reset(core_reset),
     .port_reset(port_reset_west),
+    .port_powered(port_powered_west),
     .scan_en(scan_en),
     .rx_resync_armed(rx_resync_armed),
     .rx_resync_good(rx_block_good),

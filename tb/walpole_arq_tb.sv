@@ -287,12 +287,21 @@ module walpole_arq_tb;
 
   // no transfer from the second edge of a core reset
   // The stream handshakes are registered, so a transfer can still complete at the first edge after
-  // rst_n falls.
+  // rst_n falls. With both resets low, as at power-up, they are low at every edge, the first one
+  // included, since the registered gates hold random values until then.
   int core_reset_edges = 0;
   int core_resets = 0;
   int first_edge_transfers = 0;
+  int power_reset_edges = 0;
 
   always @(posedge clk) begin
+    if (!rst_n && !presetn) begin
+      power_reset_edges++;
+      if (host_tx_tready !== 1'b0 || host_rx_tvalid !== 1'b0 || line_tx_valid !== 1'b0 || line_rx_ready !== 1'b0) begin
+        fail($sformatf("handshake signal not low at an edge with both resets low: host_tx_tready %0b host_rx_tvalid %0b line_tx_valid %0b line_rx_ready %0b",
+                       host_tx_tready, host_rx_tvalid, line_tx_valid, line_rx_ready));
+      end
+    end
     if (!rst_n) begin
       core_reset_edges++;
       if (core_reset_edges == 1) begin
@@ -367,11 +376,12 @@ module walpole_arq_tb;
   logic [289:0] host_rx_stalled_beat;
   bit           core_reset_before = 0;
 
+  // Both resets low together withdraw a beat at once.
   always @(posedge clk) begin
-    if (line_tx_stalled && !core_reset_before && (!line_tx_valid || {line_tx_last, line_tx_data} != line_tx_stalled_beat)) begin
+    if (line_tx_stalled && !core_reset_before && (rst_n || presetn) && (!line_tx_valid || {line_tx_last, line_tx_data} != line_tx_stalled_beat)) begin
       fail("line_tx beat changed or withdrawn before line_tx_ready");
     end
-    if (host_rx_stalled && !core_reset_before && (!host_rx_tvalid || {host_rx_tlast, host_rx_tuser, host_rx_tkeep, host_rx_tdata} != host_rx_stalled_beat)) begin
+    if (host_rx_stalled && !core_reset_before && (rst_n || presetn) && (!host_rx_tvalid || {host_rx_tlast, host_rx_tuser, host_rx_tkeep, host_rx_tdata} != host_rx_stalled_beat)) begin
       fail("host_rx beat changed or withdrawn before host_rx_tready");
     end
     line_tx_stalled <= line_tx_valid && !line_tx_ready;
@@ -1319,8 +1329,8 @@ module walpole_arq_tb;
                    u_line_in.blocks_injected));
     note($sformatf("payload bytes checked: %0d on the far host, %0d on host_rx; partial frames dropped after resets: %0d and %0d",
                    u_chk_a.bytes_good, u_chk_b.bytes_good, u_chk_a.partial_dropped, u_chk_b.partial_dropped));
-    note($sformatf("core resets %0d, of which %0d with a transfer at the first edge; releases checked %0d",
-                   core_resets, first_edge_transfers, core_releases_checked));
+    note($sformatf("core resets %0d, of which %0d with a transfer at the first edge; releases checked %0d; edges with both resets low %0d",
+                   core_resets, first_edge_transfers, core_releases_checked, power_reset_edges));
     // A reset that no clk edge saw, or a release that the test ended inside, was never checked.
     if (core_releases_checked != core_resets_begun) begin
       fail($sformatf("%0d of %0d core resets had their release checked", core_releases_checked, core_resets_begun));

@@ -2,6 +2,7 @@
 module handshake_good (
   input  logic clk,
   input  logic rst_n,
+  input  logic presetn,
   input  logic test_mode,
   input  logic scan_en,
   input  logic host_tx_tvalid,
@@ -20,6 +21,8 @@ module handshake_good (
   logic spare_q;
   logic line_q;
   logic line_clk;
+  logic power_q;
+  logic power_reset_n;
 
   // The synchronizer keeps its asynchronous clear, since it reaches the
   // handshakes only through the D input of the reset register.
@@ -50,7 +53,18 @@ module handshake_good (
     end
   end
 
-  assign host_tx_tready = ready_q & ~reset;
+  // power-on gate, cleared only while both resets are low
+  assign power_reset_n = rst_n | presetn;
+
+  always_ff @(posedge clk or negedge power_reset_n) begin
+    if (!power_reset_n) begin
+      power_q <= 1'b0;
+    end else begin
+      power_q <= 1'b1;
+    end
+  end
+
+  assign host_tx_tready = ready_q & ~reset & (test_mode ? power_reset_n : power_q);
   assign host_rx_tvalid = valid_q | spare_q;
 
   // flop on a gated clk

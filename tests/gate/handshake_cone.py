@@ -15,7 +15,13 @@ parser.add_argument("--json", required=True)
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--clock-gate", default="ICGx1_ASAP7_75t_L")
 parser.add_argument("--outputs", nargs="+", default=HANDSHAKES)
+parser.add_argument("--hold", nargs="*", default=["test_mode=0"], help="inputs held by case analysis, as PORT=VALUE")
+parser.add_argument("--power-resets", nargs="+", default=["rst_n", "presetn"])
 args = parser.parse_args()
+held = {}
+for item in args.hold:
+    port, _, value = item.partition("=")
+    held[port] = int(value)
 
 try:
     with open(args.json) as handle:
@@ -56,6 +62,66 @@ def fanin(cell, index):
     return [bit for pin, bits in pins.items() if cell["port_directions"][pin] == "input" for bit in bits]
 
 
+def port_of(bit):
+    source = drivers.get(bit)
+    return source[1] if source and source[0] == "port" else None
+
+
+def evaluate(bit, values):
+    """Value of a bit from the power resets and held inputs alone, or None where anything else drives it."""
+    if isinstance(bit, str):
+        return int(bit) if bit in ("0", "1") else None
+    source = drivers.get(bit)
+    if source is None:
+        return None
+    if source[0] == "port":
+        return values.get(source[1], held.get(source[1]))
+    cell = top["cells"][source[0]]
+    kind = cell["type"]
+    pins = cell["connections"]
+    index = source[2]
+
+    def pin(name):
+        bits = pins[name]
+        return evaluate(bits[min(index, len(bits) - 1)], values)
+
+    if kind in ("$not", "$logic_not"):
+        value = pin("A")
+        return None if value is None else 1 - value
+    if kind in ("$pos", "$buf"):
+        return pin("A")
+    if kind in ("$and", "$or", "$xor", "$xnor", "$logic_and", "$logic_or"):
+        a, b = pin("A"), pin("B")
+        if kind in ("$and", "$logic_and") and 0 in (a, b):
+            return 0
+        if kind in ("$or", "$logic_or") and 1 in (a, b):
+            return 1
+        if a is None or b is None:
+            return None
+        return {"$and": a & b, "$logic_and": a & b, "$or": a | b, "$logic_or": a | b,
+                "$xor": a ^ b, "$xnor": 1 - (a ^ b)}[kind]
+    if kind == "$mux":
+        select = evaluate(pins["S"][0], values)
+        return None if select is None else pin("B" if select else "A")
+    return None
+
+
+def power_only(bit, polarity):
+    """True when an asynchronous control is active exactly while every power reset is low."""
+    for combination in range(1 << len(args.power_resets)):
+        values = {name: (combination >> place) & 1 for place, name in enumerate(args.power_resets)}
+        value = evaluate(bit, values)
+        if value is None:
+            return False
+        if (value == polarity) != (combination == 0):
+            return False
+    return True
+
+
+ASYNC_PINS = {"$adff": ("ARST", "ARST_POLARITY"), "$adffe": ("ARST", "ARST_POLARITY"),
+              "$aldff": ("ALOAD", "ALOAD_POLARITY"), "$aldffe": ("ALOAD", "ALOAD_POLARITY")}
+
+
 def clock_root(bit):
     """Follow a clock bit back through clock gates to the net that drives it."""
     while True:
@@ -84,11 +150,28 @@ def check(output):
         if source[0] == "port":
             problems.add(f"input port {source[1]}")
             continue
+        if top["cells"][source[0]]["type"] == "$mux":
+            select = top["cells"][source[0]]["connections"]["S"][0]
+            if port_of(select) in held:
+                side = "B" if held[port_of(select)] else "A"
+                stack.append(top["cells"][source[0]]["connections"][side][source[2]])
+                continue
         cell = top["cells"][source[0]]
         kind = cell["type"]
         label = names.get(bit, source[0])
         if kind in ASYNC_FLOPS:
-            problems.add(f"asynchronous set or reset ({kind}) on {label}")
+            control = ASYNC_PINS.get(kind)
+            if control is None or not power_only(cell["connections"][control[0]][0],
+                                                 int(str(cell["parameters"][control[1]]), 2)):
+                problems.add(f"asynchronous set or reset ({kind}) on {label}, not only while "
+                             + " and ".join(args.power_resets) + " are low")
+            else:
+                clock = cell["connections"]["CLK"][0]
+                root, root_bit = clock_root(clock)
+                if root != ("port", args.clock):
+                    problems.add(f"power-on gate {label} on clock {names.get(clock, clock)}")
+                else:
+                    flops.add(f"{label} (power-on)")
         elif kind in LATCHES:
             problems.add(f"latch ({kind}) {label}")
         elif kind in CLEAN_FLOPS:
