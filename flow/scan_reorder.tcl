@@ -170,6 +170,29 @@ foreach clock [dict keys $domain_flops] {
   }
 }
 
+# chain ends away from the mean
+# A chain end is a port register, held within the port skew bar of its
+# clock's mean arrival at SS and FF. The nearest flop to a scan pin can sit on
+# a late branch (rebuild-05: u_counters/count[289], 80 ps late at the tree,
+# 99 ps at sign-off), so such flops end no chain.
+set ::off_mean [dict create]
+set port_limit [expr {$::env(CTS_PORT_SKEW_PS) * 1e-12}]
+foreach clock [dict keys $domain_flops] {
+  lassign [::clock_arrival::measure $clock] clock_name clock_pins means
+  foreach cell [dict get $domain_flops $clock] {
+    set pin [sta::find_pin "[$cell getName]/CLK"]
+    if {![dict exists $clock_pins $pin]} {
+      continue
+    }
+    dict for {corner time} [dict get $clock_pins $pin] {
+      if {abs($time - [dict get $means $corner]) > $port_limit} {
+        dict set ::off_mean $cell 1
+      }
+    }
+  }
+}
+puts "scan reorder: [dict size $::off_mean] scan flops more than $::env(CTS_PORT_SKEW_PS) ps from their clock's mean end no chain"
+
 # clock tree above the scan flops
 # Each tree node sums the arrivals of the flops below it and keeps their
 # bounding box. A flop without an arrival of its own (a clock that the timer
@@ -362,7 +385,7 @@ proc walk_tree {net} {
   }
 }
 
-# the free flop nearest a port, skipping first synchronizer stages for a chain end
+# the free flop nearest a port, near the clock's mean, and for a chain end no first synchronizer stage
 proc port_flop {cells taken port_name last} {
   set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
   set skipped {}
@@ -383,7 +406,7 @@ proc port_flop {cells taken port_name last} {
     if {$best eq ""} {
       error "no scan flop left to end a chain at $port_name"
     }
-    if {!$last || ![first_sync_stage $best]} {
+    if {![dict exists $::off_mean $best] && (!$last || ![first_sync_stage $best])} {
       return $best
     }
     dict set skipped $best 1
