@@ -101,8 +101,10 @@ is not full ends the frame at that beat: its bytes up to the first clear
 beats that follow up to the real ``tlast`` then form a frame of their own. A
 ``tlast`` beat with ``tkeep`` all zero closes the frame without adding bytes,
 and a frame with no bytes at all is discarded without a block and without
-being counted. ``host_tx_tready`` is low while the window is full, while the
-engine waits for room in the retransmit buffer, and in reset.
+being counted. ``host_tx_tready`` is low while the engine waits for room in
+the retransmit buffer and in reset. Once the window is full, the segmenter
+still takes in the bytes of up to three blocks before ``host_tx_tready``
+falls, and numbers them only when the window has room.
 
 Every 480 bytes of a frame a block ends exactly where a host beat ends. When
 that host beat has no ``tlast``, the engine sends the block only once the next
