@@ -117,8 +117,8 @@ after synthesis, about 130,000 after placement and about 144,000 after routing.
 On the frozen RTL (commit 2486fa5) run route-02 placed 130,252 cells. Run
 route-04 (flow 9d160fc) routed 164,209. The closing run of the base
 (rebuild-04, signed off at commit cbe7aa6) routed 144,147, once the scan
-chains were reordered by clock leaf after the tree. The RTL of commit 212ddd4
-synthesizes to 124,172 cells and places 129,816 (rebuild-05). The Walpole-ARQ requirements estimated
+chains were reordered by clock leaf after the tree. The RTL of commit 65ecc2e
+synthesizes to 123,276 cells (rebuild-06). The Walpole-ARQ requirements estimated
 about 50,000 placed cells. That target is missed, and the design is neither
 padded nor cut to meet it. The depth of 512 gives the eight-bank buffers and
 the 20 macros, and 384, the smallest allowed depth, would remove about 17,000
@@ -1513,11 +1513,12 @@ The RTL was frozen at commit 2486fa5, whose last changes came from the
 placed timing reports of runs place-08 and later: the line ports' reset
 synchronizers inside the slot arbiter and the checker, the line output
 register behind a clock gate, and the one-hot lookups in the window tracker
-and the checker. The control-block defects of design review R22 to R28 then
-needed changes in the control builder, the slot arbiter, the trackers and
-the four port gates, so the design is laid out again from the RTL of
-commit 212ddd4 in a new run (rebuild-05) rather than changed by an ECO on the
-frozen database. The outline, the pin order and the flow are unchanged. The bench
+and the checker. The control-block defects of design review R22 to R28 and the
+power-up state of the stream handshakes (R32) then needed changes in the
+control builder, the slot arbiter, the trackers, the checker, the four port
+gates and their power-on synchronizers, so the design is laid out again from
+the RTL of commit 65ecc2e in a new run (rebuild-06) rather than changed by an
+ECO on the frozen database. The outline, the pin order and the flow are unchanged. The bench
 covers at least 90% of the RTL's lines and branches in CI with no exclusion.
 
 Kit-update ECO
