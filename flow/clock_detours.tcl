@@ -234,10 +234,12 @@ lappend summary "clock nets of 40 um hpwl or more: $clock_long, over 1.3x spanni
 # Late arrivals are read at SS and early ones at FF, the sides that setup at
 # SS and hold at FF see.
 estimate_parasitics -global_routing
+# Ports with budgets in func, the scan ports among them: sign-off counts the
+# registers behind scan_in and scan_out as port registers too.
 proc budget_ports {ports} {
   set names {}
   foreach port $ports {
-    if {[regexp {^(host_|line_|fade_)} [get_full_name $port]]} {
+    if {[regexp {^(host_|line_|fade_|scan_)} [get_full_name $port]]} {
       lappend names $port
     }
   }
