@@ -59,6 +59,9 @@ export PLACE_DENSITY    = 0.62
 export PLACE_REPAIR_TIMING = 1
 export PLACE_REPAIR_TNS_PCT = 0
 export PLACE_REPAIR_PASSES = 10
+# The gates of these outputs read the power-on and port reset synchronizers,
+# which sit by the reset pins; placement moves them to their pins (place.tcl).
+export PLACE_PORT_CONES = host_tx_tready host_rx_tvalid line_tx_valid line_rx_ready
 
 # clock tree
 export CTS_ROOT_BUF     = BUFx24_ASAP7_75t_L

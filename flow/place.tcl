@@ -34,6 +34,82 @@ proc report_worst_paths {path count} {
   return $lines
 }
 
+# output gates at their pins
+# Global placement weighs wire length alone. The gates of the stream
+# handshakes also read the power-on and port reset synchronizers, which sit by
+# the reset pins, so it drew them there: in rebuild-06 the gate of
+# line_tx_valid sat 200 um south of its pin and of its register, and the path
+# missed by 94 ps at placement. The combinational cells whose outputs reach
+# only such a port move to the pin, just inside the core; detailed placement
+# legalizes them below.
+proc port_cone {bterm} {
+  set cone [dict create]
+  set todo [list [$bterm getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $cone $driver]} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set own 1
+    foreach out [$driver getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$out getNet] getBTerms] {
+        if {$other ne $bterm} {
+          set own 0
+        }
+      }
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isOutputSignal] && ![dict exists $cone [$load getInst]]} {
+          set own 0
+        }
+      }
+    }
+    if {!$own} {
+      continue
+    }
+    dict set cone $driver 1
+    foreach in [$driver getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        lappend todo [$in getNet]
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+set core [$block getCoreArea]
+foreach port_name $::env(PLACE_PORT_CONES) {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no port $port_name to place its gates at"
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "port $port_name has no placed pin"
+  }
+  set cone [port_cone $bterm]
+  foreach inst $cone {
+    set master [$inst getMaster]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "port gates: [llength $cone] cells of $port_name moved to its pin"
+}
+
 # repair
 estimate_parasitics -placement
 set_test_controls free
