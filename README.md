@@ -9,24 +9,35 @@ frames to the host. It runs one block per four cycles each way at 1.06 GHz
 (271 Gb/s raw) with a window of 512 blocks, and is hardened flat in ASAP7 with
 20 SRAM macros.
 
-The current RTL (commit 212ddd4, unchanged up to this commit) is **not signed
-off**. It fixes five control-block and port-handshake defects that bench
-runs found in the RTL frozen at 2486fa5 (design review, R22 to R28), and
-changes the ports of four units, so the block was laid out again from an
-empty `build/` (run rebuild-05, `runs/rebuild-05-relaid-rtl.rst`). Its
-`signoff run` gave **SIGNOFF FAIL** with 25 checks passed and two failed:
+The current RTL (commit 65ecc2e, unchanged up to this commit) is **not
+signed off**: no layout of it has finished. It holds the mends of the
+control-block and port-handshake defects (design review, R22 to R28, first
+laid out in rebuild-05) and of the power-up state of the four stream
+handshakes (R32), which each handshake now also takes from a power-on
+synchronizer of `rst_n | presetn`. The flow changed twice since
+rebuild-05: at 56d820a scan reorder stopped ending a chain on a flop more
+than 20 ps from its clock's mean, which was the cause of rebuild-05's port
+skew miss, and at 18bf41a placement moves the gates of the four stream
+handshakes to their pins.
+
+Rebuild-06 lays out 65ecc2e with the flow of 18bf41a from an empty
+`build/` in a clean checkout (`make final`, twelve threads,
+`runs/rebuild-06-relaid-rtl.rst`). So far it has placed the design: +0.2 ps at SS with no failing endpoint, 128,976 cells, 53.30%; its clock stage is running.
+
+The last finished layout is rebuild-05, of RTL 212ddd4
+(`runs/rebuild-05-relaid-rtl.rst`). Its `signoff run` at a894fa8 gave
+**SIGNOFF FAIL** with 25 checks passed and two failed:
 
 - `gatesim`: with flops powered up at 1 or at random, a stream handshake is
-  high at the first `clk` edge after power-up, because the registers that
-  gate the four stream handshakes have no reset. This is a design fault of
-  the R26 fix and needs an RTL change and another layout;
+  high at the first `clk` edge after power-up (R32);
 - `clocks`: port skew 99.1 ps at SS against 47.15 ps, on 9 of 1,584 port
-  registers that the clock stage did not balance.
+  registers, all of them scan chain heads on a late branch.
 
-Both are rows of `signoff/pending`. The last sign-off that passed,
-`walpole_arq-base` from `make signoff` at cbe7aa6 (rebuild-04), was of the
-layout of 2486fa5 and no longer describes the design. The kit-update ECO
-(`walpole_arq-eco`) has not passed on any layout of the current RTL.
+Both are rows of `signoff/pending`, which describe rebuild-05 and give the
+commits that mend them. The last sign-off that passed, `walpole_arq-base`
+from `make signoff` at cbe7aa6 (rebuild-04), was of the layout of 2486fa5
+and no longer describes the design. The kit-update ECO (`walpole_arq-eco`)
+has not passed on any layout of the current RTL or of 212ddd4.
 
 <img src="runs/rebuild-05-layout.png" width="240" alt="layout of rebuild-05">
 
@@ -35,43 +46,46 @@ macros (blue, with their pins on the inner edges), the standard-cell
 density (grey), and the port registers of host transmit (orange) and
 receive (purple) on the west edge and of line transmit (red) and receive
 (green) on the east edge. It keeps rebuild-04's outline, macro places and
-pin order.
+pin order, as rebuild-06 does.
 
 ## Targets and results
 
-Figures of the current RTL come from `signoff run --record` of
-rebuild-05's final database at a894fa8 (SIGNOFF FAIL, see above), except
-where a row names `signoff run --only lock,design,bench,coverage,mutants`
-at 5a6c362 or a flow stage. Rebuild-04's figures are those of the previous
-RTL's signed-off layout, for comparison.
+The column of the current RTL gives what has run on 65ecc2e: the RTL
+checks of `signoff run --only lock,design,bench,coverage,mutants` at
+7b2b8a9 in a clean clone (the CI command), `signoff run --only gatesim`
+on rebuild-06's synthesized netlist, and rebuild-06's stages so far.
+Rebuild-05's figures come from `signoff run --record` of its final
+database at a894fa8; rebuild-04's are those of the previous RTL's
+signed-off layout.
 
-| target | requirement | current RTL (212ddd4) | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
-| --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS (`u_window_tracker/rotate_unit[0]` to `aligned[399]`), +140.0 ps at TT, +190.6 ps at FF |
-| hold, every corner and mode | no negative slack | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
-| shift mode, reset bound of 943 ps | no negative slack | setup +359.0 ps at SS, hold +0.6 ps at FF | setup +66.6 ps at SS, hold +0.6 ps at FF |
-| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) |
-| gate-level runs | every bench run on the synthesized and final netlists, flops powered up at 0, 1 and random | **fails**: every run, at the first clk edge after power-up (`line_tx` on the synthesized netlist, `host_rx` on the final one) | pass |
-| NACK to reissue | at most 14 cycles | 12 in each of 8 phases (bench `latency`) | 12 (bench `latency` of 2486fa5) |
-| control blocks | due rules of the specification, Slot decisions | bench runs `frames`, `loss`, `window` and `idle` pass; each fails on 2486fa5 | not met (R22 to R25) |
-| stream handshakes in a core reset | no port takes a transfer while the logic behind it is in reset | `make handshake-check` passes (each handshake output from clk registers only); fails on 2486fa5 | not met (R26) |
-| size | about 50,000 placed cells, 20 macros | **missed**: 124,172 cells synthesized, 129,816 placed, 143,216 routed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,652, 130,252 and 144,147 |
-| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um, 51.92% at floorplan (rebuild-05) | the same outline, 51.96% |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control (`--only` run at 5a6c362 and the full run); survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | 30 of 30, 18 of 20 |
-| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141) at placement (rebuild-05) | the same, all 16 shift through the final netlist (`make gate-scan`) |
-| SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet measured (our own checks) | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
-| power, static IR drop | at the workload, typical corner; 2.5% per rail | 183.8 mW at TT; 1.73% on VDD (12.1 mV), 1.71% on VSS | 183.1 mW (clock 17.5 mW, SRAMs 120.5 mW, leakage 3.0 mW); 1.44% (10.1 mV) with 16 um bump pads |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | **fails**: port skew 99.1 ps at SS (9 of 1,584 port registers over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps, insertion 556.3 ps at SS |
-| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | **open**: started on rebuild-05 and stopped in its post-route rounds | not run on rebuild-04; on the earlier base route-04b, setup -11.1 ps at SS on 4 endpoints, 0.26% of cells changed (eco-01, bc5ef76) |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-05 started from an empty `build/`; it was stopped once by the end of a session and went on from its first unfinished post-route round; `signoff run` followed by hand, not by `make signoff` | stages kept by digest from earlier runs of its checkout |
+| target | requirement | current RTL 65ecc2e (rebuild-06 so far) | rebuild-05, RTL 212ddd4, sign-off at a894fa8 | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +0.2 ps at SS after placement, before the clock tree (rebuild-06) | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS, +140.0 ps at TT, +190.6 ps at FF |
+| hold, every corner and mode | no negative slack | not yet | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
+| shift mode, reset bound of 943 ps | no negative slack | not yet | setup +359.0 ps at SS, hold +0.6 ps at FF | setup +66.6 ps at SS, hold +0.6 ps at FF |
+| throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) |
+| gate-level runs | every bench run on the synthesized and final netlists, flops powered up at 0, 1 and random | synthesized netlist: all 12 runs pass from every start; final netlist: not yet | **fails**: every run, at the first clk edge after power-up (R32) | pass |
+| power-up handshakes | no port takes a transfer while the logic behind it is in reset, from a random start | `make powerup-test` passes (all ones and 8 random starts); 6 of its 9 starts fail on 212ddd4 | fails (gate-level runs) | gate-level runs pass |
+| NACK to reissue | at most 14 cycles | 12 in each of 8 phases (bench `latency`) | 12 | 12 |
+| control blocks | due rules of the specification, Slot decisions | bench runs `frames`, `loss`, `window` and `idle` pass; each fails on 2486fa5 | the same runs pass | not met (R22 to R25) |
+| stream handshakes in a core reset | no port takes a transfer while the logic behind it is in reset | `make handshake-check` passes (each handshake from clk registers, and from power-on synchronizers cleared only while both resets are low); fails on 2486fa5 | passes | not met (R26) |
+| size | about 50,000 placed cells, 20 macros | **missed**: 123,276 cells synthesized, 128,976 placed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,172 synthesized, 129,816 placed, 143,216 routed | 124,652, 130,252 and 144,147 |
+| outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um, 51.88% at floorplan | the same outline, 51.92% | the same outline, 51.96% |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7%, 99.1% | 99.7%, 99.1% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control; survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | the same | 30 of 30, 18 of 20 |
+| scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141) at placement | the same | the same, all 16 shift through the final netlist (`make gate-scan`) |
+| SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet | not measured | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
+| power, static IR drop | at the workload, typical corner; 2.5% per rail | not yet | 183.8 mW at TT; 1.73% on VDD (12.1 mV), 1.71% on VSS | 183.1 mW; 1.44% (10.1 mV) with 16 um bump pads |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | not yet | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | not yet | **fails**: port skew 99.1 ps at SS (9 scan chain heads over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps |
+| ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | not yet | started and stopped in its post-route rounds | not run; on route-04b, setup -11.1 ps at SS on 4 endpoints (eco-01, bc5ef76) |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-06 started from an empty `build/` in a clean checkout at 18bf41a; `make final`, not yet `make signoff` | started from an empty `build/`, stopped once and resumed; `signoff run` by hand | stages kept by digest from earlier runs |
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test command (about 29 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the flow through global placement with `signoff run --early` and the floorplan and scan checks, the stream handshake check, and the checks' bad-input cases |
+| `make test` | the CI test command (about 29 minutes from a clean clone on 15 cores): reference model tests, `signoff run signoff/walpole_arq.toml --only lock,design,bench,coverage,mutants`, the depth test at 384, 448, 512 and 576, the power-up test (`make powerup-test`), the flow through global placement with `signoff run --early` and the floorplan and scan checks, the stream handshake check, and the checks' bad-input cases |
 | `make signoff` | the whole flow from a clean checkout, stage by stage as the Makefile lists them (synthesis, floorplan, placement, clock tree, repair after the tree, global and detailed routing, repair rounds after routing, a last repair round with a long route, passes over the router's and V1 corner violations, GDS), then `signoff run signoff/walpole_arq.toml` in full and our own checks, then the same for the kit-update ECO; fails if any of them fails. A stopped run goes on from the stage, and in the repair after routing from the round, where it stopped |
 | `make final`, `make views` | the flow up to the GDS, and the hand-off views of the base and of the kit-update ECO (GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at SS, TT and FF, each Liberty model in a session of its own, timed on the extraction and without the constraints' driving cell and load; `make variant-views` writes one variant's); each stage reruns only when the content of its inputs or its command line changes, so the thread count is pinned at 12 (`FLOW_THREADS`) |
 | `make gate-scan gate-reset gate-r6 gate-tests` | our scan shift through every chain of the final netlist, the four-state reset run on RTL and netlist, the core reset in mid-traffic on the netlist, and each of them failing on a bad input |
@@ -107,43 +121,55 @@ every result and is not committed.
 
 ## Sign-off
 
-The current RTL's layout is not signed off. `signoff run
-signoff/walpole_arq.toml --record` of rebuild-05's final database, at
-a894fa8 in a clean checkout, gave
+No layout of the current RTL has a sign-off yet. The last sign-off run,
+`signoff run signoff/walpole_arq.toml --record` of rebuild-05's final
+database (RTL 212ddd4), at a894fa8 in a clean checkout, gave
 
     FAIL  gatesim      0 of 24 items passed
     FAIL  clocks       13 of 16 items passed
     SIGNOFF FAIL walpole_arq-base (not signed off): 25 passed; failed: gatesim, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-`lock` was not applicable because no lock lay beside that checkout; the
-functional run at 5a6c362 in this checkout passed it:
+The record's figures are in `runs/signoff.csv`. Our own checks have not
+run on rebuild-05's database and netlist.
+
+On the current RTL, the CI command's functional checks at 7b2b8a9 in a
+clean clone gave
 
     PASS  lock, design (14 items), bench (16), coverage (3), mutants (2)
     SIGNOFF PARTIAL walpole_arq-base (not signed off): 5 passed
 
-The record's figures are in `runs/signoff.csv`. Our own checks have not
-run on rebuild-05's database and netlist.
+and `signoff run --only gatesim` on the synthesized netlist of rebuild-06's
+first start (the same RTL and synthesis as this run) passed
+all 12 of its synthesized-netlist items (every bench run from all ones and
+three random starts); its final-netlist item cannot run before the final
+database exists.
 
-The last full sign-off, of the previous RTL (2486fa5), was `make signoff`
+The last full sign-off that passed, of the RTL 2486fa5, was `make signoff`
 in a clean checkout at cbe7aa6 (rebuild-04):
 
     SIGNOFF PASS walpole_arq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Our own checks all passed on that database and netlist
-(`runs/rebuild-04-clean-checkout.rst`). It stands for the flow and the
-floorplan that rebuild-05 reuses, not for the current design.
+(`runs/rebuild-04-clean-checkout.rst`). It stands for the outline, the
+floorplan and most of the flow that rebuild-06 reuses, not for the current
+design.
 
 ## Closed
 
-- The control-block and handshake defects of the frozen RTL (design review,
-  R22 to R28), at 212ddd4: a NACK or acknowledge request clears only on a
+- In the RTL, tested there but not yet in a signed-off layout: the
+  control-block and handshake defects of the frozen RTL (design review,
+  R22 to R28, at 212ddd4): a NACK or acknowledge request clears only on a
   block snapshotted after it, builds run back to back, the first block
   without the restart flag is built after the clear, a far end's restart
   block is answered at once, a control block goes every acknowledge
   interval whatever the receive state, and the four stream handshakes are
-  gated by registers (whose state at power-up is still open, see Open). The bench runs `frames`, `loss`, `window` and `idle`,
+  gated by registers. The bench runs `frames`, `loss`, `window` and `idle`,
   `make depth-test` and `make handshake-check` test them, and each fails on
-  2486fa5.
+  2486fa5. The power-up state of those gates (R32, at 65ecc2e): each
+  handshake is also gated by a power-on synchronizer of `rst_n | presetn`
+  that clears at once while both resets are low; `make powerup-test` tests
+  it and fails on 212ddd4, and the synthesized netlist passes sign-off's
+  gate-level runs.
 - Specification, interface specification, design review tables and
   integration notes, with the clock tree, the RTL freeze, the pin order of
   both long edges (generated by `flow/pin_order.py` from the routed design)
@@ -158,10 +184,11 @@ floorplan that rebuild-05 reuses, not for the current design.
 - The placed timing target of the trial netlist: -5.9 ps at SS against
   -47 ps, in route-02's own placement.
 - The flow, stage after stage as the Makefile lists them: synthesis, fixed
-  floorplan with grid and scan swap, placement, clock trees with cloned clock
+  floorplan with grid and scan swap, placement with the gates of the four
+  stream handshakes moved to their pins (`flow/place.tcl`), clock trees with cloned clock
   gates that drive their flops, balanced flops and port registers near the
   mean at SS and FF on leaves or gates fed again (`flow/cts_ports.tcl`), the chains reordered by clock
-  leaf and repair after the tree (`flow/scan_reorder.tcl`), global and
+  leaf, with their ends only on flops within 20 ps of their clock's mean, and repair after the tree (`flow/scan_reorder.tcl`), global and
   detailed routing on M2 to M7 with every third M7 track left empty, repair
   rounds after routing (`flow/post_route.sh`), a last repair round with a
   long route (`flow/route_clean.sh`), passes in the final stage over what
@@ -207,24 +234,28 @@ floorplan that rebuild-05 reuses, not for the current design.
 
 ## Open
 
-`signoff/pending` lists the two failed sign-off checks of rebuild-05. Open
-are:
+`signoff/pending` lists the two failed sign-off checks of rebuild-05, the
+last finished layout. Open are:
 
-- The power-up state of the stream handshakes (`gatesim`). The `port_open`
-  registers that gate `host_tx_tready`, `host_rx_tvalid`, `line_tx_valid`
-  and `line_rx_ready` have no reset and close only at the first `clk` edge
-  with `rst_n` low, so from an unknown power-up state a handshake can be high
-  at that edge while the logic behind it is in reset. Every gate-level run
-  shows it at cycle 0. The RTL bench starts its flops at 0 and `make
-  handshake-check` traces only structure, so neither caught it. It needs an
-  RTL change, a test that fails on the current RTL, and another layout.
-- Port skew (`clocks`): 99.1 ps at SS on 9 of 1,584 port registers, the
-  worst `u_counters/count[289]`; rebuild-04 passed at 35.4 ps. The cause
-  has not been found yet.
-- Our own checks on rebuild-05's database and netlist (scan shift,
-  four-state reset, R6 core reset, SLVT share, banned cells, floorplan and
-  scan check), and its hand-off views.
-- The ECO onto the kit update on that layout, its sign-off and views, and
+- A layout of the current RTL and its sign-off: rebuild-06 (RTL 65ecc2e,
+  flow 18bf41a) has not reached its final database. Until it passes,
+  neither mend below is shown in a layout.
+- The power-up state of the stream handshakes (`gatesim` on rebuild-05):
+  the `port_open` registers that gate the four stream handshakes had no
+  reset and closed only at the first `clk` edge with `rst_n` low, so from
+  an unknown power-up state a handshake could be high at that edge. Mended
+  in the RTL at 65ecc2e (design review R32); its synthesized netlist passes
+  the gate-level runs, its final netlist has not run.
+- Port skew (`clocks` on rebuild-05): 99.1 ps at SS on 9 of 1,584 port
+  registers, the worst `u_counters/count[289]`. The nine are scan chain
+  heads: the registers behind `scan_in` count as port registers, and scan
+  reorder took the free flop nearest each south-edge scan pin, on a late
+  south-west branch that the clock stage does not balance. Mended in the
+  flow at 56d820a; rebuild-06 lays it out.
+- Our own checks on a final database and netlist of the current RTL (scan
+  shift, four-state reset, R6 core reset, SLVT share, banned cells,
+  floorplan and scan check), and its hand-off views.
+- The ECO onto the kit update on a layout of the current RTL, its sign-off and views, and
   `signoff run --release` of both variants, which is release 1.0. The ECO
   has passed on no base so far. On route-04b (RTL 2486fa5) it missed setup
   by 11.1 ps into a clock gate copy whose clock came 240 ps before its
@@ -233,10 +264,11 @@ are:
   after a sent block, and set out of a unit reset) and 105 (`nack_in_held`
   kept through a unit reset) survive the bench. They still need a better
   test or, where no port can show them, a proof.
-- Rebuild from an empty `build/` in one uninterrupted run: rebuild-05 began
-  from an empty `build/` but was stopped once and went on from its first
-  unfinished post-route round. The router's later passes have not been
-  shown to repeat exactly.
+- Rebuild from an empty `build/` in one uninterrupted `make signoff`:
+  rebuild-05 began from an empty `build/` but was stopped once and went on
+  from its first unfinished post-route round, and rebuild-06 runs `make
+  final` with `signoff run` to follow. The router's later passes have not
+  been shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
   at FF. The constraints' 5% derates on two clock paths of about 360 ps
   add about 40 ps to the hold that the 0 ps minimum input delay asks for
@@ -249,7 +281,8 @@ are:
 - The SRAM clock pins sat about 50 ps after the flops' mean at SS in
   rebuild-04 (618.5 against 568.4 ps). The trunk on M6 and M7 only crowded
   M6 further at global route (cts-03b).
-- Size: about 143,000 routed cells against about 50,000 planned
+- Size: 143,216 routed cells in rebuild-05 and 128,976 placed in rebuild-06,
+  against about 50,000 planned
   (specification, planned size). The design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD, route-02) is above the limit, so
   the pass depends on the chip's bumps having pads of at least 16 um over
@@ -268,3 +301,7 @@ are:
     block, so the restart waits one acknowledge interval;
   - an acknowledge that commits in the decision cycle, which lets one block
     go out once more.
+  - R32's mend holds the handshakes low from power-up only where both
+    resets are low together before the first `clk` edge, as the interface
+    asks (Resets); a power-up with one reset high leaves the handshake
+    gates at their power-up state until that reset falls.
