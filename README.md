@@ -33,8 +33,9 @@ The last finished layout is rebuild-05, of RTL 212ddd4
 - `clocks`: port skew 99.1 ps at SS against 47.15 ps, on 9 of 1,584 port
   registers, all of them scan chain heads on a late branch.
 
-Both are rows of `signoff/pending`, which describe rebuild-05 and give the
-commits that mend them. The last sign-off that passed, `walpole_arq-base`
+The gate-level runs of the final netlist and the port skew are rows of
+`signoff/pending`, which describe rebuild-05 and give the commits that mend
+them; the gate-level runs of the current RTL's synthesized netlist pass. The last sign-off that passed, `walpole_arq-base`
 from `make signoff` at cbe7aa6 (rebuild-04), was of the layout of 2486fa5
 and no longer describes the design. The kit-update ECO (`walpole_arq-eco`)
 has not passed on any layout of the current RTL or of 212ddd4.
@@ -52,7 +53,7 @@ pin order, as rebuild-06 does.
 
 The column of the current RTL gives what has run on 65ecc2e: the RTL
 checks of `signoff run --only lock,design,bench,coverage,mutants` at
-7b2b8a9 in a clean clone (the CI command), `signoff run --only gatesim`
+18bf41a in a clean clone (the CI command), `signoff run --only gatesim`
 on rebuild-06's synthesized netlist, and rebuild-06's stages so far.
 Rebuild-05's figures come from `signoff run --record` of its final
 database at a894fa8; rebuild-04's are those of the previous RTL's
@@ -132,17 +133,18 @@ database (RTL 212ddd4), at a894fa8 in a clean checkout, gave
 The record's figures are in `runs/signoff.csv`. Our own checks have not
 run on rebuild-05's database and netlist.
 
-On the current RTL, the CI command's functional checks at 7b2b8a9 in a
-clean clone gave
+On the current RTL, `.ci/run` at 18bf41a in a clean clone, with an empty
+HOME, passed (35 minutes beside rebuild-06); its functional checks gave
 
     PASS  lock, design (14 items), bench (16), coverage (3), mutants (2)
     SIGNOFF PARTIAL walpole_arq-base (not signed off): 5 passed
 
-and `signoff run --only gatesim` on the synthesized netlist of rebuild-06's
-first start (the same RTL and synthesis as this run) passed
-all 12 of its synthesized-netlist items (every bench run from all ones and
-three random starts); its final-netlist item cannot run before the final
-database exists.
+and `signoff run --only gatesim` on rebuild-06's synthesized netlist
+passed all 12 of its synthesized-netlist items (every bench run from all
+ones and three random starts); its final-netlist item cannot run before
+the final database exists:
+
+    OPEN  gatesim      12 of 13 items passed, 193 s
 
 The last full sign-off that passed, of the RTL 2486fa5, was `make signoff`
 in a clean checkout at cbe7aa6 (rebuild-04):
@@ -234,8 +236,9 @@ design.
 
 ## Open
 
-`signoff/pending` lists the two failed sign-off checks of rebuild-05, the
-last finished layout. Open are:
+`signoff/pending` lists the items that failed in the sign-off of
+rebuild-05, the last finished layout, and that the current RTL has not yet
+passed: the gate-level runs of the final netlist and port skew. Open are:
 
 - A layout of the current RTL and its sign-off: rebuild-06 (RTL 65ecc2e,
   flow 18bf41a) has not reached its final database. Until it passes,
