@@ -51,4 +51,65 @@ on, so this run began again from an empty ``build/``.
 Stages
 ------
 
-The stages are listed here as they finish.
+Figures at SS and FF are those of each stage's summary, with the
+constraints of the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+     - rebuild-05 (RTL 212ddd4)
+   * - synthesis
+     - 3.4
+     - 123,276 cells, 19,034 flops, 41 clock gates, 15,628 um2
+     - 124,172 cells, 19,028 flops, 41 clock gates
+   * - floorplan
+     - 0.4
+     - 288.36 by 432.54 um, 51.88%
+     - the same outline, 51.90%
+   * - global placement, placement
+     - 7.0, 4.9
+     - 15 chains on clk of 1,258 or 1,259 flops and one on pclk of 141;
+       +0.2 ps at SS with no failing endpoint (11 handshake gate cells moved
+       to their pins), 128,976 cells, 18,741.4 um2, 53.30%
+     - -50.0 ps at SS, 129,816 cells
+   * - clock tree, repair after the tree
+     - 34.0, 15.9
+     - -77.9 ps at SS (-467.1 ps in all), +174.5 ps at FF, hold +23.0 ps at
+       SS and +1.5 ps at FF, 140,592 cells, 20,395.5 um2, 54.66%; 2,119 scan
+       flops more than 20 ps from their clock's mean end no chain
+     - -21.6 ps at SS, hold +4.0 ps at FF, 141,765 cells
+   * - global route
+     - 25.4
+     - -45.2 ps at SS (-1,808.9 ps in all) into the enables of the copies
+       of the segmenter's spare clock gate (``u_tx_segmenter/
+       u_spare_gate.u_icg_split13`` and others, from ``bb_last``), +179.7 ps
+       at FF, hold +18.4 ps at SS and -16.8 ps at FF (-1,016.3 ps in all),
+       no overflow (M3 at 38.2%), 140,685 cells, 54.67%
+     - -46.1 ps (-3,211 ps in all), hold -21.1 ps at FF, no overflow
+
+The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI
+command and a gate-level run of the synthesized netlist ran beside it at a
+lower priority. The worst paths after the repair run from the receive
+delivery's FIFO count into the enables of the copies of one FIFO clock gate
+(``u_rx_deliver/g_fifo[1].u_gate.u_icg_split3`` and ``split10``), whose
+clock pins sit high in the tree, 380.8 ps after the source against 722.0
+ps at the launching flop. Setup repair brought this path to -16.0 ps; hold
+repair then inserted 8,542 hold buffers, two of them on this path, and left
+it at -77.9 ps.
+
+``make clock-detours`` on the global-route database (with the registers
+behind ``scan_in`` and ``scan_out`` counted as port registers) gave, against
+the flops' mean arrival of 646.1 ps at SS and 361.0 ps at FF::
+
+      group   count        SS late min/max/spread       FF early min/max/spread
+      flop    17310     -35.5   +133.6    169.1     -24.2   +109.9    134.1
+      port     1579     -34.0    +34.8     68.8     -22.6    +43.8     66.4
+      sram       20     -20.4    +80.4    100.7      -8.3    +55.3     63.6
+
+Every port register lies within 43.8 ps of the flops' mean at both corners
+at this stage, against sign-off's 47.15 ps (5% of the period). This is our
+own estimate on global-route parasitics, not sign-off's check, which runs
+on the final database.
