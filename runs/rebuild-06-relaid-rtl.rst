@@ -89,6 +89,11 @@ constraints of the functional mode.
        at FF, hold +18.4 ps at SS and -16.8 ps at FF (-1,016.3 ps in all),
        no overflow (M3 at 38.2%), 140,685 cells, 54.67%
      - -46.1 ps (-3,211 ps in all), hold -21.1 ps at FF, no overflow
+   * - detailed route
+     - 42.8
+     - 0 violations after its last iteration (6,693, 237, 1 and 0 after
+       the optimization iterations from the second on)
+     - 9 violations left after its last iteration
 
 The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI
 command and a gate-level run of the synthesized netlist ran beside it at a
