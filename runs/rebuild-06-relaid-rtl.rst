@@ -94,6 +94,23 @@ constraints of the functional mode.
      - 0 violations after its last iteration (6,693, 237, 1 and 0 after
        the optimization iterations from the second on)
      - 9 violations left after its last iteration
+   * - post-route round 1
+     - 60.0
+     - extraction before it: -129.5 ps at SS (-15,106.0 ps in all), hold
+       -15.4 ps at FF, 1,114 slew and 43 capacitance pins; the repair's
+       merged estimate +2.7 ps and +1.9 ps with no slew pin; 3,387 cells and
+       7,531 nets touched, 759 wires split; its route began with 51,901
+       violations and left 37 after ten iterations; 142,201 cells,
+       20,709.2 um2, 54.92%
+     - extraction before round 1: -135.9 ps, hold -49.5 ps; 1,061 slew
+       pins fixed, 2,541 cells touched, 66 violations left
+   * - post-route round 2
+     - running
+     - extraction before it: -38.5 ps at SS (-498.7 ps in all) from
+       ``u_window_tracker/rotate_unit[3]`` into ``aligned[363]``, hold
+       -21.5 ps at FF from the receive channel's data registers into an
+       SRAM of the reassembly buffer, 13 slew pins and 1 capacitance pin
+     - -38.9 ps, hold -22.5 ps
 
 The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI
 command and a gate-level run of the synthesized netlist ran beside it at a
