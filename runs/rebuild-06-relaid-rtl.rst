@@ -95,7 +95,7 @@ constraints of the functional mode.
        the optimization iterations from the second on)
      - 9 violations left after its last iteration
    * - post-route round 1
-     - 60.0
+     - 97.5 (by the files' times)
      - extraction before it: -129.5 ps at SS (-15,106.0 ps in all), hold
        -15.4 ps at FF, 1,114 slew and 43 capacitance pins; the repair's
        merged estimate +2.7 ps and +1.9 ps with no slew pin; 3,387 cells and
