@@ -109,7 +109,9 @@ constraints of the functional mode.
      - extraction before it: -38.5 ps at SS (-498.7 ps in all) from
        ``u_window_tracker/rotate_unit[3]`` into ``aligned[363]``, hold
        -21.5 ps at FF from the receive channel's data registers into an
-       SRAM of the reassembly buffer, 13 slew pins and 1 capacitance pin
+       SRAM of the reassembly buffer, 13 slew pins and 1 capacitance pin;
+       the repair's merged estimate +2.8 ps and 0.0 ps with no slew pin, 431
+       cells and 1,124 nets touched, 62 wires split
      - -38.9 ps, hold -22.5 ps
 
 The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI

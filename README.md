@@ -22,7 +22,16 @@ handshakes to their pins.
 
 Rebuild-06 lays out 65ecc2e with the flow of 18bf41a from an empty
 `build/` in a clean checkout (`make final`, twelve threads,
-`runs/rebuild-06-relaid-rtl.rst`). So far it has placed the design: +0.2 ps at SS with no failing endpoint, 128,976 cells, 53.30%; its clock stage is running.
+`runs/rebuild-06-relaid-rtl.rst`). So far it has placed the design
+(+0.2 ps at SS, no failing endpoint), built and repaired the clock tree,
+routed it with no overflow and 0 router violations, and is in its repair
+rounds after routing: the extraction before round 2 read -38.5 ps at SS and
+hold -21.5 ps at FF, as rebuild-05's did at the same point (-38.9 and
+-22.5 ps). At global route every port register lay within 43.8 ps of the
+flops' mean at SS and FF (`make clock-detours`, our own estimate on
+global-route parasitics; sign-off's port skew runs on the final database).
+It has no final database or sign-off yet; `make final` goes on from the
+round where it stops.
 
 The last finished layout is rebuild-05, of RTL 212ddd4
 (`runs/rebuild-05-relaid-rtl.rst`). Its `signoff run` at a894fa8 gave
@@ -61,8 +70,8 @@ signed-off layout.
 
 | target | requirement | current RTL 65ecc2e (rebuild-06 so far) | rebuild-05, RTL 212ddd4, sign-off at a894fa8 | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | +0.2 ps at SS after placement, before the clock tree (rebuild-06) | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS, +140.0 ps at TT, +190.6 ps at FF |
-| hold, every corner and mode | no negative slack | not yet | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
+| core clock, setup at SS with 5% OCV | 943 ps, no negative slack | -38.5 ps at SS on the extraction before post-route round 2 (`rotate_unit[3]` to `aligned[363]`), repaired to +2.8 ps in the round's estimate; final not yet | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS, +140.0 ps at TT, +190.6 ps at FF |
+| hold, every corner and mode | no negative slack | -21.5 ps at FF on the extraction before post-route round 2, repaired to 0.0 ps in the round's estimate; final not yet | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
 | shift mode, reset bound of 943 ps | no negative slack | not yet | setup +359.0 ps at SS, hold +0.6 ps at FF | setup +66.6 ps at SS, hold +0.6 ps at FF |
 | throughput, line transmit and receive | at most 4.0 cycles per block | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) | 4.0 and 4.0 (bench) |
 | gate-level runs | every bench run on the synthesized and final netlists, flops powered up at 0, 1 and random | synthesized netlist: all 12 runs pass from every start; final netlist: not yet | **fails**: every run, at the first clk edge after power-up (R32) | pass |
@@ -70,15 +79,15 @@ signed-off layout.
 | NACK to reissue | at most 14 cycles | 12 in each of 8 phases (bench `latency`) | 12 | 12 |
 | control blocks | due rules of the specification, Slot decisions | bench runs `frames`, `loss`, `window` and `idle` pass; each fails on 2486fa5 | the same runs pass | not met (R22 to R25) |
 | stream handshakes in a core reset | no port takes a transfer while the logic behind it is in reset | `make handshake-check` passes (each handshake from clk registers, and from power-on synchronizers cleared only while both resets are low); fails on 2486fa5 | passes | not met (R26) |
-| size | about 50,000 placed cells, 20 macros | **missed**: 123,276 cells synthesized, 128,976 placed, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,172 synthesized, 129,816 placed, 143,216 routed | 124,652, 130,252 and 144,147 |
+| size | about 50,000 placed cells, 20 macros | **missed**: 123,276 cells synthesized, 128,976 placed, 142,201 after post-route round 1, 20 macros. Causes: the window tracker, an inverter behind many flops, and the hold buffers (specification, planned size) | 124,172 synthesized, 129,816 placed, 143,216 routed | 124,652, 130,252 and 144,147 |
 | outline | 1.5 times as high as wide, 52% at start, 124,727 um2 within 1% | 288.36 by 432.54 um, 51.88% at floorplan | the same outline, 51.92% | the same outline, 51.96% |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7%, 99.1% | 99.7%, 99.1% |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 in control; survivors 92 and 110 proved equivalent (`make formal`), 95, 105 and 107 open | the same | 30 of 30, 18 of 20 |
 | scan | 16 chains, none mixing domains | 15 on clk (1,258 or 1,259 flops), 1 on pclk (141) at placement | the same | the same, all 16 shift through the final netlist (`make gate-scan`) |
 | SLVT share, banned cells, kit-update what-if | at most 35%; known before the ECO | not yet | not measured | 22.45%; 0 banned; -29.2 ps at SS on 184 endpoints with the kit update's RC |
 | power, static IR drop | at the workload, typical corner; 2.5% per rail | not yet | 183.8 mW at TT; 1.73% on VDD (12.1 mV), 1.71% on VSS | 183.1 mW; 1.44% (10.1 mV) with 16 um bump pads |
-| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | not yet | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
-| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | not yet | **fails**: port skew 99.1 ps at SS (9 scan chain heads over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps |
+| routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | detailed route 0 violations, no overflow at global route; round 1's route left 37; DRC and LVS not yet | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
+| clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | at global route, port registers from -34.0 to +34.8 ps of the flops' mean at SS and -22.6 to +43.8 ps at FF (`make clock-detours`, our estimate); sign-off's check not yet | **fails**: port skew 99.1 ps at SS (9 scan chain heads over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | not yet | started and stopped in its post-route rounds | not run; on route-04b, setup -11.1 ps at SS on 4 endpoints (eco-01, bc5ef76) |
 | rebuild from a clean checkout | `make signoff` in one go | rebuild-06 started from an empty `build/` in a clean checkout at 18bf41a; `make final`, not yet `make signoff` | started from an empty `build/`, stopped once and resumed; `signoff run` by hand | stages kept by digest from earlier runs |
 
