@@ -105,14 +105,22 @@ constraints of the functional mode.
      - extraction before round 1: -135.9 ps, hold -49.5 ps; 1,061 slew
        pins fixed, 2,541 cells touched, 66 violations left
    * - post-route round 2
-     - running
+     - 71.3 (by the files' times)
      - extraction before it: -38.5 ps at SS (-498.7 ps in all) from
        ``u_window_tracker/rotate_unit[3]`` into ``aligned[363]``, hold
        -21.5 ps at FF from the receive channel's data registers into an
        SRAM of the reassembly buffer, 13 slew pins and 1 capacitance pin;
        the repair's merged estimate +2.8 ps and 0.0 ps with no slew pin, 431
-       cells and 1,124 nets touched, 62 wires split
+       cells and 1,124 nets touched, 62 wires split; its route left 16
+       violations; 142,480 cells, 20,748.7 um2, 54.95%
      - -38.9 ps, hold -22.5 ps
+   * - post-route round 3
+     - running
+     - extraction before it: -15.7 ps at SS (-58.0 ps in all), hold -18.5 ps
+       at FF, 1 slew pin; the repair's merged estimate +10.6 ps and +1.3 ps,
+       86 cells and 199 nets touched, 11 wires split; its route was running
+       when this record was written
+     - +2.1 ps, hold -5.8 ps
 
 The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI
 command and a gate-level run of the synthesized netlist ran beside it at a

@@ -27,7 +27,8 @@ Rebuild-06 lays out 65ecc2e with the flow of 18bf41a from an empty
 routed it with no overflow and 0 router violations, and is in its repair
 rounds after routing: the extraction before round 2 read -38.5 ps at SS and
 hold -21.5 ps at FF, as rebuild-05's did at the same point (-38.9 and
--22.5 ps). At global route every port register lay within 43.8 ps of the
+-22.5 ps), and before round 3 -15.7 ps at SS (-58.0 ps in all) and hold
+-18.5 ps at FF; round 3's route is running. At global route every port register lay within 43.8 ps of the
 flops' mean at SS and FF (`make clock-detours`, our own estimate on
 global-route parasitics; sign-off's port skew runs on the final database).
 It has no final database or sign-off yet; `make final` goes on from the
