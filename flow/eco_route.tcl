@@ -11,6 +11,12 @@
 # too. After the last try it destroys every signal wire.
 source flow/common.tcl
 
+# seconds since the route began, in the log, to show where its time goes
+set route_start [clock seconds]
+proc elapsed {step} {
+  puts [format "elapsed: %s at %d s" $step [expr {[clock seconds] - $::route_start}]]
+}
+
 read_corner_libraries
 read_db $::env(ROUTE_ROUND_DIR)/${design}_repaired.odb
 set ::clock_tree_built 1
@@ -99,6 +105,7 @@ if {$::env(ROUTE_ALL)} {
   }
 }
 puts "ECO route: $rerouted nets lose their wires"
+elapsed "database read and wires destroyed"
 
 if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITERATION)} message]} {
@@ -106,12 +113,14 @@ if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 1 -drc_re
   puts "ECO route: detailed route stopped: $message"
   exit 3
 }
+elapsed "detailed route"
 write_db $out_dir/${design}_routed.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+elapsed "fill and checks"
 estimate_parasitics -global_routing
 puts "after the ECO round, on global-route estimates"
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
@@ -141,3 +150,4 @@ write_stage_summary $out_dir/summary.txt
 # the router's patches.
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
+elapsed "timing reports and database written"

@@ -11,6 +11,12 @@
 # only clean.txt where nothing misses.
 source flow/common.tcl
 
+# seconds since the round began, in the log, to show where a round's time goes
+set round_start [clock seconds]
+proc elapsed {step} {
+  puts [format "elapsed: %s at %d s" $step [expr {[clock seconds] - $::round_start}]]
+}
+
 read_corner_libraries
 read_db $::env(ROUND_ODB)
 set ::clock_tree_built 1
@@ -86,6 +92,7 @@ proc insert_buffer_at {net loads master name x y} {
   return $buffer
 }
 
+elapsed "database and constraints read"
 remove_fillers
 
 set nets_before [dict create]
@@ -190,18 +197,26 @@ proc read_parasitics {} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ROUND_SPEF)
     }
+    elapsed "extraction read"
     return
   }
   write_summary $out_dir/changed_nets.txt $changed
   estimate_parasitics -placement -spef_file $out_dir/estimate.spef
+  # Where both corners' estimates are the same bytes, so are their merged
+  # files, and the first serves both.
+  set merged ""
   foreach corner {slow fast} {
-    puts [exec python3 flow/spef_merge.py --extracted $::env(ROUND_SPEF) \
-      --estimate $out_dir/estimate_$corner.spef --nets $out_dir/changed_nets.txt \
-      --out $out_dir/merged_$corner.spef]
-    read_spef -corner $corner $out_dir/merged_$corner.spef
+    if {$merged eq "" || [catch {exec cmp -s $out_dir/estimate_slow.spef $out_dir/estimate_$corner.spef}]} {
+      puts [exec python3 flow/spef_merge.py --extracted $::env(ROUND_SPEF) \
+        --estimate $out_dir/estimate_$corner.spef --nets $out_dir/changed_nets.txt \
+        --out $out_dir/merged_$corner.spef]
+      set merged $out_dir/merged_$corner.spef
+    }
+    read_spef -corner $corner $merged
   }
   sta::worst_slack_cmd max
   puts "[llength $changed] changed nets timed on their placement estimates"
+  elapsed "[llength $changed] changed nets merged and timed"
 }
 
 # misses against sign-off's limits
@@ -298,6 +313,7 @@ dict for {name over} [slew_misses [expr {$::env(POST_WIRE_SLEW_PCT) / 100.0}]] {
 }
 read_parasitics
 puts "$wires_split wires buffered at their drivers"
+elapsed "wires buffered"
 
 # electrical and setup
 # No buffer removal: on routed nets inside the incremental global route it
@@ -305,6 +321,7 @@ puts "$wires_split wires buffered at their drivers"
 # without their nets' wires, took the worst path from -83 to -249 ps.
 set_test_controls free
 repair_design -slew_margin $::env(POST_SLEW_MARGIN_PCT) -cap_margin $::env(POST_SLEW_MARGIN_PCT)
+elapsed "repair_design"
 read_parasitics
 set_test_controls func
 for {set pass 1} {$pass <= $::env(POST_SETUP_ROUNDS)} {incr pass} {
@@ -315,6 +332,7 @@ for {set pass 1} {$pass <= $::env(POST_SETUP_ROUNDS)} {incr pass} {
     -max_passes $::env(POST_REPAIR_PASSES) -skip_buffer_removal
   read_parasitics
   puts [format "setup pass %d leaves %.1f ps" $pass [worst_slack -max -corner slow]]
+  elapsed "setup pass $pass"
 }
 
 # surplus hold buffers
@@ -391,6 +409,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   repair_timing -hold -hold_margin $::env(POST_HOLD_MARGIN_PS)
   read_parasitics
   puts [format "hold pass %d leaves %.1f ps" $pass [worst_slack -min]]
+  elapsed "hold pass $pass"
 }
 
 # The hold repair judges its own buffers' nets without wires. An endpoint
@@ -440,6 +459,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+elapsed "detailed placement"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 
@@ -474,4 +494,6 @@ lappend report "banned_cells_swapped $banned_swapped" "wires_split $wires_split"
   "cells_touched $touched_cells" "nets_touched [dict size $touched]"
 write_summary $out_dir/repair.txt $report
 write_stage_summary $out_dir/summary.txt
+elapsed "incremental global route"
 write_db $out_dir/${::design}_repaired.odb
+elapsed "database written"

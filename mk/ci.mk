@@ -17,3 +17,19 @@ test: test-model signoff-ci depth-test powerup-test ci-flow
 	$(MAKE) via-corner-tests
 	$(MAKE) handshake-check-tests
 	$(MAKE) handshake-check
+	$(MAKE) spef-merge-test
+
+# the repair rounds' SPEF merge on a hand-written case: the extraction's
+# listed nets replaced by the estimate's in the extraction's units, and a
+# listed net missing from the estimate refused
+.PHONY: spef-merge-test
+spef_case = tests/cases/spef_merge
+spef-merge-test:
+	@mkdir -p build/tests
+	python3 flow/spef_merge.py --extracted $(spef_case)/extracted.spef --estimate $(spef_case)/estimate.spef \
+	  --nets $(spef_case)/nets.txt --out build/tests/spef_merge.spef
+	diff $(spef_case)/expected.spef build/tests/spef_merge.spef
+	@if python3 flow/spef_merge.py --extracted $(spef_case)/extracted.spef --estimate $(spef_case)/estimate.spef \
+	    --nets $(spef_case)/nets_absent.txt --out build/tests/spef_merge_absent.spef; then \
+	  echo "spef_merge.py took a net that the estimate lacks"; exit 1; fi
+	@echo "spef_merge.py: the case matches and the absent net is refused"
