@@ -115,11 +115,11 @@ constraints of the functional mode.
        violations; 142,480 cells, 20,748.7 um2, 54.95%
      - -38.9 ps, hold -22.5 ps
    * - post-route round 3
-     - running
+     - stopped
      - extraction before it: -15.7 ps at SS (-58.0 ps in all), hold -18.5 ps
        at FF, 1 slew pin; the repair's merged estimate +10.6 ps and +1.3 ps,
-       86 cells and 199 nets touched, 11 wires split; its route was running
-       when this record was written
+       86 cells and 199 nets touched, 11 wires split; its route was stopped
+       by the end of a session, and the build was lost with the machine
      - +2.1 ps, hold -5.8 ps
 
 The clock stage took 34.0 minutes against rebuild-05's 22.5 while the CI
@@ -145,3 +145,8 @@ Every port register lies within 43.8 ps of the flops' mean at both corners
 at this stage, against sign-off's 47.15 ps (5% of the period). This is our
 own estimate on global-route parasitics, not sign-off's check, which runs
 on the final database.
+
+The run ends there: its route in round 3 was stopped by the end of a
+session, and its build was lost when the machine was replaced. Rebuild-07
+lays out the same RTL again from an empty ``build/``
+(``runs/rebuild-07-replaced-machine.rst``).

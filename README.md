@@ -14,25 +14,27 @@ signed off**: no layout of it has finished. It holds the mends of the
 control-block and port-handshake defects (design review, R22 to R28, first
 laid out in rebuild-05) and of the power-up state of the four stream
 handshakes (R32), which each handshake now also takes from a power-on
-synchronizer of `rst_n | presetn`. The flow changed twice since
+synchronizer of `rst_n | presetn`. The flow changed three times since
 rebuild-05: at 56d820a scan reorder stopped ending a chain on a flop more
 than 20 ps from its clock's mean, which was the cause of rebuild-05's port
-skew miss, and at 18bf41a placement moves the gates of the four stream
-handshakes to their pins.
+skew miss; at 18bf41a placement moves the gates of the four stream
+handshakes to their pins; and at e5a9aae the post-route rounds merge their
+parasitics faster, with the same result.
 
-Rebuild-06 lays out 65ecc2e with the flow of 18bf41a from an empty
-`build/` in a clean checkout (`make final`, twelve threads,
-`runs/rebuild-06-relaid-rtl.rst`). So far it has placed the design
-(+0.2 ps at SS, no failing endpoint), built and repaired the clock tree,
-routed it with no overflow and 0 router violations, and is in its repair
-rounds after routing: the extraction before round 2 read -38.5 ps at SS and
-hold -21.5 ps at FF, as rebuild-05's did at the same point (-38.9 and
--22.5 ps), and before round 3 -15.7 ps at SS (-58.0 ps in all) and hold
--18.5 ps at FF; round 3's route is running. At global route every port register lay within 43.8 ps of the
-flops' mean at SS and FF (`make clock-detours`, our own estimate on
-global-route parasitics; sign-off's port skew runs on the final database).
-It has no final database or sign-off yet; `make final` goes on from the
-round where it stops.
+Rebuild-06 laid out 65ecc2e with the flow of 18bf41a and stopped in the
+route of its post-route round 3 (`runs/rebuild-06-relaid-rtl.rst`); its
+build was lost with the machine. Rebuild-07 lays out the same RTL again
+from an empty `build/` in a clean checkout at e5a9aae (`make final`, twelve
+threads, `runs/rebuild-07-replaced-machine.rst`). On this machine every
+stage takes 1.5 to 2.2 times as long as before. Its figures up to global
+route are rebuild-06's to the last digit: +0.2 ps at SS with no failing
+endpoint after placement, -45.2 ps at SS and hold -16.8 ps at FF at global
+route with no overflow. Its detailed route was running when this was written. At global route of rebuild-06,
+every port register lay within 43.8 ps of the flops' mean at SS and FF
+(`make clock-detours`, our own estimate on global-route parasitics;
+sign-off's port skew runs on the final database). Rebuild-07 has no final
+database or sign-off yet; `make final` goes on from the round where it
+stops.
 
 The last finished layout is rebuild-05, of RTL 212ddd4
 (`runs/rebuild-05-relaid-rtl.rst`). Its `signoff run` at a894fa8 gave
@@ -57,19 +59,20 @@ macros (blue, with their pins on the inner edges), the standard-cell
 density (grey), and the port registers of host transmit (orange) and
 receive (purple) on the west edge and of line transmit (red) and receive
 (green) on the east edge. It keeps rebuild-04's outline, macro places and
-pin order, as rebuild-06 does.
+pin order, as rebuild-06 and rebuild-07 do.
 
 ## Targets and results
 
 The column of the current RTL gives what has run on 65ecc2e: the RTL
 checks of `signoff run --only lock,design,bench,coverage,mutants` at
-18bf41a in a clean clone (the CI command), `signoff run --only gatesim`
-on rebuild-06's synthesized netlist, and rebuild-06's stages so far.
+e5a9aae in a clean clone (the CI command), `signoff run --only gatesim`
+on rebuild-06's synthesized netlist, and the stages of rebuild-06 up to
+its stop in post-route round 3, which rebuild-07 repeats.
 Rebuild-05's figures come from `signoff run --record` of its final
 database at a894fa8; rebuild-04's are those of the previous RTL's
 signed-off layout.
 
-| target | requirement | current RTL 65ecc2e (rebuild-06 so far) | rebuild-05, RTL 212ddd4, sign-off at a894fa8 | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
+| target | requirement | current RTL 65ecc2e (rebuild-06 up to post-route round 3) | rebuild-05, RTL 212ddd4, sign-off at a894fa8 | rebuild-04, RTL 2486fa5, sign-off at cbe7aa6 |
 | --- | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 943 ps, no negative slack | -38.5 ps at SS on the extraction before post-route round 2 (`rotate_unit[3]` to `aligned[363]`), repaired to +2.8 ps in the round's estimate; final not yet | +12.0 ps at SS (`u_window_tracker/rotate_unit[2]` to `aligned[370]`), +164.6 ps at FF | +6.1 ps at SS, +140.0 ps at TT, +190.6 ps at FF |
 | hold, every corner and mode | no negative slack | -21.5 ps at FF on the extraction before post-route round 2, repaired to 0.0 ps in the round's estimate; final not yet | +0.6 ps at FF, +15.8 ps at SS | +0.6 ps at FF, +12.0 ps at TT, +23.2 ps at SS |
@@ -90,7 +93,7 @@ signed-off layout.
 | routing, DRC, LVS | no router marker, no DRC class beyond a stock block's, LVS clean | detailed route 0 violations, no overflow at global route; round 1's route left 37; DRC and LVS not yet | 0 router violations, 0 opens or shorts, drc and lvs passed | 0 router violations, 0 judged DRC markers |
 | clocks | port registers within 47 ps of the mean, clock slew 60 ps at TT | at global route, port registers from -34.0 to +34.8 ps of the flops' mean at SS and -22.6 to +43.8 ps at FF (`make clock-detours`, our estimate); sign-off's check not yet | **fails**: port skew 99.1 ps at SS (9 scan chain heads over, worst `u_counters/count[289]`), clock slew 36.2 ps | port skew 35.4 ps at SS, clock slew 45.2 ps |
 | ECO onto the kit update | SIGNOFF PASS of `walpole_arq-eco`, at most 5% of cells changed | not yet | started and stopped in its post-route rounds | not run; on route-04b, setup -11.1 ps at SS on 4 endpoints (eco-01, bc5ef76) |
-| rebuild from a clean checkout | `make signoff` in one go | rebuild-06 started from an empty `build/` in a clean checkout at 18bf41a; `make final`, not yet `make signoff` | started from an empty `build/`, stopped once and resumed; `signoff run` by hand | stages kept by digest from earlier runs |
+| rebuild from a clean checkout | `make signoff` in one go | rebuild-06 and rebuild-07 started from an empty `build/` in a clean checkout, at 18bf41a and e5a9aae; `make final`, not yet `make signoff` | started from an empty `build/`, stopped once and resumed; `signoff run` by hand | stages kept by digest from earlier runs |
 
 ## Using it
 
@@ -143,8 +146,9 @@ database (RTL 212ddd4), at a894fa8 in a clean checkout, gave
 The record's figures are in `runs/signoff.csv`. Our own checks have not
 run on rebuild-05's database and netlist.
 
-On the current RTL, `.ci/run` at 18bf41a in a clean clone, with an empty
-HOME, passed (35 minutes beside rebuild-06); its functional checks gave
+On the current RTL, `.ci/run` at e5a9aae in a clean clone, with an empty
+HOME, passed (53 minutes beside rebuild-07's clock stage); its functional
+checks gave
 
     PASS  lock, design (14 items), bench (16), coverage (3), mutants (2)
     SIGNOFF PARTIAL walpole_arq-base (not signed off): 5 passed
@@ -163,8 +167,8 @@ in a clean checkout at cbe7aa6 (rebuild-04):
 
 Our own checks all passed on that database and netlist
 (`runs/rebuild-04-clean-checkout.rst`). It stands for the outline, the
-floorplan and most of the flow that rebuild-06 reuses, not for the current
-design.
+floorplan and most of the flow that rebuild-06 and rebuild-07 reuse, not
+for the current design.
 
 ## Closed
 
@@ -251,8 +255,9 @@ rebuild-05, the last finished layout, and that the current RTL has not yet
 passed: the gate-level runs of the final netlist and port skew. Open are:
 
 - A layout of the current RTL and its sign-off: rebuild-06 (RTL 65ecc2e,
-  flow 18bf41a) has not reached its final database. Until it passes,
-  neither mend below is shown in a layout.
+  flow 18bf41a) was lost with its machine in post-route round 3, and
+  rebuild-07 (the same RTL, flow e5a9aae) has not reached its final
+  database. Until one passes, neither mend below is shown in a layout.
 - The power-up state of the stream handshakes (`gatesim` on rebuild-05):
   the `port_open` registers that gate the four stream handshakes had no
   reset and closed only at the first `clk` edge with `rst_n` low, so from
@@ -264,7 +269,7 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
   heads: the registers behind `scan_in` count as port registers, and scan
   reorder took the free flop nearest each south-edge scan pin, on a late
   south-west branch that the clock stage does not balance. Mended in the
-  flow at 56d820a; rebuild-06 lays it out.
+  flow at 56d820a; rebuild-07 lays it out.
 - Our own checks on a final database and netlist of the current RTL (scan
   shift, four-state reset, R6 core reset, SLVT share, banned cells,
   floorplan and scan check), and its hand-off views.
@@ -279,7 +284,7 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
   test or, where no port can show them, a proof.
 - Rebuild from an empty `build/` in one uninterrupted `make signoff`:
   rebuild-05 began from an empty `build/` but was stopped once and went on
-  from its first unfinished post-route round, and rebuild-06 runs `make
+  from its first unfinished post-route round, and rebuild-07 runs `make
   final` with `signoff run` to follow. The router's later passes have not
   been shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
@@ -294,7 +299,8 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
 - The SRAM clock pins sat about 50 ps after the flops' mean at SS in
   rebuild-04 (618.5 against 568.4 ps). The trunk on M6 and M7 only crowded
   M6 further at global route (cts-03b).
-- Size: 143,216 routed cells in rebuild-05 and 128,976 placed in rebuild-06,
+- Size: 143,216 routed cells in rebuild-05 and 128,976 placed in rebuild-06
+  and rebuild-07,
   against about 50,000 planned
   (specification, planned size). The design is neither padded nor cut.
 - The single-point IR figure (2.71% on VDD, route-02) is above the limit, so
