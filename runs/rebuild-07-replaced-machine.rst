@@ -34,9 +34,9 @@ the clock stage 57.4 against 34.0 and global route 55.4 against 25.4.
 Stages
 ------
 
-Every figure up to global route is the same as rebuild-06's, to the last
-digit of each stage's summary, as the flow's fixed thread count is meant
-to give.
+Every figure up to the extraction before post-route round 1 is the same
+as rebuild-06's, to the last digit of each stage's summary, as the flow's
+fixed thread count is meant to give.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,41 @@ to give.
      - -45.2 ps at SS (-1,808.9 ps in all), hold -16.8 ps at FF
        (-1,016.3 ps in all), 140,685 cells, 54.67%
    * - detailed route
+     - 83.5
+     - 0 violations after its last iteration (43,594, 8,541, 6,693, 237, 1
+       and 0 after each iteration, as in rebuild-06)
+   * - post-route round 1
      - running
-     - 43,594 violations after its first iteration
+     - extraction before it: -129.5 ps at SS (-15,106.0 ps in all), hold
+       -15.4 ps at FF, 1,114 slew and 43 capacitance pins, as in rebuild-06;
+       759 wires split; the first setup repair pass left -39.8 ps on the
+       merged parasitics
+
+Where a round's time goes
+-------------------------
+
+Round 1's log gives, in seconds since the round began: the database and
+constraints read at 55, the extraction (2 minutes, 295 MB of SPEF) read
+for both corners after a placement estimate at 229, the wires split and
+timed on merged parasitics at 619, ``repair_design`` done at 700 and timed
+at 932, and the first setup repair pass done and timed at 2,879, of which
+the repair itself took about 1,700. Each timing on merged parasitics took
+about 4 minutes: a placement estimate of every net, the merge, one read of
+the merged SPEF per corner and the timing update. The merge itself took
+4.3 seconds where the line-by-line merge of 5ff7bdd took 11.7, and both
+wrote the same bytes from this round's extraction and estimate (759
+nets). The slow and fast estimates were the same bytes, so one merge
+served both corners. A round times on merged parasitics up to ten times,
+so the reads and the setup repair are where its time goes; a partial SPEF
+read over the extraction is no way to cut the reads, since on the placed
+database it dropped the parasitics of every net that it did not name.
 
 What this run does not show yet
 -------------------------------
 
-The run was still in its detailed route when this record was written. It has
-no final database, gate-level run of a final netlist, port skew, DRC, LVS,
+The run was in the second setup repair pass of post-route round 1 when
+this record was written, and was stopped there by the end of the session.
+It has no final database, gate-level run of a final netlist, port skew, DRC, LVS,
 power or IR-drop result, and no sign-off. ``make final`` in the same
 checkout goes on from the first unfinished round, since each round keeps
 its result under a digest of its input and the stage's inputs.

@@ -338,13 +338,13 @@ no summary.
      - 54.95%
      - RTL 65ecc2e (power-on synchronizer on the stream handshakes, R32) from an empty build/ with the flow of 18bf41a (chain ends within 20 ps of their clock's mean, handshake gates at their pins); placement +0.2 ps; global route -45.2 ps (-1,809), hold -16.8 ps at FF; extraction before rounds 1 to 3: -129.5, -38.5 and -15.7 ps; WNS, TNS and hold of the extraction before round 3; cells and area of round 2's route summary; port registers within 43.8 ps of the flops' mean at global route (make clock-detours)
    * - rebuild-07 (in rebuild-07-replaced-machine)
-     - detailed route (running)
-     - -45.2
-     - -1,808.9
-     - -16.8 ps at FF
+     - post-route round 1, stopped in its setup repair
+     - -129.5
+     - -15,106.0
+     - -15.4 ps at FF
      - 0 at global route
-     - detailed route running
+     - 0 router violations after detailed route
      - 140,685
      - 20,408.8
      - 54.67%
-     - RTL 65ecc2e from an empty build/ with the flow of e5a9aae (rebuild-06's, with the post-route rounds' SPEF merge made faster and its output the same) on a replaced 2.0 GHz machine; every stage's figures up to global route are rebuild-06's; WNS, TNS, hold, cells and area of global route
+     - RTL 65ecc2e from an empty build/ with the flow of e5a9aae (rebuild-06's, with the post-route rounds' SPEF merge made faster and its output the same) on a replaced 2.0 GHz machine; every stage's figures up to the extraction before round 1 are rebuild-06's; WNS, TNS and hold of that extraction; cells and area of global route

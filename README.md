@@ -29,12 +29,14 @@ threads, `runs/rebuild-07-replaced-machine.rst`). On this machine every
 stage takes 1.5 to 2.2 times as long as before. Its figures up to global
 route are rebuild-06's to the last digit: +0.2 ps at SS with no failing
 endpoint after placement, -45.2 ps at SS and hold -16.8 ps at FF at global
-route with no overflow. Its detailed route was running when this was written. At global route of rebuild-06,
-every port register lay within 43.8 ps of the flops' mean at SS and FF
-(`make clock-detours`, our own estimate on global-route parasitics;
-sign-off's port skew runs on the final database). Rebuild-07 has no final
-database or sign-off yet; `make final` goes on from the round where it
-stops.
+route with no overflow. It routed with 0 router violations, and the
+extraction before post-route round 1 read -129.5 ps at SS and hold -15.4 ps
+at FF, as rebuild-06's did; the run was stopped by the end of a session in
+that round's setup repair. At global route of rebuild-06, every port
+register lay within 43.8 ps of the flops' mean at SS and FF (`make
+clock-detours`, our own estimate on global-route parasitics; sign-off's
+port skew runs on the final database). Rebuild-07 has no final database or
+sign-off yet; `make final` goes on from the round where it stops.
 
 The last finished layout is rebuild-05, of RTL 212ddd4
 (`runs/rebuild-05-relaid-rtl.rst`). Its `signoff run` at a894fa8 gave
@@ -285,7 +287,10 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
 - Rebuild from an empty `build/` in one uninterrupted `make signoff`:
   rebuild-05 began from an empty `build/` but was stopped once and went on
   from its first unfinished post-route round, and rebuild-07 runs `make
-  final` with `signoff run` to follow. The router's later passes have not
+  final` with `signoff run` to follow. On the replaced machine the stages
+  from synthesis to detailed routing alone took 247 minutes (rebuild-07),
+  and post-route round 1 ran more than 60 minutes without finishing its setup
+  repair. The router's later passes have not
   been shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
   at FF. The constraints' 5% derates on two clock paths of about 360 ps
