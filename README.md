@@ -289,9 +289,10 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
   from its first unfinished post-route round, and rebuild-07 runs `make
   final` with `signoff run` to follow. On the replaced machine the stages
   from synthesis to detailed routing alone took 247 minutes (rebuild-07),
-  and post-route round 1 ran more than 60 minutes without finishing its setup
-  repair. The router's later passes have not
-  been shown to repeat exactly.
+  and post-route round 1 ran more than 60 minutes without finishing its
+  setup repair. Rebuild-07 repeated rebuild-06 exactly up to the
+  extraction before round 1, its detailed route included; the routes of
+  the post-route rounds have not been shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
   at FF. The constraints' 5% derates on two clock paths of about 360 ps
   add about 40 ps to the hold that the 0 ps minimum input delay asks for
