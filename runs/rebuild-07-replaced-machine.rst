@@ -67,8 +67,8 @@ fixed thread count is meant to give.
      - running
      - extraction before it: -129.5 ps at SS (-15,106.0 ps in all), hold
        -15.4 ps at FF, 1,114 slew and 43 capacitance pins, as in rebuild-06;
-       759 wires split; the first setup repair pass left -39.8 ps on the
-       merged parasitics
+       759 wires split; the three setup repair passes left -39.8, -7.9
+       and +4.2 ps and the two hold passes -6.8 ps on the merged parasitics
 
 Where a round's time goes
 -------------------------
@@ -77,8 +77,9 @@ Round 1's log gives, in seconds since the round began: the database and
 constraints read at 55, the extraction (2 minutes, 295 MB of SPEF) read
 for both corners after a placement estimate at 229, the wires split and
 timed on merged parasitics at 619, ``repair_design`` done at 700 and timed
-at 932, and the first setup repair pass done and timed at 2,879, of which
-the repair itself took about 1,700. Each timing on merged parasitics took
+at 932, the three setup repair passes done and timed at 2,879, 3,604 and
+3,999 (the first repair alone about 1,700), and the two hold repair
+passes at 4,395 and 4,728. Each timing on merged parasitics took
 about 4 minutes: a placement estimate of every net, the merge, one read of
 the merged SPEF per corner and the timing update. The merge itself took
 4.3 seconds where the line-by-line merge of 5ff7bdd took 11.7, and both
@@ -92,8 +93,8 @@ database it dropped the parasitics of every net that it did not name.
 What this run does not show yet
 -------------------------------
 
-The run was in the second setup repair pass of post-route round 1 when
-this record was written, and was stopped there by the end of the session.
+The run was past the hold repair of post-route round 1 when this record
+was written, and was stopped in that round by the end of the session.
 It has no final database, gate-level run of a final netlist, port skew, DRC, LVS,
 power or IR-drop result, and no sign-off. ``make final`` in the same
 checkout goes on from the first unfinished round, since each round keeps

@@ -338,7 +338,7 @@ no summary.
      - 54.95%
      - RTL 65ecc2e (power-on synchronizer on the stream handshakes, R32) from an empty build/ with the flow of 18bf41a (chain ends within 20 ps of their clock's mean, handshake gates at their pins); placement +0.2 ps; global route -45.2 ps (-1,809), hold -16.8 ps at FF; extraction before rounds 1 to 3: -129.5, -38.5 and -15.7 ps; WNS, TNS and hold of the extraction before round 3; cells and area of round 2's route summary; port registers within 43.8 ps of the flops' mean at global route (make clock-detours)
    * - rebuild-07 (in rebuild-07-replaced-machine)
-     - post-route round 1, stopped in its setup repair
+     - post-route round 1, stopped after its hold repair
      - -129.5
      - -15,106.0
      - -15.4 ps at FF

@@ -31,8 +31,9 @@ route are rebuild-06's to the last digit: +0.2 ps at SS with no failing
 endpoint after placement, -45.2 ps at SS and hold -16.8 ps at FF at global
 route with no overflow. It routed with 0 router violations, and the
 extraction before post-route round 1 read -129.5 ps at SS and hold -15.4 ps
-at FF, as rebuild-06's did; the run was stopped by the end of a session in
-that round's setup repair. At global route of rebuild-06, every port
+at FF, as rebuild-06's did; the round's repair brought setup to +4.2 ps and
+hold to -6.8 ps after its two hold passes, on its merged parasitics, and the run was stopped in that
+round by the end of a session. At global route of rebuild-06, every port
 register lay within 43.8 ps of the flops' mean at SS and FF (`make
 clock-detours`, our own estimate on global-route parasitics; sign-off's
 port skew runs on the final database). Rebuild-07 has no final database or
@@ -289,8 +290,8 @@ passed: the gate-level runs of the final netlist and port skew. Open are:
   from its first unfinished post-route round, and rebuild-07 runs `make
   final` with `signoff run` to follow. On the replaced machine the stages
   from synthesis to detailed routing alone took 247 minutes (rebuild-07),
-  and post-route round 1 ran more than 60 minutes without finishing its
-  setup repair. Rebuild-07 repeated rebuild-06 exactly up to the
+  and post-route round 1 ran more than 80 minutes without reaching its
+  route. Rebuild-07 repeated rebuild-06 exactly up to the
   extraction before round 1, its detailed route included; the routes of
   the post-route rounds have not been shown to repeat exactly.
 - Port registers near the flops' mean still need a few hold buffers each
